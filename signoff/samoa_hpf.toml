@@ -1,0 +1,33 @@
+# ============================================================================
+# samoa_hpf.toml -- sign-off configuration of the samoa_hpf level
+# ============================================================================
+
+include = "signoff/samoa_hpf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/samoa_hpf.v"
+def   = "build/flow/final/samoa_hpf.def"
+gds   = "build/flow/final/samoa_hpf.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/samoa_hpf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/samoa_hpf_shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
