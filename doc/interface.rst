@@ -66,7 +66,7 @@ hrst_n     Every slot in the REQUEST or COPY state is aborted. No slot is
            allocated until the host link has rejoined. Host events presented
            after release but before the link rejoins are dropped and counted.
 frst_n     The command queue and the staging ring are flushed. Every slot
-           with a line not yet accepted on ``nt_wr`` is aborted. Far-tier
+           with an issued line not yet taken on ``nt_wr`` is aborted. Far-tier
            credits restart at zero. The far tier must discard every read
            issued before ``frst_n`` before it returns its first credit after
            release.
@@ -75,7 +75,9 @@ presetn    The APB registers return to their defaults. The mclk copy of the
 ========== ==================================================================
 
 A link between two domains rejoins by handshake a few cycles after both
-sides are out of reset. The worst case is about 8 cycles of the slower clock.
+sides are out of reset, about 8 cycles of the slower clock. The far link
+rejoins only once every far-tier read issued before the reset has been
+answered and 64 fclk cycles have passed without a response (section 3.7).
 
 3. Ports
 ========
@@ -287,7 +289,7 @@ Offset Name           Type Reset   Fields
 0x12C  HOST_EVENTS    RO   0       host events checked
 0x130  HOST_HITS      RO   0       host events with a hit verdict
 0x134  FAR_FLUSHES    RO   0       far link flushes (fclk reset or tag error)
-0x138  HOST_DROPPED   RO   0       [15:0] host events dropped while the host link was down
+0x138  HOST_DROPPED   RO   0       [15:0] host events dropped while the host link was down, or on a full lane
 ====== ============== ==== ======= =========================================
 
 The configuration registers live on pclk, and the block uses a copy of them
@@ -314,9 +316,10 @@ found replaces an invalid way, or else the way with the lowest count, with a
 count of one. Every count decays by halving once per epoch. An epoch is
 EPOCH_LENGTH accepted misses, and it can stretch while the table is being
 brought up to date. A miss that leaves its page's count at THRESHOLD or above
-offers the page to the candidate queue. If the queue is full, the page's count
-is set to THRESHOLD minus one and the offer is refused, so its next miss
-offers it again. For each page offered, a successor page whose confidence
+offers the page to the candidate queue. If the queue cannot be sure of an
+entry for the page and for a successor behind it, the offer is refused and the
+page's count is set to THRESHOLD minus one, so its next miss offers it again.
+For each page offered and not refused, a successor page whose confidence
 reaches SUCC_THRESHOLD is offered right after it. A page's successor is the
 page of the next miss to a different page, and its confidence rises when that
 order repeats.
@@ -342,8 +345,8 @@ mclk cycles after the edge that presents its verdict.
 A page completes when all 64 lines have been read, no line is marked, every
 line read has been taken on ``nt_wr``, and one guard time has passed since the
 last mark. A page aborts when it has had more than MARK_LIMIT marks, when the
-far link is flushed before all its lines are taken, or when the host link goes
-down. An aborted page stops reading, drops its lines as they return, and sends
+far link is flushed while an issued line of the page has not been taken, or
+when the host link goes down. An aborted page stops reading, drops its lines as they return, and sends
 its abort notice only when none is left in flight. Clearing CTRL.ENABLE stops
 new slots and lets active slots finish.
 

@@ -1,0 +1,181 @@
+..
+   ============================================================================
+   design_review.rst -- review findings on the Samoa-HPF plan
+   ============================================================================
+
+###########################
+Samoa-HPF design review
+###########################
+
+1. Findings
+===========
+
+The architecture plan was reviewed before design work by working concrete
+cases through it, and DR-1 to DR-12 are the faults found. A second review of
+the plan, with the fixes for DR-1 to DR-12 in place, found SR-1 to SR-6. Every
+finding below was fixed in the plan, and Samoa-HPF specification describes
+the design with the fixes. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A host write to a page still in the candidate queue misses, a slot
+       takes the page one cycle later and reads the line before the write
+       has reached the far tier, and the page completes stale.
+     - A slot is checked from the cycle of its allocation, and its first read
+       waits one guard time from allocation.
+     - ``races``, message model
+   * - DR-2
+     - serious
+     - While a completion notice waits for a ready, a host write to its page
+       can only miss, mark a line under a notice that cannot be withdrawn, or
+       wait past the verdict limit.
+     - The notice has no ready. Notices and verdicts leave from one pipeline
+       stage in decision order, a slot stays checked until its notice has
+       left, and a hit in the decision cycle cancels the completion.
+     - ``races``, pipeline model
+   * - DR-3
+     - serious
+     - A page refused at its threshold crossing because the queue was full
+       stays above the threshold and never crosses again.
+     - A refused page's count is written back as THRESHOLD minus one.
+     - ``promotion``
+   * - DR-4
+     - serious
+     - A page that was migrated and then written in the near tier is queued
+       again as a successor, and the far tier's older copy overwrites the
+       newer lines.
+     - The controller owns residency and drops line writes and notices for a
+       page that it holds. The queue also drops any of the last 16 pages
+       completed or refused.
+     - ``promotion``, ``grant``
+   * - DR-5
+     - serious
+     - A page written more often than its guard time restarts the guard with
+       each write, does not re-copy, and neither completes nor aborts, and 16
+       such pages stop migration.
+     - The abort limit counts marks, not re-copies.
+     - ``races``
+   * - DR-6
+     - serious
+     - During an hclk reset with a page in flight, host events go unchecked
+       and a write to a buffered line lets the page complete stale.
+     - An hclk reset aborts every slot in REQUEST or COPY, and no slot is
+       allocated until the host link has rejoined. Dropped events are
+       counted.
+     - ``reset_hclk``
+   * - DR-7
+     - serious
+     - An fclk reset under near-tier backpressure flushes a slot's lines from
+       the ring without aborting the slot, which then never completes.
+     - An fclk reset aborts every slot with an issued line not yet taken on
+       ``nt_wr``, and the ring reservations and the issue log are cleared
+       with the ring.
+     - ``backpressure``
+   * - DR-8
+     - serious
+     - After one lost far-tier response all later responses are off by one,
+       all later slots abort, and one ring reservation is not returned.
+     - A tag error flushes the far side as a reset would, waits for the
+       outstanding responses or a time-out, and restarts tags and pointers.
+     - ``tag_error``
+   * - DR-9
+     - serious
+     - An eight-entry host FIFO at one event per hclk cycle overruns after a
+       few cycles of delay, because its pointer round trip is about 8 ns, and
+       a verdict is lost.
+     - The host FIFO holds 16 entries, now as two lanes of eight (SR-5).
+     - ``backpressure``
+   * - DR-10
+     - serious
+     - With every miss in one bank and an epoch of 64 misses, the scrubber
+       takes intake slots and the intake falls to one miss per three cycles.
+     - A lagging scrubber holds the epoch instead of taking intake slots, and
+       the epoch is at least 256 misses.
+     - ``promotion``
+   * - DR-11
+     - minor
+     - The lookup macros need about 100 x 130 um, more than the north-west
+       quadrant of the core.
+     - The lookup is a column in the north-west corner with the successor
+       pairs under the hotness pairs, and the host and APB pins are in the
+       eastern 60 um of the north edge.
+     - floorplan run, floorplan check in CI
+   * - DR-12
+     - minor
+     - After an mclk reset alone, the mclk copy of the configuration is back
+       at its defaults while the APB registers read back the programmed
+       values.
+     - On rejoining after an mclk reset, the pclk side sends the whole
+       configuration again.
+     - ``reset_mclk``
+   * - SR-1
+     - serious
+     - A page that the controller already holds is migrated again. The
+       controller drops the first half of the lines, evicts the page and
+       writes back its dirty lines, which are not host events, and then takes
+       the second half and the notice, leaving the page corrupt.
+     - Before its first read a slot asks for a grant on the ``nt_req`` and
+       ``nt_gnt`` ports. The controller grants only a page that it does not
+       hold and whose write-backs have reached the far tier, and a refusal
+       frees the slot.
+     - ``grant``, message model
+   * - SR-2
+     - serious
+     - A slot aborted on its mark limit is freed while its lines are still
+       in flight, and those lines are counted for the next page in the slot.
+     - An aborting slot keeps its slot, stops issuing and drops its returning
+       lines. It sends its abort notice and is freed only when all issued
+       lines have drained or been cleared by a far-link flush.
+     - ``races``, pipeline model
+   * - SR-3
+     - serious
+     - After a far-tier time-out, late responses match the restarted tags
+       and are stored as lines of another page.
+     - After a time-out the far side stays stopped until ``frst_n`` and sets
+       STATUS.FAR_STOPPED. The far tier must discard all earlier reads
+       before it returns its first credit after ``frst_n``.
+     - ``tag_error``
+   * - SR-4
+     - serious
+     - A unit whose root clock gate is closed when its domain's reset is
+       asserted never sees the synchronous reset.
+     - Each root gate is forced open while its domain's synchronized reset
+       is asserted, and resets are held for at least two gated clock edges.
+     - ``idle``
+   * - SR-5
+     - serious
+     - When both checkers take an event in one mclk cycle, the host FIFO's
+       Gray read pointer moves by two and hclk can sample a false value.
+     - The host FIFO is two lanes of eight entries, written alternately, each
+       with its own Gray pointers and read at most once per mclk cycle.
+     - ``workload``, ``backpressure``
+   * - SR-6
+     - serious
+     - A hot page whose migration aborted is not offered again while it stays
+       hot, because only a crossing of the threshold offers a page.
+     - A page is offered on every miss that leaves its count at or above
+       THRESHOLD, and the candidate queue's filter drops duplicates.
+     - ``promotion``
+
+2. Coverage
+===========
+
+Names in the last column are testbench runs, selected with ``+test=``. The
+message model and the pipeline model are described in Samoa-HPF protocol
+models. Every serious finding has a named test, and the results of those
+runs are recorded in the verification document.
+
+The ``workload`` and ``backpressure`` runs show for SR-5 that verdicts keep
+within the latency limit and that no event is lost at one event per hclk
+cycle. A simulation has no synchronizer skew, so it cannot show the original
+fault. SR-5 is covered by the structure of the fix, in which no Gray pointer
+moves by more than one per edge of its clock.

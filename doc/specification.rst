@@ -1,0 +1,818 @@
+..
+   ============================================================================
+   specification.rst -- block specification of Samoa-HPF
+   ============================================================================
+
+###########################
+Samoa-HPF specification
+###########################
+
+1. Design
+=========
+
+Samoa-HPF is the page hotness prefetcher of a CXL tiered-memory expander. It
+counts DRAM cache misses per 4 KB page, picks the pages whose count reaches a
+programmed threshold, and copies each picked page from the far tier (DDR4
+controller, fclk) to the near tier (DDR5 DRAM cache, mclk) through a two-clock
+staging ring. Host writes and back-invalidate write-backs arriving on hclk are
+checked against the pages in flight, and a line written during its copy is
+copied again. Configuration and statistics are on APB4 (pclk).
+
+The block is one flat level, ``samoa_hpf``, in ASAP7 at 900 MHz. It is planned
+at about 48,000 placed standard cells and 16 SRAM macros. The number of
+migration slots, parameter ``SLOTS``, sets the size most. It is 16 as
+planned, may lie between 8 and 24, and is fixed after the first synthesis.
+
+What is seen at the ports and registers is specified in Samoa-HPF interface.
+This document specifies how the block is built.
+
+1.1 Data flow
+-------------
+
+The main data flow is shown below. Misses enter on the west edge, host events
+on the north edge, and far-tier data on the east edge.
+
+::
+
+   west, mclk                                                                  east, fclk
+
+   miss_*    --> intake --> hotness lookup --> candidate queue --> slot table --> line scheduler
+                        \-> successor table -/                      |    ^               |
+   nt_req_*  <-- grant channel <------------------------------------+    |               v
+   nt_gnt_*  --> grant channel ----------------------------------------->+         command FIFO
+   nt_done_* <-- notices  <---+                                                          |
+   vd_*      <-- verdicts <---+-- C2 <-- C1 <-- C0 <-- host FIFO lanes <-- host_*   far requester --> far_req_*
+                                                                      (north, hclk)
+
+   nt_wr_*   <-- near-tier writer <-- staging ring, mclk read, fclk write <---------------- far_rsp_*
+
+A page goes through the block as follows:
+
+1. Each accepted miss counts its page in the hotness table. A miss that leaves
+   the count at or above THRESHOLD offers the page to the candidate queue.
+2. A free slot takes the head of the queue, asks the DRAM cache controller for
+   a grant, and from then on is checked against host events.
+3. Once granted, and one guard time after allocation, the line scheduler reads
+   the page's 64 lines through the command FIFO and the far requester.
+4. Read data is written into the staging ring on fclk, read on mclk, and
+   offered to the near tier with its address.
+5. Lines marked by host events are read again. The slot then sends its
+   completion notice and is freed.
+
+1.2 Units
+---------
+
+The units and their first cell estimates are listed below. The estimates are
+planning figures made before synthesis. They add up to about 41,000 cells,
+and placement, the clock trees and repair are expected to bring the block to
+about 48,000.
+
+====================== ========== ============================================= ======================= ======
+Unit                   Clock      Function                                      Storage                 Cells
+====================== ========== ============================================= ======================= ======
+hpf_slot_table         mclk       slots, grant channel, line scheduler, notices flops                   12,000
+hpf_ordering           hclk, mclk event capture, host FIFO lanes, checkers      flops                   4,000
+hpf_hotness            mclk       lookup pipeline, lazy decay, scrubber         4 x fakeram_256x128     5,000
+hpf_successor          mclk       next-page table and confidence                4 x fakeram_256x64      2,500
+hpf_candidate_queue    mclk       eight pages, duplicate filter                 flops                   3,000
+hpf_far_requester      fclk       command FIFO read, credits, tags, flush       flops                   2,000
+hpf_staging            fclk, mclk ring of 128 lines, pointers, issue log        8 x fakeregfile_128x64  5,000
+hpf_near_writer        mclk       near-tier line writes, skid buffer            flops                   3,000
+hpf_regs               pclk, mclk APB registers, configuration copy, counters   flops                   4,000
+hpf_clock_reset        all        clock muxes, reset synchronizers              flops                   300
+hpf_miss_intake        mclk       miss port and intake queue                    flops                   200
+====================== ========== ============================================= ======================= ======
+
+SRAMs, clock gates, clock multiplexers and synchronizers are used through
+wrappers (``hpf_sram_256x128``, ``hpf_sram_256x64``, ``hpf_stage_ram``,
+``hpf_clock_gate``, ``hpf_clock_mux``, ``hpf_sync``, ``hpf_reset_sync``).
+The FIFO-like crossings use ``hpf_async_fifo`` and ``hpf_cdc_join``.
+
+Addresses in the block are 34-bit line addresses. The page is bits
+[33:6] (28 bits) and the line within the page is bits [5:0].
+
+2. Units and pipelines
+======================
+
+2.1 Miss intake
+---------------
+
+The miss port registers ``miss_valid`` and ``miss_addr`` directly at the
+edge. Accepted misses wait in a four-entry intake queue ahead of the lookup.
+``miss_ready`` is driven from a flop, and the block learns of a transfer one
+cycle after it happens. The flop is therefore set only while the queue has
+room for every transfer that can still be in flight behind it. The lookup
+takes one miss every two mclk cycles, so the queue lets short bursts in
+faster and then holds the rate at one miss per two cycles.
+
+2.2 Hotness lookup
+------------------
+
+The hotness table has 1,024 sets of four ways in four single-port banks of
+256 rows. The set is a hash of the page, and the tag is the upper 18 bits of
+the page.
+
+* set = page[9:0] ^ page[19:10] ^ {page[27:20], 2'b00}
+* bank = set[1:0], row = set[9:2]
+* tag = page[27:10]
+
+Because the tag holds page[27:10], the page can be recovered from the tag and
+the set. The hash loses no information and spreads the low page bits over
+the banks.
+
+A row holds four 32-bit ways, way w in bits [32w+31:32w]. The way format is
+listed below.
+
+====== ======= =================================================
+Bits   Field   Meaning
+====== ======= =================================================
+31     valid   way in use
+30:13  tag     page[27:10]
+12:5   count   saturating miss count, 0 to 255
+4:1    stamp   epoch of the way's last update, modulo 16
+0      spare   written as zero
+====== ======= =================================================
+
+Decay is lazy. A global 4-bit epoch advances every EPOCH_LENGTH accepted
+misses, and EPOCH_LENGTH is at least 256. Before a way is used, its count is
+shifted right by the number of epochs since its stamp, (epoch - stamp)
+modulo 16, limited to 8 so that a count older than eight epochs clears.
+
+After a reset both tables are cleared, one row of each bank per cycle, and
+the lookup takes no miss for the 256 cycles that this takes. Every macro
+input comes from a flop. The lookup pipeline is listed below by clock edge,
+counted from the edge at which the lookup takes a miss in a read slot.
+
+==== =======================================================================
+Edge Action
+==== =======================================================================
+0    Miss taken. Bank address and enable registered, for the hotness and the
+     successor bank of the set.
+1    Bank reads.
+2    Row, from the bank or from the write data register (bypass), decayed
+     and compared with the tag. Result registered.
+3    Way chosen, count updated and compared with THRESHOLD. Write data, with
+     all stamps set to the epoch, and the offer or refusal registered.
+4    Write-back of the whole row.
+==== =======================================================================
+
+Read slots come every other cycle. Reads fall on one parity of edge and
+write-backs on the other, three edges after their read, so the single port of
+a bank is asked at most once per edge whatever the bank sequence of the
+misses. The next lookup reads at edge 3 of the previous one, before that
+lookup's write-back. When the two reads fall on the same row of a bank, the
+second takes the row from the write data register in place of the stale row
+from the bank.
+
+A page found in the row has its decayed count raised by one, saturating at
+255. A page not found replaces an invalid way, or else the way with the
+lowest decayed count (the lowest way number on a tie), with a count of one.
+
+A miss that leaves its page's count at or above THRESHOLD offers the page to
+the candidate queue. This happens on every such miss, not only on the
+crossing, so a page whose earlier migration aborted is offered again while it
+stays hot. The queue's full signal is sampled before edge 3. If the queue is
+full, the offer is refused and the row is written back with the page's count
+set to THRESHOLD minus one, so that the next miss offers the page again.
+
+2.3 Scrubber and epoch hold
+---------------------------
+
+Each bank has a scrubber that walks its 256 rows in order. It uses the read
+slots that the lookup leaves free on its bank. It reads a row, decays its
+four ways and writes the row back three edges later with current stamps, in
+the same read and write slots as a lookup. A pass starts whenever the epoch
+has moved since the last pass began. The bypass covers two consecutive reads
+of one row of a bank, lookup or scrub, in either order.
+
+A scrubber pass must finish within four epochs. The epoch is held, and does
+not advance, while any bank's scrubber has been in its current pass for four
+epochs. Decay then stretches, but the intake keeps its full rate. Together
+with the pass limit, this keeps all stamps at most eight epochs old. The
+4-bit stamp is then unambiguous, and a shift of eight clears any count.
+
+With no misses the epoch does not advance. Once all banks have caught up, the
+scrubbers stop and the lookup's root clock gate can close.
+
+2.4 Successor table
+-------------------
+
+The successor table holds, for each set of the hotness hash, one page's next
+missed page and a confidence. It uses four 256x64 banks addressed by the same
+bank and row as the hotness table. The entry format is listed below.
+
+====== ============= ===================================================
+Bits   Field         Meaning
+====== ============= ===================================================
+63:51  spare         written as zero
+50     valid         entry in use
+49:32  owner         page[27:10] of the page that owns the entry
+31:4   successor     page of the owner's next miss to a different page
+3:0    confidence    1 to 15
+====== ============= ===================================================
+
+The entry of the current page is read at the same edge as its hotness row and
+held until the next lookup. When the next miss is to a different page, the
+held entry is updated and written back one edge after that miss's read. The
+update is as follows:
+
+* If the previous page owns the entry and names the current page, the
+  confidence rises by one, saturating at 15.
+* If the previous page owns the entry with another successor and a
+  confidence above one, the confidence falls by one.
+* Otherwise the entry is replaced by the previous page as owner, the current
+  page as successor and a confidence of one.
+
+A read of a set whose update is still pending takes the entry from the write
+data register. When the hotness table offers a page and the queue does not
+refuse it, the held entry is checked. If the page owns it, the successor
+differs from the page, and the confidence is at or above SUCC_THRESHOLD, the
+successor page is offered in the next cycle. Lookups are two cycles apart, so
+the queue sees at most one offer per mclk cycle. A refused successor offer is
+counted in REFUSED and changes no count.
+
+2.5 Candidate queue
+-------------------
+
+The candidate queue is an eight-entry FIFO of pages. An offer is registered
+and then filtered. The queue drops an offered page (accepts it without
+queuing) when the page is already queued, is held by a checked slot, or is
+among the last 16 pages that completed or were refused a grant. This
+recent-pages list is a 16-entry history written by the slot table. A page
+popped in the cycle of the compare is still in the queue, and a page reported
+to the history in that cycle is compared directly, so neither is missed.
+Aborted pages do not enter the history, so a page that stays hot after an
+abort is taken again.
+
+The full signal is registered and must already cover the offers that can
+arrive before it is seen. It is raised when the queued pages, the offer being
+filtered, the offer at the input and a successor offer that can follow a hot
+offer would leave fewer than two entries free. The queue can therefore refuse
+an offer with fewer than eight pages queued, but it never loses one.
+
+2.6 Slot table
+--------------
+
+The slot table holds ``SLOTS`` slots. Each slot holds its page, state, issue
+pointer (0 to 64), 64-bit mark bitmap, mark count, outstanding-line count and
+guard timer. A slot is in one of four states, which are listed below.
+
+======= ======================================= ==================================================
+State   Entered                                 Left
+======= ======================================= ==================================================
+FREE    reset, notice sent, or refusal          CTRL.ENABLE set, host link up, queue not empty
+REQUEST allocation from the queue head          grant (COPY), refusal (FREE), abort cause (ABORT)
+COPY    grant                                   completion (FREE), abort cause (ABORT)
+ABORT   abort cause in REQUEST or COPY          notice, or release of a page never granted (FREE)
+======= ======================================= ==================================================
+
+At most one slot is allocated per cycle. A slot is checked by the ordering
+checkers from the cycle of its allocation until the cycle after its notice
+decision, or until it is freed without a notice. Slots in REQUEST, COPY and
+ABORT are all checked.
+
+**Grant.** The block has a single grant channel with at most one request
+outstanding. Slots in REQUEST take their turn in allocation order.
+``nt_req_valid`` is high for one cycle with the page, and the slot waits for
+``nt_gnt_valid``. A grant moves the slot to COPY. A refusal frees the slot
+without a notice and puts the page in the recent-pages list.
+
+A slot that meets an abort cause before its grant goes to ABORT. If its
+request has not been sent, it is freed at once without a notice. If its
+request is outstanding, it waits for the answer. It then sends an abort
+notice after a grant, or is freed without a notice after a refusal. A
+granted page therefore always ends with one notice.
+
+**Guard.** The guard timer is loaded with GUARD at allocation and again at
+each mark, and counts down by one per mclk cycle. The first read of a page
+waits until the slot is granted and the guard time from allocation has
+passed. A write whose verdict left before allocation has then reached the
+far tier before the page's first read. Re-copy reads wait until the guard
+time since the slot's last mark has passed.
+
+**Line scheduler.** The scheduler issues at most one line per mclk cycle,
+taking turns over the eligible slots. A slot in COPY is eligible when its
+guard condition holds and it has a line to read. That line is the one at its
+issue pointer (0 to 63, in order), or, once the pointer is 64, the lowest
+marked line. An issue needs a free command FIFO entry, fewer than 128 ring
+entries reserved and the far link joined. Issuing writes {page, line} into
+the command FIFO and {slot, line} into the issue log at the ring's reserve
+pointer, and raises the slot's outstanding count. A re-copy issue clears the
+line's mark bit. The outstanding count falls when the near-tier writer
+reports the line taken on ``nt_wr`` or drained.
+
+**Completion.** A slot in COPY is ready to complete when its issue pointer is
+64, no mark bit is set, no line is outstanding, and the guard time since its
+last mark has passed. The completion is decided in the C2 stage of the
+ordering pipeline, and a hit on the slot in that cycle cancels it (section
+2.7). On completion the slot sends ``nt_done_valid`` with ``nt_done_abort``
+low, puts its page in the recent-pages list and is freed. At most one notice
+is decided per cycle, and other ready slots wait and stay checked.
+
+**Abort.** A slot in REQUEST or COPY aborts for one of the following causes:
+
+* Its mark count, counted from allocation, passes MARK_LIMIT.
+* The far link goes down (fclk reset or tag-error flush) while the slot has an
+  issued line not yet taken on ``nt_wr``. Lines not yet issued do not count,
+  because the flush loses only lines in flight.
+* The host link goes down (hclk reset).
+
+An aborting slot keeps its slot and stops issuing. Its lines that come back
+through the ring are dropped by the near-tier writer and counted as drained.
+The abort notice (``nt_done_abort`` high) is decided, and the slot freed, only
+when no line is outstanding, either because all issued lines have drained or
+because a far-link flush has cleared them. Lines of a freed slot therefore
+cannot be counted for its next page.
+
+While the host link is down, no slot is allocated. While the far link is
+down, no line is issued. Clearing CTRL.ENABLE stops allocation and lets active
+slots finish.
+
+2.7 Ordering
+------------
+
+Host events cross from hclk to mclk through two host FIFO lanes of eight
+entries each. Each entry holds the event's id, page and line. The hclk side
+writes the lanes alternately, and each lane has separate Gray-coded write
+and read pointers. The mclk side reads the lanes in the same alternation, at
+most once per lane per mclk cycle. Each pointer then moves by at most one per
+edge of the clock that drives it, and the older of two events popped together
+is known. A single FIFO read twice in one mclk cycle would move its Gray read
+pointer by two, and hclk could sample a value that was never written. A lane
+cannot overflow at the specified event rate (section 8.2). If one did, the
+event would be dropped and counted in HOST_DROPPED.
+
+The mclk side checks events in the three-stage pipeline listed below. The
+pipeline has no stall.
+
+===== =======================================================================
+Stage Action
+===== =======================================================================
+C0    Up to two events are popped into ev0 (older) and ev1 (younger).
+C1    Each event's page is compared with the pages of all checked slots, from
+      registered slot state, and the line's mark and buffered bits are
+      selected. Hit (one-hot per event), buffered and id are registered.
+C2    Marks are applied to the slots and notices are decided. The verdict
+      registers and the notice registers are loaded at the same edge.
+===== =======================================================================
+
+Because verdicts and notices are loaded at the same edge, they leave in the
+order in which they were decided. Lane 0 carries ev0 and lane 1 carries ev1.
+The buffered bit is set when the line's first read has been issued (issue
+pointer above the line) and is zero without a hit.
+
+A hit marks the line whether or not its read has been issued, because a read
+issued after the check can still pass the write on its way to the far tier.
+The hit counts one mark and restarts the slot's guard time. Two events on the
+same line in one cycle both hit. The line is marked once and the mark count
+rises by two.
+
+Two rules apply at the decision stage:
+
+* **Same-cycle cancel.** A hit in C2 on a slot whose completion is decided in
+  the same cycle cancels the completion. The line is marked instead and the
+  slot stays in COPY.
+* **Masking.** The events compared in C1 during the cycle of a slot's notice
+  decision reach C2 one cycle after the notice has left. Their hits on that
+  slot are masked. The verdict reports no hit and no mark is applied, because
+  the page is already committed and the controller owns it.
+
+2.8 Far requester
+-----------------
+
+The far requester on fclk reads commands from the command FIFO and sends one
+request per fclk cycle while it holds a credit and the far link is joined.
+The request carries the line address and a 7-bit tag, which is a sequence
+number. Each ``far_credit`` pulse adds a credit. Credits start at zero after
+``frst_n``, are kept through a flush, and return to zero only with
+``frst_n``.
+
+Responses return in request order. Each response's tag is compared with the
+expected tag. A match writes the line into the staging ring. A mismatch, or a
+response with none outstanding, is a tag error and starts a far flush. The
+loss of the far link from the mclk side while reads are outstanding starts
+the same flush. The flush works as follows:
+
+1. Issue stops and the far link goes down. The mclk side aborts the slots with
+   lines outstanding and clears the ring reservations and the issue log.
+2. All responses are discarded. The flush waits until no request is
+   outstanding and then for 64 fclk cycles without a response. A response in
+   those 64 cycles starts the count again.
+3. Tags, the ring write pointer and the command FIFO pointers restart at zero,
+   and the far link rejoins.
+
+If requests are still outstanding 4096 fclk cycles after the error, the far
+requester times out. It then stays stopped, with the far link down, until
+``frst_n``, and STATUS.FAR_STOPPED is set. Responses that arrive late after a
+time-out therefore cannot match restarted tags. The far tier must discard
+all reads issued before ``frst_n`` before it returns its first credit after
+``frst_n``.
+
+2.9 Staging ring
+----------------
+
+The staging ring holds 128 lines in eight fakeregfile_128x64 macros. Slice k
+holds bits [64k+63:64k] of each line. A line is written on the falling edge
+of fclk from the ``far_rsp_data`` port register, at the ring write pointer.
+The write bus from the rising-edge port flops then has half an fclk period
+(1.25 ns) both for setup and for hold, and needs no hold buffers. The write
+pointer advances at the rising edge after the write, so an entry is complete
+before mclk can see it, and crosses to mclk in Gray code.
+
+The mclk side reads the ring in order into a 512-bit read register, together
+with the issue-log entry {slot, line} of the same index. Ring space is
+reserved on the mclk side when a line is issued, and the count of reserved
+entries is issued lines less lines read. The fclk side writes only responses
+to issued lines. It cannot find the ring full and has no full flag.
+
+2.10 Near-tier writer
+---------------------
+
+The near-tier writer takes {slot, line, data} from the ring read register and
+the page from the slot table, and offers the line on ``nt_wr`` with address
+{page, line}. ``nt_wr_ready`` is sampled by a flop, so the writer learns of a
+transfer one cycle later. It therefore does not offer in two consecutive
+cycles. An offer that is not taken is repeated two cycles later, or withdrawn
+if its slot aborts or the far link flushes. A skid buffer lets the ring read
+continue while an offer waits.
+
+Each line taken is reported to the slot table, which lowers the slot's
+outstanding count. Lines of an aborting slot are dropped and reported as
+drained. On a far-link flush all held lines are dropped.
+
+2.11 Registers and configuration copy
+-------------------------------------
+
+The register map is specified in Samoa-HPF interface, section 4. The APB
+registers live on pclk, on the ungated branch. The block uses a copy of the
+configuration on mclk (CTRL.ENABLE, THRESHOLD, SUCC_THRESHOLD, EPOCH_LENGTH,
+GUARD and MARK_LIMIT, 49 bits in all).
+
+A write that changes the configuration raises a request to mclk with the
+whole configuration held stable. mclk takes the copy and acknowledges. A
+write that arrives during a copy waits, with ``apb_pready`` low, until the
+copy is acknowledged. After an mclk reset, the pclk side sends the whole
+configuration again once the configuration link has rejoined.
+
+The statistics counters live on mclk. A read raises a request that mclk
+answers with the counter's value, and ``apb_pready`` stays low until then.
+The read ends with ``apb_pslverr`` if mclk is in reset when it starts or
+enters reset while it waits. HOST_DROPPED is counted on hclk in Gray code and
+read through a two-flop synchronizer. STATUS bits are synchronized to pclk.
+
+3. Memories
+===========
+
+The block uses 16 ASAP7 platform macros, each behind a wrapper, with
+behavioural models written by the project. They are listed below with the
+power used for the IR-drop analysis.
+
+================== ===== =============== ======================== ========================== ================ =======
+Macro              Count Size (um)       Use                      Clock                      Wrapper          Power
+================== ===== =============== ======================== ========================== ================ =======
+fakeram_256x128    4     16.72 x 84.0    hotness banks            mclk, gated                hpf_sram_256x128 5 mW
+fakeram_256x64     4     16.72 x 42.0    successor banks          mclk, gated                hpf_sram_256x64  3 mW
+fakeregfile_128x64 8     8.36 x 33.6     staging ring slices      write fclk (falling), read hpf_stage_ram    2.5 mW
+                                                                  mclk, both gated
+================== ===== =============== ======================== ========================== ================ =======
+
+Each macro has a clock gate beside its clock pin, enabled by its access. The single-port banks read and write in one cycle each, with a
+synchronous read. The staging macros have a write port on inverted fclk and a
+read port on mclk, each with a separate gate.
+
+The macro Liberty views are typical only (0.7 V, 25 C). Their arcs carry a
+10% derate in both modes, and all figures that rest on them (macro setup,
+hold and access times, and the timing of paths to and from the macros) is an
+estimate.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+The four functional clocks (mclk, hclk, fclk, pclk) come from independent
+PLLs and are asynchronous to each other. Each enters through a clock
+multiplexer that selects ``scan_clk`` when ``test_mode`` is high. The
+multiplexer output is the root of the domain's tree. ``test_mode`` is static
+within a mode, and the multiplexers do not switch under a running clock.
+
+The block has two timed modes:
+
+* ``func``, with ``test_mode`` and ``scan_en`` low and the four functional
+  clocks running.
+* ``shift``, with ``test_mode`` and ``scan_en`` high and ``scan_clk`` at
+  100 MHz driving all four trees.
+
+Capture is not a timed mode, because the statement of work names only the
+functional and shift modes.
+
+Full scan uses 16 chains, balanced to within 2% in length and stitched after
+placement. Chains are ordered by domain, with a lockup latch wherever a chain
+passes from one tree to another. Negative-edge flops, if any, lead their
+chain. No chain ends on the first stage of a synchronizer. The reset
+synchronizers pass the raw reset while ``test_mode`` is high, so that the
+tester drives the resets directly.
+
+4.2 Crossings
+-------------
+
+The crossings and their schemes are listed below.
+
+====================================== ============== ==========================================
+Crossing                               Clocks         Scheme
+====================================== ============== ==========================================
+Host FIFO lanes                        hclk to mclk   two lanes, Gray write and read pointers
+Command FIFO                           mclk to fclk   Gray write and read pointers
+Staging ring                           fclk to mclk   Gray write pointer, reservation on mclk
+Configuration copy                     pclk to mclk   request and acknowledge, data held
+Statistics read                        pclk to mclk   request and acknowledge, data held
+Link state of the three links          both ways      two-flop synchronizers, join handshake
+STATUS bits                            to pclk        two-flop synchronizers
+HOST_DROPPED                           hclk to pclk   Gray-coded counter, two-flop synchronizer
+====================================== ============== ==========================================
+
+Where a FIFO or ring write pointer enters the reading side, a third flop
+follows the two-flop synchronizer. A reset of the writing side moves its
+pointer to zero in several bits at once, and the extra stage keeps that jump
+from reaching the reader before its link has dropped.
+
+In the constraints, each pair of clocks is bounded by one period of the
+faster clock, so that the bits of a Gray pointer arrive within one cycle of
+each other and held data settles before its request is seen. Hold is not
+checked across asynchronous clocks.
+
+The block has three links, the host link (hclk and mclk), the far link (fclk
+and mclk, covering the command FIFO and the staging ring together) and the
+configuration link (pclk and mclk). Each link is joined by ``hpf_cdc_join``
+as follows:
+
+1. Each side has a ready flop and sees the other side's ready through a
+   synchronizer.
+2. A side that sees the other side's ready fall flushes its pointers to zero,
+   drops its own ready, and waits.
+3. A side leaving reset or a flush waits until the other side has seen it
+   down, and then raises its ready.
+4. Both sides are active when each sees the other ready. A side uses the
+   crossing only while it is active.
+
+The worst-case join time is given in Samoa-HPF interface, section 2.
+
+4.3 Resets
+----------
+
+Each domain has an active-low reset (``mrst_n``, ``hrst_n``, ``frst_n``,
+``presetn``), synchronized in that domain by ``hpf_reset_sync`` with
+asynchronous assertion and synchronous release. Functional logic uses the
+synchronized reset synchronously. The minimum reset length is given in
+Samoa-HPF interface, section 2.
+
+The effects of a reset of one domain alone, as seen at the ports, are listed
+in Samoa-HPF interface, section 2. Inside the block they come about as
+follows.
+
+* ``mrst_n`` clears all slots, both tables, the candidate queue, the
+  configuration copy and the statistics. All three links go down. With reads
+  outstanding, the fclk side starts a far flush (section 2.8) and rejoins
+  only after the responses have drained, so that no old response enters the
+  new ring. The pclk side sends the configuration again once the
+  configuration link rejoins.
+* ``hrst_n`` takes the host link down. The mclk side aborts every slot in
+  REQUEST or COPY and allocates none until the link has rejoined, because host
+  writes during that time go unchecked.
+* ``frst_n`` takes the far link down. The mclk side aborts every slot with an
+  issued line not yet taken, clears the ring reservations and the issue log,
+  and drops the lines held by the near-tier writer. Credits restart at zero.
+* ``presetn`` returns the APB registers to their defaults and takes the
+  configuration link down. The mclk copy keeps its value until the next write.
+
+4.4 Clock gating
+----------------
+
+Clock gating is used throughout, to meet the idle power target. Each unit
+has a root clock gate (``hpf_clock_gate``, an ASAP7 ICG with its test enable
+on ``test_mode``). A root gate is enabled while its unit holds work or has a
+request at its input. Each macro has a gate beside its clock pin.
+Synthesis infers leaf gates for register banks.
+
+The following stay on the ungated branch of their tree: reset synchronizers,
+synchronizers, join handshakes, the APB registers, and the port flops of
+signals that can arrive at any time (``miss_valid``, ``nt_gnt_valid``,
+``nt_wr_ready``, the host event port, ``far_credit`` and ``far_rsp_valid``).
+
+A root gate is forced open while its domain's synchronized reset is
+asserted. A unit whose gate was closed when the reset arrived would otherwise
+not see its synchronous reset. The synchronized reset stays asserted for at
+least two edges of the gated clock. This follows from the minimum reset length
+of four cycles, since the gate opens at most one edge after the reset is
+asserted.
+
+In the idle state (links up, no misses, no migrations) only the clock trees
+up to the root gates, the ungated branch and the pclk registers toggle.
+
+5. Floorplan
+============
+
+The core is a portrait rectangle, because the two 512-bit interfaces are on
+the west and east edges. The areas that set its size are listed below.
+
+======================= ======================= ===========
+Item                    Calculation             Area (um2)
+======================= ======================= ===========
+Hotness banks           4 x 16.72 x 84.0        5,618
+Successor banks         4 x 16.72 x 42.0        2,809
+Staging slices          8 x 8.36 x 33.6         2,247
+Macros                                          10,674
+Standard cells          about 48,000 cells      about 7,000
+Total                                           about 17,700
+======================= ======================= ===========
+
+At 53% utilization the core needs about 33,400 um2. The trial core is about
+160 x 206 um (32,960 um2, aspect 1.29), which gives 53.6%. The standard-cell
+area is an estimate until synthesis.
+
+The staging ring is a row of eight macros along the south edge, bit-sliced,
+each with a channel on its west side for its fclk write registers and mclk
+read registers. The lookup is a column about 100 um wide and 130 um tall in
+the north-west corner, with the hotness banks in two back-to-back pairs along
+the north edge and the successor pairs directly under them. The slot table,
+checkers, candidate queue and line scheduler fill the east of the centre. The
+hclk side of the ordering unit and the APB registers sit under their pins in
+the eastern 60 um of the north edge.
+
+Macro positions, halos, pin regions and the channels between macros are
+given in Samoa-HPF floorplan.
+
+6. Power grid and IR drop
+=========================
+
+The grid uses M1 and M2 rails and M5 and M6 straps. M7 to M9 carry a mesh over
+the macros if the drop needs it. The macro power pins (M4) are joined to the
+M5 straps. Signals route on M1 to M7 only.
+
+The IR-drop limit is 3% of the supply on each rail, VDD and VSS, as set in
+the statement of work, section 4. The analysis uses 5 mW per 256x128 macro,
+3 mW per 256x64 macro and 2.5 mW per staging macro, 52 mW for the 16 macros
+in all, and the standard-cell power of the testbench's workload run.
+
+7. Clock trees and physical budgets
+===================================
+
+The budgets below come from the statement of work, section 4.
+
+========================================= ======================================
+Budget                                    Limit
+========================================= ======================================
+Skew per domain                           80 ps
+Insertion delay, root gates included      350 ps
+Hold buffers                              under 10% of standard-cell area
+Idle standard-cell power                  at most 15% of the workload's
+SLVT cells                                at most 35% of cells
+Setup                                     SS, 0.63 V, 100 C, 5% OCV
+Hold                                      SS, TT and FF, both modes
+Clock uncertainty                         setup 3% of each period, hold 10 ps
+========================================= ======================================
+
+The root gates put the gated branches later than the ungated synchronizers
+and APB registers beside them. The tree must balance the two, because skew
+is counted over the whole domain. The largest hold risks are the 512-bit
+paths between the staging macros and their fclk and mclk flops, and the shift
+paths that cross from one tree to another. The falling-edge write removes
+the first of these on the write side. Lockup latches cover the second.
+
+At 7,000 um2 of standard cells, the hold-buffer limit is about 700 um2.
+
+8. Sizes and margins
+====================
+
+The main sizes are derived below. No figure in this section has been
+measured. The testbench's workload run prints the measured throughput and
+verdict latency as ``fclk_cycles_per_page`` and ``verdict_latency_mclk``.
+
+8.1 Staging ring depth
+----------------------
+
+At one line per fclk cycle, a ring entry must stay reserved for the whole
+time from issue to the mclk read of its data. 128 entries therefore cover 128
+fclk cycles (320 ns) of that time. The part of it that is not far-tier latency
+is listed below.
+
+================================================== ==================
+Step                                               fclk cycles
+================================================== ==================
+Issue and command FIFO write (1 mclk)              0.4
+Write pointer, three stages and phase on fclk      4
+FIFO read and request register                     1
+Response register and falling-edge write           1
+Write pointer, three stages and phase on mclk      1.8 (4 mclk)
+Ring read and reservation release (2 mclk)         0.9
+Total                                              about 9
+================================================== ==================
+
+This leaves about 119 fclk cycles. The ring is rated for a far-tier latency,
+from request port to response port, of up to about 110 fclk cycles (275 ns).
+The remaining 9 cycles cover the near-tier writer's turn-around and the
+credit return. A longer latency lowers the throughput but loses no data.
+
+8.2 Host FIFO lanes
+-------------------
+
+The round trip of a lane's pointers at one event per hclk cycle is listed
+below.
+
+================================================== ==================
+Step                                               Time (ns)
+================================================== ==================
+Entry and write pointer written (1 hclk)           1.0
+Three stages and phase on mclk (4 mclk)            4.4
+Pop in C0 (1 mclk)                                 1.1
+Two stages and phase on hclk (3 hclk)              3.0
+Total                                              about 9.5
+================================================== ==================
+
+At 1 G events/s, about 9.5 events are in flight over a round trip, about 4.8
+in each lane. Each lane has eight entries, which leaves about 3 entries per
+lane. The checkers have no stall, so this margin only has to cover phase
+variation.
+
+8.3 Verdict latency
+-------------------
+
+The verdict latency runs from the hclk edge that samples an event into its
+port register to the mclk edge that presents the verdict. Its budget is
+listed below.
+
+================================================== ==================
+Step                                               Time (ns)
+================================================== ==================
+Capture at the sampling edge                       0
+Lane entry and write pointer written (1 hclk)      1.0
+Three stages and phase on mclk (4 mclk)            4.4
+Pop into ev0 or ev1 (C0)                           1.1
+Compare (C1)                                       1.1
+Decision and verdict register (C2)                 1.1
+Total                                              8.8 (7.9 mclk)
+================================================== ==================
+
+The budget is 8 mclk cycles against the limit of 10. The third synchronizer
+stage of section 4.2 costs one of these cycles, and without it the figure is
+6.9 cycles. The lane entry and its Gray write pointer must be written at the
+same edge. Each further hclk stage costs 0.9 mclk cycles of the margin.
+
+8.4 Rates
+---------
+
+The rates that set the throughput are listed below.
+
+=============================== ====================== =======================
+Path                            Rate                   Against
+=============================== ====================== =======================
+Ordering checkers               2 x 900 M = 1.8 G/s    1.0 G events/s arriving
+Each host FIFO lane, read       900 M/s                500 M/s written
+Miss intake                     1 per 2 mclk, 450 M/s  fixed bank schedule
+Line scheduler                  1 per mclk, 900 M/s    400 M lines/s
+Far requester                   1 per fclk, 400 M/s    sets the throughput
+Near-tier writer                1 per 2 mclk, 450 M/s  400 M lines/s
+=============================== ====================== =======================
+
+At one line per fclk cycle a page takes 64 fclk cycles (160 ns). This needs
+one credit per fclk cycle from the far tier and ``nt_wr_ready`` high. The
+near-tier writer has 12% of rate margin. The 16-entry command FIFO is far
+deeper than its pointer round trip of about seven fclk cycles. A slot lives
+for about the guard time, 64 fclk cycles of issue and the ring latency, about
+220 fclk cycles at the reset GUARD and a 110-cycle far latency. About four
+slots therefore keep the line rate. The other slots hold pages delayed by
+grants and re-copies.
+
+8.5 Port budgets
+----------------
+
+The time left inside the block for each port path is the clock period less
+the external delay of the statement of work, section 4, and the setup
+uncertainty. It is listed below.
+
+================= ===== ============= ============== =========== =============
+Ports             Clock Period (ps)   External (ps)  Uncertainty Inside (ps)
+================= ===== ============= ============== =========== =============
+West, inputs      mclk  1,111         400            33          about 680
+West, outputs     mclk  1,111         450            33          about 630
+North, host       hclk  1,000         500            30          470
+East, inputs      fclk  2,500         1,250          75          1,175
+East, outputs     fclk  2,500         1,100          75          1,325
+North, APB        pclk  10,000        5,000          300         4,700
+================= ===== ============= ============== =========== =============
+
+The external delays are referred to the mean clock arrival at the port
+registers, so the insertion delay does not enter these figures. The skew
+between port registers and the 5% OCV come out of them. Each port is
+registered at the edge with no logic before or after its flop, so each figure
+holds one flop and the wire to its pin.
+
+9. Protocol models
+==================
+
+The re-copy protocol (host writes, copies, grants, guard time, completion and
+abort) is model-checked with two models, one of the messages and one of the
+slot-table pipeline cycle by cycle. Their scope, what they leave out, their
+findings and the decisions that they forced are given in Samoa-HPF protocol
+models.
