@@ -152,6 +152,10 @@ page. No line of a page is offered on ``nt_wr`` after its notice. There is no
 ready. The controller drops line writes and notices for a page that it
 already holds.
 
+A verdict presented in the same cycle as a notice was decided before the
+notice. The controller routes each host write by the residency of its page
+when the write's verdict arrives, not when the write itself arrives.
+
 =============== === ====== =================================================
 Port            Dir Width  Description
 =============== === ====== =================================================

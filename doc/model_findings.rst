@@ -78,20 +78,20 @@ build, about six seconds each.
    ==================  =====  =====  =====  ======  =====  ===========================  ===========  =====
    Run                 Pages  Lines  Slots  Writes  Ring   Other                        States       Time
    ==================  =====  =====  =====  ======  =====  ===========================  ===========  =====
-   messages            2      2      1      3       2      mark limit 1, no flush       5,961,580    73 s
-   messages_flush      2      2      1      2       2      mark limit 1, one flush      1,782,288    31 s
-   pipeline            2      2      2      2       2      guard 2, forwarding 2,       277,530      91 s
+   messages            2      2      1      3       2      mark limit 1, no flush       5,961,580    84 s
+   messages_flush      2      2      1      2       2      mark limit 1, one flush      1,782,288    30 s
+   pipeline            2      2      2      2       2      guard 2, forwarding 2,       277,530      98 s
                                                            mark limit 1, 2 allocations
    ==================  =====  =====  =====  ======  =====  ===========================  ===========  =====
 
 All three runs end with ``No error found``. The whole script, with the 18
-broken variants of section 4, took 8 min 46 s and ended with ``21 passed,
+broken variants of section 4, took 9 min 11 s and ended with ``21 passed,
 0 failed``.
 
 The message model was also run with three host writes, one flush and an output
-queue of three entries. This run took about six minutes, above the five-minute
-limit, so it is kept out of the default set and is repeated by
-``model/run_models.sh large``. The pipeline model with three host writes, a guard of
+queue of three entries (``model/run_models.sh large``). It ended with ``No error
+found`` after 21,523,860 states in 361 s. This is above the five-minute limit,
+so the run is kept out of the default set. The pipeline model with three host writes, a guard of
 3, a forwarding delay of 1 and no allocation budget did not finish within
 15 minutes (8.5 million states explored), and was cut down to the size
 above.
