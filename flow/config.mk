@@ -1,0 +1,74 @@
+# ============================================================================
+# config.mk -- flow settings for samoa_hpf on ASAP7
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = samoa_hpf
+export DESIGN_NICKNAME = samoa_hpf
+export PLATFORM        = asap7
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The netlist comes from the project's own synthesis step. Its file and the
+# flow SDC are put in place by the top Makefile.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/samoa_hpf.v
+export SDC_FILE            ?= $(PROJECT_DIR)/build/flow/samoa_hpf_flow.sdc
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+
+# ----------------------------------------------------------------------------
+# Corners and macros
+# ----------------------------------------------------------------------------
+
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# fakeregfile_128x64 ships no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 2,963 sites by 763 rows, on a 2.16 um margin.
+export DIE_AREA        = 0 0 164.322 210.33
+export CORE_AREA       = 2.16 2.16 162.162 208.17
+
+export FOOTPRINT_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO  = 1 1
+
+export PDN_TCL         = $(PROJECT_DIR)/flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY   = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/place_checks.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,7 @@
+# ============================================================================
+# floorplan_bad.mk -- flow settings that miss the floorplan plan
+# ============================================================================
+
+export DIE_AREA          = 0 0 50 50
+export CORE_AREA         = 2 2 48 48
+export MAX_ROUTING_LAYER = M9
