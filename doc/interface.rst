@@ -62,16 +62,20 @@ mrst_n     Every slot, the tables, the candidate queue, the configuration copy
            out of reset. Far-tier reads in flight are received and discarded.
            Host events that arrive before the host link rejoins are dropped
            and counted in HOST_DROPPED.
-hrst_n     Every slot in the REQUEST or COPY state is aborted. No slot is
-           allocated until the host link has rejoined. Host events presented
-           after release but before the link rejoins are dropped and counted.
+hrst_n     Every slot that has taken a page and not yet sent its notice or
+           been refused is aborted. No slot is allocated until the host link
+           has rejoined. Host events presented after release but before the
+           link rejoins are dropped and counted. Events sampled in the last
+           few hclk cycles before the assertion can be lost without a
+           verdict. Their pages are aborted with every other page in flight,
+           so no page commits with an unchecked write.
 frst_n     The command queue and the staging ring are flushed. Every slot
            with an issued line not yet taken on ``nt_wr`` is aborted. Far-tier
            credits restart at zero. The far tier must discard every read
            issued before ``frst_n`` before it returns its first credit after
            release.
-presetn    The APB registers return to their defaults. The mclk copy of the
-           configuration keeps its value until the next write.
+presetn    The APB registers return to their defaults, and the defaults are
+           copied to mclk once the configuration link rejoins.
 ========== ==================================================================
 
 A link between two domains rejoins by handshake a few cycles after both
@@ -88,7 +92,9 @@ answered and 64 fclk cycles have passed without a response (section 3.7).
 A miss is transferred at a rising mclk edge where ``miss_valid`` and
 ``miss_ready`` are both high. ``miss_valid`` must stay high with a stable
 address until transferred. The block accepts one miss per two mclk cycles
-sustained, and short bursts faster.
+sustained, and short bursts faster. After ``mrst_n`` is released,
+``miss_ready`` stays low until the tables have been cleared, for about 260
+mclk cycles.
 
 =============== === ====== =================================================
 Port            Dir Width  Description
@@ -185,7 +191,8 @@ host_ev_addr    in  34     written line address
 -------------------------
 
 Every event that is sampled while the host link is up returns exactly one
-verdict on lane 0 or lane 1, in the order of arrival. When both lanes are
+verdict on lane 0 or lane 1, in the order of arrival, unless a reset of hclk
+or mclk intervenes (section 2). When both lanes are
 valid in one cycle, lane 0 holds the older event. ``vd_id[7:0]`` belongs to
 lane 0 and ``vd_id[15:8]`` to lane 1. The verdict latency, from the hclk edge
 that samples the event to the mclk edge that presents its verdict, is at most
@@ -292,7 +299,7 @@ Offset Name           Type Reset   Fields
 0x128  LINES_WRITTEN  RO   0       lines taken on nt_wr
 0x12C  HOST_EVENTS    RO   0       host events checked
 0x130  HOST_HITS      RO   0       host events with a hit verdict
-0x134  FAR_FLUSHES    RO   0       far link flushes (fclk reset or tag error)
+0x134  FAR_FLUSHES    RO   0       times the far link went down (fclk reset or tag error while it was up)
 0x138  HOST_DROPPED   RO   0       [15:0] host events dropped while the host link was down, or on a full lane
 ====== ============== ==== ======= =========================================
 
@@ -328,7 +335,10 @@ reaches SUCC_THRESHOLD is offered right after it. A page's successor is the
 page of the next miss to a different page, and its confidence rises when that
 order repeats.
 
-The candidate queue holds eight pages. It drops an offered page that is
+The candidate queue holds eight pages. A page is refused while seven
+entries are taken or reserved by offers still in the queue's pipeline, so the
+last entry is kept for the successor of the page before it. A queue filled by
+hot pages alone therefore holds seven. The queue drops an offered page that is
 already queued, held by a slot, or among the last 16 pages that completed or
 were refused a grant.
 
@@ -351,7 +361,9 @@ line read has been taken on ``nt_wr``, and one guard time has passed since the
 last mark. A page aborts when it has had more than MARK_LIMIT marks, when the
 far link is flushed while an issued line of the page has not been taken, or
 when the host link goes down. An aborted page stops reading, drops its lines as they return, and sends
-its abort notice only when none is left in flight. Clearing CTRL.ENABLE stops
+its abort notice only when none of its lines can still reach ``nt_wr``. After a
+far link flush that is at once, because every read from before the flush is
+discarded by the block. Clearing CTRL.ENABLE stops
 new slots and lets active slots finish.
 
 5.3 Ordering

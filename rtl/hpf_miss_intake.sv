@@ -28,6 +28,7 @@ module hpf_miss_intake
   logic                              ready_seen;
   logic                              accept;
   logic                              pop;
+  logic                              lookup_open;
   logic [DEPTH-1:0]                  entry_valid;
   logic [DEPTH-1:0][PAGE_WIDTH-1:0]  entry_page;
   logic [DEPTH-1:0]                  shifted_valid;
@@ -40,18 +41,21 @@ module hpf_miss_intake
   // Port flops
   // --------------------------------------------------------------------------
 
+  // miss_ready stays low until the tables have been cleared after reset.
   // The port flops and miss_ready run on the ungated clock, because a miss
   // can arrive in any cycle in which miss_ready is high and nothing earlier
   // could wake a gated clock in time to capture it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
-      ready_seen <= 1'b0;
-      miss_ready <= 1'b0;
+      port_valid  <= 1'b0;
+      ready_seen  <= 1'b0;
+      lookup_open <= 1'b0;
+      miss_ready  <= 1'b0;
     end else begin
-      port_valid <= miss_valid;
-      ready_seen <= miss_ready;
-      miss_ready <= miss_ready ? !next_valid[DEPTH-2] : !next_valid[DEPTH-1];
+      port_valid  <= miss_valid;
+      ready_seen  <= miss_ready;
+      lookup_open <= lookup_open | lookup_ready;
+      miss_ready  <= lookup_open & (miss_ready ? !next_valid[DEPTH-2] : !next_valid[DEPTH-1]);
     end
   end
 

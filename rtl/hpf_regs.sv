@@ -78,6 +78,7 @@ module hpf_regs
   // ==========================================================================
 
   logic        select_in;
+  logic        select_last;
   logic        enable_in;
   logic        write_in;
   logic [11:2] address_in;
@@ -86,13 +87,15 @@ module hpf_regs
 
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
-      select_in <= 1'b0;
-      enable_in <= 1'b0;
-      write_in  <= 1'b0;
+      select_in   <= 1'b0;
+      select_last <= 1'b0;
+      enable_in   <= 1'b0;
+      write_in    <= 1'b0;
     end else begin
-      select_in <= apb_psel;
-      enable_in <= apb_penable;
-      write_in  <= apb_pwrite;
+      select_in   <= apb_psel;
+      select_last <= select_in;
+      enable_in   <= apb_penable;
+      write_in    <= apb_pwrite;
     end
   end
 
@@ -199,8 +202,9 @@ module hpf_regs
   logic        config_dirty;
   logic [31:0] statistic_word_m;
 
-  // Each transfer shows exactly one setup cycle in the port flops
-  assign start = select_in && !enable_in;
+  // A transfer starts at its setup cycle, or at its access cycle when the
+  // setup cycle fell inside the reset synchronizer's release
+  assign start = select_in && (!enable_in || !select_last);
 
   assign copy_busy = link_up && (config_dirty || config_request != acknowledge_sync[0]);
 
