@@ -83,7 +83,13 @@ foreach dir $include_dirs {
     lappend include_args -include $dir
 }
 
-read_rtl -top $top {*}$include_args {*}$rtl_files
+# Trial sizes only: the design's own default is what the flow signs off
+set parameter_args {}
+if {[info exists ::env(SYNTH_SLOTS)] && $::env(SYNTH_SLOTS) ne ""} {
+    lappend parameter_args -parameter SLOTS=$::env(SYNTH_SLOTS)
+}
+
+read_rtl -top $top {*}$include_args {*}$parameter_args {*}$rtl_files
 
 read_sdc -read_dir /opt/signoff constraints/samoa_hpf_func.sdc
 

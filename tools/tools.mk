@@ -15,7 +15,7 @@ EQUIV        ?= eqcheck
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_RUN     = $(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) $(THREADS) $(PLATFORM_DIR)
+SYNTH_RUN     = SYNTH_SLOTS=$(TRIAL_SLOTS) $(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) $(THREADS) $(PLATFORM_DIR)
 
 # ----------------------------------------------------------------------------
 # Layout
