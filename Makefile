@@ -33,7 +33,7 @@ RTL_FILES    := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files)
 RTL_INCLUDES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) inc)
 FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
 
-.PHONY: synth floorplan place equiv early check-floorplan check-floorplan-fails bench ci clean
+.PHONY: FORCE model synth floorplan place equiv early check-floorplan check-floorplan-fails bench ci clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -41,7 +41,21 @@ FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
 
 synth: $(SYNTH_DIR)/samoa_hpf.v
 
-$(SYNTH_DIR)/samoa_hpf.v: $(DESIGN_JSON) $(RTL_FILES) constraints/samoa_hpf_func.sdc tools/synth.tcl
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp holds the inputs' checksums and is rewritten only when they move.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(TRIAL_SLOTS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAMPS = $(FLOW_BUILD)/stamps
+
+$(STAMPS)/synth.sha256: $(DESIGN_JSON) $(RTL_FILES) constraints/samoa_hpf_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(SYNTH_DIR)/samoa_hpf.v: $(STAMPS)/synth.sha256
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -52,15 +66,17 @@ $(SYNTH_DIR)/samoa_hpf.v: $(DESIGN_JSON) $(RTL_FILES) constraints/samoa_hpf_func
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/samoa_hpf_flow.sdc: constraints/samoa_hpf_func.sdc constraints/samoa_hpf_flow.sdc
-	mkdir -p $(FLOW_BUILD)
-	cat $^ > $@
+FLOW_SDC_SOURCES = constraints/samoa_hpf_func.sdc constraints/samoa_hpf_flow.sdc
+
+$(STAMPS)/floorplan.sha256: $(SYNTH_DIR)/samoa_hpf.v $(FLOW_SDC_SOURCES) $(FLOW_SCRIPTS) tools/tools.mk FORCE
+	$(content_stamp)
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/samoa_hpf.v $(FLOW_BUILD)/samoa_hpf_flow.sdc $(FLOW_SCRIPTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
 	rm -rf $(FLOW_BUILD)/orfs
 	mkdir -p $(FLOW_RESULTS)
+	cat $(FLOW_SDC_SOURCES) > $(FLOW_BUILD)/samoa_hpf_flow.sdc
 	cp $(SYNTH_DIR)/samoa_hpf.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_BUILD)/samoa_hpf_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_RUN) $(abspath $@)
@@ -101,5 +117,11 @@ bench:
 
 ci: check-tools check-floorplan-fails place check-floorplan equiv early bench
 
+# Protocol models, outside CI (about ten minutes on four threads)
+model:
+	bash model/run_models.sh all
+
 clean:
 	rm -rf $(FLOW_BUILD)
+
+FORCE:

@@ -5,7 +5,7 @@
 module samoa_hpf
   import hpf_pkg::*;
 #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 14
 ) (
   // Near tier and cache controller, mclk
   input  logic                  mclk,
