@@ -85,7 +85,9 @@ the design with the fixes. The findings are listed in the following table.
      - After one lost far-tier response all later responses are off by one,
        all later slots abort, and one ring reservation is not returned.
      - A tag error flushes the far side as a reset would, waits for the
-       outstanding responses or a time-out, and restarts tags and pointers.
+       outstanding responses and 64 quiet fclk cycles, and restarts tags and
+       pointers. A response that never comes ends in the time-out of SR-3,
+       which stops the far side until ``frst_n``.
      - ``tag_error``
    * - DR-9
      - serious
