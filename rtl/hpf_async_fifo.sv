@@ -17,7 +17,8 @@ module hpf_async_fifo #(
   input  logic             rd_active,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_valid
+  output logic             rd_valid,
+  input  logic             test_mode
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -35,6 +36,7 @@ module hpf_async_fifo #(
 
   logic     wr_clear_n;
   logic     wr_fire;
+  logic     wr_gated_clk;
   pointer_t wr_binary;
   pointer_t wr_binary_next;
   pointer_t wr_gray;
@@ -45,7 +47,16 @@ module hpf_async_fifo #(
   assign wr_fire        = wr_en && wr_active && !wr_full;
   assign wr_binary_next = wr_binary + 1'b1;
 
-  always_ff @(posedge wr_clk) begin
+  // Storage and write pointer run only for a write or a clear, so an idle
+  // link leaves just the synchronizers on the clock.
+  hpf_clock_gate u_write_gate (
+    .clk         (wr_clk),
+    .enable      (wr_en || !wr_clear_n),
+    .test_enable (test_mode),
+    .gated_clk   (wr_gated_clk)
+  );
+
+  always_ff @(posedge wr_gated_clk) begin
     if (!wr_clear_n) begin
       wr_binary <= '0;
       wr_gray   <= '0;
@@ -55,7 +66,7 @@ module hpf_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_gated_clk) begin
     if (wr_fire) begin
       storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end

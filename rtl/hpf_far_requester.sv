@@ -20,6 +20,7 @@ module hpf_far_requester
   input  logic                  far_rsp_valid,
   input  logic [TAG_WIDTH-1:0]  far_rsp_tag,
   output logic                  ring_write,
+  output logic                  read_in_flight,
   output logic                  stopped
 );
 
@@ -116,6 +117,11 @@ module hpf_far_requester
 
   assign issue       = running && link_active && command_valid && credit_available && !response_error;
   assign command_pop = issue;
+
+  // A response reaches the ring only if a read is outstanding after the edge
+  // that samples it, so the staging port register needs this edge only when a
+  // read is outstanding now or leaves in this cycle.
+  assign read_in_flight = any_outstanding || issue;
 
   // far_req_tag holds the last tag sent, so the first after a restart is 0
   always_ff @(posedge gated_clk) begin

@@ -143,7 +143,8 @@ module hpf_ordering
       .rd_active (host_active),
       .rd_en     (lane_pop[l]),
       .rd_data   (lane_data[l]),
-      .rd_valid  (lane_valid[l])
+      .rd_valid  (lane_valid[l]),
+      .test_mode (test_mode)
     );
   end
 

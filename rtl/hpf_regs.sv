@@ -315,7 +315,20 @@ module hpf_regs
     .q     (request_sync)
   );
 
-  always_ff @(posedge mclk) begin
+  // Copy registers, clocked only while a request waits
+  logic copy_clk;
+  logic copy_enable;
+
+  assign copy_enable = (request_sync != {statistic_acknowledge, config_acknowledge}) || !mrst_n;
+
+  hpf_clock_gate u_copy_gate (
+    .clk         (mclk),
+    .enable      (copy_enable),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (!mrst_n) begin
       config_m <= CONFIG_DEFAULT;
     end else if (request_sync[0] != config_acknowledge) begin
@@ -333,7 +346,7 @@ module hpf_regs
     end
   end
 
-  always_ff @(posedge mclk) begin
+  always_ff @(posedge copy_clk) begin
     if (request_sync[1] != statistic_acknowledge) begin
       if (statistic_index < HOST_DROPPED) begin
         statistic_word_m <= counter[statistic_index];

@@ -14,6 +14,7 @@ module hpf_staging
   input  logic                  test_mode,
   input  logic [DATA_WIDTH-1:0] far_rsp_data,
   input  logic                  ring_write,
+  input  logic                  read_in_flight,
   input  logic                  write_active,
   input  logic                  read_active,
   output logic                  far_flush,
@@ -39,8 +40,10 @@ module hpf_staging
   logic write_active_last;
   logic write_root_enable;
 
-  // The extra cycle after write_active falls clears the pointers
-  assign write_root_enable = write_active || write_active_last || !frst_n;
+  // The clock runs while a far read is in flight, so the port register
+  // holds every response that can reach the ring, and for one edge after
+  // each change of write_active, which clears the pointers on the way down.
+  assign write_root_enable = read_in_flight || (write_active != write_active_last) || !frst_n;
 
   hpf_clock_gate u_write_root_gate (
     .clk         (fclk),
@@ -57,7 +60,7 @@ module hpf_staging
     end
   end
 
-  // Port register, loaded every cycle
+  // Port register
   logic [DATA_WIDTH-1:0] response_data;
 
   always_ff @(posedge write_clk) begin
@@ -85,11 +88,18 @@ module hpf_staging
   // mclk read side
   // ==========================================================================
 
-  logic read_clk;
-  logic read_active_last;
-  logic read_root_enable;
+  logic                     read_clk;
+  logic                     read_active_last;
+  logic                     read_root_enable;
+  logic                     ring_has_line;
+  logic                     fetch_valid;
+  logic [POINTER_WIDTH-1:0] write_gray_aligned;
+  logic [POINTER_WIDTH-1:0] read_pointer;
 
-  assign read_root_enable = read_active || read_active_last || !mrst_n;
+  // Open for a reservation, a line in the ring or a held line, and for one
+  // edge after each change of read_active
+  assign read_root_enable = issue_fire || ring_has_line || fetch_valid || line_valid
+                         || (read_active != read_active_last) || !mrst_n;
 
   hpf_clock_gate u_read_root_gate (
     .clk         (mclk),
@@ -113,7 +123,6 @@ module hpf_staging
   // Write pointer crossing
   logic                     read_clear_n;
   logic [POINTER_WIDTH-1:0] write_gray_sync;
-  logic [POINTER_WIDTH-1:0] write_gray_aligned;
 
   assign read_clear_n = mrst_n && read_active;
 
@@ -139,7 +148,6 @@ module hpf_staging
 
   // Reservations and issue log
   logic [POINTER_WIDTH-1:0] reserve_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
   logic [ENTRY_WIDTH-1:0]   issue_log [RING_DEPTH];
 
   assign ring_free = !(reserve_pointer[RING_WIDTH-1:0] == read_pointer[RING_WIDTH-1:0]
@@ -160,9 +168,7 @@ module hpf_staging
   end
 
   // Fetch from the macros, then the read register
-  logic                     ring_has_line;
   logic                     fetch;
-  logic                     fetch_valid;
   logic [ENTRY_WIDTH-1:0]   fetch_entry;
   logic                     load;
   logic [DATA_WIDTH-1:0]    ring_data;

@@ -343,6 +343,7 @@ module samoa_hpf
   logic              command_pop;
   logic              command_full;
   logic              ring_write;
+  logic              read_in_flight;
   logic              ring_free;
   logic              line_valid;
   logic              line_ready;
@@ -374,7 +375,8 @@ module samoa_hpf
     .rd_active (far_active_f),
     .rd_en     (command_pop),
     .rd_data   (command_addr),
-    .rd_valid  (command_valid)
+    .rd_valid  (command_valid),
+    .test_mode (test_mode)
   );
 
   assign issue_ready = far_active_m & ~command_full & ring_free;
@@ -395,31 +397,33 @@ module samoa_hpf
     .far_rsp_valid  (far_rsp_valid),
     .far_rsp_tag    (far_rsp_tag),
     .ring_write     (ring_write),
+    .read_in_flight (read_in_flight),
     .stopped        (far_stopped_f)
   );
 
   hpf_staging #(
     .SLOT_WIDTH (SLOT_WIDTH)
   ) u_staging (
-    .fclk          (fclk_root),
-    .frst_n        (frst_sync_n),
-    .mclk          (mclk_root),
-    .mrst_n        (mrst_sync_n),
-    .test_mode     (test_mode),
-    .far_rsp_data  (far_rsp_data),
-    .ring_write    (ring_write),
-    .write_active  (far_active_f),
-    .read_active   (far_active_m),
-    .far_flush     (far_flush_m),
-    .issue_fire    (issue_valid & issue_ready),
-    .issue_slot    (issue_slot),
-    .issue_line    (issue_addr[5:0]),
-    .ring_free     (ring_free),
-    .line_valid    (line_valid),
-    .line_ready    (line_ready),
-    .line_slot     (line_slot),
-    .line_index    (line_index),
-    .line_data     (line_data)
+    .fclk           (fclk_root),
+    .frst_n         (frst_sync_n),
+    .mclk           (mclk_root),
+    .mrst_n         (mrst_sync_n),
+    .test_mode      (test_mode),
+    .far_rsp_data   (far_rsp_data),
+    .ring_write     (ring_write),
+    .read_in_flight (read_in_flight),
+    .write_active   (far_active_f),
+    .read_active    (far_active_m),
+    .far_flush      (far_flush_m),
+    .issue_fire     (issue_valid & issue_ready),
+    .issue_slot     (issue_slot),
+    .issue_line     (issue_addr[5:0]),
+    .ring_free      (ring_free),
+    .line_valid     (line_valid),
+    .line_ready     (line_ready),
+    .line_slot      (line_slot),
+    .line_index     (line_index),
+    .line_data      (line_data)
   );
 
   assign stat_events.far_flush = far_flush_m;
