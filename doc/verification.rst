@@ -93,7 +93,10 @@ Notices                   exactly one per granted page, none for a refused or
 Lines and reads           no ``nt_wr`` offer and no far read for a page outside its
                           grant, and none after its notice; a line is read again
                           only after a hit on it since its previous read (each hit
-                          allows one more read)
+                          allows one more read); at a completion every line hit
+                          while the page was in flight has had a repeat read
+                          issued after the event, whether or not its first read
+                          came before the event
 Completion and abort      a completed page had at most MARK_LIMIT hits after its
                           request; an abort needs more than MARK_LIMIT hits, a far
                           link flush or a host link loss; an abort notice leaves only
@@ -146,7 +149,7 @@ up again when the tags restart at zero or STATUS.FAR_UP reads 1.
 ``design.json`` lists twelve runs, one for each ``+test`` value. Every run
 brings the block out of reset, waits for STATUS to show every link up, and
 ends with BENCH PASS or BENCH FAIL. Each has its own watchdog (40 us of
-simulated time, 60 us for ``tag_error`` and ``promotion``), and ``+seed=N``
+simulated time, 60 us for ``tag_error`` and 100 us for ``promotion``), and ``+seed=N``
 changes its random choices. The runs and what they cover are listed below,
 where DR-n and case n name the findings of the design review.
 
@@ -172,8 +175,10 @@ reset_pclk   APB reset in mid-traffic; registers read their defaults in the    r
              CTRL.ENABLE is written again, traffic after full programming
 races        writes to a queued page around its allocation; one write at each  DR-1, DR-2,
              hclk cycle near a completion; two events to one line and to two   DR-5, case 2
-             lines in one cycle; steady writes every 150 mclk cycles against
-             a guard of 200; abort with reads in flight, then the next page
+             lines in one cycle; steady writes every 150 mclk cycles against   re-copy
+             a guard of 200; abort with reads in flight, then the next page;
+             a page in each of the 14 slots with all 64 lines marked before
+             the first read, each page read exactly 128 times
 tag_error    duplicated response; duplicate with the rest 200 cycles late;     DR-8, case 3
              dropped response; stall past the 4,096-cycle time-out with
              STATUS.FAR_STOPPED and recovery by ``frst_n``; abort notices at
@@ -188,13 +193,16 @@ promotion    counting to THRESHOLD; completed page offered again is dropped;   D
              queue filled by hot pages takes seven, the eighth and ninth are   DR-10, case 6
              refused and promoted on their next miss; four pages sharing a
              set and pages in neighbouring rows, in each bank; single-page
-             miss stream with the intake rate checked; decay; aborted hot
-             page offered again; successors of two predecessors in each
-             bank, and none below the confidence threshold
+             miss stream with the intake rate checked; decay; epoch hold       epoch hold
+             under a one-bank stream of 4,150 misses, in each bank; aborted
+             hot page offered again; successors of three predecessors in
+             each bank, and none below the confidence threshold
 grant        refused pages; resident pages never rewritten, also after leaving DR-4, case 1
              the recent list; 300-cycle grant latency with writes while the
              grant is outstanding, and with more marks than MARK_LIMIT
-             before the grant; random refusals under load
+             before the grant; each of the 14 slots reading its page with no
+             other slot ready, exactly 64 reads a page; random refusals
+             under load
 backpressure random and bursty ``nt_wr_ready``; ``nt_wr_ready`` held low,      DR-7, DR-9
              then an fclk reset, every slot with an untaken line aborts and
              the engine goes on; 4 us of host events every hclk cycle
@@ -256,6 +264,15 @@ takes the reading below.
   more than four such pages are live at once.
 - After an mclk reset alone the far tags may restart at zero, since the
   specification does not say whether that reset flushes the far link.
+- An epoch may stretch, but epochs never go back. When a probe page in a
+  bank that a one-bank stream starves has decayed after 1,022 misses, a page
+  of the same bank that was left alone for longer must have decayed as well.
+  Each probe has one miss at THRESHOLD 2, so its second miss promotes it only
+  if no epoch has passed. If the early probe is promoted, the late probes are
+  not judged and the run says so.
+- The slot count is not part of the interface. The stimulus of ``races`` and
+  ``grant`` uses the 14 slots of the block as built to give each slot a page,
+  and no check depends on it.
 - Events sampled in the first synchronizer cycles after ``hrst_n`` is released
   may be ignored rather than counted, so HOST_DROPPED may fall short of the
   bench's count by up to three.
@@ -264,18 +281,21 @@ takes the reading below.
 ==========
 
 The runs were made in Verilator 5.046 with seed 1 by the sign-off bench
-check, in the run made with the command below.
+check, on the RTL of commit 35d20af (staging ring, FIFO storage and
+configuration copy gated while idle), in the run made with the command below.
 
 .. code-block:: sh
 
-   signoff run signoff/samoa_hpf.toml --only bench,coverage,mutants -j 4 --out build/signoff_mut
+   signoff run signoff/samoa_hpf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_mut2
 
-All twelve runs pass. Together they took 18.1 s of simulation on one core,
-with the longest (``tag_error``) at 5.0 s. The build is not part of that time.
-The four-state simulator, given the ASAP7 sequential cell library for the
-clock gate cell, passes all twelve runs with seed 1 as well. Seeds 2 to 4 in
-Verilator passed before the coverage and mutation tests of section 8 were
-added, and have not been run since.
+All twelve runs pass. Together they took 27.9 s of simulation, with the
+longest (``promotion`` and ``tag_error``) at 5.7 s each. The build is not
+part of that time. The one-bank streams of ``promotion``, the mark sweep of
+``races`` and the slot walk of ``grant`` added about 10 s to the 18.1 s of
+the previous bench. The four-state simulator passed all twelve runs with seed
+1 on the previous bench, and seeds 2 to 4 in Verilator passed before the
+coverage and mutation tests of section 8 were added. Neither has been run on
+the present bench.
 
 The workload run printed the following figures.
 
@@ -286,7 +306,7 @@ Figure                      Value   Limit
 ``verdict_latency_mclk``    8       10
 =========================== ======= =====
 
-The status of each run is listed below. Every fault that the previous bench
+The status of each run is listed below. Every fault that an earlier bench
 reported was either fixed in the RTL (intake stall after ``mrst_n``, APB
 access in the first cycle after ``presetn``) or settled by the specification
 in favour of the RTL (configuration defaults at ``presetn``, lost verdicts
@@ -307,7 +327,8 @@ tag_error    pass   FAR_FLUSHES 4 after four tag errors and two
                     ``frst_n`` while the link was down
 registers    pass
 idle         pass
-promotion    pass
+promotion    pass   every early probe decayed, so every late
+                    probe was judged
 grant        pass
 backpressure pass
 ============ ====== ==========================================
@@ -315,57 +336,76 @@ backpressure pass
 8. Coverage and mutation
 ========================
 
-Coverage and mutation come from the run of section 7. The bars are 90% of
-lines and of branches, 26 of 30 mutants drawn over all modules and 14 of 20
-drawn in control logic. The results are listed below.
+Coverage and mutation come from the run of section 7, with the mutant draw
+of the sign-off tool's default seed. The bars are 90% of lines and of
+branches, 26 of 30 mutants drawn over all modules and 14 of 20 drawn in
+control logic. The results are listed below.
 
 ======================= ========== =====
 Figure                  Value      Bar
 ======================= ========== =====
-Line coverage           99.3%      90%
-Branch coverage         98.8%      90%
+Line coverage           100%       90%
+Branch coverage         99.0%      90%
 Mutants, all modules    27 of 30   26
-Mutants, control logic  15 of 20   14
+Mutants, control logic  20 of 20   14
 ======================= ========== =====
 
-Line coverage is 1,021 of 1,028 lines and branch coverage 410 of 415
-branches. The places that no run reaches are listed below.
+Line coverage is 1,028 of 1,028 lines and branch coverage 411 of 415
+branches. The branches that no run reaches are listed below.
 
-=========================== =========================================================
-Place                       Reason
-=========================== =========================================================
-``hpf_clock_mux`` line 13   scan clock selected; ``test_mode`` is held low in every
-                            run, and scan is checked by the layout flow
-``hpf_reset_sync`` line 23  reset bypass in scan mode, as above
-``hpf_hotness`` line 50     a row untouched for eight or more epochs; at the least
-                            epoch of 256 misses this needs over 2,048 misses spread
-                            over other sets, longer than the run budget allows
-``hpf_slot_table`` 594-604  a completion notice and a grant refusal in the same
-                            cycle, so the refused page is held for the next cycle;
-                            only the random refusals of ``grant`` meet it, in some
-                            draws and not in this one
-=========================== =========================================================
+============================ =========================================================
+Place                        Reason
+============================ =========================================================
+``hpf_clock_mux`` line 13    scan clock selected; ``test_mode`` is held low in every
+                             run, and scan is checked by the layout flow
+``hpf_reset_sync`` line 23   reset bypass in scan mode, as above
+``hpf_hotness`` line 50      a row untouched for eight epochs; the epoch hold keeps
+                             every stamp within eight epochs, and no run drives a
+                             scrubber to that limit
+``hpf_async_fifo`` line 63   write clock running with no write and no clear; the
+                             storage clock gate opens only for a write request or a
+                             clear, so only a write request on a full FIFO reaches it,
+                             and no run fills any of the FIFOs
+============================ =========================================================
+
+The previous run left seven survivors. Six now fail in the runs below, each
+through a check at the ports.
+
+====== ============================================== ============= ==============================================
+Number Change                                         Caught by     Behaviour at the ports
+====== ============================================== ============= ==============================================
+14     write enable of successor bank 1 inverted      promotion     with three predecessors in one bank no
+                                                                    successor reaches its confidence threshold
+100    re-copy of slot 2 clears the mark of line 35   races         line 35 is not read again after its hit
+       unless it re-reads that line
+101    first-pass last-line flag of slot 12 stuck low grant         a slot reading alone reads line 0 a 65th time
+105    first-pass last-line flag of slot 2 stuck low  grant         as 101
+107    epoch hold ignores the scrub lag of bank 0     promotion     16 epochs after its first miss a bank 0 page
+                                                                    is promoted by its second, although an earlier
+                                                                    probe had decayed
+109    slot 11 clears the mark of line 19 at the      reset_pclk,   a line hit before its first read is not read
+       first read, not at the re-read                 races         again
+====== ============================================== ============= ==============================================
 
 The mutants that survive are listed below.
 
 ====== ============================================== ==================================================
 Number Change                                         Reason
 ====== ============================================== ==================================================
-2      staging write clock gate enabled during        extra clock pulses only; the function is unchanged
-       ``frst_n``
-11     write clock of staging RAM slice 5 inverted    the write lands half a cycle later with the same
-                                                      address and data, before any read of the entry,
-                                                      so zero-delay simulation cannot see it
-14     write enable of successor bank 1 inverted      lookups write the bank's last update and updates
-                                                      read, and the held read data carries each entry
-                                                      to its next use, so successors still form with
-                                                      two predecessors per bank; no short test found
-100    re-copy clears every mark but its own line     not analysed yet; the re-read rule of section 3
-                                                      does not catch it
-101    first-pass last-line flag stuck low            not analysed yet; it acts only when one slot
-105    (two draws)                                    alone follows its line 63 with its next command
-107    epoch hold ignores the scrub lag               needs the table scrub four rows behind at an
-                                                      epoch boundary, which no short run reaches
-109    marks cleared at the first read, not the       not analysed yet
-       re-read
+1      write of host event lane 1 FIFO no longer      new with commit 35d20af. The storage clock now runs
+       needs a write request and an active link       only for a write request or a clear, so the extra
+                                                      writes happen only while the write pointer is held
+                                                      at zero. They can matter only if the read side
+                                                      reads an entry overwritten this way before it sees
+                                                      the cleared pointer, at an ``hrst_n`` with events
+                                                      in the lane. ``reset_hclk`` with seeds 1 to 8 does
+                                                      not show it, and it has not been shown unreachable
+2      staging write clock gate held open during      extra clock pulses on the write side only, a
+       ``frst_n``                                     power change that no run shows at the ports. The
+                                                      equivalence proof did not finish in its time
+11     write clock of staging RAM slice 5 inverted    the write lands half an fclk cycle later with the
+                                                      same address and data, long before the read side
+                                                      learns of the entry through the pointer
+                                                      synchronizer, so zero-delay simulation cannot see
+                                                      it. Timing analysis covers the edge
 ====== ============================================== ==================================================

@@ -253,6 +253,8 @@ package hpf_ref_pkg;
     line_data_t  data [LINES_PER_PAGE];
     bit [63:0]   read_once;
     int          line_hits [LINES_PER_PAGE];
+    longint      recopy_hit_ps [LINES_PER_PAGE];
+    longint      recopy_verdict_ps [LINES_PER_PAGE];
     longint      first_read_ps [LINES_PER_PAGE];
     line_addr_t  reads [$];
     int          next_write;
@@ -265,6 +267,7 @@ package hpf_ref_pkg;
       state      = PAGE_IDLE;
       notice_ps  = -1;
       cleared_ps = -1;
+      clear_recopies();
     endfunction
 
     function bit active();
@@ -285,6 +288,7 @@ package hpf_ref_pkg;
       next_write         = 0;
       order_broken       = 0;
       reads.delete();
+      clear_recopies();
     endfunction
 
     // A line taken on nt_wr must be the next read of the page
@@ -301,6 +305,36 @@ package hpf_ref_pkg;
 
     function void clear_hits();
       foreach (line_hits[line]) line_hits[line] = 0;
+      clear_recopies();
+    endfunction
+
+    // A hit marks its line, so the line must be read again after the event,
+    // whether or not its first read had been issued
+    function void clear_recopies();
+      foreach (recopy_hit_ps[line]) begin
+        recopy_hit_ps[line]     = -1;
+        recopy_verdict_ps[line] = -1;
+      end
+    endfunction
+
+    function void owe_recopy(int line, longint sample_ps, longint verdict_ps);
+      recopy_hit_ps[line]     = sample_ps;
+      recopy_verdict_ps[line] = verdict_ps;
+    endfunction
+
+    function void read_again(int line, longint read_ps);
+      if (recopy_hit_ps[line] >= 0 && read_ps > recopy_hit_ps[line]) begin
+        recopy_hit_ps[line]     = -1;
+        recopy_verdict_ps[line] = -1;
+      end
+    endfunction
+
+    // A hit whose verdict shares the notice's edge is not held against it
+    function int recopy_missing();
+      for (int line = 0; line < line_count; line++)
+        if (recopy_hit_ps[line] >= 0 && recopy_verdict_ps[line] < notice_ps)
+          return line;
+      return -1;
     endfunction
 
     function void require_abort(string cause);
@@ -336,6 +370,9 @@ package hpf_ref_pkg;
       end
       if (next_write != reads.size())
         return $sformatf("%0d of %0d reads taken", next_write, reads.size());
+      if (recopy_missing() >= 0)
+        return $sformatf("line %0d hit at %0.3f ns and not read again", recopy_missing(),
+                         real'(recopy_hit_ps[recopy_missing()]) / 1000.0);
       if (order_broken)
         return "lines taken out of read order";
       if (hits_since_request > mark_limit)

@@ -404,6 +404,9 @@ module samoa_hpf_tb;
     return page ^ page_t'(way << 20) ^ page_t'(way << 2);
   endfunction
 
+  // Stimulus only: the slot count of the block as built, to give each slot a page
+  localparam int SLOT_COUNT = 14;
+
   function automatic void push_misses(page_t page, int count);
     repeat (count) miss_script.push_back(line_of(page, rng.below(LINES_PER_PAGE)));
   endfunction
@@ -644,6 +647,7 @@ module samoa_hpf_tb;
       record = record_of(page);
       record.hits++;
       record.add_hit(line);
+      if (record.active()) record.owe_recopy(line, e.sample_ps, mclk_rise_ps);
       if (record.active() && record.request_ps < e.sample_ps) record.hits_since_request++;
       stat_host_hits++;
     end
@@ -933,6 +937,7 @@ module samoa_hpf_tb;
         stat_recopies++;
         if (!record.take_recopy(line))
           fail($sformatf("line %0d of page %07h read again with no hit since its last read", line, page));
+        record.read_again(line, fclk_rise_ps);
       end else begin
         record.read_once[line]     = 1'b1;
         record.first_read_ps[line] = fclk_rise_ps;
@@ -1710,6 +1715,28 @@ module samoa_hpf_tb;
       expect_state(next, PAGE_COMPLETED, 8000, "page after an abort");
     end
     drain();
+
+    // Every line of a page in each slot is marked before its first read, and
+    // each marked line is read exactly once more
+    configure(1, 2, 800, 255);
+    begin
+      page_t sweep [$];
+      for (int i = 0; i < SLOT_COUNT; i++) begin
+        page = fresh_page();
+        sweep.push_back(page);
+        push_misses(page, 2);
+        expect_request(page, 400, "mark sweep");
+      end
+      foreach (sweep[i])
+        for (int line = 0; line < LINES_PER_PAGE; line++) host_push(line_of(sweep[i], line));
+      foreach (sweep[i]) begin
+        expect_state(sweep[i], PAGE_COMPLETED, 12000, "mark sweep");
+        if (pages[sweep[i]].reads.size() != 2 * LINES_PER_PAGE)
+          fail($sformatf("mark sweep: page %07h read %0d lines, expected %0d", sweep[i],
+                         pages[sweep[i]].reads.size(), 2 * LINES_PER_PAGE));
+      end
+    end
+    drain();
     check_statistics();
   endtask
 
@@ -2023,6 +2050,42 @@ module samoa_hpf_tb;
     push_misses(other, 4);
     expect_no_request(other, 800, "decayed page");
 
+    // Epoch held by a scrubber that a one-bank stream starves, in each bank.
+    // Each probe page has one miss at threshold 2, so a second miss promotes
+    // it only if no epoch has passed in between. The early probe shows that
+    // epochs passed, so the late probes, untouched for longer, must not be
+    // promoted either. The late probes are 200 misses apart, so that one of
+    // them comes exactly 16 epochs after its first miss if the epoch were
+    // never held.
+    reg_write(REG_THRESHOLD, 2);
+    for (int bank = 0; bank < 4; bank++) begin
+      page_t stream_page = page_in_set(8, bank, 0);
+      page_t early       = page_in_set(9, bank, 0);
+      page_t late [2];
+      late[0] = page_in_set(10, bank, 0);
+      late[1] = page_in_set(11, bank, 0);
+      push_misses(early, 1);
+      push_misses(late[0], 1);
+      push_misses(late[1], 1);
+      push_misses(stream_page, 1022);
+      push_misses(early, 1);
+      push_misses(stream_page, 2927);
+      push_misses(late[0], 1);
+      push_misses(stream_page, 199);
+      push_misses(late[1], 1);
+      while (miss_script.size() > 0) @(negedge mclk);
+      wait_mclk(100);
+      if (pages.exists(early) && pages[early].state != PAGE_IDLE)
+        note($sformatf("epoch hold, bank %0d: no epoch passed in 1,022 misses, late probes not judged", bank));
+      else
+        foreach (late[i])
+          if (pages.exists(late[i]) && pages[late[i]].state != PAGE_IDLE)
+            fail($sformatf("epoch hold, bank %0d: page %07h promoted by its second miss, %0d misses after its first",
+                           bank, late[i], 3952 + 199 * i));
+      drain();
+    end
+    reg_write(REG_THRESHOLD, 5);
+
     // Hot page whose migration aborted is offered again
     reg_write(REG_EPOCH_LENGTH, 32'hFFFF);
     reg_write(REG_MARK_LIMIT, 0);
@@ -2043,11 +2106,11 @@ module samoa_hpf_tb;
     expect_state(page, PAGE_COMPLETED, 4000, "hot page after its abort");
     drain();
 
-    // Successor follows its predecessor, with two predecessors in each bank
+    // Successor follows its predecessor, with three predecessors in each bank
     reg_write(REG_THRESHOLD, 10);
     reg_write(REG_SUCC_THRESHOLD, 3);
     for (int bank = 0; bank < 4; bank++) begin
-      page_t first [2], second [2];
+      page_t first [3], second [3];
       foreach (first[k]) begin
         first[k]  = page_in_set(4 + k, bank, 0);
         second[k] = fresh_page();
@@ -2146,6 +2209,28 @@ module samoa_hpf_tb;
     reg_write(REG_MARK_LIMIT, 16);
     drain();
 
+    // Each slot in turn reads its page alone. Pages are allocated 180 cycles
+    // apart and wait one long guard, so the earlier slots stay busy until the
+    // last page has its slot, and each page has finished its reads before the
+    // next one starts.
+    grant_latency_min = 2;
+    grant_latency_max = 8;
+    configure(1, 2, 2500);
+    batch.delete();
+    for (int i = 0; i < SLOT_COUNT; i++) begin
+      page = fresh_page();
+      batch.push_back(page);
+      push_misses(page, 2);
+      wait_mclk(180);
+    end
+    foreach (batch[i]) begin
+      expect_state(batch[i], PAGE_COMPLETED, 4000, "page read alone");
+      if (pages[batch[i]].reads.size() != LINES_PER_PAGE)
+        fail($sformatf("page read alone: %07h read %0d lines", batch[i], pages[batch[i]].reads.size()));
+    end
+    configure(1, 4, 16);
+    drain();
+
     // Random refusals under load
     grant_latency_min = 1;
     grant_latency_max = 30;
@@ -2209,7 +2294,7 @@ module samoa_hpf_tb;
     #0.01;
     case (test_name)
       "tag_error": watchdog_ns = 60000.0;
-      "promotion": watchdog_ns = 60000.0;
+      "promotion": watchdog_ns = 100000.0;
       default:     watchdog_ns = 40000.0;
     endcase
     if (!(test_name inside {"workload", "reset_mclk", "reset_hclk", "reset_fclk", "reset_pclk", "races", "tag_error", "registers", "idle", "promotion", "grant", "backpressure"})) begin
