@@ -2,8 +2,8 @@
 .. model_findings.rst -- re-copy protocol model results
 .. ============================================================================
 
-Re-copy Protocol Models
-=======================
+Samoa-HPF protocol models
+=========================
 
 1. Models
 ---------

@@ -20,8 +20,9 @@ copied again. Configuration and statistics are on APB4 (pclk).
 
 The block is one flat level, ``samoa_hpf``, in ASAP7 at 900 MHz. It is planned
 at about 48,000 placed standard cells and 16 SRAM macros. The number of
-migration slots, parameter ``SLOTS``, sets the size most. It is 16 as
-planned, may lie between 8 and 24, and is fixed after the first synthesis.
+migration slots, parameter ``SLOTS``, sets the size most. It was planned at
+16 and may lie between 8 and 24. After the first synthesis it was fixed at 14,
+the count that brings the placed cells nearest 48,000 (runs, sizing record).
 
 What is seen at the ports and registers is specified in Samoa-HPF interface.
 This document specifies how the block is built.
@@ -77,7 +78,7 @@ hpf_successor          mclk       next-page table and confidence                
 hpf_candidate_queue    mclk       eight pages, duplicate filter                 flops                   3,000
 hpf_far_requester      fclk       command FIFO read, credits, tags, flush       flops                   2,000
 hpf_staging            fclk, mclk ring of 128 lines, pointers, issue log        8 x fakeregfile_128x64  5,000
-hpf_near_writer        mclk       near-tier line writes, skid buffer            flops                   3,000
+hpf_near_writer        mclk       near-tier line writes                         flops                   3,000
 hpf_regs               pclk, mclk APB registers, configuration copy, counters   flops                   4,000
 hpf_clock_reset        all        clock muxes, reset synchronizers              flops                   300
 hpf_miss_intake        mclk       miss port and intake queue                    flops                   200
@@ -433,8 +434,9 @@ the page from the slot table, and offers the line on ``nt_wr`` with address
 {page, line}. ``nt_wr_ready`` is sampled by a flop, so the writer learns of a
 transfer one cycle later. It therefore does not offer in two consecutive
 cycles. An offer that is not taken is repeated two cycles later, or withdrawn
-if its slot aborts or the far link flushes. A skid buffer lets the ring read
-continue while an offer waits.
+if its slot aborts or the far link flushes. No skid buffer is needed,
+because at one line per two cycles the ring's read register holds the next
+line while an offer waits.
 
 Each line taken is reported to the slot table, which lowers the slot's
 outstanding count. Lines of an aborting slot are dropped and reported as
@@ -549,8 +551,8 @@ as follows:
 
 1. Each side has a ready flop and sees the other side's ready through a
    synchronizer.
-2. A side that sees the other side's ready fall flushes its pointers to zero,
-   drops its own ready, and waits.
+2. A side that sees the other side's ready fall flushes its pointers to zero
+   and waits, keeping its own ready high.
 3. A side leaving reset or a flush waits until the other side has seen it
    down, and then raises its ready.
 4. Both sides are active when each sees the other ready. A side uses the
@@ -816,3 +818,11 @@ abort) is model-checked with two models, one of the messages and one of the
 slot-table pipeline cycle by cycle. Their scope, what they leave out, their
 findings and the decisions that they forced are given in Samoa-HPF protocol
 models.
+
+10. RTL freeze
+==============
+
+The RTL is frozen from the commit that gated the staging ring, the FIFO
+storage and the configuration copy for idle power, the last change that the
+first routed layout called for. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.
