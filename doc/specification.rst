@@ -513,8 +513,9 @@ Full scan uses 16 chains, balanced to within 2% in length and stitched after
 placement. Chains are ordered by domain, with a lockup latch wherever a chain
 passes from one tree to another. Negative-edge flops, if any, lead their
 chain. No chain ends on the first stage of a synchronizer. The reset
-synchronizers pass the raw reset while ``test_mode`` is high, so that the
-tester drives the resets directly.
+synchronizers hold every synchronized reset released while ``test_mode`` is
+high, so the raw resets reach nothing past their synchronizers in any mode,
+and the resets play no part in shift.
 
 4.2 Crossings
 -------------

@@ -127,15 +127,27 @@ module hpf_regs
   // ==========================================================================
 
   config_t     config_p;
+  logic [1:0]  link_status_m;
   logic [2:0]  status_sync;
   logic [31:0] register_word;
+
+  // The link states are decoded from several join flops, so they are
+  // registered on mclk before they cross, to keep a decode glitch out of the
+  // synchronizer
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      link_status_m <= '0;
+    end else begin
+      link_status_m <= {far_active, host_active};
+    end
+  end
 
   hpf_sync #(
     .WIDTH (3)
   ) u_status_sync (
     .clk   (pclk),
     .rst_n (prst_n),
-    .d     ({far_stopped, far_active, host_active}),
+    .d     ({far_stopped, link_status_m}),
     .q     (status_sync)
   );
 

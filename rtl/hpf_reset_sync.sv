@@ -19,7 +19,8 @@ module hpf_reset_sync (
     end
   end
 
-  // Scan bypass so the tester drives the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  // Held released in test mode, so that no path runs from the raw reset past
+  // the synchronizer and shift needs no reset timing
+  assign rst_n_out = stage[1] | test_mode;
 
 endmodule
