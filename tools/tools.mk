@@ -35,6 +35,9 @@ LAYOUT_RUN    = $(MAKE) -f $(FLOW_HOME)/Makefile \
                   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) \
                   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
 
+# One script in a session of the router, as for the hand-off views
+LAYOUT_SESSION = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -42,6 +45,16 @@ LAYOUT_RUN    = $(MAKE) -f $(FLOW_HOME)/Makefile \
 EQUIV_REF     = $(SYNTH) ref --top samoa_hpf --remove-port scan_out
 EQUIV_RUN     = $(EQUIV) --config
 EQUIV_JOB     = $(PYTHON) tools/eqcheck_job.py
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(call SIM_RUN,FILE_LIST,TOP,SEED): compile and run in four states
+SIM_RUN       = $(SIM) sim --threads 2 -f $(1) --top $(2) --seed $(3)
+# Gate-level runs take the cell models as a library, without their delays.
+SIM_LIBRARY   = -v
+SIM_NETLIST   = -nospecify
 
 # ----------------------------------------------------------------------------
 # Log checks
