@@ -31,9 +31,14 @@ include tools/tools.mk
 
 RTL_FILES    := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files)
 RTL_INCLUDES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) inc)
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
+# The global routing settings are read at the floorplan and kept in the
+# database, so they count as a floorplan input.
+FLOW_SCRIPTS  := flow/floorplan.tcl flow/pdn.tcl flow/global_route.tcl flow/scan_insert.tcl \
+                 flow/scan_stitch.tcl flow/place_checks.tcl flow/config.mk
+CTS_SCRIPTS   := flow/cts.tcl flow/cts_timing.tcl
+ROUTE_SCRIPTS := flow/route.tcl
 
-.PHONY: FORCE model synth floorplan place equiv early check-floorplan check-floorplan-fails bench ci clean
+.PHONY: FORCE model function layout-ci synth floorplan place cts route gds signoff signoff-record handoff picture equiv early check-floorplan check-floorplan-fails bench ci clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -90,6 +95,79 @@ $(PLACED_DEF): $(FLOW_RESULTS)/2_floorplan.odb
 	cat $(FLOW_REPORTS)/3_3_place_checks.rpt
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+FINAL_DIR   = $(FLOW_BUILD)/final
+HANDOFF_DIR = build/handoff
+
+$(STAMPS)/cts.sha256: $(PLACED_DEF) $(CTS_SCRIPTS) FORCE
+	$(content_stamp)
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# The flow's own stages track dates only, so a stage's results are removed
+# before it is run again. A new floorplan removes every later result, so each
+# stage also follows the one before it.
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256 $(PLACED_DEF)
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_*
+	$(LAYOUT_RUN) $(abspath $@)
+	cat $(FLOW_REPORTS)/4_clock_tree.rpt | sed -n '/== summary/,$$p'
+
+$(STAMPS)/route.sha256: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) FORCE
+	$(content_stamp)
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sha256 $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(LAYOUT_RUN) $(abspath $(FLOW_RESULTS)/5_1_grt.odb)
+	$(LAYOUT_RUN) $(abspath $@)
+
+gds: $(FINAL_DIR)/samoa_hpf.gds
+
+$(FINAL_DIR)/samoa_hpf.gds: $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
+	$(LAYOUT_RUN) $(abspath $(FLOW_RESULTS)/6_final.gds)
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.odb $(FINAL_DIR)/samoa_hpf.odb
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/samoa_hpf.def
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/samoa_hpf.v
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+signoff: $(FINAL_DIR)/samoa_hpf.gds
+	$(SIGNOFF) run signoff/samoa_hpf.toml -j $(THREADS)
+
+signoff-record: $(FINAL_DIR)/samoa_hpf.gds
+	$(SIGNOFF) run signoff/samoa_hpf.toml -j $(THREADS) --record
+
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift
+
+# Timing views come one corner to a session, from constraints without the
+# drivers of the slow library, so no view takes another corner's delays.
+handoff: $(FINAL_DIR)/samoa_hpf.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/samoa_hpf.gds $(FINAL_DIR)/samoa_hpf.v $(HANDOFF_DIR)/
+	$(foreach mode,$(HANDOFF_MODES),cp constraints/samoa_hpf_$(mode).sdc $(HANDOFF_DIR)/samoa_hpf_$(mode).sdc;)
+	grep -v set_driving_cell constraints/samoa_hpf_func.sdc > $(HANDOFF_DIR)/view_func.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	    FINAL_DIR=$(abspath $(FINAL_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(corner) \
+	    $(LAYOUT_SESSION) flow/handoff.tcl > $(HANDOFF_DIR)/view_$(corner).log 2>&1 || exit 1;)
+	rm $(HANDOFF_DIR)/view_func.sdc
+	ls -l $(HANDOFF_DIR)
+
+# A small picture of the routed block for the README
+picture: $(FINAL_DIR)/samoa_hpf.gds
+	FINAL_DIR=$(abspath $(FINAL_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(abspath runs/layout.png) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -115,7 +193,17 @@ early: $(PLACED_DEF)
 bench:
 	$(SIGNOFF) run signoff/samoa_hpf.toml --only lock,design,bench
 
-ci: check-tools check-floorplan-fails place check-floorplan equiv early bench
+# Bench, coverage and mutants, in a folder of their own so that they can run
+# beside the layout
+FUNCTION_CORES ?= 6
+
+function:
+	$(SIGNOFF) run signoff/samoa_hpf.toml --only lock,design,bench,coverage,mutants \
+	    -j $(FUNCTION_CORES) --out build/signoff/function
+
+layout-ci: check-floorplan-fails place check-floorplan equiv early
+
+ci: check-tools function layout-ci
 
 # Protocol models, outside CI (about ten minutes on four threads)
 model:
@@ -125,3 +213,206 @@ clean:
 	rm -rf $(FLOW_BUILD)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Target checks
+# ----------------------------------------------------------------------------
+
+# Targets that sign-off does not measure, on the final layout. Each check has
+# a twin that runs it on a small bad input from tests/cases and must see it
+# fail. Point FINAL_ODB, FINAL_DEF and FINAL_NET at another stage, with
+# CHECK_SPEF=placement, to look at a layout before routing.
+
+.PHONY: check-targets check-targets-fails check-clock-tree check-clock-tree-fails check-hold-buffers \
+        check-hold-buffers-fails check-idle-power check-idle-power-fails check-vt-mix check-vt-mix-fails \
+        check-outline check-outline-fails check-xcheck check-xcheck-fails check-scan-flush check-scan-flush-fails
+
+CHECKS_DIR    = build/scratch_checks
+FINAL_ODB    ?= $(FLOW_BUILD)/final/samoa_hpf.odb
+FINAL_DEF    ?= $(FLOW_BUILD)/final/samoa_hpf.def
+FINAL_NET    ?= $(FLOW_BUILD)/final/samoa_hpf.v
+CHECK_SPEF   ?= $(CHECKS_DIR)/$(basename $(notdir $(FINAL_ODB))).spef
+CHECK_THREADS = 3
+LAYOUT_TCL    = $(PNR) -exit -no_init -threads $(CHECK_THREADS)
+MODES         = func shift
+MACRO_NAMES   = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+MACRO_MODELS  = $(foreach macro,$(MACRO_NAMES),rtl/models/$(macro).sv)
+CELL_MODELS   = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+TARGET_CHECKS = check-clock-tree check-hold-buffers check-idle-power check-vt-mix check-outline \
+                check-xcheck check-scan-flush
+
+# Every check runs, and the misses are listed together at the end.
+check-targets:
+	@failed=""; \
+	for target in $(TARGET_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "TARGET CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "TARGET CHECKS PASSED"
+
+check-targets-fails: $(addsuffix -fails,$(TARGET_CHECKS))
+
+# $(call expect_miss,COMMAND,LOG,PATTERN): the command fails, for the reason given
+define expect_miss
+	@mkdir -p $(CHECKS_DIR)/cases
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "expected a miss: $(1)"; exit 1; fi
+	@grep -m 5 -E '$(3)' $(2) || { cat $(2); echo "failed for another reason than $(3)"; exit 1; }
+endef
+
+# The timer's progress lines are not shown
+TIMER_QUIET = grep -v -E '^read |^generated-by|^\[(INFO|WARNING) (STA|ODB|EST|LPN)-'
+
+# The kit's models are RVT only. A copy of the netlist names every cell by its
+# RVT twin, which has the same function, for simulation alone.
+# $(call sim_netlist,NETLIST,COPY)
+define sim_netlist
+	@mkdir -p $(dir $(2))
+	test -s $(1) || { echo "missing netlist $(1)"; exit 1; }
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# $(call sim_file_list,LIST,SOURCES): the cell models are a library
+define sim_file_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(foreach model,$(CELL_MODELS),'$(SIM_LIBRARY) $(model)') $(2) > $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold, from the extracted layout
+# ----------------------------------------------------------------------------
+
+TIMING_ENV = CHECK_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM CHECK_MACROS="$(MACRO_NAMES)" \
+             CHECK_RC=$(PLATFORM_DIR)/setRC.tcl
+
+# The layout is extracted once and its SPEF serves all three corners, because
+# the kit gives one set of extraction rules.
+$(CHECKS_DIR)/$(basename $(notdir $(FINAL_ODB))).spef: $(wildcard $(FINAL_ODB))
+	@mkdir -p $(@D)
+	CHECK_DB=$(FINAL_ODB) CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_SPEF=$@ \
+	    $(LAYOUT_TCL) scripts/extract_parasitics.tcl > $(CHECKS_DIR)/extract.log 2>&1 \
+	    || { $(TIMER_QUIET) $(CHECKS_DIR)/extract.log | tail -20; rm -f $@; exit 1; }
+	@grep -E '^(Routed|NOTE)' $(CHECKS_DIR)/extract.log
+
+check-clock-tree: $(filter-out placement,$(CHECK_SPEF))
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in $(MODES); do \
+	    $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
+	        $(LAYOUT_TCL) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$mode.log 2>&1 || status=1; \
+	    $(TIMER_QUIET) $(CHECKS_DIR)/clock_tree_$$mode.log; \
+	done; \
+	exit $$status
+
+check-clock-tree-fails:
+	$(call expect_miss,$(TIMING_ENV) CHECK_DB=tests/cases/timing_bad.def \
+	    CHECK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+	    CHECK_SDC=tests/cases/timing_bad.sdc CHECK_SPEF=tests/cases/timing_bad.spef \
+	    $(LAYOUT_TCL) scripts/check_clock_tree.tcl,$(CHECKS_DIR)/cases/clock_tree.log,MISS insertion.*skew)
+
+# Buffers that are new since placement are listed beside the hold buffers.
+check-hold-buffers: $(filter-out placement,$(CHECK_SPEF))
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in $(MODES); do \
+	    $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
+	        CHECK_MODE=$$mode CHECK_PLACED_DEF=$(PLACED_DEF) \
+	        $(LAYOUT_TCL) scripts/check_hold_buffers.tcl > $(CHECKS_DIR)/hold_$$mode.log 2>&1 || status=1; \
+	    $(TIMER_QUIET) $(CHECKS_DIR)/hold_$$mode.log; \
+	done; \
+	echo "Hold slack by mode and corner"; \
+	grep -h -E '^  (Mode|func|shift) ' $(addprefix $(CHECKS_DIR)/hold_,$(addsuffix .log,$(MODES))) | awk '/^  Mode/ && seen++ { next } 1'; \
+	exit $$status
+
+check-hold-buffers-fails:
+	$(call expect_miss,$(TIMING_ENV) CHECK_DB=tests/cases/timing_bad.def \
+	    CHECK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+	    CHECK_SDC=tests/cases/timing_bad.sdc CHECK_SPEF=tests/cases/timing_bad.spef CHECK_MODE=func \
+	    CHECK_PLACED_DEF=tests/cases/timing_bad.def \
+	    $(LAYOUT_TCL) scripts/check_hold_buffers.tcl,$(CHECKS_DIR)/cases/hold.log,MISS  hold buffer area)
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+POWER_DIR = $(CHECKS_DIR)/power
+
+check-idle-power: $(filter-out placement,$(CHECK_SPEF))
+	$(call sim_netlist,$(FINAL_NET),$(POWER_DIR)/netlist.v)
+	$(call sim_file_list,$(POWER_DIR)/files.f,$(SIM_NETLIST) $(MACRO_MODELS) $(POWER_DIR)/netlist.v \
+	    tb/hpf_ref_pkg.sv tb/samoa_hpf_tb.sv tests/power/hpf_power_harness.sv)
+	rm -f $(POWER_DIR)/activity.vcd
+	$(call SIM_RUN,$(POWER_DIR)/files.f,hpf_power_harness,1) +test=workload +vcd=$(POWER_DIR)/activity.vcd \
+	    > $(POWER_DIR)/sim.log 2>&1 || { tail -20 $(POWER_DIR)/sim.log; exit 1; }
+	grep '^WINDOW' $(POWER_DIR)/sim.log
+	@windows="$$(awk '/^WINDOW/ { printf "%s %s %s ", $$2, $$3, $$4 }' $(POWER_DIR)/sim.log)"; \
+	$(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_func.sdc \
+	    CHECK_VCD=$(POWER_DIR)/activity.vcd CHECK_VCD_SCOPE=hpf_power_harness/bench/dut CHECK_WINDOWS="$$windows" \
+	    $(LAYOUT_TCL) scripts/check_idle_power.tcl > $(POWER_DIR)/power.log 2>&1; \
+	status=$$?; $(TIMER_QUIET) $(POWER_DIR)/power.log; exit $$status
+
+check-idle-power-fails:
+	$(call expect_miss,$(TIMING_ENV) CHECK_DB=tests/cases/timing_bad.def \
+	    CHECK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+	    CHECK_SDC=tests/cases/timing_bad.sdc CHECK_SPEF=tests/cases/timing_bad.spef \
+	    CHECK_VCD=tests/cases/power_bad.vcd CHECK_VCD_SCOPE=power_bad/dut CHECK_WINDOWS="load 0 2000 idle 2000 4000" \
+	    $(LAYOUT_TCL) scripts/check_idle_power.tcl,$(CHECKS_DIR)/cases/power.log,Idle standard-cell power: [0-9.]+%)
+
+# ----------------------------------------------------------------------------
+# Threshold mix and outline
+# ----------------------------------------------------------------------------
+
+check-vt-mix:
+	$(PYTHON) scripts/check_vt_mix $(FINAL_DEF)
+
+check-vt-mix-fails:
+	$(call expect_miss,$(PYTHON) scripts/check_vt_mix tests/cases/vt_mix_bad.def,$(CHECKS_DIR)/cases/vt_mix.log,SLVT [0-9.]+% of cells)
+
+check-outline:
+	$(PYTHON) scripts/check_outline $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS))
+
+check-outline-fails:
+	$(call expect_miss,$(PYTHON) scripts/check_outline tests/cases/outline_bad.def $(addprefix --lef ,$(LAYOUT_LEFS)),\
+	    $(CHECKS_DIR)/cases/outline.log,aspect 1.000 outside)
+
+# ----------------------------------------------------------------------------
+# Four-state and scan simulations
+# ----------------------------------------------------------------------------
+
+XCHECK_DIR = $(CHECKS_DIR)/xcheck
+
+# $(call run_xcheck,NAME,DESIGN_SOURCES)
+define run_xcheck
+	$(call sim_file_list,$(XCHECK_DIR)/$(1).f,$(2) $(MACRO_MODELS) tests/xcheck/hpf_xcheck_tb.sv)
+	$(call SIM_RUN,$(XCHECK_DIR)/$(1).f,hpf_xcheck_tb,1) > $(XCHECK_DIR)/$(1).log 2>&1 \
+	    || { grep -E 'error|ERROR' $(XCHECK_DIR)/$(1).log | head -20; exit 1; }
+	grep '^XCHECK PASS' $(XCHECK_DIR)/$(1).log | sed 's/^/$(1): /'
+endef
+
+check-xcheck:
+	$(call run_xcheck,rtl,$(RTL_FILES))
+	$(call sim_netlist,$(SYNTH_DIR)/samoa_hpf.v,$(XCHECK_DIR)/netlist.v)
+	$(call run_xcheck,netlist,$(SIM_NETLIST) $(XCHECK_DIR)/netlist.v)
+
+check-xcheck-fails:
+	$(call sim_file_list,$(CHECKS_DIR)/cases/xcheck.f,tests/cases/xcheck_bad.sv tests/xcheck/hpf_xcheck_tb.sv)
+	$(call expect_miss,$(call SIM_RUN,$(CHECKS_DIR)/cases/xcheck.f,hpf_xcheck_tb,1),$(CHECKS_DIR)/cases/xcheck.log,apb_pready is x)
+
+SCAN_DIR = $(CHECKS_DIR)/scan_flush
+
+# Every scan flop of the netlist must be found in exactly one chain.
+check-scan-flush:
+	$(call sim_netlist,$(FINAL_NET),$(SCAN_DIR)/netlist.v)
+	$(call sim_file_list,$(SCAN_DIR)/files.f,$(SIM_NETLIST) $(MACRO_MODELS) $(SCAN_DIR)/netlist.v \
+	    tests/scan_flush/hpf_scan_flush_tb.sv)
+	flops=$$(grep -c -E '^\s*SDF[HL]x' $(FINAL_NET)); \
+	$(call SIM_RUN,$(SCAN_DIR)/files.f,hpf_scan_flush_tb,1) +scan_flops=$$flops > $(SCAN_DIR)/sim.log 2>&1; \
+	status=$$?; grep -E '^chain|SCAN FLUSH|rror' $(SCAN_DIR)/sim.log; \
+	test $$status -eq 0 && grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/sim.log
+
+check-scan-flush-fails:
+	$(call sim_file_list,$(CHECKS_DIR)/cases/scan_flush.f,$(SIM_NETLIST) tests/cases/scan_flush_bad.sv \
+	    tests/scan_flush/hpf_scan_flush_tb.sv)
+	$(call expect_miss,$(call SIM_RUN,$(CHECKS_DIR)/cases/scan_flush.f,hpf_scan_flush_tb,1) +scan_flops=32,\
+	    $(CHECKS_DIR)/cases/scan_flush.log,chain 5: the pattern never reached)

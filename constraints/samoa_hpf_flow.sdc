@@ -12,6 +12,7 @@
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_clk]
+unset_case_analysis [get_ports {scan_in[*]}]
 
 # ----------------------------------------------------------------------------
 # Clocks

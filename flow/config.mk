@@ -67,8 +67,33 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/place_checks.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_timing.tcl
+
+# SLVT BUFx12 throughout, and leaves that may drive up to a 60 ps edge at the
+# slow corner (about 45 ps at typical), keep the insertion delay under 350 ps
+# with two gate levels in the gated branches. The skew bound keeps the builder
+# from spending skew on data paths.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -max_slew 60 -max_skew 50
+
+# Timing is repaired in the hook, after the SDC is read again on the built
+# tree. The flow clears SDC_FILE after synthesis, so the hook gets its own
+# copy of the name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE       := $(SDC_FILE)
+
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl

@@ -42,6 +42,14 @@ proc grid_y {y} {
     return [format %.3f [expr {$core_y + floor($y / $row_h + 1e-6) * $row_h}]]
 }
 
+# The same for a macro with M4 pins: these must also lie on the M4 tracks
+# (0.048 um pitch from 0.012), or the router finds no access to them. Rows and
+# tracks meet every 2.16 um, and the core starts on such a point.
+proc macro_y {y} {
+    variable core_y
+    return [format %.3f [expr {$core_y + floor($y / 2.16 + 1e-6) * 2.16}]]
+}
+
 # Macros of one master, ordered by the index in their instance name
 proc macros_of {master} {
     set found {}
@@ -78,35 +86,51 @@ if {[llength $hotness] != 4 || [llength $successor] != 4 || [llength $staging] !
 # ----------------------------------------------------------------------------
 
 # Two back-to-back pairs: the even bank at R0 with its pins west, the odd bank
-# at MY with its pins east. Three 11 um channels face the pin edges.
+# at MY with its pins east. Three 11 um channels face the pin edges. The two
+# banks of a pair stand 0.216 um apart, because at 0.02 um their M4
+# obstructions broke the spacing rule.
 set channel     11.0
 set ram_w       16.72
 set hotness_h   84.0
 set successor_h 42.0
 
-set pair_x [list $channel [expr {2 * $channel + 2 * $ram_w + 0.04}]]
-set hotness_y   [expr {[grid_y [expr {$core_h - $hotness_h}]] - $core_y}]
-set successor_y [expr {[grid_y [expr {$hotness_y - $successor_h}]] - $core_y}]
+set pair_x [list $channel [expr {2 * $channel + 2 * $ram_w + 0.44}]]
+set hotness_y   [expr {[macro_y [expr {$core_h - $hotness_h}]] - $core_y}]
+set successor_y [expr {[macro_y [expr {$hotness_y - $successor_h}]] - $core_y}]
 
 foreach pair {0 1} {
     set left_x  [lindex $pair_x $pair]
-    set right_x [expr {$left_x + $ram_w + 0.02}]
+    set right_x [expr {$left_x + $ram_w + 0.216}]
     foreach {bank x orientation} [list [expr {2 * $pair}] $left_x R0 [expr {2 * $pair + 1}] $right_x MY] {
-        place_fixed [lindex $hotness $bank]   [grid_x $x] [grid_y $hotness_y]   $orientation
-        place_fixed [lindex $successor $bank] [grid_x $x] [grid_y $successor_y] $orientation
+        place_fixed [lindex $hotness $bank]   [grid_x $x] [macro_y $hotness_y]   $orientation
+        place_fixed [lindex $successor $bank] [grid_x $x] [macro_y $successor_y] $orientation
     }
 }
 
 # Pin edges of two macros face each channel, so half of it is kept for their
-# wires and buffers.
-set column_y [expr {[grid_y $successor_y] - 1.0}]
+# wires and buffers. Each blockage stops 1.5 um short of the macros and the
+# core edge, where the end caps of the rows stand. The blockages steer global
+# placement only and are removed after it (place_checks.tcl).
+set row_end    1.5
+set column_y   [expr {[macro_y $successor_y] - 1.0}]
 set column_top [expr {$core_y + $core_h}]
-set left_edge  [expr {$core_x + [lindex $pair_x 0] - $channel}]
-create_blockage -region [list $left_edge $column_y [expr {$left_edge + $channel - 1.0}] $column_top] -max_density 50
-set middle [expr {$core_x + [lindex $pair_x 0] + 2 * $ram_w + 1.0}]
-create_blockage -region [list $middle $column_y [expr {$middle + $channel - 2.0}] $column_top] -max_density 50
-set right_edge [expr {$core_x + [lindex $pair_x 1] + 2 * $ram_w + 1.0}]
-create_blockage -region [list $right_edge $column_y [expr {$right_edge + $channel - 1.0}] $column_top] -max_density 50
+
+set bank_edges {}
+foreach inst $hotness {
+    set box [$inst getBBox]
+    lappend bank_edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set bank_edges [lsort -real -index 0 $bank_edges]
+
+set channels [list \
+    [list $core_x [lindex $bank_edges 0 0]] \
+    [list [lindex $bank_edges 1 1] [lindex $bank_edges 2 0]] \
+    [list [lindex $bank_edges 3 1] [expr {[lindex $bank_edges 3 1] + $channel}]]]
+
+foreach span $channels {
+    lassign $span west east
+    create_blockage -region [list [expr {$west + $row_end}] $column_y [expr {$east - $row_end}] $column_top] -max_density 50
+}
 
 # ----------------------------------------------------------------------------
 # Staging ring, south band
@@ -119,9 +143,17 @@ set slice_channel 11.64
 set regfile_w     8.36
 set regfile_h     33.6
 
+# The slices' pins are 24 nm squares on the west edge, 24 nm from the M4
+# supply bars inside the macro. Where an M3 track runs through a pin, the
+# router drops a via on it and leaves spacing and end-of-line faults against
+# the bars (about 300 a slice). Every slice therefore keeps the same offset
+# from the sites and the M3 and M5 tracks, which repeat every 0.432 um: 0.378,
+# the offset of the slice that routed with the fewest faults in the first
+# trial.
 for {set slice 0} {$slice < 8} {incr slice} {
-    set x [expr {$slice_channel + $slice * $slice_pitch}]
-    place_fixed [lindex $staging $slice] [grid_x $x] [grid_y 0] R0
+    set x [expr {$core_x + $slice_channel + $slice * $slice_pitch}]
+    set x [format %.3f [expr {floor(($x - 0.378) / 0.432 + 1e-6) * 0.432 + 0.378}]]
+    place_fixed [lindex $staging $slice] $x [grid_y 0] R0
 }
 
 # ----------------------------------------------------------------------------
@@ -147,16 +179,23 @@ set half_h [format %.3f [expr {$die_h / 2}]]
 set east60 [format %.3f [expr {$die_w - 60.0}]]
 
 # West, northern half: misses, completions, grant and verdicts on mclk
-set_io_pin_constraint -region left:$half_h-$die_h -pin_names [ports_like {mclk mrst_n miss_* nt_done_* nt_req_* nt_gnt_* vd_*}]
+set_io_pin_constraint -region left:$half_h-$die_h -pin_names [ports_like {mrst_n miss_* nt_done_* nt_req_* nt_gnt_* vd_*}]
 
 # West, southern half: near-tier line writes
 set_io_pin_constraint -region left:0-$half_h -pin_names [ports_like {nt_wr_*}]
 set_io_pin_constraint -group -order -pin_names [ports_like {nt_wr_data*}]
 
 # East: far-tier requests and control north, read data south
-set_io_pin_constraint -region right:$half_h-$die_h -pin_names [ports_like {fclk frst_n far_req_* far_credit far_rsp_valid far_rsp_tag*}]
+set_io_pin_constraint -region right:$half_h-$die_h -pin_names [ports_like {frst_n far_req_* far_credit far_rsp_valid far_rsp_tag*}]
 set_io_pin_constraint -region right:0-$half_h -pin_names [ports_like {far_rsp_data*}]
 set_io_pin_constraint -group -order -pin_names [ports_like {far_rsp_data*}]
+
+# mclk and fclk enter at the southern end of their halves, the nearest
+# point to the middle of their trees. At the corner of the die, mclk took
+# 140 ps to reach its clock mux.
+set clock_band [format %.3f [expr {$half_h + 4.0}]]
+set_io_pin_constraint -region left:$half_h-$clock_band -pin_names mclk
+set_io_pin_constraint -region right:$half_h-$clock_band -pin_names fclk
 
 # North, eastern 60 um: host events and APB
 set_io_pin_constraint -region top:$east60-$die_w -pin_names [ports_like {hclk hrst_n host_* pclk presetn apb_*}]

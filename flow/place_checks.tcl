@@ -20,6 +20,14 @@ global_connect
 write_def $prefix.def
 write_verilog -remove_cells {TAPCELL*} $prefix.v
 
+# The channel blockages have done their work. The detailed placer takes a
+# partial blockage as a full one and pushed about 2,800 cells out of the
+# channels, up to 120 um, and a soft partial blockage cannot be written to
+# DEF. They are therefore removed once the placed views are written.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 set out [open $report w]
 
 # ----------------------------------------------------------------------------

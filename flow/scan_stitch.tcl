@@ -354,7 +354,9 @@ foreach members $chains {
 proc drive_group {master name loads} {
     variable block
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # A net may not share its buffer's name, or the written netlist declares
+    # one name twice.
+    set net [odb::dbNet_create $block "${name}_y"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0

@@ -23,6 +23,22 @@ r01      16    placed    +8.2           +241.5       +437.0 0     --     0.0997 
 r02-12   12    placed    +29.6          +298.4       +523.3 0     --     not recorded    --      17,451 (53%)
 r02-08   8     placed    -32.7          +261.0       +528.7 --    --     not recorded    --      16,883 (51%)
 r03      14    placed    +79.0          +276.3       +491.5 0     --     0.0984          --      17,743 (54%)
+r04      14    tree      +71.5          +241.2       +525.4 0     +0.2   --              --      7,954
+r05      14    tree      +57.2          +237.3       +355.7 0     +15.0  --              --      7,766
+r06      14    tree      +29.4          +249.2       +467.9 0     +15.0  no pin access   --      7,595
+r07      14    routed    +76.5          +238.7       +396.5 0     +15.1  32 edges        1,022   7,593
+r08      14    routed    +81.7          +157.3       +477.1 0     +15.1  48 edges        2,514   7,620
+r09      14    GDS       +57.9          +214.0       +357.9 0     +15.0  1 edge          0       7,642
+r10      14    GDS       +57.8          +214.0       +352.5 0     +15.0  1 edge          0       7,642
+r11      14    GDS       +122.5         +164.1       +474.7 0     +15.0  0               0       7,650
+r12      14    GDS       +122.5         +164.1       +474.7 0     +15.0  0               0       7,650
+r13      14    routed    -215.9         -54.3        +601.6 <0    -289.1 0               0       7,943
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 
-The records of these runs are in ``sizing.rst``.
+The records of r01 to r03 are in ``sizing.rst``, of r04 to r06 in
+``clock_tree.rst`` and of r07 on in ``routing.rst``. From r04 on, slack is
+that after the timing repair that follows the clock tree (r04 to r06) or
+global routing (r07 on), hold is the worst over the slow and fast corners,
+overflow is that of global routing, DRC is the detailed router's fault count,
+and area is the standard-cell area without taps after the clock tree's
+repair.

@@ -1,0 +1,99 @@
+# ============================================================================
+# cts_timing.tcl -- port budgets on the built tree, timing repair
+# ============================================================================
+
+namespace eval samoa_cts_timing {
+
+variable block  [ord::get_db_block]
+variable report $::env(REPORTS_DIR)/4_clock_tree.rpt
+
+proc cell_area {pattern} {
+    variable block
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match "TAPCELL*" [$master getName]]} continue
+        if {![string match $pattern [$inst getName]]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr count
+    }
+    return [list $count $area]
+}
+
+proc tree_report {title} {
+    variable report
+    set out [open $report a]
+    puts $out "== $title"
+    foreach scene {slow fast} {
+        foreach clock [all_clocks] {
+            with_output_to_variable latency { report_clock_latency -clocks $clock -scenes $scene -digits 1 }
+            with_output_to_variable skew    { report_clock_skew -setup -clocks $clock -scenes $scene -digits 1 }
+            puts $out "-- [get_name $clock] $scene"
+            puts $out [string trim $latency]
+            puts $out [string trim $skew]
+        }
+    }
+    close $out
+}
+
+set handle [open $report w]
+close $handle
+
+tree_report "tree as built"
+
+# ----------------------------------------------------------------------------
+# Constraints on the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+lassign [cell_area "*"] cells_before area_before
+
+repair_timing_helper
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+tree_report "after repair"
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+lassign [cell_area "*"]     cells_after area_after
+lassign [cell_area "hold*"] hold_count hold_area
+
+set out [open $report a]
+puts $out "== summary"
+puts $out [format "standard cells      %7d  %9.1f um2 (before repair %d, %.1f um2)" $cells_after $area_after $cells_before $area_before]
+puts $out [format "hold buffers        %7d  %9.1f um2  %5.2f%% of standard-cell area" $hold_count $hold_area [expr {100.0 * $hold_area / $area_after}]]
+foreach scene {slow fast} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        with_output_to_variable setup { report_checks -path_group $name -scenes $scene -path_delay max -format end -group_path_count 1 }
+        with_output_to_variable hold  { report_checks -path_group $name -scenes $scene -path_delay min -format end -group_path_count 1 }
+        set setup_slack -
+        set hold_slack  -
+        regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $setup -> setup_slack
+        regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $hold  -> hold_slack
+        puts $out [format "%-5s %-9s setup %9s ps  hold %9s ps" $scene $name $setup_slack $hold_slack]
+    }
+}
+close $out
+
+}
