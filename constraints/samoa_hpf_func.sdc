@@ -120,12 +120,10 @@ set_output_delay {*}$outside -min 0    $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# scan_en is low in this mode, so the chains carry no data between the scan
-# ports and the flops. The ports are bounded by one shift period rather than
-# cut, so they stay constrained.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# No hold check on an idle scan input.
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# The tester holds the scan inputs low outside shift, so the first flop of
+# each chain sees a constant in this mode. A hold cut here would also hide the
+# shift-mode hold paths from the flow's repair, which reads this file first.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # The scan outputs are bounded as the scan inputs are.
 set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]

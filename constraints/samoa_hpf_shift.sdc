@@ -27,6 +27,10 @@ set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are held low by the tester during shift.
 set_case_analysis 0 [get_ports {mclk hclk fclk pclk}]
 
+# The tester holds every reset released through shift, and test_mode holds
+# the synchronized resets released, so no reset takes part in this mode.
+set_case_analysis 1 [get_ports {mrst_n hrst_n frst_n presetn}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
@@ -60,7 +64,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 set scan_inputs [get_ports {scan_in[*]}]
-set held_inputs [get_ports {mrst_n hrst_n frst_n presetn miss_valid miss_addr[*] nt_wr_ready nt_gnt_valid nt_gnt_ok host_ev_valid host_ev_type host_ev_id[*] host_ev_addr[*] far_credit far_rsp_valid far_rsp_tag[*] far_rsp_data[*] apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set held_inputs [get_ports {miss_valid miss_addr[*] nt_wr_ready nt_gnt_valid nt_gnt_ok host_ev_valid host_ev_type host_ev_id[*] host_ev_addr[*] far_credit far_rsp_valid far_rsp_tag[*] far_rsp_data[*] apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 
 set_input_delay  {*}$outside -max 5000 $scan_inputs
 set_input_delay  {*}$outside -min 0    $scan_inputs
