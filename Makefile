@@ -139,8 +139,12 @@ $(FINAL_DIR)/samoa_hpf.gds: $(FLOW_RESULTS)/5_route.odb
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
+# The whole sign-off, then the project's own target checks; both always run
 signoff: $(FINAL_DIR)/samoa_hpf.gds
-	$(SIGNOFF) run signoff/samoa_hpf.toml -j $(THREADS)
+	@status=0; \
+	$(SIGNOFF) run signoff/samoa_hpf.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	exit $$status
 
 signoff-record: $(FINAL_DIR)/samoa_hpf.gds
 	$(SIGNOFF) run signoff/samoa_hpf.toml -j $(THREADS) --record
