@@ -105,7 +105,8 @@ reason = "pclk reset synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_command_fifo.rd_gray", "u_command_fifo.wr_gray", "u_ordering.gen_lane[*].u_fifo.rd_gray", "u_ordering.gen_lane[*].u_fifo.wr_gray", "u_ordering.dropped_gray", "u_staging.write_gray"]
-reason = "Gray-coded pointers of the command FIFO, the host event FIFO lanes and the staging ring, and the Gray count of dropped host events"
+gated_by = ["u_far_join.b_state", "u_far_join.u_b_seen.q"]
+reason = "Gray-coded pointers of the command FIFO, the host event FIFO lanes and the staging ring, and the Gray count of dropped host events; the staging ring's pointer synchronizer is cleared while the far link is down, so that no stale pointer survives a flush"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,12 +116,13 @@ reason = "link join handshakes of the far tier, the host FIFO and the configurat
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.config_request", "u_regs.statistic_request_toggle", "u_regs.config_acknowledge", "u_regs.statistic_acknowledge"]
-reason = "request and acknowledge toggles of the configuration and statistics handshakes between pclk and mclk"
+gated_by = ["u_regs.u_config_join.a_state", "u_regs.u_config_join.u_a_seen.q"]
+reason = "request and acknowledge toggles of the configuration and statistics handshakes between pclk and mclk; the acknowledge synchronizer is cleared while the configuration link is down, so that a toggle from before a reset is never taken"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_far_join.b_state", "u_ordering.u_host_join.b_state", "u_far_requester.stopped"]
-reason = "link states and the far requester's stop, read as status bits on pclk and mclk"
+from   = ["u_regs.link_status_m", "u_far_requester.stopped"]
+reason = "link states, registered on mclk, and the far requester's stop, read as status bits on pclk"
 
 # Data held under a synchronized request or pointer
 [[crossing]]
