@@ -5,10 +5,14 @@
 include = "signoff/samoa_hpf.limits.toml"
 design  = "design.json"
 
+# The layout's build folder; -D flow=FOLDER judges another run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/samoa_hpf.v"
-def   = "build/flow/final/samoa_hpf.def"
-gds   = "build/flow/final/samoa_hpf.gds"
+synth = "$flow/synth/samoa_hpf.v"
+def   = "$flow/final/samoa_hpf.def"
+gds   = "$flow/final/samoa_hpf.gds"
 
 # Modes
 [[mode]]
