@@ -48,11 +48,11 @@ corners in die coordinates, as placed by ``flow/floorplan.tcl``.
 ==========================================  ==================  ======  =========  =========
 Instance                                    Master              Orient  x (um)     y (um)
 ==========================================  ==================  ======  =========  =========
-``u_hotness/gen_bank[0].u_ram/u_macro``     fakeram_256x128     R0      13.122     123.930
-``u_hotness/gen_bank[1].u_ram/u_macro``     fakeram_256x128     MY      29.862     123.930
-``u_hotness/gen_bank[2].u_ram/u_macro``     fakeram_256x128     R0      57.618     123.930
-``u_hotness/gen_bank[3].u_ram/u_macro``     fakeram_256x128     MY      74.358     123.930
-``u_successor/gen_bank[k].u_ram/u_macro``   fakeram_256x64      as k    as k       81.810
+``u_hotness/gen_bank[0].u_ram/u_macro``     fakeram_256x128     R0      13.122     123.120
+``u_hotness/gen_bank[1].u_ram/u_macro``     fakeram_256x128     MY      30.078     123.120
+``u_hotness/gen_bank[2].u_ram/u_macro``     fakeram_256x128     R0      57.996     123.120
+``u_hotness/gen_bank[3].u_ram/u_macro``     fakeram_256x128     MY      74.952     123.120
+``u_successor/gen_bank[k].u_ram/u_macro``   fakeram_256x64      as k    as k       79.920
 ``u_staging/gen_slice[k].u_ram/u_macro``    fakeregfile_128x64  R0      see 2.2    2.160
 ==========================================  ==================  ======  =========  =========
 
@@ -63,7 +63,10 @@ The lookup is a column about 100 um wide and 126 um tall in the north-west
 corner. The hotness banks stand in two back-to-back pairs along the north edge
 of the core, and each successor bank stands directly under the hotness bank of
 the same index. All pins of these macros lie on one long edge (M4), so the even
-bank of a pair (R0) faces west and the odd bank (MY) faces east.
+bank of a pair (R0) faces west and the odd bank (MY) faces east. The banks
+stand on multiples of 2.16 um in y, where the rows and the M4 tracks meet, so
+that every pin lies on a track, and the banks of a pair stand 0.216 um apart,
+so that their M4 obstructions keep the spacing rule.
 
 The three channels of the column are listed below. Each faces the pin edges of
 two hotness and two successor banks.
@@ -77,8 +80,10 @@ East           91.078 - 102.1   11.0          banks 3, east edges
 =============  ===============  ============  ====================================
 
 A partial placement blockage of 50% covers each channel over the height of the
-column, so that half of it stays free for the 270 wires and their buffers at
-each pin edge.
+column during global placement, so that half of it stays free for the 270
+wires and their buffers at each pin edge. The blockages start 1.5 um clear of
+the macros and are lifted after global placement, because the detailed placer
+takes a partial blockage as a full one and would empty the channels.
 
 2.2 Staging ring
 ----------------
@@ -87,8 +92,10 @@ The staging ring is one row of eight bit-sliced macros along the south edge of
 the core, slice k holding bits [64k+63:64k]. The slices stand on a 20 um pitch
 with an 11.6 um channel on the west side of each, which faces its pins and
 holds that slice's fclk write registers and mclk read registers. Slice k is
-placed at x = 2.16 + 11.61 + 20k um, rounded down to the site grid, so the
-last slice ends 0.17 um inside the east edge of the core.
+placed near x = 2.16 + 11.61 + 20k um, on the point of a 0.432 um lattice
+0.378 um from the sites and the M3 and M5 tracks. At other offsets an M3
+track ran through the slice's pins beside its supply bars, and detailed
+routing left hundreds of faults at each such slice (runs, routing record).
 
 3. Pin plan
 ===========
@@ -116,6 +123,11 @@ The read data of the staging ring (``far_rsp_data``) and the near-tier line
 (``nt_wr_data``) are grouped in slice order along their edges. The slices
 themselves lie in one row, so the bits of a slice cannot all stand level with
 its macro: the register stages in the slice channels take the difference.
+
+The ``mclk`` and ``fclk`` pins stand at the southern end of their edge halves,
+the point of their edges nearest the middle of their trees. In the north-west
+corner the mclk tree first had to cross 115 um of the die to its clock
+multiplexer (runs, clock tree record).
 
 4. Power grid
 =============
