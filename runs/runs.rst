@@ -33,6 +33,7 @@ r10      14    GDS       +57.8          +214.0       +352.5 0     +15.0  1 edge 
 r11      14    GDS       +122.5         +164.1       +474.7 0     +15.0  0               0       7,650
 r12      14    GDS       +122.5         +164.1       +474.7 0     +15.0  0               0       7,650
 r13      14    routed    -215.9         -54.3        +601.6 <0    -289.1 0               0       7,943
+r14      14    GDS       +79.2          +231.7       +440.9 0     +15.0  2 edges         0       --
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 
 The records of r01 to r03 are in ``sizing.rst``, of r04 to r06 in
@@ -41,4 +42,5 @@ that after the timing repair that follows the clock tree (r04 to r06) or
 global routing (r07 on), hold is the worst over the slow and fast corners,
 overflow is that of global routing, DRC is the detailed router's fault count,
 and area is the standard-cell area without taps after the clock tree's
-repair.
+repair. r14 is the RTL and constraints of commit efb3557 on the flow of
+r12; its sign-off so far is partial (``signoff.rst``, section 4).
