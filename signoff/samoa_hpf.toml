@@ -115,12 +115,13 @@ reason = "Gray-coded pointers of the command FIFO, the host event FIFO lanes and
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_far_join.a_ready", "u_far_join.b_ready", "u_far_join.u_a_seen.q", "u_far_join.u_b_seen.q", "u_ordering.u_host_join.a_ready", "u_ordering.u_host_join.b_ready", "u_ordering.u_host_join.u_a_seen.q", "u_ordering.u_host_join.u_b_seen.q", "u_regs.u_config_join.a_ready", "u_regs.u_config_join.b_ready", "u_regs.u_config_join.u_a_seen.q", "u_regs.u_config_join.u_b_seen.q"]
-reason = "link join handshakes of the far tier, the host FIFO and the configuration path: each side's ready and its echo of the other side"
+gated_by = ["u_far_requester.running"]
+reason = "link join handshakes of the far tier, the host FIFO and the configuration path: each side's ready and its echo of the other side; the far tier's side is held in reset while the requester flushes, so its synchronizers clear with it"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.config_request", "u_regs.statistic_request_toggle", "u_regs.config_acknowledge", "u_regs.statistic_acknowledge"]
-gated_by = ["u_regs.u_config_join.a_state", "u_regs.u_config_join.u_a_seen.q"]
+gated_by = ["u_regs.u_config_join.a_state", "u_regs.u_config_join.u_a_seen.q", "u_regs.u_config_join.b_state", "u_regs.u_config_join.u_b_seen.q"]
 reason = "request and acknowledge toggles of the configuration and statistics handshakes between pclk and mclk; the acknowledge synchronizer is cleared while the configuration link is down, so that a toggle from before a reset is never taken"
 
 [[crossing]]
