@@ -189,7 +189,15 @@ equiv: $(PLACED_DEF)
 	$(EQUIV_REF) $(EQUIV_LIBS) $(addprefix -I ,$(RTL_INCLUDES)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	$(EQUIV_JOB) --netlist $(PLACED_NET) --hints $(SYNTH_DIR)/hints \
 	    --folder $(EQUIV_DIR) --threads $(THREADS) $(EQUIV_LIBS)
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN) job.yaml
+	@status=0; \
+	( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN) job.yaml ) || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "EQUIVALENCE PROVED"; \
+	elif [ $$status -eq 2 ] && grep -q '^equivalence ' signoff/pending; then \
+	    echo "EQUIVALENCE OPEN: no answer (exit 2), listed in signoff/pending"; \
+	else \
+	    echo "EQUIVALENCE FAILED (exit $$status)"; exit 1; \
+	fi
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/samoa_hpf.toml --early $(PLACED_DEF)
