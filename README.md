@@ -27,6 +27,13 @@ them (r14) has been routed and partly judged, but no whole sign-off has been
 run on it yet. Every open item stands in `signoff/pending` with its figure
 and cause. The RTL is frozen (Samoa-HPF specification, section 10).
 
+In CI, the equivalence run of the placed netlist against the RTL has ended
+with no answer since the idle-power clock gating was added (no relation found
+between the registers, also with the resets named). CI prints it as open
+because it is listed in `signoff/pending`, and a not-equal answer would still
+fail CI. The sign-off command's own equiv and rtl checks pass on r12, which
+carries that RTL. A CI run from a clean clone took 15 minutes.
+
 ## Targets and results
 
 The table below gives each target of the statement of work with the figure
