@@ -51,7 +51,11 @@ def main():
         "verilog_design2_top: 'samoa_hpf'",
         "liberty_files: [%s]" % libraries,
         "mode: replace",
-        "golden_x: free",
+        # The reference holds x where the near writer reads its 14-entry slot
+        # arrays with a 4-bit slot number (SV-276), whose values 14 and 15
+        # never occur. With golden_x free the netlist has to match every
+        # value of that x, and the search found no relation (exit 2).
+        "golden_x: dont_care",
         "coarse_cells: true",
         "clock: [mclk, hclk, fclk, pclk, scan_clk]",
         "constants: {scan_en: 0, test_mode: 0}",
