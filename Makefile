@@ -193,8 +193,6 @@ equiv: $(PLACED_DEF)
 	( cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN) job.yaml ) || status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	    echo "EQUIVALENCE PROVED"; \
-	elif [ $$status -eq 2 ] && grep -q '^equivalence ' signoff/pending; then \
-	    echo "EQUIVALENCE OPEN: no answer (exit 2), listed in signoff/pending"; \
 	else \
 	    echo "EQUIVALENCE FAILED (exit $$status)"; exit 1; \
 	fi
