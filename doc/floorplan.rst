@@ -25,13 +25,18 @@ Successor macros               4 x 16.72 x 42.0    2,809.0 um2
 Staging macros                 8 x 8.36 x 33.6     2,247.2 um2
 Standard cells (planned)       48,000 cells        7,000 um2
 Core at 53%                    17,674 / 0.53       33,348 um2
-Core width                     2,963 sites x 0.054 160.002 um
-Core height                    763 rows x 0.27     206.010 um
-Core area                      160.002 x 206.010   32,962 um2
-Aspect (height over width)     206.010 / 160.002   1.288
+Core width                     3,062 sites x 0.054 165.348 um
+Core height                    789 rows x 0.27     213.030 um
+Core area                      165.348 x 213.030   35,224 um2
+Aspect (height over width)     213.030 / 165.348   1.288
 Core margin                    8 rows, 40 sites    2.16 um
-Die                            core + 2 margins    164.322 x 210.330 um
+Die                            core + 2 margins    169.668 x 217.350 um
 =============================  ==================  ===============
+
+The first core was 160.002 x 206.010 um, sized from the planned cell area.
+The clock tree, hold buffers and timing repair then brought the routed layout
+to 56.6% (r12), so the core was grown by 6.9% at the same aspect, which gives
+53.0% on the routed layout and 51.3% after global placement (r15).
 
 The floorplan check holds the placed design to 53 +/- 3% utilization (macros,
 taps and cells over the core). The planned standard-cell area is an estimate
@@ -48,18 +53,18 @@ corners in die coordinates, as placed by ``flow/floorplan.tcl``.
 ==========================================  ==================  ======  =========  =========
 Instance                                    Master              Orient  x (um)     y (um)
 ==========================================  ==================  ======  =========  =========
-``u_hotness/gen_bank[0].u_ram/u_macro``     fakeram_256x128     R0      13.122     123.120
-``u_hotness/gen_bank[1].u_ram/u_macro``     fakeram_256x128     MY      30.078     123.120
-``u_hotness/gen_bank[2].u_ram/u_macro``     fakeram_256x128     R0      57.996     123.120
-``u_hotness/gen_bank[3].u_ram/u_macro``     fakeram_256x128     MY      74.952     123.120
-``u_successor/gen_bank[k].u_ram/u_macro``   fakeram_256x64      as k    as k       79.920
+``u_hotness/gen_bank[0].u_ram/u_macro``     fakeram_256x128     R0      13.122     129.600
+``u_hotness/gen_bank[1].u_ram/u_macro``     fakeram_256x128     MY      30.078     129.600
+``u_hotness/gen_bank[2].u_ram/u_macro``     fakeram_256x128     R0      57.996     129.600
+``u_hotness/gen_bank[3].u_ram/u_macro``     fakeram_256x128     MY      74.952     129.600
+``u_successor/gen_bank[k].u_ram/u_macro``   fakeram_256x64      as k    as k       86.400
 ``u_staging/gen_slice[k].u_ram/u_macro``    fakeregfile_128x64  R0      see 2.2    2.160
 ==========================================  ==================  ======  =========  =========
 
 2.1 Lookup column
 -----------------
 
-The lookup is a column about 100 um wide and 126 um tall in the north-west
+The lookup is a column about 100 um wide and 127 um tall in the north-west
 corner. The hotness banks stand in two back-to-back pairs along the north edge
 of the core, and each successor bank stands directly under the hotness bank of
 the same index. All pins of these macros lie on one long edge (M4), so the even

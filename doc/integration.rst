@@ -11,8 +11,8 @@ Samoa-HPF integration
 ========
 
 Samoa-HPF is delivered as one flat hard macro, ``samoa_hpf``, in ASAP7, with
-``SLOTS`` = 16. Its core is a portrait rectangle of about 160 x 206 um on a
-2.16 um margin, so the outline is about 164 x 210 um. The exact outline and
+``SLOTS`` = 14. Its core is a portrait rectangle of 165.348 x 213.030 um on a
+2.16 um margin, so the outline is 169.668 x 217.350 um. The exact outline and
 pin positions are given by the LEF abstract. The ports and protocols are
 specified in Samoa-HPF interface, and the design in Samoa-HPF specification.
 

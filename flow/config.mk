@@ -45,9 +45,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 2,963 sites by 763 rows, on a 2.16 um margin.
-export DIE_AREA        = 0 0 164.322 210.33
-export CORE_AREA       = 2.16 2.16 162.162 208.17
+# 3,062 sites by 789 rows, on a 2.16 um margin.
+export DIE_AREA        = 0 0 169.668 217.35
+export CORE_AREA       = 2.16 2.16 167.508 215.19
 
 export FOOTPRINT_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
