@@ -38,7 +38,7 @@ FLOW_SCRIPTS  := flow/floorplan.tcl flow/pdn.tcl flow/global_route.tcl flow/scan
 CTS_SCRIPTS   := flow/cts.tcl flow/cts_timing.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
-.PHONY: FORCE model function layout-ci synth floorplan place cts route gds signoff signoff-record handoff picture equiv early check-floorplan check-floorplan-fails bench ci clean
+.PHONY: FORCE model function layout-ci synth floorplan place cts route eco gds signoff signoff-record handoff picture equiv early check-floorplan check-floorplan-fails bench ci clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -124,16 +124,43 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sha256 $(FLOW_RESULTS)/4_cts.odb
 	$(LAYOUT_RUN) $(abspath $(FLOW_RESULTS)/5_1_grt.odb)
 	$(LAYOUT_RUN) $(abspath $@)
 
+# Shift-mode hold repair on the routed database. It works on the layout
+# before fill cells and writes a flow variant of its own, whose fill, final
+# report and GDS merge are the flow's steps.
+ECO_RESULTS     = $(FLOW_BUILD)/orfs/results/asap7/samoa_hpf/eco
+ECO_REPORTS     = $(FLOW_BUILD)/orfs/reports/asap7/samoa_hpf/eco
+ECO_HOLD_MARGIN = 10
+ECO_DELAY_CELL  = BUFx2_ASAP7_75t_R
+ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) *= *\([^ ]*\)/\1=\2/p' flow/config.mk)
+
+$(STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_route.odb flow/eco_hold.tcl constraints/samoa_hpf_shift.sdc FORCE
+	$(content_stamp)
+
+eco: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha256 $(FLOW_RESULTS)/5_route.odb
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	ECO_INPUT=$(FLOW_RESULTS)/5_2_route.odb ECO_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
+	    ECO_SDC=constraints/samoa_hpf_shift.sdc ECO_SPEF=$(ECO_REPORTS)/eco_hold.spef \
+	    ECO_REPORT=$(ECO_REPORTS)/eco_hold.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTING_LAYERS) \
+	    $(LAYOUT_SESSION) flow/eco_hold.tcl > $(ECO_REPORTS)/eco_hold.log 2>&1 \
+	    || (tail -20 $(ECO_REPORTS)/eco_hold.log; exit 1)
+	grep -E '^(before|after|round|ECO)' $(ECO_REPORTS)/eco_hold.rpt
+	$(LAYOUT_RUN) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc
+
 gds: $(FINAL_DIR)/samoa_hpf.gds
 
-$(FINAL_DIR)/samoa_hpf.gds: $(FLOW_RESULTS)/5_route.odb
-	rm -f $(FLOW_RESULTS)/6_*
-	$(LAYOUT_RUN) $(abspath $(FLOW_RESULTS)/6_final.gds)
+$(FINAL_DIR)/samoa_hpf.gds: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(LAYOUT_RUN) FLOW_VARIANT=eco do-finish do-gds
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_RESULTS)/6_final.odb $(FINAL_DIR)/samoa_hpf.odb
-	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/samoa_hpf.def
-	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/samoa_hpf.v
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/samoa_hpf.odb
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/samoa_hpf.def
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/samoa_hpf.v
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
