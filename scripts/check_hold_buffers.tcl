@@ -12,9 +12,10 @@ set mode [setting CHECK_MODE]
 # ----------------------------------------------------------------------------
 
 # Hold buffers are the buffers and delay cells that the repair names hold*,
-# as OpenROAD's hold repair does. Buffers added after placement under any
-# other name are listed by name prefix beside them, so that a change of the
-# naming shows up as a large unexplained group rather than as a small area.
+# as OpenROAD's hold repair does, and the hold ECO's eco_hold*. Buffers added
+# after placement under any other name are listed by name prefix beside them,
+# so that a change of the naming shows up as a large unexplained group rather
+# than as a small area.
 set placed_names [dict create]
 set placed_def [need_file [setting CHECK_PLACED_DEF]]
 set handle [open $placed_def]
@@ -53,7 +54,7 @@ foreach inst [$block getInsts] {
 
     set name [$inst getName]
     set buffer [regexp {^(BUF|HB|CKBUF)} [$master getName]]
-    if {$buffer && [regexp {^hold} $name]} {
+    if {$buffer && [regexp {^(eco_)?hold} $name]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }
