@@ -34,6 +34,7 @@ r11      14    GDS       +122.5         +164.1       +474.7 0     +15.0  0      
 r12      14    GDS       +122.5         +164.1       +474.7 0     +15.0  0               0       7,650
 r13      14    routed    -215.9         -54.3        +601.6 <0    -289.1 0               0       7,943
 r14      14    GDS       +79.2          +231.7       +440.9 0     +15.0  2 edges         0       --
+r15      14    GDS       +70.8          +210.8       +431.5 0     +15.3  0               0       7,806
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 
 The records of r01 to r03 are in ``sizing.rst``, of r04 to r06 in
@@ -43,4 +44,8 @@ global routing (r07 on), hold is the worst over the slow and fast corners,
 overflow is that of global routing, DRC is the detailed router's fault count,
 and area is the standard-cell area without taps after the clock tree's
 repair. r14 is the RTL and constraints of commit efb3557 on the flow of
-r12; its sign-off so far is partial (``signoff.rst``, section 4).
+r12; its sign-off is partial (``signoff.rst``, section 4). r15 is r14 on a
+core grown by 6.9%, with the shift-mode hold ECO on the routed database
+(commits 8053571 and 89c7de7); its area is the final standard-cell area
+from sign-off, after the ECO. r15 passed the whole sign-off, and its record
+is r15: closure of the block.

@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   signoff.rst -- first whole sign-off run, on r12
+   signoff.rst -- first whole sign-off run, on r12, and after
    ============================================================================
 
 #####################
@@ -186,3 +186,11 @@ The one remaining end is an APB input, which only the shift constraints time
 against scan_clk, so the flow's repair mode does not see it. It is left for a
 scripted ECO on the routed database. The sdc, constrained, exceptions and
 clocks checks, the decks and the own target checks were not run on r14.
+
+5. After r14: r15
+=================
+
+r15 took r14 onto a larger core and added a scripted hold ECO for the
+shift-mode ends that the flow's repair does not time. Its whole sign-off run
+ended with ``SIGNOFF PASS``, and its figures replaced r12's in
+``runs/signoff.csv``. The run is recorded in r15: closure of the block.

@@ -9,60 +9,58 @@ page in flight, and a line written during its copy is copied again. It is one
 flat block, `samoa_hpf`, in ASAP7 with 16 SRAM macros, 14 migration slots and
 APB4 configuration (pclk 100 MHz), in a functional and a scan-shift mode.
 
-![samoa_hpf, routed (run r12)](runs/layout.png)
+![samoa_hpf, routed (run r15)](runs/layout.png)
 
-The picture shows run r12: the staging ring along the south edge, the lookup
+The picture shows run r15: the staging ring along the south edge, the lookup
 column of hotness and successor banks in the north-west, and the slot table
 and ordering logic in the middle.
 
 ## Status
 
-The design is **not signed off**. The full-size block has been taken to a
-routed GDS (run r12) and through one whole `signoff run` in both modes, which
-ended with SIGNOFF FAIL: 26 checks passed, and shift-mode hold and the
-crossing check failed. The causes were found, and the fixes (reset
-synchronizers held released in test mode, link states registered before they
-cross, shift hold paths constrained for repair) are committed. A layout with
-them (r14) has been routed and partly judged, but no whole sign-off has been
-run on it yet. Every open item stands in `signoff/pending` with its figure
-and cause. The RTL is frozen (Samoa-HPF specification, section 10).
+The routed block of run r15 is **signed off**: its whole `signoff run`, in
+both modes and at SS, TT and FF, ended with SIGNOFF PASS (28 checks passed,
+six had nothing to judge). One target that the sign-off command does not
+measure is missed, and stands in `signoff/pending` with its figure and cause:
+the scan_clk insertion delay is 409.5 ps at SS against 350 ps, because
+scan_clk enters at the south edge and passes through the mclk tree behind its
+multiplexer on the west edge. Every functional clock meets 350 ps. The run is
+recorded in the run record "r15: closure of the block" under runs/. The RTL is frozen
+(Samoa-HPF specification, section 10).
 
-In CI, the equivalence run of the placed netlist against the RTL has ended
-with no answer since the idle-power clock gating was added (no relation found
-between the registers, also with the resets named). CI prints it as open
-because it is listed in `signoff/pending`, and a not-equal answer would still
-fail CI. The sign-off command's own equiv and rtl checks pass on r12, which
-carries that RTL. A CI run from a clean clone took 15 minutes.
+In CI the placed netlist is proved equal to the RTL. The equivalence job
+reads an x of the RTL as any value, because the near writer reads its 14-entry
+slot arrays with a 4-bit slot number whose values 14 and 15 never occur
+(Tools, section 3, in tools/).
 
 ## Targets and results
 
 The table below gives each target of the statement of work with the figure
-measured and the run that made it. Run r12 is the RTL of commit 35d20af laid
-out with the flow of commit fd313df. "Sign-off" figures are from its whole
-`signoff run`, "own check" figures from `make check-targets` on the same
-layout, and "bench" figures from the workload run of the testbench at commit
-3bf67e8.
+measured and the run that made it. Run r15 is the RTL of commit b112922 with
+the constraints of commit efb3557, laid out with the flow of commit 89c7de7.
+"Sign-off" figures are from its whole `signoff run`, "own check" figures from
+`make check-targets` on the same layout, and "bench" figures from the
+workload run of the testbench.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | ≥ 0 | +135.3 ps (mclk, func) | sign-off, r12 | yes |
-| Hold, SS / TT / FF, functional mode | ≥ 0 | +36.8 / +24.0 / +13.9 ps | sign-off, r12 | yes |
-| Hold, SS / TT / FF, shift mode | ≥ 0 | −59.1 / −52.2 / −45.4 ps | sign-off, r12 | no, fixed in efb3557, not yet re-signed |
-| Port budgets (west, east, north, APB) | statement of work, section 4 | sdc, constrained and clocks pass; port skew 20 ps | sign-off, r12 | yes |
-| Skew per domain | ≤ 80 ps | 50.0 ps worst (mclk, SS) | own check, r12 | yes |
-| Insertion delay, root gates included | ≤ 350 ps | mclk 351.4 ps at SS; scan_clk 415.8 ps at SS | own check, r12 | no |
-| Hold buffers | < 10% of cell area | 5.49% (5,279 cells, 427.5 um2) | own check, r12 | yes |
-| Idle standard-cell power | ≤ 15% of full load | 5.7% | own check, r12 | yes |
-| SLVT share | ≤ 35% of cells | 3.4% | own check, r12 | yes |
-| Outline | rectangle, aspect 1.2 to 1.4 | core 160.0 x 206.0 um, aspect 1.29 | sign-off, r12 | yes |
-| Utilization | 53% | 56.6% after tree and repair (53.9% placed) | sign-off and own check, r12 | no |
-| Signal layers | M1 to M7 | no wire on M8 or M9; routing passes | sign-off, r12 | yes |
-| Static IR drop | ≤ 3% per rail | 0.57% (4.0 mV) | sign-off, r12 | yes |
-| DRC, LVS | clean | 0 router faults, drc and lvs pass | sign-off, r12 | yes |
+| Setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | ≥ 0 | +75.0 ps (mclk, func) | sign-off, r15 | yes |
+| Hold, SS / TT / FF, functional mode | ≥ 0 | +34.7 / +27.2 / +14.0 ps | sign-off, r15 | yes |
+| Hold, SS / TT / FF, shift mode | ≥ 0 | +34.7 / +27.1 / +9.3 ps | sign-off, r15 | yes |
+| Port budgets (west, east, north, APB) | statement of work, section 4 | sdc, constrained and clocks pass; port skew 13.9 ps worst | sign-off, r15 | yes |
+| Skew per domain | ≤ 80 ps | 54.5 ps worst (scan_clk, SS); mclk 50.8 ps | own check, r15 | yes |
+| Insertion delay, root gates included | ≤ 350 ps | mclk 342.7, fclk 302.8, hclk 226.3, pclk 154.7 ps; scan_clk 409.5 ps, at SS | own check, r15 | no (scan_clk) |
+| Hold buffers | < 10% of cell area | 6.23% (5,949 cells) | own check, r15 | yes |
+| Idle standard-cell power | ≤ 15% of full load | 6.0% | own check, r15 | yes |
+| SLVT share | ≤ 35% of cells | 3.8% | own check, r15 | yes |
+| Outline | rectangle, aspect 1.2 to 1.4 | core 165.3 x 213.0 um, aspect 1.29 | sign-off and own check, r15 | yes |
+| Utilization | 53% | 53.0% routed (51.3% placed) | own check, r15 | yes |
+| Signal layers | M1 to M7 | no wire on M8 or M9; routing passes | sign-off, r15 | yes |
+| Static IR drop | ≤ 3% per rail | 0.57% (4.0 mV) | sign-off, r15 | yes |
+| DRC, LVS | clean | 0 router faults, drc and lvs pass | sign-off, r15 | yes |
 | Line throughput | ≤ 65.0 fclk cycles per page | 64.0 | bench, workload | yes |
 | Verdict latency | ≤ 10 mclk cycles | 8 | bench, workload | yes |
 | Miss intake | one per two mclk cycles | asserted in every run | bench | yes |
-| Size | about 48,000 placed cells | 48,263 at global placement (r03), 54,828 routed | runs/sizing.rst, sign-off r12 | yes |
+| Size | about 48,000 placed cells | 48,263 at global placement (r03); 43,714 counted by sign-off without buffers and ties | runs/sizing.rst, sign-off r15 | yes |
 | Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.0% branches; 27/30 and 20/20 | sign-off, CI | yes |
 
 Figures that rest on the SRAM macros' typical-only Liberty (macro power, and
@@ -82,7 +80,7 @@ several gigabytes there.
 | `bash .ci/run` | CI: bench, coverage and mutants beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` |
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
-| `make gds` | clock trees, routing, fill and the GDS |
+| `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks |
 | `make handoff` | GDS, netlist, LEF, Liberty for SS, TT and FF, SPEF and the SDC of both modes, into `build/handoff` |
 | `make model` | the two protocol models, outside CI (about ten minutes) |
