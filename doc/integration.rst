@@ -164,8 +164,46 @@ The following views are delivered:
 * SPEF parasitics
 * SDC for the functional and shift modes
 
-These views are produced by the Makefile's hand-off targets once the layout
-is routed. None has been produced yet. The ASAP7 platform ships no layout for
-its fake SRAM macros, so the GDS will hold them as empty cells and their LEF
-abstracts stand for them. The macro Liberty views are typical only, so the
-timing of paths through the macros in the delivered Liberty is an estimate.
+``make handoff`` writes these views of the routed layout into
+``build/handoff``. Each Liberty model is written in a session of its own,
+with the libraries of its corner alone and from the functional constraints
+without their driving cells, so that no corner's model takes another's
+delays. The ASAP7 platform ships no layout for its fake SRAM macros, so the
+GDS holds them as empty cells and their LEF abstracts stand for them. The
+macro Liberty views are typical only, so the timing of paths through the
+macros in the delivered Liberty is an estimate.
+
+The views of run r15, the signed-off layout, are listed below.
+
+==========================  ==================================================
+View                        Contents
+==========================  ==================================================
+``samoa_hpf.gds``           routed block, 169.668 x 217.350 um
+``samoa_hpf.lef``           abstract of the same size, with pins and obstructions
+``samoa_hpf_SS.lib``        timing model at SS, 0.63 V, 100 C
+``samoa_hpf_TT.lib``        timing model at TT
+``samoa_hpf_FF.lib``        timing model at FF
+``samoa_hpf.v``             netlist with scan, lockup latches and hold buffers
+``samoa_hpf.spef``          parasitics extracted from the routed wires
+``samoa_hpf_func.sdc``      functional-mode constraints
+``samoa_hpf_shift.sdc``     shift-mode constraints
+==========================  ==================================================
+
+As an example, the clock-to-output delay of ``nt_wr_valid`` in the first
+entry of its table (smallest slew and load) is 333 ps at SS, 243 ps at TT
+and 194 ps at FF.
+
+9. Hold margins
+===============
+
+Hold buffers take 6.23% of the standard-cell area of r15 (5,949 cells,
+including the 39 of the shift-mode hold ECO). The worst hold slack of each
+mode and corner at sign-off is given below, with extracted parasitics, 5% OCV
+and a 10 ps hold uncertainty.
+
+======  ==========  ==========  ==========
+Mode    SS          TT          FF
+======  ==========  ==========  ==========
+func    +34.7 ps    +27.2 ps    +14.0 ps
+shift   +34.7 ps    +27.1 ps    +9.3 ps
+======  ==========  ==========  ==========
