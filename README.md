@@ -81,7 +81,7 @@ several gigabytes there.
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks |
+| `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks; it exits with an error while the scan_clk insertion delay misses its target |
 | `make handoff` | GDS, netlist, LEF, Liberty for SS, TT and FF, SPEF and the SDC of both modes, into `build/handoff` |
 | `make model` | the two protocol models, outside CI (about ten minutes) |
 
