@@ -399,10 +399,20 @@ Number Change                                         Reason
                                                       reads an entry overwritten this way before it sees
                                                       the cleared pointer, at an ``hrst_n`` with events
                                                       in the lane. ``reset_hclk`` with seeds 1 to 8 does
-                                                      not show it, and it has not been shown unreachable
+                                                      not show it. An equivalence check of the mutant
+                                                      against the RTL in functional mode, run by hand,
+                                                      ended not equal with a 41-frame trace from reset
+                                                      in which ``miss_ready`` and ``apb_pready`` also
+                                                      differ, which this change was not expected to
+                                                      touch. That trace is not explained and was not
+                                                      replayed in simulation, so the mutant is neither
+                                                      shown equivalent nor killed
 2      staging write clock gate held open during      extra clock pulses on the write side only, a
-       ``frst_n``                                     power change that no run shows at the ports. The
-                                                      equivalence proof did not finish in its time
+       ``frst_n``                                     power change that no run shows at the ports. An
+                                                      equivalence check of the change finds a difference
+                                                      at the write data pins of a staging macro, which it
+                                                      compares as a box, so it cannot show the change
+                                                      to be invisible at the ports
 11     write clock of staging RAM slice 5 inverted    the write lands half an fclk cycle later with the
                                                       same address and data, long before the read side
                                                       learns of the entry through the pointer
