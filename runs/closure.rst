@@ -146,7 +146,10 @@ the miss stays in ``signoff/pending``.
 5. Not checked
 ==============
 
-The DRC deck ran on 75 of the 374 windows, as sign-off draws them. The SRAM
+The DRC deck ran on 75 of the 374 windows, as sign-off draws them. Two more
+runs of the drc check alone, with ``--seed 2`` and ``--seed 3``, drew 75
+windows each and also passed, so at most 225 windows have been checked (the
+draws may overlap). The SRAM
 timing views are typical only, so paths through the macros and the macro
 power are estimates. Hold at FF in shift mode rests on a 9.3 ps margin in
 sign-off's extraction, which is the narrowest in the design.
