@@ -143,6 +143,19 @@ of the mclk tree plus the walk to the mclk multiplexer, 409.5 - 342.7 =
 280 ps, or multiplexers nearer the middle of the die. Neither was tried, and
 the miss stays in ``signoff/pending``.
 
+One trial (r16) moved the scan_clk pin to the western end of the south edge,
+about 108 um below the mclk multiplexer, with nothing else changed. The tree
+builder still routed scan_clk through the middle of its eight multiplexer
+inputs before branching, so the insertion grew instead of shrinking, and
+r16 was not kept.
+
+=========================  ===========  ===========
+scan_clk at SS             r15          r16
+=========================  ===========  ===========
+Insertion delay            409.5 ps     429.1 ps
+Skew                       54.5 ps      72.0 ps
+=========================  ===========  ===========
+
 5. Not checked
 ==============
 

@@ -35,6 +35,7 @@ r12      14    GDS       +122.5         +164.1       +474.7 0     +15.0  0      
 r13      14    routed    -215.9         -54.3        +601.6 <0    -289.1 0               0       7,943
 r14      14    GDS       +79.2          +231.7       +440.9 0     +15.0  2 edges         0       --
 r15      14    GDS       +70.8          +210.8       +431.5 0     +15.3  0               0       7,806
+r16      14    GDS       +105.2         +201.6       +502.5 0     +15.4  0               0       --
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 
 The records of r01 to r03 are in ``sizing.rst``, of r04 to r06 in
@@ -48,4 +49,6 @@ r12; its sign-off is partial (``signoff.rst``, section 4). r15 is r14 on a
 core grown by 6.9%, with the shift-mode hold ECO on the routed database
 (commits 8053571 and 89c7de7); its area is the final standard-cell area
 from sign-off, after the ECO. r15 passed the whole sign-off, and its record
-is r15: closure of the block.
+is r15: closure of the block. r16 was r15 with the scan_clk pin moved to the
+western end of the south edge, a trial that was not kept (same record,
+section 4).
