@@ -144,10 +144,10 @@ of the mclk tree plus the walk to the mclk multiplexer, 409.5 - 342.7 =
 the miss stays in ``signoff/pending``.
 
 One trial (r16) moved the scan_clk pin to the western end of the south edge,
-about 108 um below the mclk multiplexer, with nothing else changed. The tree
-builder still routed scan_clk through the middle of its eight multiplexer
-inputs before branching, so the insertion grew instead of shrinking, and
-r16 was not kept.
+about 108 um below the mclk multiplexer, with nothing else changed. The
+insertion grew instead of shrinking, and r16 was not kept. Its scan_clk
+paths were not traced, so the tree builder's topology for the eight
+multiplexer inputs is the likely cause, not a found one.
 
 =========================  ===========  ===========
 scan_clk at SS             r15          r16
