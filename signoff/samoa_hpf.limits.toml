@@ -97,3 +97,11 @@ max = 65.0
 [[goal]]
 figure = "bench_verdict_latency_mclk"     # worst host event, sampling edge to verdict
 max = 10
+
+# Outline at RTL freeze: 53% utilization, within one point, with the frozen
+# netlist's macro, tap and standard-cell area and a 2.16 um core margin
+
+[[goal]]
+figure = "die_area_um2"
+min = 36200.0                             # 54% utilization
+max = 37550.0                             # 52% utilization
