@@ -260,7 +260,7 @@ FORCE:
 # fail. Point FINAL_ODB, FINAL_DEF and FINAL_NET at another stage, with
 # CHECK_SPEF=placement, to look at a layout before routing.
 
-.PHONY: check-targets check-targets-fails check-clock-tree check-clock-tree-fails check-hold-buffers \
+.PHONY: trace-clock-tree check-targets check-targets-fails check-clock-tree check-clock-tree-fails check-hold-buffers \
         check-hold-buffers-fails check-idle-power check-idle-power-fails check-vt-mix check-vt-mix-fails \
         check-outline check-outline-fails check-xcheck check-xcheck-fails check-scan-flush check-scan-flush-fails
 
@@ -341,6 +341,20 @@ check-clock-tree: $(filter-out placement,$(CHECK_SPEF))
 	    $(TIMER_QUIET) $(CHECKS_DIR)/clock_tree_$$mode.log; \
 	done; \
 	exit $$status
+
+# The latest sink of each clock, stage by stage, at the slow corner
+TRACE_DIR = $(CHECKS_DIR)/trace
+
+trace-clock-tree: $(filter-out placement,$(CHECK_SPEF))
+	@mkdir -p $(TRACE_DIR)
+	@for mode in $(MODES); do \
+	    clocks="mclk hclk fclk pclk"; test $$mode = shift && clocks=scan_clk; \
+	    $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
+	        TRACE_CORNER=SS TRACE_CLOCKS="$$clocks" \
+	        $(LAYOUT_TCL) scripts/trace_clock_tree.tcl > $(TRACE_DIR)/$$mode.log 2>&1 \
+	        || { tail -5 $(TRACE_DIR)/$$mode.log; exit 1; }; \
+	    echo "Mode $$mode"; $(TIMER_QUIET) $(TRACE_DIR)/$$mode.log | grep -v -E '^(Database|Constraints|Parasitics)'; \
+	done
 
 check-clock-tree-fails:
 	$(call expect_miss,$(TIMING_ENV) CHECK_DB=tests/cases/timing_bad.def \
