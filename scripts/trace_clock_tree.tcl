@@ -52,7 +52,13 @@ foreach macro [setting CHECK_MACROS] {
 }
 
 read_db [need_file [setting CHECK_DB]]
-read_spef [need_file [setting CHECK_SPEF]]
+set check_spef [setting CHECK_SPEF]
+if {$check_spef eq "placement"} {
+    source [need_file [setting CHECK_RC]]
+    estimate_parasitics -placement
+} else {
+    read_spef [need_file $check_spef]
+}
 set ::clock_tree_built 1
 read_sdc [need_file [setting CHECK_SDC]]
 set_propagated_clock [all_clocks]
