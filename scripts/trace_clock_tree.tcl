@@ -171,11 +171,13 @@ proc trace_clock {clock} {
     puts [format "%-58s %-18s %6s %6s %6s %7s %7s %6s %6s" Pin Cell Fanout Slew Wire Cell Arrival X Y]
     puts [string repeat - 130]
 
+    # Arrivals count from the clock edge at the port.
     set cell_total 0.0
     set wire_total 0.0
     set previous ""
+    set edge_time [pin_value [lindex $stages end] arrival_max_$edge]
     foreach stage [lreverse $stages] {
-        set arrival [pin_value $stage arrival_max_$edge]
+        set arrival [expr {[pin_value $stage arrival_max_$edge] - $edge_time}]
         set slew [pin_value $stage slew_max_$edge]
         set name [get_full_name $stage]
         if {[get_property $stage is_port]} {
