@@ -73,11 +73,11 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/place_checks.tcl
 export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_timing.tcl
 
-# SLVT BUFx12 throughout, and leaves that may drive up to a 60 ps edge at the
-# slow corner (about 45 ps at typical), keep the insertion delay under 350 ps
-# with two gate levels in the gated branches. The skew bound keeps the builder
-# from spending skew on data paths.
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -max_slew 60 -max_skew 50
+# SLVT buffers of three sizes, which the builder picks by load, and leaves
+# that may drive up to a 60 ps edge at the slow corner (about 45 ps at
+# typical). With BUFx12 alone the trunks took 8 ps more a level. The skew
+# bound keeps the builder from spending skew on data paths.
+export CTS_ARGS = -buf_list "BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -root_buf BUFx24_ASAP7_75t_SL -max_slew 60 -max_skew 50
 
 # Timing is repaired in the hook, after the SDC is read again on the built
 # tree. The flow clears SDC_FILE after synthesis, so the hook gets its own

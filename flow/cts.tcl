@@ -22,6 +22,9 @@ set_wire_rc -clock -layer M5
 # Each macro has its own gate, which placement left wherever its enable
 # logic pulled it (up to 45 um off). The gate is moved next to the clock
 # pin, just outside the halo, so that the gated net stays a few microns long.
+# An ICGx1 takes 36 ps into the 25 fF clock pin of a macro, and the tree
+# builder then adds a buffer behind it. An x4 gate drives the pin alone.
+variable macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 variable halo 1.0
 variable gap  0.3
 variable moved 0
@@ -57,10 +60,84 @@ foreach inst [$block getInsts] {
 
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst swapMaster $macro_gate_master
     incr moved
 }
 
-puts "CTS: $moved macro clock gates moved beside their clock pins"
+puts "CTS: $moved macro clock gates moved beside their clock pins and sized to [$macro_gate_master getName]"
+
+# ----------------------------------------------------------------------------
+# Root gates
+# ----------------------------------------------------------------------------
+
+# Placement leaves each unit's root gate beside its enable logic, up to 90 um
+# from the registers it clocks, and the tree then runs out to the gate and
+# back. Each root gate goes to the middle of its own sinks (macro gates at
+# their new places), clear of the macros.
+variable root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+variable macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc clear_of_macros {x y width height} {
+    variable macro_boxes
+    variable dbu
+    set clear [expr {round(1.5 * $dbu)}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $clear - $width}]
+        set y0 [expr {$y0 - $clear - $height}]
+        set x1 [expr {$x1 + $clear}]
+        set y1 [expr {$y1 + $clear}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                           [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+variable root_gates 0
+foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    set drives_macro 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[[$sink getMaster] isBlock]} {
+            set drives_macro 1
+        }
+        set box [$sink getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr sinks
+    }
+    if {$drives_macro || $sinks == 0} continue
+
+    $inst swapMaster $root_gate_master
+    set width  [$root_gate_master getWidth]
+    set height [$root_gate_master getHeight]
+    set x [expr {round($sum_x / $sinks - $width / 2.0)}]
+    set y [expr {round($sum_y / $sinks - $height / 2.0)}]
+    lassign [clear_of_macros $x $y $width $height] x y
+    set box [$inst getBBox]
+    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "CTS: root gate %s moved %.1f um to the middle of its %d sinks" [$inst getName] $distance $sinks]
+    incr root_gates
+}
+puts "CTS: $root_gates root gates moved and sized to [$root_gate_master getName]"
 
 # ----------------------------------------------------------------------------
 # Clock muxes

@@ -44,6 +44,61 @@ close $handle
 tree_report "tree as built"
 
 # ----------------------------------------------------------------------------
+# Clock port nets
+# ----------------------------------------------------------------------------
+
+# Each functional clock port drives only its clock mux, a micron away, on two
+# pins. The tree builder still puts two buffer levels there (45 ps at SS), so
+# they are taken out again.
+set port_buffers {}
+foreach clock {mclk hclk fclk pclk} {
+    set nets [list [[$block findBTerm $clock] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match "clkbuf_*" [$inst getName]]} {
+                lappend port_buffers [$inst getName]
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+set port_buffers [lsort -unique $port_buffers]
+if {[llength $port_buffers] > 0} {
+    remove_buffers {*}$port_buffers
+}
+puts "CTS: [llength $port_buffers] buffers removed between the clock ports and their muxes"
+
+# The builder also buffers the net between each macro clock gate and its
+# macro, which holds one pin. The x4 gate drives that pin faster alone.
+set macro_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match "clkbuf_*" [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set driver ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match "ICG*" [[$driver getMaster] getName]]} continue
+    if {[llength [$input getITerms]] != 2} continue
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] isBlock]} {
+        lappend macro_buffers [$inst getName]
+    }
+}
+if {[llength $macro_buffers] > 0} {
+    remove_buffers {*}$macro_buffers
+}
+puts "CTS: [llength $macro_buffers] buffers removed between macro clock gates and their macros"
+
+tree_report "port and macro buffers removed"
+
+# ----------------------------------------------------------------------------
 # Constraints on the tree
 # ----------------------------------------------------------------------------
 
