@@ -453,3 +453,22 @@ check-scan-flush-fails:
 	    tests/scan_flush/hpf_scan_flush_tb.sv)
 	$(call expect_miss,$(call SIM_RUN,$(CHECKS_DIR)/cases/scan_flush.f,hpf_scan_flush_tb,1) +scan_flops=32,\
 	    $(CHECKS_DIR)/cases/scan_flush.log,chain 5: the pattern never reached)
+
+# ----------------------------------------------------------------------------
+# Bench checks
+# ----------------------------------------------------------------------------
+
+.PHONY: mutant-1-fails
+
+BENCH_SOURCES = $(MACRO_MODELS) tb/hpf_ref_pkg.sv tb/samoa_hpf_tb.sv
+MUTANT_DIR    = $(CHECKS_DIR)/mutant_1
+
+# Surviving mutant 1 of the sign-off draw against the reset_hclk run
+mutant-1-fails:
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	cp -r rtl $(MUTANT_DIR)/rtl
+	patch -s -d $(MUTANT_DIR) -p1 < tests/mutants/mutant_1.patch
+	$(call sim_file_list,$(MUTANT_DIR)/files.f,$(addprefix $(MUTANT_DIR)/,$(RTL_FILES)) $(BENCH_SOURCES))
+	$(call expect_miss,$(call SIM_RUN,$(MUTANT_DIR)/files.f,samoa_hpf_tb,1) +test=reset_hclk,\
+	    $(MUTANT_DIR)/sim.log,verdict for id [0-9]+. which no waiting event has)

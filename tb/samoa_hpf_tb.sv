@@ -1523,12 +1523,29 @@ module samoa_hpf_tb;
       fail($sformatf("HOST_DROPPED %0d, at most %0d events went unanswered", data, host_dropped_seen));
   endtask
 
+  // Lane 1 takes its first event into entry 0 and hrst_n falls two hclk
+  // edges later, so the reader pops that entry as host_active falls. Ten
+  // start offsets move the hclk to mclk phase through a whole beat.
+  task automatic hclk_reset_lane_sweep();
+    for (int phase = 0; phase < 10; phase++) begin
+      repeat (20 + phase) @(negedge hclk);
+      @(posedge hclk);
+      repeat (12) host_push(line_of(cold_page(), rng.below(LINES_PER_PAGE)));
+      repeat (4) @(negedge hclk);
+      hclk_reset_assert();
+      repeat (8) @(negedge hclk);
+      hclk_reset_release();
+      wait_links_up();
+    end
+  endtask
+
   task automatic run_reset_hclk();
     bit [31:0] dropped_before, data;
     bit        error;
     int        seen_before;
 
     configure(1, 8, 32);
+    hclk_reset_lane_sweep();
     start_mixed_traffic(8);
     host_percent = 100;
     host_inflight_percent = 30;
