@@ -227,16 +227,23 @@ equiv: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/samoa_hpf.toml --early $(PLACED_DEF)
 
+# The sign-off bench, then the same runs with the slot number checks
 bench:
-	$(SIGNOFF) run signoff/samoa_hpf.toml --only lock,design,bench
+	@status=0; \
+	$(SIGNOFF) run signoff/samoa_hpf.toml --only lock,design,bench || status=1; \
+	$(MAKE) --no-print-directory slot-checks bench-fails || status=1; \
+	exit $$status
 
 # Bench, coverage and mutants, in a folder of their own so that they can run
 # beside the layout
 FUNCTION_CORES ?= 6
 
 function:
+	@status=0; \
 	$(SIGNOFF) run signoff/samoa_hpf.toml --only lock,design,bench,coverage,mutants \
-	    -j $(FUNCTION_CORES) --out build/signoff/function
+	    -j $(FUNCTION_CORES) --out build/signoff/function || status=1; \
+	$(MAKE) --no-print-directory slot-checks bench-fails || status=1; \
+	exit $$status
 
 layout-ci: check-floorplan-fails place check-floorplan equiv early
 
@@ -458,10 +465,40 @@ check-scan-flush-fails:
 # Bench checks
 # ----------------------------------------------------------------------------
 
-.PHONY: mutant-1-fails
+.PHONY: slot-checks bench-fails slot-check-fails mutant-1-fails
 
-BENCH_SOURCES = $(MACRO_MODELS) tb/hpf_ref_pkg.sv tb/samoa_hpf_tb.sv
-MUTANT_DIR    = $(CHECKS_DIR)/mutant_1
+BENCH_SOURCES  = $(MACRO_MODELS) tb/hpf_ref_pkg.sv tb/samoa_hpf_tb.sv tb/hpf_slot_checks.sv
+SLOT_CHECK_DIR = $(CHECKS_DIR)/slot_checks
+MUTANT_DIR     = $(CHECKS_DIR)/mutant_1
+
+# Every run of the bench list again, with the slot number checks bound into
+# the design. The sign-off bench may not reach inside the design, so the
+# checks cannot go into its file list.
+slot-checks:
+	$(call sim_file_list,$(SLOT_CHECK_DIR)/files.f,$(RTL_FILES) $(BENCH_SOURCES))
+	@$(PYTHON) scripts/design_files.py $(DESIGN_JSON) bench.plusargs > $(SLOT_CHECK_DIR)/runs.txt
+	@failed=""; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    $(call SIM_RUN,$(SLOT_CHECK_DIR)/files.f,samoa_hpf_tb,1) $$plusargs > $(SLOT_CHECK_DIR)/$$name.log 2>&1; \
+	    status=$$?; \
+	    grep -m 3 'slot number' $(SLOT_CHECK_DIR)/$$name.log; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $(SLOT_CHECK_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	        echo "$$name: pass"; \
+	    else \
+	        echo "$$name: FAIL (exit $$status)"; failed="$$failed $$name"; \
+	    fi; \
+	done < $(SLOT_CHECK_DIR)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "SLOT CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "SLOT CHECKS PASSED"
+
+bench-fails: slot-check-fails mutant-1-fails
+
+# A workload run whose first line at the near-tier writer carries slot 14
+slot-check-fails:
+	$(call sim_file_list,$(CHECKS_DIR)/cases/slot_number.f,$(RTL_FILES) $(BENCH_SOURCES) tests/cases/slot_number_bad.sv)
+	$(call expect_miss,$(call SIM_RUN,$(CHECKS_DIR)/cases/slot_number.f,slot_number_bad,1) +test=workload,\
+	    $(CHECKS_DIR)/cases/slot_number.log,u_line_slot_check.*slot number 14 at)
 
 # Surviving mutant 1 of the sign-off draw against the reset_hclk run
 mutant-1-fails:

@@ -77,8 +77,8 @@ several gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: bench, coverage and mutants beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` |
-| `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench` |
+| `bash .ci/run` | CI: bench, coverage, mutants, the slot number checks and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` |
+| `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number checks (`make slot-checks`) and the bench checks that must fail (`make bench-fails`) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks; it exits with an error while the scan_clk insertion delay misses its target |
