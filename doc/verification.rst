@@ -16,7 +16,9 @@ through its ports and is written from the Samoa-HPF interface specification.
 The reference model is the package ``hpf_ref_pkg``, which the scoreboard
 calls. No DPI, file output or hierarchical reference into the design is used,
 so the same sources run in Verilator (``--binary --timing``) and in the
-four-state simulator.
+four-state simulator. The slot number checks of section 3.1 are bound into
+the design, so they run in a second pass over the same runs and not in the
+sign-off bench.
 
 The clocks run at their specified periods from staggered start phases. The
 mclk period is taken from ``+period_ns`` and defaults to 1.111 ns.
@@ -143,6 +145,57 @@ tier. FAR_FLUSHES is compared in every run. The bench counts one flush for
 each tag error or ``frst_n`` that finds the far link up, and takes the link as
 up again when the tags restart at zero or STATUS.FAR_UP reads 1.
 
+3.1 Slot number checks
+----------------------
+
+The block is built with SLOTS = 14 and carries slot numbers in 4 bits, so a
+slot number of 14 or 15 would read past the end of a per-slot array. The
+equivalence check reads such a read of the RTL as any value, on the argument
+that it never happens. The checker ``hpf_slot_number_check`` in
+``tb/hpf_slot_checks.sv`` backs that argument. It is bound into every
+instance of the near-tier writer and the slot table, and at each rising edge
+of the unit's clock, with the unit's synchronized reset released and the read
+in use, it asserts that the slot number is below SLOTS. A failure is an
+``$error`` that names the instance, the slot number and the read, so the run
+ends without BENCH PASS and the simulator exits non-zero. The checks are
+listed below.
+
+================ ========================== ================== ================================= ======================
+Unit             Check                      Slot number        Read                              Checked while
+================ ========================== ================== ================================= ======================
+near-tier writer ``u_held_slot_check``      ``held_slot``      ``slot_aborting[held_slot]``      a line is held
+near-tier writer ``u_line_slot_check``      ``line_slot``      ``slot_aborting[line_slot]``,     a line is loaded
+                                                               ``slot_page[line_slot]``
+slot table       ``u_issue_slot_check``     ``issue_slot``     ``state[encode(command_slot)]``   a command is issued
+                                                               in ``no_issue_from_abort``
+slot table       ``u_line_done_slot_check`` ``line_done_slot`` ``outstanding[line_done_slot]``   a line report is valid
+                                                               in ``outstanding_never_negative``
+================ ========================== ================== ================================= ======================
+
+These are all the reads of a per-slot array with a computed index. The
+ordering unit, the candidate queue and the slot table otherwise index their
+per-slot arrays with loop variables below SLOTS, which need no check. Arrays
+indexed by other pointers (candidate queue entries, staging issue log,
+statistics counters, lookup banks) are not slot arrays and are not checked.
+
+The sign-off bench may not reach inside the design, and its design check
+fails on a ``bind`` in the bench's file list. The checks therefore run in
+``make slot-checks``, which runs every ``+test`` of the bench list in
+``design.json`` with seed 1 in the four-state simulator, with the checker
+added, and passes only when every run exits 0 and ends with BENCH PASS.
+``make bench`` and ``make function`` (and so CI) run it after the sign-off
+bench. Gate-level runs and the sign-off mutant runs use a netlist without
+these modules, where the bind has no target and the checks are absent.
+
+``make slot-check-fails`` shows that the checks fail. It runs the workload
+with the wrapper ``tests/cases/slot_number_bad.sv``, which forces the near-tier
+writer's ``line_slot`` to 14 once the first line reaches it, and expects the
+message of ``u_line_slot_check``. In the four-state simulator the first
+message came at 805.0 ns, followed by ``u_held_slot_check`` and
+``u_line_done_slot_check`` as the forced number moved on, and the run exited
+1. The same wrapper, built by hand in Verilator with the sign-off bench's
+options, stopped at 795.0 ns on the first message with exit 1.
+
 4. Runs
 =======
 
@@ -164,9 +217,12 @@ reset_mclk   mclk reset in mid-traffic, statistics read during it ends with    D
              PSLVERR, miss presented through the reset; a page at the
              programmed threshold of 6 migrates afterwards with no register
              write
-reset_hclk   hclk reset in mid-traffic with events every cycle through it;     DR-6
-             HOST_UP low, pages in flight abort, HOST_DROPPED counts the
-             events dropped after release
+reset_hclk   ten hclk resets, each two hclk edges after lane 1 took its first  DR-6,
+             event into entry 0, with events every cycle, the start moved by   mutant 1
+             one hclk cycle each time to step the hclk to mclk phase through
+             a whole beat; then an hclk reset in mid-traffic with events every
+             cycle through it; HOST_UP low, pages in flight abort,
+             HOST_DROPPED counts the events dropped after release
 reset_fclk   fclk reset in mid-traffic under random ``nt_wr_ready``; FAR_UP    reset rule
              low, tags restart at zero, pages complete afterwards
 reset_pclk   APB reset in mid-traffic; registers read their defaults in the    reset rule
@@ -281,23 +337,41 @@ takes the reading below.
 ==========
 
 The runs were made in Verilator 5.046 with seed 1 by the sign-off bench
-check, on the RTL of commit 35d20af (staging ring, FIFO storage and
-configuration copy gated while idle), in the run made with the command below.
+check, on the RTL of commit b112922 with the bench and the slot number checks
+of commit f067aed, in the runs made with the commands below.
 
 .. code-block:: sh
 
-   signoff run signoff/samoa_hpf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_mut2
+   signoff run signoff/samoa_hpf.toml --only lock,design,bench -j 3 --out build/signoff/bench_final
+   signoff run signoff/samoa_hpf.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/function_final
+   make slot-checks bench-fails
 
-All twelve runs pass. Together they took 27.9 s of simulation, with the
-longest (``promotion`` and ``tag_error``) at 5.7 s each. The build is not
-part of that time. The one-bank streams of ``promotion``, the mark sweep of
-``races`` and the slot walk of ``grant`` added about 10 s to the 18.1 s of
-the previous bench. The four-state simulator passed all twelve runs with seed
-1 on the previous bench, and seeds 2 to 4 in Verilator passed before the
-coverage and mutation tests of section 8 were added. Neither has been run on
-the present bench.
+All twelve runs pass in both sign-off runs, and all twelve pass again in the
+four-state simulator with the slot number checks, none of which fired. The
+run times are listed below. The simulation time is sign-off's sum over the
+twelve runs, without the build. The machine was shared with other runs, so
+these times vary by about a fifth between runs of the same bench.
 
-The workload run printed the following figures.
+================================================ ============= ===========
+Run                                              Simulation    Whole step
+================================================ ============= ===========
+sign-off bench, bench of f6c75bb (no sweep)      21.3 s        42 s
+sign-off bench, bench of 537d00f                 16.8 s        35 s
+``make slot-checks``, twelve runs with compile   not counted   14.1 s
+``make bench-fails``, both cases                 not counted   1.8 s
+================================================ ============= ===========
+
+The sweep of ``reset_hclk`` lengthens that run from 12.24 us to 13.52 us of
+simulated time. Its Verilator binary took 1.1 to 1.3 s for the run, before
+and after, so the change is below the spread. The twelve runs with the slot
+number checks, built by hand in Verilator with the sign-off bench's options,
+took 23.4 s together against 21.6 s for the sign-off binary in the same
+session, so the checks cost at most a tenth. ``reset_hclk`` also passed with
+seeds 2 to 5 in the four-state simulator. No other seed has been run on this
+bench.
+
+The workload run of ``build/signoff/bench_final`` printed the following
+figures.
 
 =========================== ======= =====
 Figure                      Value   Limit
@@ -336,29 +410,30 @@ backpressure pass
 8. Coverage and mutation
 ========================
 
-Coverage and mutation come from the run of section 7, with the mutant draw
-of the sign-off tool's default seed. The bars are 90% of lines and of
-branches, 26 of 30 mutants drawn over all modules and 14 of 20 drawn in
-control logic. The results are listed below.
+Coverage and mutation come from the run ``build/signoff/function_final`` of
+section 7, with the mutant draw of the sign-off tool's default seed. The bars
+are 90% of lines and of branches, 26 of 30 mutants drawn over all modules and
+14 of 20 drawn in control logic. The results are listed below.
 
 ======================= ========== =====
 Figure                  Value      Bar
 ======================= ========== =====
 Line coverage           100%       90%
-Branch coverage         99.0%      90%
-Mutants, all modules    27 of 30   26
+Branch coverage         99.3%      90%
+Mutants, all modules    28 of 30   26
 Mutants, control logic  20 of 20   14
 ======================= ========== =====
 
-Line coverage is 1,028 of 1,028 lines and branch coverage 411 of 415
-branches. The branches that no run reaches are listed below.
+Line coverage is 1,032 of 1,032 lines and branch coverage 412 of 415
+branches. The synchronized resets have had no branch in scan mode since
+commit b112922, which is why the counts differ from earlier runs. The
+branches that no run reaches are listed below.
 
 ============================ =========================================================
 Place                        Reason
 ============================ =========================================================
 ``hpf_clock_mux`` line 13    scan clock selected; ``test_mode`` is held low in every
                              run, and scan is checked by the layout flow
-``hpf_reset_sync`` line 23   reset bypass in scan mode, as above
 ``hpf_hotness`` line 50      a row untouched for eight epochs; the epoch hold keeps
                              every stamp within eight epochs, and no run drives a
                              scrubber to that limit
@@ -368,12 +443,14 @@ Place                        Reason
                              and no run fills any of the FIFOs
 ============================ =========================================================
 
-The previous run left seven survivors. Six now fail in the runs below, each
-through a check at the ports.
+Of the survivors of earlier runs, the seven below now fail, each through a
+check at the ports.
 
 ====== ============================================== ============= ==============================================
 Number Change                                         Caught by     Behaviour at the ports
 ====== ============================================== ============= ==============================================
+1      write enable of host event lane 1 FIFO stuck   reset_hclk    a valid verdict carries the id of an event
+       at 1 (``wr_en && wr_active`` in ``wr_fire``)                 sampled while ``hrst_n`` was low (section 8.1)
 14     write enable of successor bank 1 inverted      promotion     with three predecessors in one bank no
                                                                     successor reaches its confidence threshold
 100    re-copy of slot 2 clears the mark of line 35   races         line 35 is not read again after its hit
@@ -392,21 +469,6 @@ The mutants that survive are listed below.
 ====== ============================================== ==================================================
 Number Change                                         Reason
 ====== ============================================== ==================================================
-1      write of host event lane 1 FIFO no longer      new with commit 35d20af. The storage clock now runs
-       needs a write request and an active link       only for a write request or a clear, so the extra
-                                                      writes happen only while the write pointer is held
-                                                      at zero. They can matter only if the read side
-                                                      reads an entry overwritten this way before it sees
-                                                      the cleared pointer, at an ``hrst_n`` with events
-                                                      in the lane. ``reset_hclk`` with seeds 1 to 8 does
-                                                      not show it. An equivalence check of the mutant
-                                                      against the RTL in functional mode, run by hand,
-                                                      ended not equal with a 41-frame trace from reset
-                                                      in which ``miss_ready`` and ``apb_pready`` also
-                                                      differ, which this change was not expected to
-                                                      touch. That trace is not explained and was not
-                                                      replayed in simulation, so the mutant is neither
-                                                      shown equivalent nor killed
 2      staging write clock gate held open during      extra clock pulses on the write side only, a
        ``frst_n``                                     power change that no run shows at the ports. An
                                                       equivalence check of the change finds a difference
@@ -419,3 +481,87 @@ Number Change                                         Reason
                                                       synchronizer, so zero-delay simulation cannot see
                                                       it. Timing analysis covers the edge
 ====== ============================================== ==================================================
+
+8.1 Surviving mutant 1
+----------------------
+
+The mutant holds the term ``wr_en && wr_active`` of the lane 1 host FIFO's
+write enable at 1, so the FIFO writes at every edge of its gated storage
+clock unless it is full. That clock runs only for a write request or a
+clear, so the extra writes happen only during a clear, while ``hrst_n`` is
+low or the host link is down. Each one stores the event in the port flops,
+which are loaded in every hclk cycle and not reset. The first edge of a clear
+writes the old write entry, which no reader can reach, and every later edge
+writes entry 0.
+
+The earlier version of this section named an equivalence check by hand that
+ended not equal with a 41-frame trace in which ``miss_ready`` and
+``apb_pready`` also differ. The records kept from that check (job files,
+logs and reports of two jobs) do not match that account. Both jobs checked
+a change that removes only ``wr_active`` from the write enable, one in lane 1
+and one in both lanes, and both ended equal, with no difference and no
+trace. That change is equivalent, because a lane write request already
+requires the host link. No 41-frame trace was found, so it could not be
+replayed. The drawn mutant was then added to a copy of the RTL by
+``tests/mutants/mutant_1.patch``, and the three steps below were run on it.
+
+1. Equivalence check. The patched RTL was synthesized as the flow does and
+   compared with the RTL by the job that CI uses for the placed netlist, with
+   a waveform of the difference added. The check ended not equal at ``vd_id[14]``, with a
+   counterexample of 165 frames that the checker marks incomplete. In it the
+   five clocks rise together in every even frame and fall together in every
+   odd frame, the resets change from frame to frame as free inputs
+   (``mrst_n`` is high for two frames only, for example), and both designs
+   start in a free state rather than from reset. The specification makes the
+   clocks independent with fixed periods and requires a reset to be held for
+   four cycles of its own clock (Samoa-HPF interface specification,
+   section 2), so no legal sequence from reset produces this counterexample.
+2. Replay. The counterexample's inputs were applied one frame a nanosecond
+   to the RTL and to the mutant side by side in the four-state simulator,
+   from unknown state. The ports first differ in frame 164, where
+   ``vd_id[15:8]`` is 75 in the RTL and 5e in the mutant (bits 8, 9, 11
+   and 13) with ``vd_valid`` at 00. The checker named bit 14 in the same
+   field; its designs start from its own free state, which the replay does
+   not copy. Every other port, ``miss_ready`` and ``apb_pready`` included,
+   agrees in every frame. The C0 registers of the verdict pipeline take the
+   head entry of each lane at every edge of their gated clock, valid or not,
+   so the entry written during a clear reaches ``vd_id`` with ``vd_valid``
+   low. The interface specification gives ``vd_id`` a meaning only with
+   ``vd_valid``, so no check can fail on this difference.
+3. Search with legal clocks. The RTL and the mutant, in one four-state
+   simulation with the bench's clock periods and phases, took back-to-back
+   host events after the host link was up, and ``hrst_n`` fell after 2 to 9
+   events, at ten start offsets each (80 resets, each held for at least eight
+   hclk cycles). ``vd_id`` differed with ``vd_valid`` low after most of them.
+   With ``hrst_n`` falling between the fourth and fifth sampling edges, 6 of
+   the 10 offsets also gave a valid verdict with the wrong id, and with
+   ``hrst_n`` one edge later, 3 of 10.
+
+In the failing case lane 1 takes its first event into entry 0, and
+``hrst_n`` falls two hclk edges later. At the first edge of the clear the
+write pointer returns to 0, and at the second the mutant writes entry 0 with
+the port flops, which now hold the event sampled at the first edge after
+``hrst_n`` fell. The reader sees entry 0 three mclk edges after its write,
+through the pointer synchronizer and the aligning stage, while
+``host_active`` falls at the second mclk edge after the clear begins. When
+the first mclk edge after the write comes no later than 0.889 ns after it,
+these are the same edge, and the reader pops entry 0 as the link falls. The
+verdict then carries the id of an event that the block must ignore, in place
+of the event sampled at the third hclk edge before ``hrst_n``, which the RTL
+answers.
+
+The difference therefore reaches the ports from reset under the
+specification's rules, and the mutant is killed. ``reset_hclk`` now starts
+with ten such resets (section 4). On the mutant it fails with eight verdicts
+for ids that no waiting event has, with seeds 1 to 3 in the four-state
+simulator (``make mutant-1-fails`` runs seed 1), and the sign-off mutant
+check of section 7 reports mutant 1 caught by ``reset_hclk``. The RTL passes
+the run as listed in section 7.
+
+The side-by-side simulations of steps 2 and 3 used scratch harnesses that
+are not kept in the repository, and the equivalence check of step 1 was run
+once by hand. Neither is part of CI. No wrong state of the unmutated design
+was found. At the first edge of a clear the RTL can still write the next
+free entry while its pointer returns to 0, but no reader reaches that
+entry, because the pointer jump arrives one mclk edge after ``host_active``
+has fallen.

@@ -61,7 +61,7 @@ workload run of the testbench.
 | Verdict latency | ≤ 10 mclk cycles | 8 | bench, workload | yes |
 | Miss intake | one per two mclk cycles | asserted in every run | bench | yes |
 | Size | about 48,000 placed cells | 48,263 at global placement (r03); 43,714 counted by sign-off without buffers and ties | runs/sizing.rst, sign-off r15 | yes |
-| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.0% branches; 27/30 and 20/20 | sign-off, CI | yes |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.3% branches; 28/30 and 20/20 | sign-off (run of Samoa-HPF verification, section 7), CI | yes |
 
 Figures that rest on the SRAM macros' typical-only Liberty (macro power, and
 the 10% derate on their arcs) are estimates.
