@@ -61,7 +61,7 @@ workload run of the testbench.
 | Verdict latency | ≤ 10 mclk cycles | 8 | bench, workload | yes |
 | Miss intake | one per two mclk cycles | asserted in every run | bench | yes |
 | Size | about 48,000 placed cells | 48,263 at global placement (r03); 43,714 counted by sign-off without buffers and ties | runs/sizing.rst, sign-off r15 | yes |
-| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.0% branches; 27/30 and 20/20 | sign-off, CI | yes |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.3% branches; 28/30 and 20/20 | sign-off (run of Samoa-HPF verification, section 7), CI | yes |
 
 Figures that rest on the SRAM macros' typical-only Liberty (macro power, and
 the 10% derate on their arcs) are estimates.
@@ -77,8 +77,8 @@ several gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: bench, coverage and mutants beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` |
-| `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench` |
+| `bash .ci/run` | CI: bench, coverage, mutants, the slot number checks and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` |
+| `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number checks (`make slot-checks`) and the bench checks that must fail (`make bench-fails`) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks; it exits with an error while the scan_clk insertion delay misses its target |
