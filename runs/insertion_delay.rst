@@ -1,0 +1,234 @@
+..
+   ============================================================================
+   insertion_delay.rst -- r16 to r24, clock insertion delay from its cause
+   ============================================================================
+
+#########################################
+r17 to r24: clock insertion delay
+#########################################
+
+1. Starting point
+=================
+
+The specification limits the insertion delay of every clock to 350 ps at SS,
+root gates included. r15 met it on the functional clocks (mclk 342.7 ps) and
+missed it on scan_clk in shift mode (409.5 ps). Every figure below is the
+latest clock pin of the domain at SS without derates, on the project's own
+extraction of the routed layout, from ``make trace-clock-tree`` and ``make
+check-clock-tree``. Places are cell centres (macro rows give the centre of
+the macro, not of its pin). Wire is the delay from the driving pin to the
+stage's input, and cell is the stage's own delay.
+
+The latest mclk pin of r15 is traced below.
+
+==========================================  ==============  ========  ========  ========  =============
+Stage                                       Cell                Wire      Cell   Arrival     Place (um)
+==========================================  ==============  ========  ========  ========  =============
+mclk                                        port                                     0.0     0.0, 112.6
+clkbuf_0_mclk                               BUFx12_SL            2.9      23.8      26.7     3.1, 112.7
+clkbuf_leaf_0_mclk                          BUFx12_SL            0.1      22.1      49.0     3.5, 113.0
+_046564_                                    OA222x2_SL           0.1      29.2      78.3     3.5, 113.3
+clkbuf_0__012570_                           BUFx12_SL            0.1      25.5     103.9     3.2, 112.5
+clkbuf_leaf_0__012570_                      BUFx12_SL            3.9      36.9     144.6    56.4, 107.9
+clkbuf_leaf_2__012570_                      BUFx12_SL            6.7      32.9     184.2    52.1, 105.4
+u_successor.u_root_gate                     ICGx1_R              0.2      31.1     215.5    51.7, 104.4
+clkbuf_0__011109_                           BUFx12_SL            0.5      37.7     253.8     52.4, 96.0
+u_successor.gen_bank[0].u_ram.u_clock_gate  ICGx1_R             16.5      36.8     307.0    10.3, 128.1
+clkbuf_0__011110_                           BUFx12_SL            0.1      33.1     340.3    10.5, 128.4
+u_successor.gen_bank[0].u_ram.u_macro       fakeram_256x64       2.5               342.7    21.5, 107.4
+==========================================  ==============  ========  ========  ========  =============
+
+In shift mode scan_clk enters at the south edge and reaches the mclk mux
+after three buffers, then follows the same tree.
+
+==========================================  ==============  ========  ========  ========  =============
+Stage                                       Cell                Wire      Cell   Arrival     Place (um)
+==========================================  ==============  ========  ========  ========  =============
+scan_clk                                    port                                     0.0     125.0, 0.0
+clkbuf_0_scan_clk                           BUFx12_SL            4.9      26.9      31.8     125.0, 8.0
+clkbuf_1_0__f_scan_clk                      BUFx12_SL            8.2      33.4      73.3   125.5, 113.0
+clkbuf_leaf_0_scan_clk                      BUFx12_SL           11.6      30.5     115.5     3.6, 112.2
+_046564_                                    OA222x2_SL           0.1      30.3     145.9     3.5, 113.3
+clkbuf_0__012570_                           BUFx12_SL            0.1      25.5     171.5     3.2, 112.5
+clkbuf_leaf_0__012570_                      BUFx12_SL            3.9      36.8     212.2    56.4, 107.9
+clkbuf_leaf_2__012570_                      BUFx12_SL            6.7      32.9     251.8    52.1, 105.4
+u_successor.u_root_gate                     ICGx1_R              0.2      30.7     282.7    51.7, 104.4
+clkbuf_0__011109_                           BUFx12_SL            0.5      37.7     320.9     52.4, 96.0
+u_successor.gen_bank[0].u_ram.u_clock_gate  ICGx1_R             16.5      36.4     373.8    10.3, 128.1
+clkbuf_0__011110_                           BUFx12_SL            0.1      33.1     407.0    10.5, 128.4
+u_successor.gen_bank[0].u_ram.u_macro       fakeram_256x64       2.5               409.5    21.5, 107.4
+==========================================  ==============  ========  ========  ========  =============
+
+Four causes stand out. Each functional clock port drives only its mux, on
+two pins a micron away, and the tree builder still puts two buffer levels
+there (49 ps). The root gates are ICGx1 and stand where placement left them,
+beside their enable logic: the successor root gate lies 42 um from the
+macro gates it feeds, and others up to 170 um from their registers, so the
+trunk runs out to the gate and back. Each macro gate is an ICGx1 followed
+by a buffer that drives the single macro clock pin (70 ps for the two). The
+trees are built of BUFx12 alone. For scan_clk the walk from its pin to the
+mclk mux adds 115.5 ps, against 49.0 ps from the mclk pin.
+
+2. r16: the scan_clk pin at the western end of the south edge
+==============================================================
+
+r16 moved the scan_clk pin to 8 um from the south-west corner, to shorten
+its way to the mclk mux, and scan_clk rose to 429.1 ps. Its trace shows the
+cause.
+
+========================================  ===============  ========  ========  ========  =============
+Stage                                     Cell                 Wire      Cell   Arrival     Place (um)
+========================================  ===============  ========  ========  ========  =============
+scan_clk                                  port                                      0.0       8.0, 0.0
+clkbuf_0_scan_clk                         BUFx12_SL            19.8      33.4      53.1     27.3, 58.2
+clkbuf_1_0__f_scan_clk                    BUFx12_SL            10.2      36.0      99.4    93.3, 112.5
+clkbuf_leaf_0_scan_clk                    BUFx12_SL             8.1      28.8     136.3     4.0, 112.7
+_046564_                                  OA222x2_SL            0.1      32.0     168.4     3.5, 113.3
+clkbuf_0__012570_                         BUFx12_SL             0.5      26.8     195.8     6.5, 107.1
+clkbuf_leaf_0__012570_                    BUFx12_SL             7.8      36.7     240.2     73.3, 84.9
+u_hotness.u_root_gate                     ICGx1_R              16.2      35.5     291.9    54.3, 171.3
+clkbuf_0__011108_                         BUFx12_SL             0.1      28.9     321.0    54.9, 171.6
+clkbuf_leaf_0__011108_                    BUFx12_SL             1.8      30.6     353.4    54.4, 195.3
+u_hotness.gen_bank[0].u_ram.u_clock_gate  ICGx1_R               9.0      31.4     393.8    10.4, 213.4
+clkbuf_0__011142_                         BUFx12_SL             0.1      32.9     426.8    11.2, 212.6
+u_hotness.gen_bank[0].u_ram.u_macro       fakeram_256x128       2.3               429.1    21.5, 171.6
+========================================  ===============  ========  ========  ========  =============
+
+The tree builder places the first split of the scan_clk tree near the
+middle of the four muxes (93.3, 112.5), wherever the pin is. The pin at the
+corner lengthened only the leg to that split (99.4 ps at the split, against
+73.3 ps in r15), and the branch then runs back west to the mclk mux as
+before. Its mclk tree ended on a hotness macro through one more buffer
+level, at 341.9 ps. A pin move alone therefore cannot shorten the scan_clk
+branch while the builder splits at the middle of the muxes.
+
+3. Attempts
+===========
+
+Each attempt was judged after the clock tree, from the placement estimate
+of the same check (``CHECK_SPEF=placement``), and those that improved were
+routed through the hold ECO and extracted. The estimate reads 15 to 45 ps
+above the extracted figures, so only changes between runs are compared at
+that stage. The attempts, each on the one before where marked, are listed
+below.
+
+=====  ==========================================================  ===================
+Run    Change and cause                                            Kept
+=====  ==========================================================  ===================
+r17    macro gates sized to ICGx4 (SLVT) so that each drives its   yes
+       macro pin alone; the builder's buffers between each
+       functional clock port and its mux removed after the tree
+r18    r17 and the 15 root gates sized to ICGx4 (SLVT) and moved   yes
+       to the middle of their sinks, clear of the macros
+r19    r18 and every clock mux moved to the middle of the sinks    no
+       it drives, so that scan_clk reaches all four near the
+       middle of the die
+r20    r19 and the router's repair of long clock nets after the    no
+       tree
+r21    r19 with the port buffers kept and a buffer at least every  no
+       60 um
+r22    r18 and the buffer that the builder leaves between each     yes
+       macro gate and its macro removed
+r23    r22 and tree buffers BUFx12, BUFx16f and BUFx24 (SLVT),     yes
+       picked by load, in place of BUFx12 alone
+r24    r23 through ``make gds`` at eight threads: the closing      yes
+       layout
+=====  ==========================================================  ===================
+
+The figures of each attempt are listed below. Estimate columns are after the
+tree, extracted columns after routing and the ECO. Setup is the mclk slack
+at SS after the repair that follows global routing.
+
+=====  ==========  ==========  ===========  ===========  ==========  ========  ==========
+Run    mclk est.   scan_clk    mclk         scan_clk     scan_clk    mclk      Hold
+       (ps)        est. (ps)   extracted    extracted    skew (ps)   setup     buffers
+                               (ps)         (ps)                     (ps)      at tree
+=====  ==========  ==========  ===========  ===========  ==========  ========  ==========
+r15    357.1       453.4       342.7        409.5        54.5        +70.8     4.40%
+r17    318.8       460.2       --           --           --          --        3.86%
+r18    294.8       436.8       278.8        403.6        62.2        +107.0    4.02%
+r19    326.3       381.7       --           --           --          --        4.38%
+r20    720.7       735.4       --           --           --          --        6.91%
+r21    440.1       436.4       --           --           --          --        4.47%
+r22    293.1       435.1       275.2        399.5        60.2        +106.8    3.69%
+r23    291.5       415.0       267.7        373.9        56.5        +73.5     3.97%
+r24    291.5       415.0       267.7        373.9        56.5        +73.5     3.97%
+=====  ==========  ==========  ===========  ===========  ==========  ========  ==========
+
+r17 took 38 ps off mclk, all of it from the port buffers. The ICGx4 macro
+gates still got a buffer from the builder, and scan_clk did not move
+because the port buffers are not on its path. In r17 the latest mclk pin
+was a near-tier writer register whose root gate stood at (38, 37) while the
+register sat at (128, 127). Moving the root gates (r18) removed such
+detours and gave mclk another 24 ps and the mclk setup slack 36 ps.
+
+Moving the muxes inward (r19) shortened the scan_clk branch, but the
+functional port nets became 100 um wires: with the port buffers removed the
+mclk pin drove its mux over 108 um (49 ps of wire and a 103 ps edge), and
+with them kept (r21) the builder put four buffer levels on that one net and
+ran the mclk tree back west from the middle, 440 ps in the estimate. The
+router's repair of long clock nets (r20) rebuilt the trees with small
+buffers, 720 ps. All three were dropped.
+
+r22 removed the buffer behind each macro gate (4 ps on mclk), and r23 let the
+builder size its buffers, which took 8 ps off mclk and 26 ps off scan_clk,
+mostly on the long branches of the scan_clk tree. r23 cost 33 ps of mclk
+setup slack against r22 at global routing, and stays above r15's. r24 is
+the same commit built through ``make gds`` at eight threads and gave the
+same clock figures.
+
+4. Closing layout
+=================
+
+The latest mclk pin of r24 is traced below.
+
+========================================  ===============  ========  ========  ========  =============
+Stage                                     Cell                 Wire      Cell   Arrival     Place (um)
+========================================  ===============  ========  ========  ========  =============
+mclk                                      port                                      0.0     0.0, 112.6
+_046564_                                  OA222x2_SL            3.3      38.6      41.9     4.2, 112.7
+clkbuf_0__012570_                         BUFx24_SL             0.3      25.0      67.2     3.2, 112.5
+clkbuf_leaf_0__012570_                    BUFx16f_SL            8.8      27.9     103.8    93.4, 102.7
+u_hotness.u_root_gate                     ICGx4_SL             13.0      37.4     154.3    56.3, 160.8
+clkbuf_leaf_0__011108_                    BUFx12_SL             5.9      42.9     203.0    48.8, 211.8
+u_hotness.gen_bank[3].u_ram.u_clock_gate  ICGx4_SL             12.6      48.9     264.5    93.6, 213.7
+u_hotness.gen_bank[3].u_ram.u_macro       fakeram_256x128       3.2               267.7    83.3, 171.6
+========================================  ===============  ========  ========  ========  =============
+
+The latest scan_clk pin in shift mode is the same macro.
+
+========================================  ===============  ========  ========  ========  =============
+Stage                                     Cell                 Wire      Cell   Arrival     Place (um)
+========================================  ===============  ========  ========  ========  =============
+scan_clk                                  port                                      0.0     125.0, 0.0
+clkbuf_0_scan_clk                         BUFx24_SL             5.6      26.7      32.4     125.0, 2.3
+clkbuf_1_0__f_scan_clk                    BUFx16f_SL           13.5      29.8      75.6    98.0, 107.6
+clkbuf_leaf_0_scan_clk                    BUFx16f_SL           10.8      24.8     111.3     3.6, 113.3
+_046564_                                  OA222x2_SL            0.1      32.8     144.2     4.2, 112.7
+clkbuf_0__012570_                         BUFx24_SL             0.3      26.8     171.3     3.2, 112.5
+clkbuf_leaf_0__012570_                    BUFx16f_SL            8.9      29.7     209.9    93.4, 102.7
+u_hotness.u_root_gate                     ICGx4_SL             12.9      38.2     261.0    56.3, 160.8
+clkbuf_leaf_0__011108_                    BUFx12_SL             5.8      43.6     310.4    48.8, 211.8
+u_hotness.gen_bank[3].u_ram.u_clock_gate  ICGx4_SL             12.4      47.9     370.8    93.6, 213.7
+u_hotness.gen_bank[3].u_ram.u_macro       fakeram_256x128       3.2               373.9    83.3, 171.6
+========================================  ===============  ========  ========  ========  =============
+
+scan_clk still misses the limit by 23.9 ps. Its insertion is the mclk tree
+from the mux on (229.7 ps) plus the way from its pin to the mclk mux
+(111.3 ps) and the mux (32.8 ps). The branch is bounded by the distance from
+the scan_clk pin in the middle of the south edge to the mclk mux on the west
+edge (234 um) and by the builder's first split near the middle of the four
+muxes, as r16 showed. Meeting the limit needs the scan_clk branch to the
+mclk tree under about 90 ps, which takes scan_clk muxed in where the trees
+begin (an RTL change) or a hand-built top of the scan_clk tree that the
+builder then balances. Neither was tried, and the item stays in
+``signoff/pending``. Every functional clock has margin: mclk 267.7 ps,
+fclk 229.8 ps, hclk 169.5 ps and pclk 112.1 ps, with skew of 48.8 ps or less
+at SS in every domain and 56.5 ps for scan_clk in shift mode.
+
+5. Not checked
+==============
+
+r17, r19, r20 and r21 were judged from the estimate after the tree alone and
+were not routed. r18, r22 and r23 ran at four threads. Sign-off was run on
+r24 only.
