@@ -38,7 +38,7 @@ FLOW_SCRIPTS  := flow/floorplan.tcl flow/pdn.tcl flow/global_route.tcl flow/scan
 CTS_SCRIPTS   := flow/cts.tcl flow/cts_timing.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
-.PHONY: FORCE model function layout-ci synth floorplan place cts route eco gds signoff signoff-record handoff picture equiv early check-floorplan check-floorplan-fails bench ci clean
+.PHONY: FORCE model function layout-ci synth floorplan place cts route eco gds signoff signoff-record handoff handoff-views picture equiv early check-floorplan check-floorplan-fails bench ci clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -178,10 +178,19 @@ signoff-record: $(FINAL_DIR)/samoa_hpf.gds
 
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES   = func shift
+FINAL_VIEWS     = $(addprefix $(FINAL_DIR)/samoa_hpf.,odb def v gds)
 
-# Timing views come one corner to a session, from constraints without the
-# drivers of the slow library, so no view takes another corner's delays.
 handoff: $(FINAL_DIR)/samoa_hpf.gds
+	$(MAKE) --no-print-directory handoff-views
+
+# The views of the final layout as it stands, without its stages, so that a
+# copy of a signed-off build gives its views without being laid out again.
+# Timing views come one corner to a session, from constraints without the
+# drivers of the slow library, so no view takes another corner's delays. The
+# SS session comes first, because it extracts the parasitics and writes the
+# abstract.
+handoff-views:
+	@for file in $(FINAL_VIEWS); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/samoa_hpf.gds $(FINAL_DIR)/samoa_hpf.v $(HANDOFF_DIR)/
@@ -189,8 +198,9 @@ handoff: $(FINAL_DIR)/samoa_hpf.gds
 	grep -v set_driving_cell constraints/samoa_hpf_func.sdc > $(HANDOFF_DIR)/view_func.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	    FINAL_DIR=$(abspath $(FINAL_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(corner) \
-	    $(LAYOUT_SESSION) flow/handoff.tcl > $(HANDOFF_DIR)/view_$(corner).log 2>&1 || exit 1;)
-	rm $(HANDOFF_DIR)/view_func.sdc
+	    $(LAYOUT_SESSION) flow/handoff.tcl > $(HANDOFF_DIR)/view_$(corner).log 2>&1 || { tail -20 $(HANDOFF_DIR)/view_$(corner).log; exit 1; };)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_DIR)/samoa_hpf.spef $(HANDOFF_DIR)/samoa_hpf_$(corner).spef;)
+	rm $(HANDOFF_DIR)/view_func.sdc $(HANDOFF_DIR)/samoa_hpf.spef
 	ls -l $(HANDOFF_DIR)
 
 # A small picture of the routed block for the README
