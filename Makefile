@@ -463,3 +463,74 @@ check-scan-flush-fails:
 	    tests/scan_flush/hpf_scan_flush_tb.sv)
 	$(call expect_miss,$(call SIM_RUN,$(CHECKS_DIR)/cases/scan_flush.f,hpf_scan_flush_tb,1) +scan_flops=32,\
 	    $(CHECKS_DIR)/cases/scan_flush.log,chain 5: the pattern never reached)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views in build/handoff against the layout, the plan, the constraints and
+# the RTL. Each check has a twin that must see it fail on a bad copy of one
+# view, made from the real view by a small edit under tests/cases, because a
+# view of the whole block is too large to keep there.
+
+.PHONY: check-handoff check-handoff-fails check-handoff-lef check-handoff-lef-fails check-handoff-equiv \
+        check-handoff-equiv-fails handoff-equiv
+
+HANDOFF_CHECKS = check-handoff-lef check-handoff-equiv
+HANDOFF_CASES  = $(CHECKS_DIR)/handoff_cases
+
+check-handoff:
+	@failed=""; \
+	for target in $(HANDOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECKS PASSED"
+
+check-handoff-fails: $(addsuffix -fails,$(HANDOFF_CHECKS))
+
+# Equivalence of a netlist with the RTL in functional mode, as for the placed
+# netlist in CI
+EQUIV_NETLIST ?= $(HANDOFF_DIR)/samoa_hpf.v
+EQUIV_FOLDER  ?= $(CHECKS_DIR)/handoff_equiv
+EQUIV_THREADS ?= 4
+
+handoff-equiv:
+	@test -s $(EQUIV_NETLIST) || { echo "missing netlist $(EQUIV_NETLIST)"; exit 1; }
+	rm -rf $(EQUIV_FOLDER)
+	mkdir -p $(EQUIV_FOLDER)/in
+	$(EQUIV_REF) $(EQUIV_LIBS) $(addprefix -I ,$(RTL_INCLUDES)) -o $(EQUIV_FOLDER)/in/ref.v $(RTL_FILES) > $(EQUIV_FOLDER)/ref.log 2>&1
+	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --hints $(SYNTH_DIR)/hints \
+	    --folder $(EQUIV_FOLDER) --threads $(EQUIV_THREADS) $(EQUIV_LIBS)
+	@status=0; \
+	( cd "$$(realpath $(EQUIV_FOLDER))" && $(EQUIV_RUN) job.yaml ) || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "EQUIVALENCE PROVED: $(EQUIV_NETLIST)"; \
+	else \
+	    echo "EQUIVALENCE FAILED (exit $$status): $(EQUIV_NETLIST)"; exit 1; \
+	fi
+
+check-handoff-equiv: handoff-equiv
+
+# One gate of the hand-off netlist given another function
+check-handoff-equiv-fails:
+	@mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/handoff_equiv_bad.sed $(HANDOFF_DIR)/samoa_hpf.v > $(HANDOFF_CASES)/equiv_bad.v
+	! cmp -s $(HANDOFF_DIR)/samoa_hpf.v $(HANDOFF_CASES)/equiv_bad.v
+	$(call expect_miss,$(MAKE) --no-print-directory handoff-equiv EQUIV_NETLIST=$(HANDOFF_CASES)/equiv_bad.v \
+	    EQUIV_FOLDER=$(HANDOFF_CASES)/equiv,$(HANDOFF_CASES)/equiv.log,EQUIVALENCE FAILED \(exit 1\))
+
+# A Python with the klayout module
+PYTHON_EXE ?= $(PYTHON)
+
+HANDOFF_LEF_CHECK = $(PYTHON_EXE) scripts/check_handoff_lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                    --gds $(HANDOFF_DIR)/samoa_hpf.gds --netlist $(HANDOFF_DIR)/samoa_hpf.v
+
+check-handoff-lef:
+	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_DIR)/samoa_hpf.lef
+
+# The abstract with mclk moved from M4 to M5
+check-handoff-lef-fails:
+	@mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/handoff_lef_bad.sed $(HANDOFF_DIR)/samoa_hpf.lef > $(HANDOFF_CASES)/lef_bad.lef
+	$(call expect_miss,$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_CASES)/lef_bad.lef,$(HANDOFF_CASES)/lef.log,mclk on M5 .* planned west edge)
