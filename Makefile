@@ -473,10 +473,10 @@ check-scan-flush-fails:
 # view, made from the real view by a small edit under tests/cases, because a
 # view of the whole block is too large to keep there.
 
-.PHONY: check-handoff check-handoff-fails check-handoff-lef check-handoff-lef-fails check-handoff-equiv \
-        check-handoff-equiv-fails handoff-equiv
+.PHONY: check-handoff check-handoff-fails check-handoff-lef check-handoff-lef-fails check-handoff-liberty \
+        check-handoff-liberty-fails check-handoff-equiv check-handoff-equiv-fails handoff-equiv
 
-HANDOFF_CHECKS = check-handoff-lef check-handoff-equiv
+HANDOFF_CHECKS = check-handoff-lef check-handoff-liberty check-handoff-equiv
 HANDOFF_CASES  = $(CHECKS_DIR)/handoff_cases
 
 check-handoff:
@@ -534,3 +534,35 @@ check-handoff-lef-fails:
 	@mkdir -p $(HANDOFF_CASES)
 	sed -f tests/cases/handoff_lef_bad.sed $(HANDOFF_DIR)/samoa_hpf.lef > $(HANDOFF_CASES)/lef_bad.lef
 	$(call expect_miss,$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_CASES)/lef_bad.lef,$(HANDOFF_CASES)/lef.log,mclk on M5 .* planned west edge)
+
+# Each model in a session with its own corner alone, on the routed database
+# and the hand-off parasitics, from the constraints that the models were
+# written from. The tolerance is derived in the hand-off run record.
+HANDOFF_TOLERANCE_PS = 2.0
+HANDOFF_VIEW_SDC     = $(CHECKS_DIR)/handoff_view_func.sdc
+
+# $(call liberty_check,CORNER,MODEL)
+liberty_check = $(TIMING_ENV) CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+                CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(HANDOFF_DIR)/samoa_hpf_$(1).spef CHECK_SDC=$(HANDOFF_VIEW_SDC) \
+                $(LAYOUT_TCL) scripts/check_handoff_liberty.tcl
+
+$(HANDOFF_VIEW_SDC): constraints/samoa_hpf_func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+check-handoff-liberty: $(HANDOFF_VIEW_SDC)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call liberty_check,$$corner,$(HANDOFF_DIR)/samoa_hpf_$$corner.lib) > $(CHECKS_DIR)/handoff_liberty_$$corner.log 2>&1 \
+	        || status=1; \
+	    $(TIMER_QUIET) $(CHECKS_DIR)/handoff_liberty_$$corner.log; \
+	done; \
+	exit $$status
+
+# The SS model with one clock-to-output entry 10 ps too late
+check-handoff-liberty-fails: $(HANDOFF_VIEW_SDC)
+	@mkdir -p $(HANDOFF_CASES)
+	awk -f tests/cases/handoff_liberty_bad.awk $(HANDOFF_DIR)/samoa_hpf_SS.lib > $(HANDOFF_CASES)/liberty_bad_SS.lib
+	! cmp -s $(HANDOFF_DIR)/samoa_hpf_SS.lib $(HANDOFF_CASES)/liberty_bad_SS.lib
+	$(call expect_miss,$(call liberty_check,SS,$(HANDOFF_CASES)/liberty_bad_SS.lib),\
+	    $(HANDOFF_CASES)/liberty.log,MISS  nt_wr_valid +mclk +rising_edge +early +rise)
