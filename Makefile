@@ -474,9 +474,10 @@ check-scan-flush-fails:
 # view of the whole block is too large to keep there.
 
 .PHONY: check-handoff check-handoff-fails check-handoff-lef check-handoff-lef-fails check-handoff-liberty \
-        check-handoff-liberty-fails check-handoff-equiv check-handoff-equiv-fails handoff-equiv
+        check-handoff-liberty-fails check-handoff-sdc check-handoff-sdc-fails handoff-sdc check-handoff-equiv \
+        check-handoff-equiv-fails handoff-equiv
 
-HANDOFF_CHECKS = check-handoff-lef check-handoff-liberty check-handoff-equiv
+HANDOFF_CHECKS = check-handoff-lef check-handoff-liberty check-handoff-sdc check-handoff-equiv
 HANDOFF_CASES  = $(CHECKS_DIR)/handoff_cases
 
 check-handoff:
@@ -566,3 +567,40 @@ check-handoff-liberty-fails: $(HANDOFF_VIEW_SDC)
 	! cmp -s $(HANDOFF_DIR)/samoa_hpf_SS.lib $(HANDOFF_CASES)/liberty_bad_SS.lib
 	$(call expect_miss,$(call liberty_check,SS,$(HANDOFF_CASES)/liberty_bad_SS.lib),\
 	    $(HANDOFF_CASES)/liberty.log,MISS  nt_wr_valid +mclk +rising_edge +early +rise)
+
+# One mode's SDC on the hand-off netlist with its parasitics. An object that
+# the constraints name and the netlist lacks is only a warning of the timer,
+# so the log is searched for it.
+HANDOFF_SDC     ?= $(HANDOFF_DIR)/samoa_hpf_func.sdc
+HANDOFF_SDC_LOG ?= $(CHECKS_DIR)/handoff_sdc.log
+
+handoff-sdc:
+	@mkdir -p $(dir $(HANDOFF_SDC_LOG))
+	@status=0; \
+	$(TIMING_ENV) CHECK_NETLIST=$(HANDOFF_DIR)/samoa_hpf.v CHECK_SPEF=$(HANDOFF_DIR)/samoa_hpf_SS.spef CHECK_SDC=$(HANDOFF_SDC) \
+	    $(LAYOUT_TCL) scripts/check_handoff_sdc.tcl > $(HANDOFF_SDC_LOG) 2>&1 || status=1; \
+	$(TIMER_QUIET) $(HANDOFF_SDC_LOG); \
+	unmatched="$$(grep -E $(LAYOUT_UNMATCHED) $(HANDOFF_SDC_LOG))"; \
+	if [ -n "$$unmatched" ]; then echo "$$unmatched" | sed 's/^/MISS  unmatched object: /'; status=1; fi; \
+	grep -q '^SDC SESSION DONE' $(HANDOFF_SDC_LOG) || status=1; \
+	if [ $$status -eq 0 ]; then echo "SDC CHECK PASSED: $(HANDOFF_SDC)"; else echo "SDC CHECK FAILED: $(HANDOFF_SDC)"; fi; \
+	exit $$status
+
+check-handoff-sdc:
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    $(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC=$(HANDOFF_DIR)/samoa_hpf_$$mode.sdc \
+	        HANDOFF_SDC_LOG=$(CHECKS_DIR)/handoff_sdc_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# The functional constraints naming a port that the netlist lacks, and the
+# shift-mode constraints without output delays
+check-handoff-sdc-fails:
+	@mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/handoff_sdc_bad.sed $(HANDOFF_DIR)/samoa_hpf_func.sdc > $(HANDOFF_CASES)/sdc_bad_func.sdc
+	$(call expect_miss,$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC=$(HANDOFF_CASES)/sdc_bad_func.sdc \
+	    HANDOFF_SDC_LOG=$(HANDOFF_CASES)/sdc_session.log,$(HANDOFF_CASES)/sdc.log,MISS  unmatched object: .*nt_wr_rdy)
+	sed -f tests/cases/handoff_sdc_unconstrained_bad.sed $(HANDOFF_DIR)/samoa_hpf_shift.sdc > $(HANDOFF_CASES)/sdc_bad_shift.sdc
+	$(call expect_miss,$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC=$(HANDOFF_CASES)/sdc_bad_shift.sdc \
+	    HANDOFF_SDC_LOG=$(HANDOFF_CASES)/sdc_session_shift.log,$(HANDOFF_CASES)/sdc_shift.log,MISS  [0-9]+ unconstrained endpoints)

@@ -1,0 +1,2 @@
+# The shift-mode constraints without their output delays, which leaves every output untimed
+/^set_output_delay/d
