@@ -161,17 +161,25 @@ The following views are delivered:
 * LEF abstract
 * Liberty timing models, one per sign-off corner (SS, TT and FF)
 * gate-level Verilog netlist with scan
-* SPEF parasitics
+* SPEF parasitics for SS, TT and FF
 * SDC for the functional and shift modes
 
 ``make handoff`` writes these views of the routed layout into
-``build/handoff``. Each Liberty model is written in a session of its own,
-with the libraries of its corner alone and from the functional constraints
-without their driving cells, so that no corner's model takes another's
-delays. The ASAP7 platform ships no layout for its fake SRAM macros, so the
-GDS holds them as empty cells and their LEF abstracts stand for them. The
-macro Liberty views are typical only, so the timing of paths through the
-macros in the delivered Liberty is an estimate.
+``build/handoff``, and ``make check-handoff`` checks them. Each Liberty model
+is written in a session of its own, with the libraries of its corner alone,
+from the functional constraints without their driving cells, and timed on
+the extracted parasitics that are delivered with it. The kit has one set of
+extraction rules, so the three SPEF files hold the same extraction. The
+ASAP7 platform ships no layout for its fake SRAM macros, so the GDS holds
+them as empty cells and their LEF abstracts stand for them. The macro
+Liberty views are typical only, so the timing of paths through the macros in
+the delivered Liberty is an estimate.
+
+The setup and hold values of the models include the block's 5% derates. Their
+clock-to-output and clock tree (insertion delay) arcs carry no derate, so the
+chip's timing must derate them as it derates its own cells. The two SDC files
+source the sign-off helper that sets each port delay from the mean clock
+arrival at the port registers, and need it to be read.
 
 The views of run r15, the signed-off layout, are listed below.
 
@@ -184,14 +192,20 @@ View                        Contents
 ``samoa_hpf_TT.lib``        timing model at TT
 ``samoa_hpf_FF.lib``        timing model at FF
 ``samoa_hpf.v``             netlist with scan, lockup latches and hold buffers
-``samoa_hpf.spef``          parasitics extracted from the routed wires
+``samoa_hpf_SS.spef``       parasitics extracted from the routed wires, for SS
+``samoa_hpf_TT.spef``       the same extraction, for TT
+``samoa_hpf_FF.spef``       the same extraction, for FF
 ``samoa_hpf_func.sdc``      functional-mode constraints
 ``samoa_hpf_shift.sdc``     shift-mode constraints
 ==========================  ==================================================
 
-As an example, the clock-to-output delay of ``nt_wr_valid`` in the first
-entry of its table (smallest slew and load) is 333 ps at SS, 243 ps at TT
-and 194 ps at FF.
+As an example, the early clock-to-output delay of ``nt_wr_valid`` in the
+first entry of its table (smallest clock slew, no load outside the port's own
+net) is 501.8 ps at SS, 364.5 ps at TT and 289.8 ps at FF, before derates.
+The model gives mclk an insertion delay of 283.9 to 331.8 ps at SS, from
+an ideal edge at the pin. The project's clock tree check, which drives the
+pin with the BUFx4 of the constraints, reads 342.7 ps. The checks of these
+views and their figures are recorded in the run record "r15: hand-off views".
 
 9. Hold margins
 ===============

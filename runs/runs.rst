@@ -51,4 +51,5 @@ core grown by 6.9%, with the shift-mode hold ECO on the routed database
 from sign-off, after the ECO. r15 passed the whole sign-off, and its record
 is r15: closure of the block. r16 was r15 with the scan_clk pin moved to the
 western end of the south edge, a trial that was not kept (same record,
-section 4).
+section 4). The hand-off views of r15 and their checks are recorded in
+r15: hand-off views.

@@ -250,7 +250,7 @@ dict for {key value} $arcs {
     }
     set difference [expr {abs($expected - $figure)}]
     incr compared
-    set group "$type $side"
+    set group [expr {$type eq "rising_edge" ? "$type $side" : $type}]
     if {![info exists largest($group)] || $difference > [lindex $largest($group) 0]} {
         set largest($group) [list $difference $label $value $expected $figure]
     }

@@ -114,7 +114,11 @@ if {[llength [all_clocks]] == 0} {
     puts "MISS  the constraints define no clock"
     exit 1
 }
-puts "Inputs that nothing reads: [llength $unread] ([join [lrange [lsort -dictionary $unread] 0 5] { }][expr {[llength $unread] > 6 ? " ..." : ""}])"
+set shown [join [lrange [lsort -dictionary $unread] 0 5] { }]
+if {[llength $unread] > 6} {
+    append shown " ..."
+}
+puts "Inputs that nothing reads: [llength $unread][expr {[llength $unread] ? " ($shown)" : ""}]"
 puts "Unconstrained endpoints: [llength $ends]"
 foreach name [lrange [lsort -dictionary $ends] 0 19] {
     puts "  $name"

@@ -27,6 +27,10 @@ multiplexer on the west edge. Every functional clock meets 350 ps. The run is
 recorded in the run record "r15: closure of the block" under runs/. The RTL is frozen
 (Samoa-HPF specification, section 10).
 
+The hand-off views of r15 pass their four checks (abstract, timing models,
+constraints and equivalence), recorded in the run record "r15: hand-off
+views" under runs/.
+
 In CI the placed netlist is proved equal to the RTL. The equivalence job
 reads an x of the RTL as any value, because the near writer reads its 14-entry
 slot arrays with a 4-bit slot number whose values 14 and 15 never occur
@@ -82,7 +86,9 @@ several gigabytes there.
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks; it exits with an error while the scan_clk insertion delay misses its target |
-| `make handoff` | GDS, netlist, LEF, Liberty for SS, TT and FF, SPEF and the SDC of both modes, into `build/handoff` |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF for SS, TT and FF, and the SDC of both modes, into `build/handoff` |
+| `make handoff-views` | the same views from the final layout as it stands, without its stages |
+| `make check-handoff` | the hand-off views against the GDS, the pin plan, the routed timing at each corner, the netlist and the RTL; `make check-handoff-fails` sees each check fail once on an edited view |
 | `make model` | the two protocol models, outside CI (about ten minutes) |
 
 ## Documents
