@@ -1,3 +1,7 @@
+# ============================================================================
+# handoff_liberty_bad.awk -- SS model with one late clock-to-output entry
+# ============================================================================
+
 # The first entry of nt_wr_valid's first clock-to-output table raised by 10 ps
 /^ *pin\("nt_wr_valid"\)/ { in_pin = 1 }
 in_pin && /cell_rise\(/ { in_table = 1 }
