@@ -222,7 +222,9 @@ answer after 8 min 24 s (exit 2). The check failed, as an undecided proof
 must, but the run did not show the difference. The job finds a relation
 between the registers from the synthesis hints, and a change deep in the
 logic can leave it without one. This weakness stands, and the edit in the
-register's input cone was kept as the bad input.
+register's input cone was kept as the bad input. That edit names an instance
+of the r15 netlist. On another layout the target stops where the edited copy
+equals the original, and the edit must be pointed at a gate of that netlist.
 
 4. Parasitics against sign-off
 ==============================
