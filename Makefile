@@ -38,7 +38,7 @@ FLOW_SCRIPTS  := flow/floorplan.tcl flow/pdn.tcl flow/global_route.tcl flow/scan
 CTS_SCRIPTS   := flow/cts.tcl flow/cts_timing.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
-.PHONY: FORCE model function layout-ci synth floorplan place cts route eco gds signoff signoff-record handoff picture equiv early check-floorplan check-floorplan-fails bench ci clean
+.PHONY: FORCE model function layout-ci synth floorplan place cts route eco gds signoff signoff-record handoff handoff-views picture equiv early check-floorplan check-floorplan-fails bench ci clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -178,10 +178,19 @@ signoff-record: $(FINAL_DIR)/samoa_hpf.gds
 
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES   = func shift
+FINAL_VIEWS     = $(addprefix $(FINAL_DIR)/samoa_hpf.,odb def v gds)
 
-# Timing views come one corner to a session, from constraints without the
-# drivers of the slow library, so no view takes another corner's delays.
 handoff: $(FINAL_DIR)/samoa_hpf.gds
+	$(MAKE) --no-print-directory handoff-views
+
+# The views of the final layout as it stands, without its stages, so that a
+# copy of a signed-off build gives its views without being laid out again.
+# Timing views come one corner to a session, from constraints without the
+# drivers of the slow library, so no view takes another corner's delays. The
+# SS session comes first, because it extracts the parasitics and writes the
+# abstract.
+handoff-views:
+	@for file in $(FINAL_VIEWS); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/samoa_hpf.gds $(FINAL_DIR)/samoa_hpf.v $(HANDOFF_DIR)/
@@ -189,8 +198,9 @@ handoff: $(FINAL_DIR)/samoa_hpf.gds
 	grep -v set_driving_cell constraints/samoa_hpf_func.sdc > $(HANDOFF_DIR)/view_func.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	    FINAL_DIR=$(abspath $(FINAL_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(corner) \
-	    $(LAYOUT_SESSION) flow/handoff.tcl > $(HANDOFF_DIR)/view_$(corner).log 2>&1 || exit 1;)
-	rm $(HANDOFF_DIR)/view_func.sdc
+	    $(LAYOUT_SESSION) flow/handoff.tcl > $(HANDOFF_DIR)/view_$(corner).log 2>&1 || { tail -20 $(HANDOFF_DIR)/view_$(corner).log; exit 1; };)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_DIR)/samoa_hpf.spef $(HANDOFF_DIR)/samoa_hpf_$(corner).spef;)
+	rm $(HANDOFF_DIR)/view_func.sdc $(HANDOFF_DIR)/samoa_hpf.spef
 	ls -l $(HANDOFF_DIR)
 
 # A small picture of the routed block for the README
@@ -523,3 +533,144 @@ mutant-1-fails:
 	$(call sim_file_list,$(MUTANT_DIR)/files.f,$(addprefix $(MUTANT_DIR)/,$(RTL_FILES)) $(BENCH_SOURCES))
 	$(call expect_miss,$(call SIM_RUN,$(MUTANT_DIR)/files.f,samoa_hpf_tb,1) +test=reset_hclk,\
 	    $(MUTANT_DIR)/sim.log,verdict for id [0-9]+. which no waiting event has)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views in build/handoff against the layout, the plan, the constraints and
+# the RTL. Each check has a twin that must see it fail on a bad copy of one
+# view, made from the real view by a small edit under tests/cases, because a
+# view of the whole block is too large to keep there.
+
+.PHONY: check-handoff check-handoff-fails check-handoff-lef check-handoff-lef-fails check-handoff-liberty \
+        check-handoff-liberty-fails check-handoff-sdc check-handoff-sdc-fails handoff-sdc check-handoff-equiv \
+        check-handoff-equiv-fails handoff-equiv
+
+HANDOFF_CHECKS = check-handoff-lef check-handoff-liberty check-handoff-sdc check-handoff-equiv
+HANDOFF_CASES  = $(CHECKS_DIR)/handoff_cases
+
+check-handoff:
+	@failed=""; \
+	for target in $(HANDOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECKS PASSED"
+
+check-handoff-fails: $(addsuffix -fails,$(HANDOFF_CHECKS))
+
+# Equivalence of a netlist with the RTL in functional mode, as for the placed
+# netlist in CI
+EQUIV_NETLIST ?= $(HANDOFF_DIR)/samoa_hpf.v
+EQUIV_FOLDER  ?= $(CHECKS_DIR)/handoff_equiv
+EQUIV_THREADS ?= 4
+
+handoff-equiv:
+	@test -s $(EQUIV_NETLIST) || { echo "missing netlist $(EQUIV_NETLIST)"; exit 1; }
+	rm -rf $(EQUIV_FOLDER)
+	mkdir -p $(EQUIV_FOLDER)/in
+	$(EQUIV_REF) $(EQUIV_LIBS) $(addprefix -I ,$(RTL_INCLUDES)) -o $(EQUIV_FOLDER)/in/ref.v $(RTL_FILES) > $(EQUIV_FOLDER)/ref.log 2>&1
+	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --hints $(SYNTH_DIR)/hints \
+	    --folder $(EQUIV_FOLDER) --threads $(EQUIV_THREADS) $(EQUIV_LIBS)
+	@status=0; \
+	( cd "$$(realpath $(EQUIV_FOLDER))" && $(EQUIV_RUN) job.yaml ) || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "EQUIVALENCE PROVED: $(EQUIV_NETLIST)"; \
+	else \
+	    echo "EQUIVALENCE FAILED (exit $$status): $(EQUIV_NETLIST)"; exit 1; \
+	fi
+
+check-handoff-equiv: handoff-equiv
+
+# One gate of the hand-off netlist given another function
+check-handoff-equiv-fails:
+	@mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/handoff_equiv_bad.sed $(HANDOFF_DIR)/samoa_hpf.v > $(HANDOFF_CASES)/equiv_bad.v
+	! cmp -s $(HANDOFF_DIR)/samoa_hpf.v $(HANDOFF_CASES)/equiv_bad.v
+	$(call expect_miss,$(MAKE) --no-print-directory handoff-equiv EQUIV_NETLIST=$(HANDOFF_CASES)/equiv_bad.v \
+	    EQUIV_FOLDER=$(HANDOFF_CASES)/equiv,$(HANDOFF_CASES)/equiv.log,EQUIVALENCE FAILED \(exit 1\))
+
+# A Python with the klayout module
+PYTHON_EXE ?= $(PYTHON)
+
+HANDOFF_LEF_CHECK = $(PYTHON_EXE) scripts/check_handoff_lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                    --gds $(HANDOFF_DIR)/samoa_hpf.gds --netlist $(HANDOFF_DIR)/samoa_hpf.v
+
+check-handoff-lef:
+	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_DIR)/samoa_hpf.lef
+
+# The abstract with mclk moved from M4 to M5
+check-handoff-lef-fails:
+	@mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/handoff_lef_bad.sed $(HANDOFF_DIR)/samoa_hpf.lef > $(HANDOFF_CASES)/lef_bad.lef
+	$(call expect_miss,$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_CASES)/lef_bad.lef,$(HANDOFF_CASES)/lef.log,mclk on M5 .* planned west edge)
+
+# Each model in a session with its own corner alone, on the routed database
+# and the hand-off parasitics, from the constraints that the models were
+# written from. The tolerance is derived in the hand-off run record.
+HANDOFF_TOLERANCE_PS = 2.0
+HANDOFF_VIEW_SDC     = $(CHECKS_DIR)/handoff_view_func.sdc
+
+# $(call liberty_check,CORNER,MODEL)
+liberty_check = $(TIMING_ENV) CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+                CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(HANDOFF_DIR)/samoa_hpf_$(1).spef CHECK_SDC=$(HANDOFF_VIEW_SDC) \
+                $(LAYOUT_TCL) scripts/check_handoff_liberty.tcl
+
+$(HANDOFF_VIEW_SDC): constraints/samoa_hpf_func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+check-handoff-liberty: $(HANDOFF_VIEW_SDC)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call liberty_check,$$corner,$(HANDOFF_DIR)/samoa_hpf_$$corner.lib) > $(CHECKS_DIR)/handoff_liberty_$$corner.log 2>&1 \
+	        || status=1; \
+	    $(TIMER_QUIET) $(CHECKS_DIR)/handoff_liberty_$$corner.log; \
+	done; \
+	exit $$status
+
+# The SS model with one clock-to-output entry 10 ps too late
+check-handoff-liberty-fails: $(HANDOFF_VIEW_SDC)
+	@mkdir -p $(HANDOFF_CASES)
+	awk -f tests/cases/handoff_liberty_bad.awk $(HANDOFF_DIR)/samoa_hpf_SS.lib > $(HANDOFF_CASES)/liberty_bad_SS.lib
+	! cmp -s $(HANDOFF_DIR)/samoa_hpf_SS.lib $(HANDOFF_CASES)/liberty_bad_SS.lib
+	$(call expect_miss,$(call liberty_check,SS,$(HANDOFF_CASES)/liberty_bad_SS.lib),\
+	    $(HANDOFF_CASES)/liberty.log,MISS  nt_wr_valid +mclk +rising_edge +early +rise)
+
+# One mode's SDC on the hand-off netlist with its parasitics. An object that
+# the constraints name and the netlist lacks is only a warning of the timer,
+# so the log is searched for it.
+HANDOFF_SDC     ?= $(HANDOFF_DIR)/samoa_hpf_func.sdc
+HANDOFF_SDC_LOG ?= $(CHECKS_DIR)/handoff_sdc.log
+
+handoff-sdc:
+	@mkdir -p $(dir $(HANDOFF_SDC_LOG))
+	@status=0; \
+	$(TIMING_ENV) CHECK_NETLIST=$(HANDOFF_DIR)/samoa_hpf.v CHECK_SPEF=$(HANDOFF_DIR)/samoa_hpf_SS.spef CHECK_SDC=$(HANDOFF_SDC) \
+	    $(LAYOUT_TCL) scripts/check_handoff_sdc.tcl > $(HANDOFF_SDC_LOG) 2>&1 || status=1; \
+	$(TIMER_QUIET) $(HANDOFF_SDC_LOG); \
+	unmatched="$$(grep -E $(LAYOUT_UNMATCHED) $(HANDOFF_SDC_LOG))"; \
+	if [ -n "$$unmatched" ]; then echo "$$unmatched" | sed 's/^/MISS  unmatched object: /'; status=1; fi; \
+	grep -q '^SDC SESSION DONE' $(HANDOFF_SDC_LOG) || status=1; \
+	if [ $$status -eq 0 ]; then echo "SDC CHECK PASSED: $(HANDOFF_SDC)"; else echo "SDC CHECK FAILED: $(HANDOFF_SDC)"; fi; \
+	exit $$status
+
+check-handoff-sdc:
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    $(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC=$(HANDOFF_DIR)/samoa_hpf_$$mode.sdc \
+	        HANDOFF_SDC_LOG=$(CHECKS_DIR)/handoff_sdc_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# The functional constraints naming a port that the netlist lacks, and the
+# shift-mode constraints without output delays
+check-handoff-sdc-fails:
+	@mkdir -p $(HANDOFF_CASES)
+	sed -f tests/cases/handoff_sdc_bad.sed $(HANDOFF_DIR)/samoa_hpf_func.sdc > $(HANDOFF_CASES)/sdc_bad_func.sdc
+	$(call expect_miss,$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC=$(HANDOFF_CASES)/sdc_bad_func.sdc \
+	    HANDOFF_SDC_LOG=$(HANDOFF_CASES)/sdc_session.log,$(HANDOFF_CASES)/sdc.log,MISS  unmatched object: .*nt_wr_rdy)
+	sed -f tests/cases/handoff_sdc_unconstrained_bad.sed $(HANDOFF_DIR)/samoa_hpf_shift.sdc > $(HANDOFF_CASES)/sdc_bad_shift.sdc
+	$(call expect_miss,$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC=$(HANDOFF_CASES)/sdc_bad_shift.sdc \
+	    HANDOFF_SDC_LOG=$(HANDOFF_CASES)/sdc_session_shift.log,$(HANDOFF_CASES)/sdc_shift.log,MISS  [0-9]+ unconstrained endpoints)
