@@ -167,9 +167,12 @@ $(FINAL_DIR)/samoa_hpf.gds: $(ECO_RESULTS)/5_route.odb
 # ----------------------------------------------------------------------------
 
 # The whole sign-off, then the project's own target checks; both always run
+# SIGNOFF_ARGS=--record keeps the figures in runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL_DIR)/samoa_hpf.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/samoa_hpf.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/samoa_hpf.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	exit $$status
 
