@@ -48,11 +48,18 @@ tree_report "tree as built"
 # ----------------------------------------------------------------------------
 
 # Each functional clock port drives only its clock mux, a micron away, on two
-# pins. The tree builder still puts two buffer levels there (45 ps at SS), so
-# they are taken out again.
+# pins. The tree builder puts two buffer levels there (45 ps at SS). The
+# buffer on the port stays, since no port may meet logic directly, and the
+# levels behind it are taken out.
 set port_buffers {}
 foreach clock {mclk hclk fclk pclk} {
-    set nets [list [[$block findBTerm $clock] getNet]]
+    set nets {}
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match "clkbuf_*" [$inst getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
     while {[llength $nets] > 0} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -69,7 +76,7 @@ set port_buffers [lsort -unique $port_buffers]
 if {[llength $port_buffers] > 0} {
     remove_buffers {*}$port_buffers
 }
-puts "CTS: [llength $port_buffers] buffers removed between the clock ports and their muxes"
+puts "CTS: [llength $port_buffers] buffers removed behind the buffers on the clock ports"
 
 # The builder also buffers the net between each macro clock gate and its
 # macro, which holds one pin. The x4 gate drives that pin faster alone.
