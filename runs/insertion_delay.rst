@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   insertion_delay.rst -- r16 to r24, clock insertion delay from its cause
+   insertion_delay.rst -- r16 to r30, clock insertion delay from its cause
    ============================================================================
 
 #########################################
-r17 to r24: clock insertion delay
+r17 to r30: clock insertion delay
 #########################################
 
 1. Starting point
@@ -15,8 +15,8 @@ root gates included. r15 met it on the functional clocks (mclk 342.7 ps) and
 missed it on scan_clk in shift mode (409.5 ps). Every figure below is the
 latest clock pin of the domain at SS without derates, on the project's own
 extraction of the routed layout, from ``make trace-clock-tree`` and ``make
-check-clock-tree``. Places are cell centres (macro rows give the centre of
-the macro, not of its pin). Wire is the delay from the driving pin to the
+check-clock-tree``. Places are cell centres, and a macro row gives the centre
+of the macro, not of its pin. Wire is the delay from the driving pin to the
 stage's input, and cell is the stage's own delay.
 
 The latest mclk pin of r15 is traced below.
@@ -62,11 +62,11 @@ u_successor.gen_bank[0].u_ram.u_macro       fakeram_256x64       2.5            
 Four causes stand out. Each functional clock port drives only its mux, on
 two pins a micron away, and the tree builder still puts two buffer levels
 there (49 ps). The root gates are ICGx1 and stand where placement left them,
-beside their enable logic: the successor root gate lies 42 um from the
+beside their enable logic. The successor root gate lies 42 um from the
 macro gates it feeds, and others up to 170 um from their registers, so the
 trunk runs out to the gate and back. Each macro gate is an ICGx1 followed
 by a buffer that drives the single macro clock pin (70 ps for the two). The
-trees are built of BUFx12 alone. For scan_clk the walk from its pin to the
+trees are built of BUFx12 alone. For scan_clk the way from its pin to the
 mclk mux adds 115.5 ps, against 49.0 ps from the mclk pin.
 
 2. r16: the scan_clk pin at the western end of the south edge
@@ -98,62 +98,76 @@ The tree builder places the first split of the scan_clk tree near the
 middle of the four muxes (93.3, 112.5), wherever the pin is. The pin at the
 corner lengthened only the leg to that split (99.4 ps at the split, against
 73.3 ps in r15), and the branch then runs back west to the mclk mux as
-before. Its mclk tree ended on a hotness macro through one more buffer
-level, at 341.9 ps. A pin move alone therefore cannot shorten the scan_clk
-branch while the builder splits at the middle of the muxes.
+before. The mclk tree of r16 ended on a hotness macro through one more
+buffer level, at 341.9 ps. A pin move alone therefore cannot shorten the
+scan_clk branch while the builder splits at the middle of the muxes.
 
 3. Attempts
 ===========
 
 Each attempt was judged after the clock tree, from the placement estimate
 of the same check (``CHECK_SPEF=placement``), and those that improved were
-routed through the hold ECO and extracted. The estimate reads 15 to 45 ps
+routed through the hold ECO and extracted. The estimate reads 10 to 45 ps
 above the extracted figures, so only changes between runs are compared at
-that stage. The attempts, each on the one before where marked, are listed
-below.
+that stage. The attempts are listed below, each built on the run named.
 
-=====  ==========================================================  ===================
+=====  ==========================================================  =======
 Run    Change and cause                                            Kept
-=====  ==========================================================  ===================
-r17    macro gates sized to ICGx4 (SLVT) so that each drives its   yes
-       macro pin alone; the builder's buffers between each
+=====  ==========================================================  =======
+r17    r15, macro gates sized to ICGx4 (SLVT) so that each drives  yes
+       its macro pin alone, and the builder's buffers between each
        functional clock port and its mux removed after the tree
-r18    r17 and the 15 root gates sized to ICGx4 (SLVT) and moved   yes
-       to the middle of their sinks, clear of the macros
-r19    r18 and every clock mux moved to the middle of the sinks    no
+r18    r17, the 15 root gates sized to ICGx4 (SLVT) and moved to   yes
+       the middle of their sinks, clear of the macros
+r19    r18, every clock mux moved to the middle of the sinks that  no
        it drives, so that scan_clk reaches all four near the
        middle of the die
 r20    r19 and the router's repair of long clock nets after the    no
        tree
-r21    r19 with the port buffers kept and a buffer at least every  no
-       60 um
-r22    r18 and the buffer that the builder leaves between each     yes
-       macro gate and its macro removed
-r23    r22 and tree buffers BUFx12, BUFx16f and BUFx24 (SLVT),     yes
-       picked by load, in place of BUFx12 alone
-r24    r23 through ``make gds`` at eight threads: the closing      yes
+r21    r19 with the port buffers kept and a tree buffer at least   no
+       every 60 um
+r22    r18, the buffer that the builder leaves between each macro  yes
+       gate and its macro removed
+r23    r22, tree buffers BUFx12, BUFx16f and BUFx24 (SLVT) picked  yes
+       by load, in place of BUFx12 alone (four threads)
+r24    r23 through ``make gds`` at eight threads                   no
+r25    r24, scan_clk pin on the west edge beside mclk, with a      no
+       buffer at the pin for the three far muxes
+r26    r25, all four muxes beside the mclk mux                     no
+r27    r25, all four muxes at the middle of the mclk mux's sinks   no
+r28    r25 with the far buffer kept (dont_touch)                   no
+r29    r28 with one kept buffer to the fclk mux and one to the     no
+       hclk and pclk muxes, and one buffer kept on each clock port
+r30    r24 with one buffer kept on each clock port: the closing    yes
        layout
-=====  ==========================================================  ===================
+=====  ==========================================================  =======
 
 The figures of each attempt are listed below. Estimate columns are after the
 tree, extracted columns after routing and the ECO. Setup is the mclk slack
-at SS after the repair that follows global routing.
+at SS after the repair that follows global routing, or after the tree's
+repair where the run stopped there (marked t).
 
-=====  ==========  ==========  ===========  ===========  ==========  ========  ==========
-Run    mclk est.   scan_clk    mclk         scan_clk     scan_clk    mclk      Hold
-       (ps)        est. (ps)   extracted    extracted    skew (ps)   setup     buffers
-                               (ps)         (ps)                     (ps)      at tree
-=====  ==========  ==========  ===========  ===========  ==========  ========  ==========
-r15    357.1       453.4       342.7        409.5        54.5        +70.8     4.40%
-r17    318.8       460.2       --           --           --          --        3.86%
-r18    294.8       436.8       278.8        403.6        62.2        +107.0    4.02%
-r19    326.3       381.7       --           --           --          --        4.38%
-r20    720.7       735.4       --           --           --          --        6.91%
-r21    440.1       436.4       --           --           --          --        4.47%
-r22    293.1       435.1       275.2        399.5        60.2        +106.8    3.69%
-r23    291.5       415.0       267.7        373.9        56.5        +73.5     3.97%
-r24    291.5       415.0       267.7        373.9        56.5        +73.5     3.97%
-=====  ==========  ==========  ===========  ===========  ==========  ========  ==========
+=====  =========  =========  ==========  ==========  =========  =========  ========
+Run    mclk       scan_clk   mclk        scan_clk    scan_clk   mclk       Hold
+       est. (ps)  est. (ps)  extracted   extracted   skew (ps)  setup      buffers
+                             (ps)        (ps)                   (ps)       at tree
+=====  =========  =========  ==========  ==========  =========  =========  ========
+r15    357.1      453.4      342.7       409.5       54.5       +70.8      4.40%
+r17    318.8      460.2      --          --          --         +70.8 t    3.86%
+r18    294.8      436.8      278.8       403.6       62.2       +107.0     4.02%
+r19    326.3      381.7      --          --          --         +70.8 t    4.38%
+r20    720.7      735.4      --          --          --         +36.4 t    6.91%
+r21    440.1      436.4      --          --          --         +124.4 t   4.47%
+r22    293.1      435.1      275.2       399.5       60.2       +106.8     3.69%
+r23    291.5      415.0      267.7       373.9       56.5       +73.5      3.97%
+r24    291.5      415.0      267.7       373.9       56.5       +73.5      3.97%
+r25    295.4      410.5      --          --          --         +56.2 t    3.92%
+r26    295.5      343.9      --          --          --         +56.7 t    4.54%
+r27    362.5      366.5      --          --          --         +34.1 t    4.58%
+r28    295.4      391.8      272.5       368.6       70.6       +103.1     3.88%
+r29    322.7      385.5      299.2       361.8       69.6       +46.3      3.97%
+r30    --         --         294.0       375.4       57.0       +73.0      4.06%
+=====  =========  =========  ==========  ==========  =========  =========  ========
 
 r17 took 38 ps off mclk, all of it from the port buffers. The ICGx4 macro
 gates still got a buffer from the builder, and scan_clk did not move
@@ -163,7 +177,7 @@ register sat at (128, 127). Moving the root gates (r18) removed such
 detours and gave mclk another 24 ps and the mclk setup slack 36 ps.
 
 Moving the muxes inward (r19) shortened the scan_clk branch, but the
-functional port nets became 100 um wires: with the port buffers removed the
+functional port nets became 100 um wires. With the port buffers removed the
 mclk pin drove its mux over 108 um (49 ps of wire and a 103 ps edge), and
 with them kept (r21) the builder put four buffer levels on that one net and
 ran the mclk tree back west from the middle, 440 ps in the estimate. The
@@ -173,62 +187,88 @@ buffers, 720 ps. All three were dropped.
 r22 removed the buffer behind each macro gate (4 ps on mclk), and r23 let the
 builder size its buffers, which took 8 ps off mclk and 26 ps off scan_clk,
 mostly on the long branches of the scan_clk tree. r23 cost 33 ps of mclk
-setup slack against r22 at global routing, and stays above r15's. r24 is
-the same commit built through ``make gds`` at eight threads and gave the
-same clock figures.
+setup slack against r22 at global routing and stayed above r15.
+
+r24, the same commit through ``make gds``, gave the same clock figures but
+failed sign-off's electrical check on the clock ports:
+
+.. code-block:: text
+
+   fail port_buffers: 4 ports meet logic with no buffer or pad between: fclk, hclk, mclk, pclk
+
+The mux is logic, so each clock port keeps the builder's first buffer from
+r29 on, and only the levels behind it are removed. That costs mclk 26 ps.
+
+r25 to r29 tried the scan_clk pin beside the mclk pin. The builder treats a
+plain buffer as part of the tree, so the far buffer of r25 changed nothing
+(410.5 ps). With all four muxes beside the mclk mux (r26) scan_clk fell to
+343.9 ps in the estimate, but fclk, whose pin is on the east edge, rose to
+372.5 ps and hclk to 349.9 ps. At the middle of the die (r27) every tree
+grew. Kept buffers (r28, r29) gave the builder the intended split, but it
+then padded the mclk branch with three or four buffers (94 ps) to match the
+branches to the far muxes, which need 112 ps (fclk) to 175 ps (hclk) to
+cross the die from the west edge. The best of them, r29, reached 361.8 ps
+and lost 27 ps of mclk setup slack at global routing. None was kept, and
+the scan_clk pin stays on the south edge, as the plan places it.
 
 4. Closing layout
 =================
 
-The latest mclk pin of r24 is traced below.
+The latest mclk pin of r30 is traced below.
 
-========================================  ===============  ========  ========  ========  =============
-Stage                                     Cell                 Wire      Cell   Arrival     Place (um)
-========================================  ===============  ========  ========  ========  =============
-mclk                                      port                                      0.0     0.0, 112.6
-_046564_                                  OA222x2_SL            3.3      38.6      41.9     4.2, 112.7
-clkbuf_0__012570_                         BUFx24_SL             0.3      25.0      67.2     3.2, 112.5
-clkbuf_leaf_0__012570_                    BUFx16f_SL            8.8      27.9     103.8    93.4, 102.7
-u_hotness.u_root_gate                     ICGx4_SL             13.0      37.4     154.3    56.3, 160.8
-clkbuf_leaf_0__011108_                    BUFx12_SL             5.9      42.9     203.0    48.8, 211.8
-u_hotness.gen_bank[3].u_ram.u_clock_gate  ICGx4_SL             12.6      48.9     264.5    93.6, 213.7
-u_hotness.gen_bank[3].u_ram.u_macro       fakeram_256x128       3.2               267.7    83.3, 171.6
-========================================  ===============  ========  ========  ========  =============
+======================================  ==========  ========  ========  ========  =============
+Stage                                   Cell            Wire      Cell   Arrival     Place (um)
+======================================  ==========  ========  ========  ========  =============
+mclk                                    port                                 0.0     0.0, 112.6
+clkbuf_0_mclk                           BUFx24_SL        5.1      24.9      30.0     3.1, 112.7
+_046564_                                OA222x2_SL       0.0      32.6      62.6     4.2, 112.7
+clkbuf_0__012570_                       BUFx24_SL        0.3      26.9      89.8     3.2, 112.5
+clkbuf_leaf_0__012570_                  BUFx16f_SL       9.3      30.0     129.2    93.4, 102.7
+clkbuf_leaf_1__012570_                  BUFx16f_SL      12.0      29.5     170.7     46.7, 67.6
+u_near_writer.u_root_gate               ICGx4_SL         2.1      20.6     193.4     46.6, 46.8
+clkbuf_0__011122_                       BUFx24_SL        0.2      24.4     218.0     47.5, 46.6
+clkbuf_2_0__f__011122_                  BUFx16f_SL       3.0      25.5     246.6     31.3, 26.1
+clkbuf_leaf_0__011122_                  BUFx12_SL        6.6      37.5     290.7       6.2, 8.5
+u_near_writer.nt_wr_data[36]$_DFFE_PP_  SDFHx1_R         3.3               294.0       3.6, 5.8
+======================================  ==========  ========  ========  ========  =============
 
-The latest scan_clk pin in shift mode is the same macro.
+In shift mode the latest scan_clk pin is the same register.
 
-========================================  ===============  ========  ========  ========  =============
-Stage                                     Cell                 Wire      Cell   Arrival     Place (um)
-========================================  ===============  ========  ========  ========  =============
-scan_clk                                  port                                      0.0     125.0, 0.0
-clkbuf_0_scan_clk                         BUFx24_SL             5.6      26.7      32.4     125.0, 2.3
-clkbuf_1_0__f_scan_clk                    BUFx16f_SL           13.5      29.8      75.6    98.0, 107.6
-clkbuf_leaf_0_scan_clk                    BUFx16f_SL           10.8      24.8     111.3     3.6, 113.3
-_046564_                                  OA222x2_SL            0.1      32.8     144.2     4.2, 112.7
-clkbuf_0__012570_                         BUFx24_SL             0.3      26.8     171.3     3.2, 112.5
-clkbuf_leaf_0__012570_                    BUFx16f_SL            8.9      29.7     209.9    93.4, 102.7
-u_hotness.u_root_gate                     ICGx4_SL             12.9      38.2     261.0    56.3, 160.8
-clkbuf_leaf_0__011108_                    BUFx12_SL             5.8      43.6     310.4    48.8, 211.8
-u_hotness.gen_bank[3].u_ram.u_clock_gate  ICGx4_SL             12.4      47.9     370.8    93.6, 213.7
-u_hotness.gen_bank[3].u_ram.u_macro       fakeram_256x128       3.2               373.9    83.3, 171.6
-========================================  ===============  ========  ========  ========  =============
+======================================  ==========  ========  ========  ========  =============
+Stage                                   Cell            Wire      Cell   Arrival     Place (um)
+======================================  ==========  ========  ========  ========  =============
+scan_clk                                port                                 0.0     125.0, 0.0
+clkbuf_0_scan_clk                       BUFx24_SL        5.7      26.7      32.4     125.0, 2.3
+clkbuf_1_0__f_scan_clk                  BUFx16f_SL      13.4      29.8      75.6    98.0, 107.6
+clkbuf_leaf_0_scan_clk                  BUFx16f_SL      10.8      24.8     111.3     3.6, 113.3
+_046564_                                OA222x2_SL       0.1      32.8     144.1     4.2, 112.7
+clkbuf_0__012570_                       BUFx24_SL        0.3      26.8     171.3     3.2, 112.5
+clkbuf_leaf_0__012570_                  BUFx16f_SL       9.3      30.0     210.6    93.4, 102.7
+clkbuf_leaf_1__012570_                  BUFx16f_SL      12.0      29.5     252.1     46.7, 67.6
+u_near_writer.u_root_gate               ICGx4_SL         2.1      20.6     274.8     46.6, 46.8
+clkbuf_0__011122_                       BUFx24_SL        0.2      24.4     299.4     47.5, 46.6
+clkbuf_2_0__f__011122_                  BUFx16f_SL       3.0      25.5     328.0     31.3, 26.1
+clkbuf_leaf_0__011122_                  BUFx12_SL        6.6      37.5     372.1       6.2, 8.5
+u_near_writer.nt_wr_data[36]$_DFFE_PP_  SDFHx1_R         3.3               375.4       3.6, 5.8
+======================================  ==========  ========  ========  ========  =============
 
-scan_clk still misses the limit by 23.9 ps. Its insertion is the mclk tree
-from the mux on (229.7 ps) plus the way from its pin to the mclk mux
-(111.3 ps) and the mux (32.8 ps). The branch is bounded by the distance from
-the scan_clk pin in the middle of the south edge to the mclk mux on the west
-edge (234 um) and by the builder's first split near the middle of the four
-muxes, as r16 showed. Meeting the limit needs the scan_clk branch to the
-mclk tree under about 90 ps, which takes scan_clk muxed in where the trees
-begin (an RTL change) or a hand-built top of the scan_clk tree that the
-builder then balances. Neither was tried, and the item stays in
-``signoff/pending``. Every functional clock has margin: mclk 267.7 ps,
-fclk 229.8 ps, hclk 169.5 ps and pclk 112.1 ps, with skew of 48.8 ps or less
-at SS in every domain and 56.5 ps for scan_clk in shift mode.
+scan_clk misses the limit by 25.4 ps. Its insertion is the mclk tree from the
+mux on (231.3 ps) plus the way from its pin to the mclk mux (111.3 ps) and
+the mux (32.8 ps). The branch is bounded by the distance from the scan_clk
+pin in the middle of the south edge to the mclk mux on the west edge
+(234 um) and by the builder's first split near the middle of the four muxes.
+Every other placement of pin and muxes that was tried moved the delay to the
+branches of the far muxes or onto the functional trees. Meeting the limit
+needs scan_clk muxed in where each unit's tree begins (at the root gates, an
+RTL change), so that the scan_clk tree and each functional tree reach the
+root gates from their own pins. That was not tried, and the item stays in
+``signoff/pending``. Every functional clock has margin: mclk 294.0 ps, fclk
+257.6 ps, hclk 196.7 ps and pclk 137.2 ps, with skew of 49.8 ps or less in
+every functional domain and 57.0 ps for scan_clk in shift mode.
 
 5. Not checked
 ==============
 
-r17, r19, r20 and r21 were judged from the estimate after the tree alone and
-were not routed. r18, r22 and r23 ran at four threads. Sign-off was run on
-r24 only.
+r17, r19 to r21 and r25 to r27 were judged from the estimate after the tree
+alone and were not routed. r18, r22, r23, r28 and r29 ran at four threads,
+and sign-off was run on r24 (slack and electrical only) and r30.
