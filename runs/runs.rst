@@ -36,6 +36,20 @@ r13      14    routed    -215.9         -54.3        +601.6 <0    -289.1 0      
 r14      14    GDS       +79.2          +231.7       +440.9 0     +15.0  2 edges         0       --
 r15      14    GDS       +70.8          +210.8       +431.5 0     +15.3  0               0       7,806
 r16      14    GDS       +105.2         +201.6       +502.5 0     +15.4  0               0       --
+r17      14    tree      +70.8          +252.3       +462.6 0     +15.0  --              --      7,606
+r18      14    GDS       +107.0         +160.1       +497.6 0     +15.0  2 edges         0       7,610
+r19      14    tree      +70.8          +249.6       +457.7 0     +15.0  --              --      7,636
+r20      14    tree      +36.4          +248.5       +472.1 0     +15.0  --              --      7,870
+r21      14    tree      +124.4         +161.2       +460.5 0     +15.0  --              --      7,661
+r22      14    GDS       +106.8         +160.1       +494.9 0     +15.0  1 edge          0       7,578
+r23      14    GDS       +73.5          +248.6       +478.1 0     +15.0  1 edge          0       7,608
+r24      14    GDS       +73.5          +248.6       +478.1 0     +15.0  1 edge          0       7,608
+r25      14    tree      +56.2          +254.9       +335.5 0     +15.0  --              --      7,613
+r26      14    tree      +56.7          +186.7       +332.1 0     +15.0  --              --      7,668
+r27      14    tree      +34.1          +236.6       +470.2 0     +15.0  --              --      7,639
+r28      14    GDS       +103.1         +253.7       +463.6 0     +15.0  1 edge          0       7,611
+r29      14    GDS       +46.3          +253.7       +465.4 0     +15.0  1 edge          0       7,620
+r30      14    GDS       +73.0          +240.3       +477.3 0     +15.0  3 edges         0       7,617
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 
 The records of r01 to r03 are in ``sizing.rst``, of r04 to r06 in
@@ -51,5 +65,8 @@ core grown by 6.9%, with the shift-mode hold ECO on the routed database
 from sign-off, after the ECO. r15 passed the whole sign-off, and its record
 is r15: closure of the block. r16 was r15 with the scan_clk pin moved to the
 western end of the south edge, a trial that was not kept (same record,
-section 4). The hand-off views of r15 and their checks are recorded in
+section 4). r17 to r30 are the insertion delay attempts, recorded in
+"r17 to r30: clock insertion delay". Runs marked tree stopped after the
+clock tree's repair, from which their figures come. r30 is the closing
+layout. The hand-off views of r15 and their checks are recorded in
 r15: hand-off views.
