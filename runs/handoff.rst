@@ -51,7 +51,7 @@ the file that is handed off with it.
 The views of r15 that the integration guide first listed (commit 4cd4034)
 had been timed without wires. The script extracted the layout, but the timer of that
 session reaches an extraction only through a SPEF that it reads back (Tool
-log excerpts, section 8), so the models held cell delays and pin loads
+log excerpts, section 9), so the models held cell delays and pin loads
 alone. The FF session also read a later SIMPLE release of the kit over the
 first, and took its delays. Commit 4d63500 writes the SPEF, reads it back
 before the model is written, and pins each library group to one release.
