@@ -12,9 +12,34 @@ Samoa-HPF integration
 
 Samoa-HPF is delivered as one flat hard macro, ``samoa_hpf``, in ASAP7, with
 ``SLOTS`` = 14. Its core is a portrait rectangle of 165.348 x 213.030 um on a
-2.16 um margin, so the outline is 169.668 x 217.350 um. The exact outline and
-pin positions are given by the LEF abstract. The ports and protocols are
-specified in Samoa-HPF interface, and the design in Samoa-HPF specification.
+2.16 um margin, so the outline is 169.668 x 217.350 um (36,877 um2). The ports
+and protocols are specified in Samoa-HPF interface, and the design in
+Samoa-HPF specification. Every figure below is from the release run of
+release 1.0 (commit 089c055, layout r30), recorded in the run record "r30:
+closing layout and release 1.0", unless another run is named.
+
+The pins are placed in the regions given below, on M4 on the west and east
+edges and on M5 on the north and south edges. Their exact shapes are given by
+the LEF abstract.
+
+======  =======================================================  ==========
+Edge    Pins                                                     Layer
+======  =======================================================  ==========
+West    ``mclk`` and ``mrst_n``, then ``miss_*``, ``nt_req_*``,  M4
+        ``nt_gnt_*``, ``nt_done_*``, ``vd_*`` (northern half);
+        ``nt_wr_*`` (southern half, data in bit order)
+East    ``fclk``, ``frst_n``, ``far_req_*``, ``far_credit``,     M4
+        ``far_rsp_valid``, ``far_rsp_tag`` (northern half);
+        ``far_rsp_data`` (southern half, in bit order)
+North   ``hclk``, ``hrst_n``, ``host_*``, ``pclk``,              M5
+        ``presetn``, ``apb_*`` (eastern 60 um)
+South   ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``,   M5
+        ``scan_out``
+======  =======================================================  ==========
+
+The supply pins ``VDD`` and ``VSS`` are 25 horizontal straps each on M6. The
+abstract obstructs M1 to M7 over every shape of the block, so the chip may
+route over the block on M8 and M9 only. Signals inside the block use M2 to M7.
 
 2. Ports and budgets
 ====================
@@ -43,12 +68,10 @@ none, and hold in the shift mode only.
 
 The delays are measured from the mean clock arrival at the block's port
 registers, not from the clock pin. The chip clock tree must therefore balance
-the block's insertion delay, at most 350 ps, against the registers outside
-that exchange data with the block. The clock pins are ``mclk`` on the west
-edge, ``fclk`` on the east edge, ``hclk`` and ``pclk`` on the north edge, and
-``scan_clk`` on the south edge. The
-``nt_wr_data`` and ``far_rsp_data`` pins are ordered by bit so that each
-64-bit slice lies level with its staging macro.
+the block's insertion delay (section 3) against the registers outside that
+exchange data with the block. The ``nt_wr_data`` and ``far_rsp_data`` pins
+are ordered by bit so that each 64-bit slice lies as near its staging macro
+as the row of slices allows.
 
 3. Clocks and modes
 ===================
@@ -63,6 +86,28 @@ The block has two modes. In the functional mode ``test_mode`` and
 be static within a mode and may change only while the clocks are stopped,
 because it selects the clock of each tree.
 
+The insertion delay (latest clock pin) and skew of each tree are listed
+below, at each corner, without derates, from the project's clock tree check
+on its own extraction. Each clock pin is driven by the BUFx4 of the
+constraints.
+
+========  =====  ===============  ===============  ===============
+Clock     Mode   SS (ps)          TT (ps)          FF (ps)
+========  =====  ===============  ===============  ===============
+mclk      func   294.0, skew 49.8 226.6, skew 38.2 191.7, skew 33.7
+hclk      func   196.7, skew 37.8 147.8, skew 26.3 124.2, skew 23.0
+fclk      func   257.6, skew 35.4 197.8, skew 32.0 166.8, skew 29.4
+pclk      func   137.2, skew 25.4 103.6, skew 17.9 86.0, skew 15.0
+scan_clk  shift  375.4, skew 57.0 294.9, skew 48.6 253.1, skew 46.8
+========  =====  ===============  ===============  ===============
+
+The specification limits the insertion delay to 350 ps. scan_clk misses it
+at SS by 25.4 ps (section 10). In the shift mode all four trees hang below
+scan_clk and are balanced against each other.
+
+The timing models give each clock pin's latency from an ideal edge, without
+the BUFx4, and therefore read less: mclk 236.0 to 284.3 ps at SS.
+
 4. Resets
 =========
 
@@ -70,9 +115,27 @@ The resets ``mrst_n``, ``hrst_n``, ``frst_n`` and ``presetn`` are active low,
 one per clock. Each may be asserted at any time and is synchronized inside
 the block for release. A reset must be held low for at least four cycles of
 its own clock, with the clock running, because the logic behind the
-synchronizer is reset synchronously. The domains may be reset in any
-order and alone, and the effect of each reset alone is given in Samoa-HPF
-interface, section 2.
+synchronizer is reset synchronously. At power-up the four resets are held
+low until their clocks run, and may then be released in any order. The links between
+domains rejoin by handshake about eight cycles of the slower clock after
+both sides are out of reset.
+
+The domains may also be reset alone. The outcome of each reset alone is
+summarized below, and given in full in Samoa-HPF interface, section 2.
+
+==========  ===============================================================
+Reset       Outcome for the rest of the block
+==========  ===============================================================
+mrst_n      slots, tables, candidate queue and statistics cleared; the
+            configuration is copied from APB again; far-tier reads in
+            flight are received and discarded
+hrst_n      every slot that took a page and has not sent its notice is
+            aborted; no slot is allocated until the host link rejoins
+frst_n      command queue and staging ring flushed; slots with an untaken
+            line aborted; far-tier credits restart at zero
+presetn     APB registers return to their defaults, which are then copied
+            to mclk
+==========  ===============================================================
 
 If the controller's side of the grant channel is not reset together with
 ``mrst_n``, the controller must treat all pages that it has granted as
@@ -137,20 +200,33 @@ for mclk.
 =======
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-all shifted on ``scan_clk`` with ``test_mode`` and ``scan_en`` high. The
-chains are stitched after placement, so their order and lengths come with
-the netlist. They are balanced to within 2% in length, and each has lockup
-latches where it passes from one clock tree to another. The macros are not
-part of any chain.
+with 9,817 flops: chains 0 to 8 hold 614 flops and chains 9 to 15 hold 613.
+They shift on ``scan_clk`` at up to 100 MHz with ``test_mode`` and
+``scan_en`` high. Chains 0 to 8 pass each bit through unchanged, and chains
+9 to 15 invert it, because the scan flops have an inverting output. The
+flops are ordered by tree (hclk, mclk, fclk, pclk) and the order is cut into
+the 16 chains, so a chain changes tree at most three times. Three DLLx1
+lockup latches stand at those points. The macros and the reset synchronizers
+are not part of any chain. The chains were flushed in simulation on the
+routed netlist.
+
+The shift-mode budgets of the scan ports are 5 ns for input and output
+delay, from ``scan_clk``, and their hold slack is given in section 9.
 
 7. Power
 ========
 
+On the sustained workload of the testbench, at TT, the block draws 85.9 mW,
+of which the macros take 71.9 mW by their Liberty views. In the project's
+own idle window the standard cells draw 5.7% of their power under load
+(1.10 mW against 19.34 mW).
+
 The IR-drop limit of 3% of the supply on each rail is the block's own share,
-measured from its power pins. The drop in the chip grid above the block adds
-to it and must be budgeted at chip level. The block's analysis uses 52 mW for
-its 16 macros. The power pins and their layers are given by the LEF abstract.
-Signals use M1 to M7 only.
+measured from its power pins. The static drop is 0.573% (4.0 mV), with the
+supply held ideal at the 25 pin shapes of each rail on M6 and the macros'
+power from their Liberty. The drop in the chip grid above the block adds to
+it and must be budgeted at chip level. The power pins and their layers are
+given by the LEF abstract.
 
 8. Views
 ========
@@ -181,13 +257,14 @@ chip's timing must derate them as it derates its own cells. The two SDC files
 source the sign-off helper that sets each port delay from the mean clock
 arrival at the port registers, and need it to be read.
 
-The views of run r15, the signed-off layout, are listed below.
+The views of the release run are listed below.
 
 ==========================  ==================================================
 View                        Contents
 ==========================  ==================================================
 ``samoa_hpf.gds``           routed block, 169.668 x 217.350 um
-``samoa_hpf.lef``           abstract of the same size, with pins and obstructions
+``samoa_hpf.lef``           abstract of the same size, with 1,405 signal pins,
+                            VDD and VSS on M6, and M1 to M7 obstructed
 ``samoa_hpf_SS.lib``        timing model at SS, 0.63 V, 100 C
 ``samoa_hpf_TT.lib``        timing model at TT
 ``samoa_hpf_FF.lib``        timing model at FF
@@ -199,25 +276,43 @@ View                        Contents
 ``samoa_hpf_shift.sdc``     shift-mode constraints
 ==========================  ==================================================
 
-As an example, the early clock-to-output delay of ``nt_wr_valid`` in the
-first entry of its table (smallest clock slew, no load outside the port's own
-net) is 501.8 ps at SS, 364.5 ps at TT and 289.8 ps at FF, before derates.
-The model gives mclk an insertion delay of 283.9 to 331.8 ps at SS, from
-an ideal edge at the pin. The project's clock tree check, which drives the
-pin with the BUFx4 of the constraints, reads 342.7 ps. The checks of these
-views and their figures are recorded in the run record "r15: hand-off views".
+Each view passed its check in the release run (run record "r30: closing
+layout and release 1.0", section 5). The timing models agree with the routed
+block timed at each corner alone within 0.92 ps on all 5,396 port arcs, and
+their clock latencies equal the trees within 0.01 ps. The hand-off SPEF
+comes from the router's extraction, which carries about 6% more wire
+capacitance than sign-off's, so the models are a little slower on wires than
+the timing that signed the block off.
 
 9. Hold margins
 ===============
 
-Hold buffers take 6.23% of the standard-cell area of r15 (5,949 cells,
-including the 39 of the shift-mode hold ECO). The worst hold slack of each
-mode and corner at sign-off is given below, with extracted parasitics, 5% OCV
-and a 10 ps hold uncertainty.
+Hold buffers take 4.79% of the standard-cell area (4,294 cells, and the 27
+buffers of the shift-mode hold ECO). The worst hold slack of each mode and
+corner at sign-off is given below, with extracted parasitics, 5% OCV and a
+10 ps hold uncertainty.
 
 ======  ==========  ==========  ==========
 Mode    SS          TT          FF
 ======  ==========  ==========  ==========
-func    +34.7 ps    +27.2 ps    +14.0 ps
-shift   +34.7 ps    +27.1 ps    +9.3 ps
+func    +29.6 ps    +20.5 ps    +12.1 ps
+shift   +29.6 ps    +20.5 ps    +11.6 ps
 ======  ==========  ==========  ==========
+
+Hold inside a block can read a few picoseconds worse in flat chip timing
+than alone, so the chip should keep that margin on the block's ports.
+
+10. Estimates and open items
+============================
+
+The macros' Liberty views are typical only. Their arcs carry a 10% derate,
+and every figure that rests on them is an estimate: macro power (71.9 mW of
+the 85.9 mW), the IR drop, and the timing of paths into and out of the
+macros, also in the delivered models. The GDS holds the macros as empty
+cells, and their LEF abstracts stand for them in DRC and LVS.
+
+One target is open. The scan_clk insertion delay is 375.4 ps at SS against
+350 ps. scan_clk enters in the middle of the south edge and reaches the mclk
+mux on the west edge over 111.3 ps before the mclk tree. It affects the shift
+mode only, at 100 MHz, where the hold slack is given above. Sign-off's DRC
+covered 75 of the die's 374 windows in the release run.
