@@ -35,11 +35,16 @@ Die                            core + 2 margins    169.668 x 217.350 um
 
 The first core was 160.002 x 206.010 um, sized from the planned cell area.
 The clock tree, hold buffers and timing repair then brought the routed layout
-to 56.6% (r12), so the core was grown by 6.9% at the same aspect, which gives
-53.0% on the routed layout and 51.3% after global placement (r15).
+to 56.6% (r12), so the core was grown by 6.9% at the same aspect. The closing
+layout (r30) has 51.3% after global placement and 52.7% routed.
 
-The floorplan check holds the placed design to 53 +/- 3% utilization (macros,
-taps and cells over the core). The planned standard-cell area is an estimate
+At RTL freeze the outline became a sign-off goal: a die area of 36,200 to
+37,550 um2, which is 53% utilization within one point with the frozen
+netlist's macro, tap and standard-cell area and the 2.16 um margin. The die
+of 169.668 x 217.350 um (36,877 um2) lies inside it. The floorplan check, on
+the placed design, and the outline check, on the final layout, hold the die
+to the same band and the utilization to 53 +/- 3% (macros, taps and cells
+over the core). The planned standard-cell area is an estimate
 good to about a tenth (2 points of utilization), and global placement comes
 before the clock tree and timing repair, which add their buffers later.
 
@@ -132,7 +137,10 @@ its macro: the register stages in the slice channels take the difference.
 The ``mclk`` and ``fclk`` pins stand at the southern end of their edge halves,
 the point of their edges nearest the middle of their trees. In the north-west
 corner the mclk tree first had to cross 115 um of the die to its clock
-multiplexer (runs, clock tree record).
+multiplexer (runs, clock tree record). Each clock mux is placed beside its
+pin. The ``scan_clk`` pin stays in the middle of the south edge: moved beside
+``mclk``, it gained 12 ps at most on scan_clk and cost the functional trees
+(run record "r17 to r30: clock insertion delay").
 
 4. Power grid
 =============
@@ -154,8 +162,10 @@ M6       horizontal   0.288         8.64        2.16         straps, block pins
 =======  ===========  ============  ==========  ===========  =====================
 
 The M5 pitch puts a VDD and a VSS strap over every staging macro, the narrowest
-at 8.36 um. No mesh is built above M6. The static drop against the 3% limit has
-not been analysed yet, so whether M7 and above are needed is still open.
+at 8.36 um. No mesh is built above M6. Sign-off measured a static drop of
+0.573% (4.0 mV) on the release run of r30, with the supply held ideal at the
+block's M6 pins, against the 3% limit, so no mesh above M6 is needed inside
+the block.
 
 5. Scan
 =======
