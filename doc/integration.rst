@@ -224,7 +224,7 @@ own idle window the standard cells draw 5.7% of their power under load
 The IR-drop limit of 3% of the supply on each rail is the block's own share,
 measured from its power pins. The static drop is 0.573% (4.0 mV), with the
 supply held ideal at the 25 pin shapes of each rail on M6 and the macros'
-power from their Liberty. The drop in the chip grid above the block adds to
+power from their Liberty (71.9 mW on the workload). The drop in the chip grid above the block adds to
 it and must be budgeted at chip level. The power pins and their layers are
 given by the LEF abstract.
 

@@ -634,7 +634,7 @@ At 53% utilization the core needs about 33,400 um2. The trial core is about
 160 x 206 um (32,960 um2, aspect 1.29), which gives 53.6%. The standard-cell
 area is an estimate until synthesis. The clock tree, hold buffers and repair
 added more than planned, so the core of the routed layout is 165.3 x 213.0 um
-(35,224 um2), at 53.0%.
+(35,224 um2), at 52.7% on the closing layout (r30).
 
 The staging ring is a row of eight macros along the south edge, bit-sliced,
 each with a channel on its west side for its fclk write registers and mclk
@@ -656,9 +656,11 @@ the macros if the drop needs it. The macro power pins (M4) are joined to the
 M5 straps. Signals route on M1 to M7 only.
 
 The IR-drop limit is 3% of the supply on each rail, VDD and VSS, as set in
-the statement of work, section 4. The analysis uses 5 mW per 256x128 macro,
+the statement of work, section 4. The plan budgeted 5 mW per 256x128 macro,
 3 mW per 256x64 macro and 2.5 mW per staging macro, 52 mW for the 16 macros
-in all, and the standard-cell power of the testbench's workload run.
+in all. Sign-off's analysis takes the macros' power from their Liberty views
+instead, 71.9 mW on the testbench's workload run at TT in the release run,
+with the standard-cell power of the same run, and measured 0.573%.
 
 7. Clock trees and physical budgets
 ===================================
