@@ -68,5 +68,6 @@ western end of the south edge, a trial that was not kept (same record,
 section 4). r17 to r30 are the insertion delay attempts, recorded in
 "r17 to r30: clock insertion delay". Runs marked tree stopped after the
 clock tree's repair, from which their figures come. r30 is the closing
-layout. The hand-off views of r15 and their checks are recorded in
+layout, and its release run is recorded in "r30: closing layout and release
+1.0". The hand-off views of r15 and their checks are recorded in
 r15: hand-off views.
