@@ -266,7 +266,16 @@ root gates from their own pins. That was not tried, and the item stays in
 257.6 ps, hclk 196.7 ps and pclk 137.2 ps, with skew of 49.8 ps or less in
 every functional domain and 57.0 ps for scan_clk in shift mode.
 
-5. Not checked
+5. Reproducing the trials
+=========================
+
+The change of each trial is kept as a patch under ``runs/trials/``, named by
+run, whose first lines name the commit it applies to (808061b for r17 to
+r23, 1f4821a for r25 to r29). r24 is commit df1ea1a and r30 commit 372e58d.
+Runs judged after the tree alone were made with ``make cts`` and the routed
+ones with ``make gds``, with ``THREADS=4`` for r17 to r23 and r25 to r29.
+
+6. Not checked
 ==============
 
 r17, r19 to r21 and r25 to r27 were judged from the estimate after the tree
