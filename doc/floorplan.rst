@@ -17,21 +17,21 @@ east edges, which makes a portrait core the natural shape.
 
 The outline is derived in the table below.
 
-=============================  ==================  ===============
-Item                           Derivation          Value
-=============================  ==================  ===============
-Hotness macros                 4 x 16.72 x 84.0    5,617.9 um2
-Successor macros               4 x 16.72 x 42.0    2,809.0 um2
-Staging macros                 8 x 8.36 x 33.6     2,247.2 um2
-Standard cells (planned)       48,000 cells        7,000 um2
-Core at 53%                    17,674 / 0.53       33,348 um2
-Core width                     3,062 sites x 0.054 165.348 um
-Core height                    789 rows x 0.27     213.030 um
-Core area                      165.348 x 213.030   35,224 um2
-Aspect (height over width)     213.030 / 165.348   1.288
-Core margin                    8 rows, 40 sites    2.16 um
-Die                            core + 2 margins    169.668 x 217.350 um
-=============================  ==================  ===============
+=============================  ====================  ===============
+Item                           Derivation            Value
+=============================  ====================  ===============
+Hotness macros                 4 x 16.72 x 84.0      5,617.9 um2
+Successor macros               4 x 16.72 x 42.0      2,809.0 um2
+Staging macros                 8 x 8.36 x 33.6       2,247.2 um2
+Standard cells (planned)       48,000 cells          7,000 um2
+Core at 53%                    17,674 / 0.53         33,348 um2
+Core width                     3,062 sites x 0.054   165.348 um
+Core height                    789 rows x 0.27       213.030 um
+Core area                      165.348 x 213.030     35,224 um2
+Aspect (height over width)     213.030 / 165.348     1.288
+Core margin                    8 rows, 40 sites      2.16 um
+Die                            core + 2 margins      169.668 x 217.350 um
+=============================  ====================  ===============
 
 The first core was 160.002 x 206.010 um, sized from the planned cell area.
 The clock tree, hold buffers and timing repair then brought the routed layout

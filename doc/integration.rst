@@ -91,15 +91,15 @@ below, at each corner, without derates, from the project's clock tree check
 on its own extraction. Each clock pin is driven by the BUFx4 of the
 constraints.
 
-========  =====  ===============  ===============  ===============
-Clock     Mode   SS (ps)          TT (ps)          FF (ps)
-========  =====  ===============  ===============  ===============
-mclk      func   294.0, skew 49.8 226.6, skew 38.2 191.7, skew 33.7
-hclk      func   196.7, skew 37.8 147.8, skew 26.3 124.2, skew 23.0
-fclk      func   257.6, skew 35.4 197.8, skew 32.0 166.8, skew 29.4
-pclk      func   137.2, skew 25.4 103.6, skew 17.9 86.0, skew 15.0
-scan_clk  shift  375.4, skew 57.0 294.9, skew 48.6 253.1, skew 46.8
-========  =====  ===============  ===============  ===============
+========  =====  =================  =================  =================
+Clock     Mode   SS (ps)            TT (ps)            FF (ps)
+========  =====  =================  =================  =================
+mclk      func   294.0, skew 49.8   226.6, skew 38.2   191.7, skew 33.7
+hclk      func   196.7, skew 37.8   147.8, skew 26.3   124.2, skew 23.0
+fclk      func   257.6, skew 35.4   197.8, skew 32.0   166.8, skew 29.4
+pclk      func   137.2, skew 25.4   103.6, skew 17.9   86.0, skew 15.0
+scan_clk  shift  375.4, skew 57.0   294.9, skew 48.6   253.1, skew 46.8
+========  =====  =================  =================  =================
 
 The specification limits the insertion delay to 350 ps. scan_clk misses it
 at SS by 25.4 ps (section 10). In the shift mode all four trees hang below

@@ -32,16 +32,16 @@ by 6.9% at the same aspect (commit 8053571), from 2,963 sites by 763 rows to
 from the core's size, so nothing else changed. The hotness and successor
 banks moved 6.48 um north with the core's top edge.
 
-=================================  ==============  ==============
-Figure                             r14             r15
-=================================  ==============  ==============
-Core (um)                          160.0 x 206.0   165.3 x 213.0
-Utilization after global placement 53.9%           51.3%
-Utilization, routed                56.6% (r12)     53.0%
-mclk setup after global routing    +118.4 ps       +70.8 ps
-Global route overflow              0               0
-Detailed route faults              0               0
-=================================  ==============  ==============
+====================================  ==============  ==============
+Figure                                r14             r15
+====================================  ==============  ==============
+Core (um)                             160.0 x 206.0   165.3 x 213.0
+Utilization after global placement    53.9%           51.3%
+Utilization, routed                   56.6% (r12)     53.0%
+mclk setup after global routing       +118.4 ps       +70.8 ps
+Global route overflow                 0               0
+Detailed route faults                 0               0
+====================================  ==============  ==============
 
 The mclk setup slack fell by 48 ps after global routing and by 75 ps at
 sign-off (+149.8 to +75.0 ps), because the longer wires of the larger core

@@ -111,36 +111,36 @@ routed through the hold ECO and extracted. The estimate reads 10 to 45 ps
 above the extracted figures, so only changes between runs are compared at
 that stage. The attempts are listed below, each built on the run named.
 
-=====  ==========================================================  =======
-Run    Change and cause                                            Kept
-=====  ==========================================================  =======
-r17    r15, macro gates sized to ICGx4 (SLVT) so that each drives  yes
+=====  ================================================================  =======
+Run    Change and cause                                                  Kept
+=====  ================================================================  =======
+r17    r15, macro gates sized to ICGx4 (SLVT) so that each drives        yes
        its macro pin alone, and the builder's buffers between each
        functional clock port and its mux removed after the tree
-r18    r17, the 15 root gates sized to ICGx4 (SLVT) and moved to   yes
+r18    r17, the 15 root gates sized to ICGx4 (SLVT) and moved to         yes
        the middle of their sinks, clear of the macros
-r19    r18, every clock mux moved to the middle of the sinks that  no
+r19    r18, every clock mux moved to the middle of the sinks that        no
        it drives, so that scan_clk reaches all four near the
        middle of the die
-r20    r19 and the router's repair of long clock nets after the    no
+r20    r19 and the router's repair of long clock nets after the          no
        tree
-r21    r19 with the port buffers kept and a tree buffer at least   no
+r21    r19 with the port buffers kept and a tree buffer at least         no
        every 60 um
-r22    r18, the buffer that the builder leaves between each macro  yes
+r22    r18, the buffer that the builder leaves between each macro        yes
        gate and its macro removed
-r23    r22, tree buffers BUFx12, BUFx16f and BUFx24 (SLVT) picked  yes
+r23    r22, tree buffers BUFx12, BUFx16f and BUFx24 (SLVT) picked        yes
        by load, in place of BUFx12 alone (four threads)
-r24    r23 through ``make gds`` at eight threads                   no
-r25    r24, scan_clk pin on the west edge beside mclk, with a      no
+r24    r23 through ``make gds`` at eight threads                         no
+r25    r24, scan_clk pin on the west edge beside mclk, with a            no
        buffer at the pin for the three far muxes
-r26    r25, all four muxes beside the mclk mux                     no
-r27    r25, all four muxes at the middle of the mclk mux's sinks   no
-r28    r25 with the far buffer kept (dont_touch)                   no
-r29    r28 with one kept buffer to the fclk mux and one to the     no
+r26    r25, all four muxes beside the mclk mux                           no
+r27    r25, all four muxes at the middle of the mclk mux's sinks         no
+r28    r25 with the far buffer kept (dont_touch)                         no
+r29    r28 with one kept buffer to the fclk mux and one to the           no
        hclk and pclk muxes, and one buffer kept on each clock port
-r30    r24 with one buffer kept on each clock port: the closing    yes
+r30    r24 with one buffer kept on each clock port: the closing          yes
        layout
-=====  ==========================================================  =======
+=====  ================================================================  =======
 
 The figures of each attempt are listed below. Estimate columns are after the
 tree, extracted columns after routing and the ECO. Setup is the mclk slack
