@@ -140,7 +140,7 @@ corner the mclk tree first had to cross 115 um of the die to its clock
 multiplexer (runs, clock tree record). Each clock mux is placed beside its
 pin. The ``scan_clk`` pin stays in the middle of the south edge: moved beside
 ``mclk``, it gained 12 ps at most on scan_clk and cost the functional trees
-(run record "r17 to r30: clock insertion delay").
+(run record "r17 to r32: clock insertion delay").
 
 4. Power grid
 =============

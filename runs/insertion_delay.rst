@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   insertion_delay.rst -- r16 to r30, clock insertion delay from its cause
+   insertion_delay.rst -- r16 to r32, clock insertion delay from its cause
    ============================================================================
 
 #########################################
-r17 to r30: clock insertion delay
+r17 to r32: clock insertion delay
 #########################################
 
 1. Starting point
@@ -140,6 +140,9 @@ r29    r28 with one kept buffer to the fclk mux and one to the           no
        hclk and pclk muxes, and one buffer kept on each clock port
 r30    r24 with one buffer kept on each clock port: the closing          yes
        layout
+r31    r30, scan_clk pin on the south edge at x = 44 to 52 um, with      no
+       kept buffers east and north as in r29
+r32    r30 and a tree buffer at most every 100 um                        no
 =====  ================================================================  =======
 
 The figures of each attempt are listed below. Estimate columns are after the
@@ -167,6 +170,8 @@ r27    362.5      366.5      --          --          --         +34.1 t    4.58%
 r28    295.4      391.8      272.5       368.6       70.6       +103.1     3.88%
 r29    322.7      385.5      299.2       361.8       69.6       +46.3      3.97%
 r30    --         --         294.0       375.4       57.0       +73.0      4.06%
+r31    326.0      418.0      301.7       386.8       63.8       +131.8     4.16%
+r32    323.9      436.5      --          --          --         +84.9 t    4.34%
 =====  =========  =========  ==========  ==========  =========  =========  ========
 
 r17 took 38 ps off mclk, all of it from the port buffers. The ICGx4 macro
@@ -210,6 +215,16 @@ branches to the far muxes, which need 112 ps (fclk) to 175 ps (hclk) to
 cross the die from the west edge. The best of them, r29, reached 361.8 ps
 and lost 27 ps of mclk setup slack at global routing. None was kept, and
 the scan_clk pin stays on the south edge, as the plan places it.
+
+r31 kept the pin on the south edge but moved it west, to x = 44 to 52 um, a
+third of the way from the mclk mux to the fclk mux, with the kept buffers of
+r29. The builder ran the branch to the mclk mux straight, but with four
+buffer levels over its 168 um (115.6 ps at the mux), so scan_clk rose to
+386.8 ps. Along a branch the builder puts a buffer every 30 to 40 um, about
+0.65 ps a micron, whatever the distance between buffers that it is given:
+with at most 100 um between buffers (r32) scan_clk rose to 436.5 ps in the
+estimate. From any point of the south edge the branches to the mclk and
+fclk muxes then cost at least the 111 ps of r30 on one side or the other.
 
 4. Closing layout
 =================
@@ -271,13 +286,15 @@ every functional domain and 57.0 ps for scan_clk in shift mode.
 
 The change of each trial is kept as a patch under ``runs/trials/``, named by
 run, whose first lines name the commit it applies to (808061b for r17 to
-r23, 1f4821a for r25 to r29). r24 is commit df1ea1a and r30 commit 372e58d.
+r23, 1f4821a for r25 to r29, c0b9ea2 for r31 and r32). r24 is commit
+df1ea1a and r30 commit 372e58d.
 Runs judged after the tree alone were made with ``make cts`` and the routed
-ones with ``make gds``, with ``THREADS=4`` for r17 to r23 and r25 to r29.
+ones with ``make gds``, with ``THREADS=4`` for r17 to r23 and r25 to r29,
+and eight threads for the others.
 
 6. Not checked
 ==============
 
-r17, r19 to r21 and r25 to r27 were judged from the estimate after the tree
-alone and were not routed. r18, r22, r23, r28 and r29 ran at four threads,
+r17, r19 to r21, r25 to r27 and r32 were judged from the estimate after the
+tree alone and were not routed. r18, r22, r23, r28 and r29 ran at four threads,
 and sign-off was run on r24 (slack and electrical only) and r30.

@@ -11,7 +11,7 @@ r30: closing layout and release 1.0
 ==============
 
 Release 1.0 is commit 089c055. Its layout is r30, the closing layout of the
-insertion delay work (run record "r17 to r30: clock insertion delay"). The
+insertion delay work (run record "r17 to r32: clock insertion delay"). The
 release run was made from a fresh clone of that commit with ``build/`` empty,
 on eight threads, by the commands below.
 

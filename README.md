@@ -34,7 +34,7 @@ in `signoff/pending`: the scan_clk insertion delay is 375.4 ps at SS against
 350 ps. scan_clk enters in the middle of the south edge and reaches the mclk
 mux on the west edge over 111.3 ps before the mclk tree. Every functional
 clock meets the limit (mclk 294.0 ps). The attempts and the cause are in the
-run record "r17 to r30: clock insertion delay". `make signoff` therefore ends
+run record "r17 to r32: clock insertion delay". `make signoff` therefore ends
 with an error from the project's own target checks while the sign-off command
 itself passes. Also open: mutants 2 and 11 survive (Samoa-HPF verification,
 section 8), DRC was drawn on a sample of the die's windows, and figures that
