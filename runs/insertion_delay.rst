@@ -218,13 +218,13 @@ the scan_clk pin stays on the south edge, as the plan places it.
 
 r31 kept the pin on the south edge but moved it west, to x = 44 to 52 um, a
 third of the way from the mclk mux to the fclk mux, with the kept buffers of
-r29. The builder ran the branch to the mclk mux straight, but with four
-buffer levels over its 168 um (115.6 ps at the mux), so scan_clk rose to
-386.8 ps. Along a branch the builder puts a buffer every 30 to 40 um, about
-0.65 ps a micron, whatever the distance between buffers that it is given:
-with at most 100 um between buffers (r32) scan_clk rose to 436.5 ps in the
-estimate. From any point of the south edge the branches to the mclk and
-fclk muxes then cost at least the 111 ps of r30 on one side or the other.
+r29. The builder ran the branch to the mclk mux straight, but put four
+buffer levels on its 168 um, one every 42 um, where r30 covers 234 um with
+three. The branch took 115.6 ps against r30's 111.3 ps, and scan_clk rose to
+386.8 ps. Allowing at most 100 um between buffers (r32) did not give longer
+spans either: scan_clk rose to 436.5 ps in the estimate. No pin position on
+the south edge that was tried brought the branch to the mclk mux below
+r30's 111 ps.
 
 4. Closing layout
 =================
