@@ -197,11 +197,30 @@ AOI22).
 6. Not checked
 ==============
 
-* DRC covers the 75 windows of the default draw out of 374. Draws with
-  seeds 2 and 3 are recorded in section 7 where they ended.
+* DRC covers the 75 windows of each draw out of 374, at most 225 in the
+  three draws of section 7, so parts of the die were not checked by the
+  deck.
 * The SRAMs are black boxes taken as their LEF pins in DRC and LVS, and their
   Liberty views are typical only, so macro power, IR drop and the timing of
   paths through the macros are estimates.
 * asap7 has no LVS deck: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 * Mutants 2 and 11 survive (Samoa-HPF verification, section 8).
+
+7. Further DRC draws
+====================
+
+Two more draws of sign-off's DRC were run on the release build with
+``signoff run signoff/samoa_hpf.toml --only drc --seed N``, each in a folder
+of its own. Both passed, as listed below.
+
+=====  ========  =======================  ==========================================
+Seed   Verdict   Windows                  Markers not judged
+=====  ========  =======================  ==========================================
+1      pass      75 of 374                33,533 in 14 rules that stock blocks break
+2      pass      75 of 374                32,137 in 13 such rules
+3      pass      75 of 374                31,998 in 11 such rules
+=====  ========  =======================  ==========================================
+
+Seed 1 is the release run's own draw. Which windows the draws share was not
+read, so the three cover at most 225 windows.
