@@ -214,13 +214,13 @@ Two more draws of sign-off's DRC were run on the release build with
 ``signoff run signoff/samoa_hpf.toml --only drc --seed N``, each in a folder
 of its own. Both passed, as listed below.
 
-=====  ========  =======================  ==========================================
-Seed   Verdict   Windows                  Markers not judged
-=====  ========  =======================  ==========================================
-1      pass      75 of 374                33,533 in 14 rules that stock blocks break
-2      pass      75 of 374                32,137 in 13 such rules
-3      pass      75 of 374                31,998 in 11 such rules
-=====  ========  =======================  ==========================================
+=======  ========  =======================  ==========================================
+Seed     Verdict   Windows                  Markers not judged
+=======  ========  =======================  ==========================================
+default  pass      75 of 374                33,533 in 14 rules that stock blocks break
+2        pass      75 of 374                32,137 in 13 such rules
+3        pass      75 of 374                31,998 in 11 such rules
+=======  ========  =======================  ==========================================
 
-Seed 1 is the release run's own draw. Which windows the draws share was not
+The default draw is the release run's own. Which windows the draws share was not
 read, so the three cover at most 225 windows.
