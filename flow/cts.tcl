@@ -143,32 +143,44 @@ puts "CTS: $root_gates root gates moved and sized to [$root_gate_master getName]
 # Clock muxes
 # ----------------------------------------------------------------------------
 
-# Placement puts each functional clock's mux among its loads, which left mclk
-# crossing 115 um of the die before its mux. Each mux goes next to its
-# functional clock pin, so every tree starts at its port.
+# Each clock mux goes to the middle of the sinks that it drives (root gates
+# at their new places), where its unit's tree begins. The functional clock
+# and scan_clk then each reach it over a tree from their own pins.
 set core [$block getCoreArea]
 set inset [expr {round(1.0 * $dbu)}]
 
+set muxes 0
 foreach clock {mclk hclk fclk pclk} {
-    set port [$block findBTerm $clock]
-    set muxes {}
-    foreach iterm [[$port getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend muxes [$iterm getInst]
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set mux [$iterm getInst]
+        set sum_x 0.0
+        set sum_y 0.0
+        set sinks 0
+        foreach output [$mux getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set box [[$load getInst] getBBox]
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr sinks
+            }
         }
+        if {$sinks == 0} {
+            error "the clock mux [$mux getName] of $clock drives nothing"
+        }
+        set width  [[$mux getMaster] getWidth]
+        set height [[$mux getMaster] getHeight]
+        lassign [clear_of_macros [expr {round($sum_x / $sinks - $width / 2.0)}] \
+                     [expr {round($sum_y / $sinks - $height / 2.0)}] $width $height] x y
+        $mux setLocation $x $y
+        $mux setPlacementStatus PLACED
+        puts [format "CTS: clock mux %s of %s moved to %.1f %.1f, the middle of its %d sinks" \
+                  [$mux getName] $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks]
+        incr muxes
     }
-    set muxes [lsort -unique $muxes]
-    if {[llength $muxes] != 1} {
-        error "$clock drives [llength $muxes] cells, expected its clock mux alone"
-    }
-    set mux [lindex $muxes 0]
-
-    set pin [$port getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset - [[$mux getMaster] getWidth])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset - [[$mux getMaster] getHeight])}]
-    $mux setLocation $x $y
-    $mux setPlacementStatus PLACED
-    puts "CTS: clock mux [$mux getName] of $clock moved to [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
+puts "CTS: $muxes clock muxes placed"
 
 }

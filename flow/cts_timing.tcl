@@ -44,39 +44,8 @@ close $handle
 tree_report "tree as built"
 
 # ----------------------------------------------------------------------------
-# Clock port nets
+# Macro clock pins
 # ----------------------------------------------------------------------------
-
-# Each functional clock port drives only its clock mux, a micron away, on two
-# pins. The tree builder puts two buffer levels there (45 ps at SS). The
-# buffer on the port stays, since no port may meet logic directly, and the
-# levels behind it are taken out.
-set port_buffers {}
-foreach clock {mclk hclk fclk pclk} {
-    set nets {}
-    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match "clkbuf_*" [$inst getName]]} {
-            lappend nets [[$inst findITerm Y] getNet]
-        }
-    }
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match "clkbuf_*" [$inst getName]]} {
-                lappend port_buffers [$inst getName]
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-}
-set port_buffers [lsort -unique $port_buffers]
-if {[llength $port_buffers] > 0} {
-    remove_buffers {*}$port_buffers
-}
-puts "CTS: [llength $port_buffers] buffers removed behind the buffers on the clock ports"
 
 # The builder also buffers the net between each macro clock gate and its
 # macro, which holds one pin. The x4 gate drives that pin faster alone.
@@ -103,7 +72,7 @@ if {[llength $macro_buffers] > 0} {
 }
 puts "CTS: [llength $macro_buffers] buffers removed between macro clock gates and their macros"
 
-tree_report "port and macro buffers removed"
+tree_report "macro buffers removed"
 
 # ----------------------------------------------------------------------------
 # Constraints on the tree

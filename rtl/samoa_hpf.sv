@@ -106,6 +106,114 @@ module samoa_hpf
     .prst_sync_n (prst_sync_n)
   );
 
+  // Each unit's clock is selected where its tree begins, so that scan_clk
+  // reaches every tree as directly as its functional clock does. The muxes
+  // of the clock and reset unit serve the synchronizers and the crossings.
+  logic mclk_regs;
+  logic mclk_miss_intake;
+  logic mclk_hotness;
+  logic mclk_successor;
+  logic mclk_candidate_queue;
+  logic mclk_slot_table;
+  logic mclk_ordering;
+  logic mclk_staging;
+  logic mclk_near_writer;
+  logic hclk_ordering;
+  logic fclk_far_requester;
+  logic fclk_staging;
+  logic pclk_regs;
+
+  hpf_clock_mux u_mclk_mux_regs (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_regs)
+  );
+
+  hpf_clock_mux u_mclk_mux_miss_intake (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_miss_intake)
+  );
+
+  hpf_clock_mux u_mclk_mux_hotness (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_hotness)
+  );
+
+  hpf_clock_mux u_mclk_mux_successor (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_successor)
+  );
+
+  hpf_clock_mux u_mclk_mux_candidate_queue (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_candidate_queue)
+  );
+
+  hpf_clock_mux u_mclk_mux_slot_table (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_slot_table)
+  );
+
+  hpf_clock_mux u_mclk_mux_ordering (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_ordering)
+  );
+
+  hpf_clock_mux u_mclk_mux_staging (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_staging)
+  );
+
+  hpf_clock_mux u_mclk_mux_near_writer (
+    .clk_func    (mclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (mclk_near_writer)
+  );
+
+  hpf_clock_mux u_hclk_mux_ordering (
+    .clk_func    (hclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (hclk_ordering)
+  );
+
+  hpf_clock_mux u_fclk_mux_far_requester (
+    .clk_func    (fclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (fclk_far_requester)
+  );
+
+  hpf_clock_mux u_fclk_mux_staging (
+    .clk_func    (fclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (fclk_staging)
+  );
+
+  hpf_clock_mux u_pclk_mux_regs (
+    .clk_func    (pclk),
+    .clk_test    (scan_clk),
+    .select_test (test_mode),
+    .clk_out     (pclk_regs)
+  );
+
   // Chains are stitched after placement
   assign scan_out = '0;
 
@@ -121,9 +229,9 @@ module samoa_hpf
   logic         far_stopped_f;
 
   hpf_regs u_regs (
-    .pclk          (pclk_root),
+    .pclk          (pclk_regs),
     .prst_n        (prst_sync_n),
-    .mclk          (mclk_root),
+    .mclk          (mclk_regs),
     .mrst_n        (mrst_sync_n),
     .test_mode     (test_mode),
     .apb_psel      (apb_psel),
@@ -160,7 +268,7 @@ module samoa_hpf
   logic              succ_refused;
 
   hpf_miss_intake u_miss_intake (
-    .clk          (mclk_root),
+    .clk          (mclk_miss_intake),
     .rst_n        (mrst_sync_n),
     .test_mode    (test_mode),
     .miss_valid   (miss_valid),
@@ -173,7 +281,7 @@ module samoa_hpf
   );
 
   hpf_hotness u_hotness (
-    .clk             (mclk_root),
+    .clk             (mclk_hotness),
     .rst_n           (mrst_sync_n),
     .test_mode       (test_mode),
     .threshold       (config_m.threshold),
@@ -188,7 +296,7 @@ module samoa_hpf
   );
 
   hpf_successor u_successor (
-    .clk             (mclk_root),
+    .clk             (mclk_successor),
     .rst_n           (mrst_sync_n),
     .test_mode       (test_mode),
     .succ_threshold  (config_m.succ_threshold),
@@ -233,7 +341,7 @@ module samoa_hpf
   hpf_candidate_queue #(
     .SLOTS (SLOTS)
   ) u_candidate_queue (
-    .clk              (mclk_root),
+    .clk              (mclk_candidate_queue),
     .rst_n            (mrst_sync_n),
     .test_mode        (test_mode),
     .hot_offer_valid  (hot_offer_valid),
@@ -256,7 +364,7 @@ module samoa_hpf
     .SLOTS      (SLOTS),
     .SLOT_WIDTH (SLOT_WIDTH)
   ) u_slot_table (
-    .clk                (mclk_root),
+    .clk                (mclk_slot_table),
     .rst_n              (mrst_sync_n),
     .test_mode          (test_mode),
     .enable             (config_m.enable),
@@ -306,9 +414,9 @@ module samoa_hpf
   hpf_ordering #(
     .SLOTS (SLOTS)
   ) u_ordering (
-    .hclk               (hclk_root),
+    .hclk               (hclk_ordering),
     .hrst_n             (hrst_sync_n),
-    .mclk               (mclk_root),
+    .mclk               (mclk_ordering),
     .mrst_n             (mrst_sync_n),
     .test_mode          (test_mode),
     .host_ev_valid      (host_ev_valid),
@@ -382,7 +490,7 @@ module samoa_hpf
   assign issue_ready = far_active_m & ~command_full & ring_free;
 
   hpf_far_requester u_far_requester (
-    .clk            (fclk_root),
+    .clk            (fclk_far_requester),
     .rst_n          (frst_sync_n),
     .test_mode      (test_mode),
     .link_active    (far_active_f),
@@ -404,9 +512,9 @@ module samoa_hpf
   hpf_staging #(
     .SLOT_WIDTH (SLOT_WIDTH)
   ) u_staging (
-    .fclk           (fclk_root),
+    .fclk           (fclk_staging),
     .frst_n         (frst_sync_n),
-    .mclk           (mclk_root),
+    .mclk           (mclk_staging),
     .mrst_n         (mrst_sync_n),
     .test_mode      (test_mode),
     .far_rsp_data   (far_rsp_data),
@@ -436,7 +544,7 @@ module samoa_hpf
     .SLOTS      (SLOTS),
     .SLOT_WIDTH (SLOT_WIDTH)
   ) u_near_writer (
-    .clk               (mclk_root),
+    .clk               (mclk_near_writer),
     .rst_n             (mrst_sync_n),
     .test_mode         (test_mode),
     .line_valid        (line_valid),
