@@ -105,6 +105,15 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Each unit has its own clock mux, which would otherwise be merged with the
+# others of its clock, since they read the same pins.
+set muxes [get_cells -hierarchical {u_*clk_mux*}]
+if {[llength $muxes] == 0} {
+    error "no clock mux instance found"
+}
+set_dont_touch $muxes
+puts "clock muxes kept: [llength $muxes]"
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
