@@ -494,10 +494,15 @@ estimate.
 --------------------
 
 The four functional clocks (mclk, hclk, fclk, pclk) come from independent
-PLLs and are asynchronous to each other. Each enters through a clock
-multiplexer that selects ``scan_clk`` when ``test_mode`` is high. The
-multiplexer output is the root of the domain's tree. ``test_mode`` is static
-within a mode, and the multiplexers do not switch under a running clock.
+PLLs and are asynchronous to each other. Each unit takes each of its clocks
+through a clock multiplexer of its own that selects ``scan_clk`` when
+``test_mode`` is high, 13 in all, and the clock and reset unit has one more
+for each clock, which serves the reset synchronizers, the far-link join and
+the command FIFO. Each multiplexer output is the root of that unit's tree,
+and the layout places the multiplexer where the tree begins, so that
+``scan_clk`` reaches every tree as directly as the functional clock does.
+``test_mode`` is static within a mode, and the multiplexers do not switch
+under a running clock.
 
 The block has two timed modes:
 
@@ -831,3 +836,10 @@ The RTL is frozen from the commit that gated the staging ring, the FIFO
 storage and the configuration copy for idle power, the last change that the
 first routed layout called for. After the freeze an RTL change needs a reason
 from a report, a review or a failing test, and its commit names that reason.
+
+One change was made after the freeze. The top level gives each unit its own
+clock multiplexers (section 4.1), in place of one multiplexer a clock at the
+clock pins, because the scan_clk insertion delay missed its 350 ps limit
+with every placement of pins and multiplexers that was tried (run record
+"r17 to r33: clock insertion delay"). The functional logic is unchanged, and
+the placed netlist is proved equal to the RTL in the functional mode.
