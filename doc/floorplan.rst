@@ -36,7 +36,7 @@ Die                            core + 2 margins      169.668 x 217.350 um
 The first core was 160.002 x 206.010 um, sized from the planned cell area.
 The clock tree, hold buffers and timing repair then brought the routed layout
 to 56.6% (r12), so the core was grown by 6.9% at the same aspect. The closing
-layout (r30) has 51.3% after global placement and 52.7% routed.
+layout (r33) has 51.3% after global placement and 53.2% routed.
 
 At RTL freeze the outline became a sign-off goal: a die area of 36,200 to
 37,550 um2, which is 53% utilization within one point with the frozen
@@ -137,10 +137,12 @@ its macro: the register stages in the slice channels take the difference.
 The ``mclk`` and ``fclk`` pins stand at the southern end of their edge halves,
 the point of their edges nearest the middle of their trees. In the north-west
 corner the mclk tree first had to cross 115 um of the die to its clock
-multiplexer (runs, clock tree record). Each clock mux is placed beside its
-pin. The ``scan_clk`` pin stays in the middle of the south edge: moved beside
-``mclk``, it gained 12 ps at most on scan_clk and cost the functional trees
-(run record "r17 to r32: clock insertion delay").
+multiplexer (runs, clock tree record). Each unit now has a clock mux of its
+own for each of its clocks, which the clock tree step places at the middle
+of the sinks that it drives, where that unit's tree begins. The clock pins
+then feed trees of their own to the unit muxes. The ``scan_clk`` pin stays on
+the south edge: with one mux a clock at the pins, no position of it met the
+scan_clk insertion limit (run record "r17 to r33: clock insertion delay").
 
 4. Power grid
 =============

@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   insertion_delay.rst -- r16 to r32, clock insertion delay from its cause
+   insertion_delay.rst -- r16 to r33, clock insertion delay from its cause
    ============================================================================
 
 #########################################
-r17 to r32: clock insertion delay
+r17 to r33: clock insertion delay
 #########################################
 
 1. Starting point
@@ -143,6 +143,8 @@ r30    r24 with one buffer kept on each clock port: the closing          yes
 r31    r30, scan_clk pin on the south edge at x = 44 to 52 um, with      no
        kept buffers east and north as in r29
 r32    r30 and a tree buffer at most every 100 um                        no
+r33    r30, and each unit takes its clocks through a clock mux of its    yes
+       own, placed where the unit's tree begins (RTL change)
 =====  ================================================================  =======
 
 The figures of each attempt are listed below. Estimate columns are after the
@@ -172,6 +174,7 @@ r29    322.7      385.5      299.2       361.8       69.6       +46.3      3.97%
 r30    --         --         294.0       375.4       57.0       +73.0      4.06%
 r31    326.0      418.0      301.7       386.8       63.8       +131.8     4.16%
 r32    323.9      436.5      --          --          --         +84.9 t    4.34%
+r33    --         --         306.0       336.7       73.5       +114.8     5.29%
 =====  =========  =========  ==========  ==========  =========  =========  ========
 
 r17 took 38 ps off mclk, all of it from the port buffers. The ICGx4 macro
@@ -226,8 +229,8 @@ spans either: scan_clk rose to 436.5 ps in the estimate. No pin position on
 the south edge that was tried brought the branch to the mclk mux below
 r30's 111 ps.
 
-4. Closing layout
-=================
+4. r30, the first closing layout
+================================
 
 The latest mclk pin of r30 is traced below.
 
@@ -267,34 +270,83 @@ clkbuf_leaf_0__011122_                  BUFx12_SL        6.6      37.5     372.1
 u_near_writer.nt_wr_data[36]$_DFFE_PP_  SDFHx1_R         3.3               375.4       3.6, 5.8
 ======================================  ==========  ========  ========  ========  =============
 
-scan_clk misses the limit by 25.4 ps. Its insertion is the mclk tree from the
-mux on (231.3 ps) plus the way from its pin to the mclk mux (111.3 ps) and
-the mux (32.8 ps). The branch is bounded by the distance from the scan_clk
-pin in the middle of the south edge to the mclk mux on the west edge
-(234 um) and by the builder's first split near the middle of the four muxes.
-Every other placement of pin and muxes that was tried moved the delay to the
-branches of the far muxes or onto the functional trees. Meeting the limit
-needs scan_clk muxed in where each unit's tree begins (at the root gates, an
-RTL change), so that the scan_clk tree and each functional tree reach the
-root gates from their own pins. That was not tried, and the item stays in
-``signoff/pending``. Every functional clock has margin: mclk 294.0 ps, fclk
-257.6 ps, hclk 196.7 ps and pclk 137.2 ps, with skew of 49.8 ps or less in
-every functional domain and 57.0 ps for scan_clk in shift mode.
+scan_clk missed the limit by 25.4 ps. Its insertion was the mclk tree from
+the mux on (231.3 ps) plus the way from its pin to the mclk mux (111.3 ps)
+and the mux (32.8 ps). With one mux a clock at the clock pins, every tree
+starts at the west, east or north edge, and scan_clk has to reach the mclk
+mux on the west edge first and then come back into the die with the mclk
+tree. Every placement of pin and muxes that was tried (r16, r19, r25 to r29,
+r31) moved the delay onto the far branches or the functional trees. r30 went
+through a first release run (run record "r30: first release run").
 
-5. Reproducing the trials
+5. r33: a clock mux where each tree begins
+==========================================
+
+r33 gives each unit its own clock mux for each of its clocks (13, besides the
+four of the clock and reset unit that serve the synchronizers and the
+crossings), an RTL change after the freeze whose reason is this miss.
+Synthesis keeps the muxes apart, and the clock tree step places each at the
+middle of the sinks that it drives. The mclk and scan_clk trees then both run
+from their pins to the unit muxes, and each unit's tree starts inside the
+die. The latest mclk pin of r33 is traced below.
+
+==========================================  ==========  ========  ========  ========  =============
+Stage                                       Cell            Wire      Cell   Arrival     Place (um)
+==========================================  ==========  ========  ========  ========  =============
+mclk                                        port                                 0.0     0.0, 112.5
+clkbuf_0_mclk                               BUFx24_SL        5.2      26.6      31.8     3.1, 112.2
+clkbuf_1_0__f_mclk                          BUFx16f_SL       8.3      26.9      66.9    93.6, 112.7
+clkbuf_leaf_2_mclk                          BUFx12_SL        5.6      28.8     101.4     93.1, 55.5
+_046788_                                    OA222x2_SL       1.5      43.5     146.4    110.2, 40.4
+clkbuf_0_u_mclk_mux_staging_clk_out         BUFx12_SL        4.7      30.7     181.8     74.7, 39.0
+clkbuf_2_0_0_u_mclk_mux_staging_clk_out     BUFx12_SL        0.2      22.9     204.8     74.4, 38.5
+clkbuf_3_0_0_u_mclk_mux_staging_clk_out     BUFx12_SL        0.1      22.3     227.2     74.7, 38.2
+clkbuf_4_0_0_u_mclk_mux_staging_clk_out     BUFx12_SL        0.2      22.5     249.8     74.9, 39.3
+clkbuf_5_0__f_u_mclk_mux_staging_clk_out    BUFx12_SL        0.3      23.9     274.0     79.0, 38.7
+clkbuf_leaf_0_u_mclk_mux_staging_clk_out    BUFx12_SL        2.1      29.0     305.2    109.8, 39.3
+u_staging.write_gray_aligned[7]$_SDFF_PP0_  SDFHx1_R         0.9               306.0    113.1, 43.1
+==========================================  ==========  ========  ========  ========  =============
+
+The latest scan_clk pin in shift mode is traced below.
+
+=======================================  ==========  ========  ========  ========  =============
+Stage                                    Cell            Wire      Cell   Arrival     Place (um)
+=======================================  ==========  ========  ========  ========  =============
+scan_clk                                 port                                 0.0     113.1, 0.0
+clkbuf_0_scan_clk                        BUFx24_SL       10.4      28.4      38.8    109.0, 13.6
+clkbuf_1_0_0_scan_clk                    BUFx16f_SL       8.4      25.6      72.9     98.4, 95.7
+clkbuf_2_0__f_scan_clk                   BUFx16f_SL       3.8      23.5     100.1    101.1, 53.6
+clkbuf_3_2__f_scan_clk                   BUFx16f_SL       5.0      21.4     126.6     74.7, 77.9
+clkbuf_leaf_3_scan_clk                   BUFx16f_SL       1.1      17.8     145.5     76.4, 64.9
+_046782_                                 OA222x2_SL       0.1      42.0     187.6     76.6, 64.7
+u_near_writer.u_root_gate                ICGx4_SL         5.0      26.6     219.2     51.9, 50.4
+clkbuf_0__011122_                        BUFx24_SL        0.7      26.5     246.4     58.6, 47.9
+clkbuf_2_0__f__011122_                   BUFx16f_SL       9.6      29.3     285.2      25.6, 9.9
+clkbuf_leaf_7__011122_                   BUFx12_SL        3.5      40.7     329.4     46.8, 17.7
+u_near_writer.nt_wr_data[439]$_DFFE_PP_  SDFHx1_R         7.3               336.7     32.1, 40.9
+=======================================  ==========  ========  ========  ========  =============
+
+scan_clk now meets the limit with 13.3 ps to spare (336.7 ps), 1.7 ps above
+the aim of 335 ps, and mclk rose by 12 ps to 306.0 ps, under its aim of
+320 ps. The trees balance the units against each other, so skew rose to
+67.3 ps on mclk and 73.5 ps on scan_clk, under 80 ps, and the hold buffers
+to 5.29% after the tree. The functional logic is unchanged, and the placed
+netlist is proved equal to the RTL.
+
+6. Reproducing the trials
 =========================
 
 The change of each trial is kept as a patch under ``runs/trials/``, named by
 run, whose first lines name the commit it applies to (808061b for r17 to
 r23, 1f4821a for r25 to r29, c0b9ea2 for r31 and r32). r24 is commit
-df1ea1a and r30 commit 372e58d.
+df1ea1a, r30 commit 372e58d and r33 commit 794364f.
 Runs judged after the tree alone were made with ``make cts`` and the routed
 ones with ``make gds``, with ``THREADS=4`` for r17 to r23 and r25 to r29,
 and eight threads for the others.
 
-6. Not checked
+7. Not checked
 ==============
 
 r17, r19 to r21, r25 to r27 and r32 were judged from the estimate after the
 tree alone and were not routed. r18, r22, r23, r28 and r29 ran at four threads,
-and sign-off was run on r24 (slack and electrical only) and r30.
+and sign-off was run on r24 (slack and electrical only), r30 and r33.

@@ -1,19 +1,21 @@
 ..
    ============================================================================
-   release.rst -- r30, closing layout and release run 1.0
+   release_r30.rst -- r30, first release run
    ============================================================================
 
-######################################
-r30: closing layout and release 1.0
-######################################
+##############################
+r30: first release run
+##############################
 
 1. Release run
 ==============
 
-Release 1.0 is commit 089c055. Its layout is r30, the closing layout of the
-insertion delay work (run record "r17 to r32: clock insertion delay"). The
-release run was made from a fresh clone of that commit with ``build/`` empty,
-on eight threads, by the commands below.
+This was the first release run, of commit 089c055 and layout r30. It passed
+sign-off with the scan_clk insertion delay still missing its limit, and
+release 1.0 was then made again on the layout r33, whose own clock muxes meet
+that limit (run record "r33: release 1.0"). The run was made from a fresh
+clone of commit 089c055 with ``build/`` empty, on eight threads, by the
+commands below.
 
 .. code-block:: text
 

@@ -52,6 +52,7 @@ r29      14    GDS       +46.3          +253.7       +465.4 0     +15.0  1 edge 
 r30      14    GDS       +73.0          +240.3       +477.3 0     +15.0  3 edges         0       7,617
 r31      14    GDS       +131.8         +238.9       +423.2 0     +15.1  4 edges         0       7,667
 r32      14    tree      +84.9          +242.4       +440.7 0     +15.0  --              --      7,642
+r33      14    GDS       +114.8         +212.5       +538.3 0     +15.1  1 edge          0       7,727
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 
 The records of r01 to r03 are in ``sizing.rst``, of r04 to r06 in
@@ -67,10 +68,11 @@ core grown by 6.9%, with the shift-mode hold ECO on the routed database
 from sign-off, after the ECO. r15 passed the whole sign-off, and its record
 is r15: closure of the block. r16 was r15 with the scan_clk pin moved to the
 western end of the south edge, a trial that was not kept (same record,
-section 4). r17 to r32 are the insertion delay attempts, recorded in
-"r17 to r32: clock insertion delay". Runs marked tree stopped after the
-clock tree's repair, from which their figures come. r30 is the closing
-layout, and its release run is recorded in "r30: closing layout and release
-1.0". r31 and r32 are trials made after the release run, on the same code.
+section 4). r17 to r33 are the insertion delay attempts, recorded in
+"r17 to r33: clock insertion delay". Runs marked tree stopped after the
+clock tree's repair, from which their figures come. r30 went through a first
+release run, recorded in "r30: first release run", and r31 and r32 are
+trials made after it on the same code. r33, with a clock mux for each unit's
+tree, is the closing layout of release 1.0 ("r33: release 1.0").
 The hand-off views of r15 and their checks are recorded in r15: hand-off
 views.
