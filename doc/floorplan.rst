@@ -165,7 +165,7 @@ M6       horizontal   0.288         8.64        2.16         straps, block pins
 
 The M5 pitch puts a VDD and a VSS strap over every staging macro, the narrowest
 at 8.36 um. No mesh is built above M6. Sign-off measured a static drop of
-0.573% (4.0 mV) on the release run of r30, with the supply held ideal at the
+0.573% (4.0 mV) on the release run of r33, with the supply held ideal at the
 block's M6 pins, against the 3% limit, so no mesh above M6 is needed inside
 the block.
 

@@ -15,8 +15,8 @@ Samoa-HPF is delivered as one flat hard macro, ``samoa_hpf``, in ASAP7, with
 2.16 um margin, so the outline is 169.668 x 217.350 um (36,877 um2). The ports
 and protocols are specified in Samoa-HPF interface, and the design in
 Samoa-HPF specification. Every figure below is from the release run of
-release 1.0 (commit 089c055, layout r30), recorded in the run record "r30:
-closing layout and release 1.0", unless another run is named.
+release 1.0 (commit 4965534, layout r33), recorded in the run record "r33:
+release 1.0", unless another run is named.
 
 The pins are placed in the regions given below, on M4 on the west and east
 edges and on M5 on the north and south edges. Their exact shapes are given by
@@ -89,21 +89,22 @@ because it selects the clock of each tree.
 The insertion delay (latest clock pin) and skew of each tree are listed
 below, at each corner, without derates, from the project's clock tree check
 on its own extraction. Each clock pin is driven by the BUFx4 of the
-constraints.
+constraints. Inside the block each unit takes each of its clocks through a
+clock mux of its own, placed where the unit's tree begins.
 
 ========  =====  =================  =================  =================
 Clock     Mode   SS (ps)            TT (ps)            FF (ps)
 ========  =====  =================  =================  =================
-mclk      func   294.0, skew 49.8   226.6, skew 38.2   191.7, skew 33.7
-hclk      func   196.7, skew 37.8   147.8, skew 26.3   124.2, skew 23.0
-fclk      func   257.6, skew 35.4   197.8, skew 32.0   166.8, skew 29.4
-pclk      func   137.2, skew 25.4   103.6, skew 17.9   86.0, skew 15.0
-scan_clk  shift  375.4, skew 57.0   294.9, skew 48.6   253.1, skew 46.8
+mclk      func   306.0, skew 67.3   229.2, skew 45.6   191.9, skew 40.5
+hclk      func   232.8, skew 49.8   169.2, skew 34.6   139.3, skew 27.9
+fclk      func   270.2, skew 42.7   204.9, skew 30.5   171.9, skew 27.9
+pclk      func   154.9, skew 29.6   114.0, skew 20.9   96.3, skew 16.3
+scan_clk  shift  336.7, skew 73.5   259.3, skew 58.5   221.3, skew 56.7
 ========  =====  =================  =================  =================
 
-The specification limits the insertion delay to 350 ps. scan_clk misses it
-at SS by 25.4 ps (section 10). In the shift mode all four trees hang below
-scan_clk and are balanced against each other.
+The specification limits the insertion delay to 350 ps, which every clock
+meets. In the shift mode all four trees hang below scan_clk and are balanced
+against each other.
 
 The timing models give each clock pin's latency from an ideal edge, without
 the BUFx4, and therefore read less: mclk 236.0 to 284.3 ps at SS.
@@ -216,10 +217,10 @@ delay, from ``scan_clk``, and their hold slack is given in section 9.
 7. Power
 ========
 
-On the sustained workload of the testbench, at TT, the block draws 85.9 mW,
+On the sustained workload of the testbench, at TT, the block draws 86.3 mW,
 of which the macros take 71.9 mW by their Liberty views. In the project's
-own idle window the standard cells draw 5.7% of their power under load
-(1.10 mW against 19.34 mW).
+own idle window the standard cells draw 7.7% of their power under load
+(1.52 mW against 19.72 mW).
 
 The IR-drop limit of 3% of the supply on each rail is the block's own share,
 measured from its power pins. The static drop is 0.573% (4.0 mV), with the
@@ -276,8 +277,8 @@ View                        Contents
 ``samoa_hpf_shift.sdc``     shift-mode constraints
 ==========================  ==================================================
 
-Each view passed its check in the release run (run record "r30: closing
-layout and release 1.0", section 5). The timing models agree with the routed
+Each view passed its check in the release run (run record "r33: release
+1.0", section 5). The timing models agree with the routed
 block timed at each corner alone within 0.92 ps on all 5,396 port arcs, and
 their clock latencies equal the trees within 0.01 ps. The hand-off SPEF
 comes from the router's extraction, which carries about 6% more wire
@@ -287,7 +288,7 @@ the timing that signed the block off.
 9. Hold margins
 ===============
 
-Hold buffers take 4.79% of the standard-cell area (4,294 cells, and the 27
+Hold buffers take 7.14% of the standard-cell area (6,721 cells, and the 43
 buffers of the shift-mode hold ECO). The worst hold slack of each mode and
 corner at sign-off is given below, with extracted parasitics, 5% OCV and a
 10 ps hold uncertainty.
@@ -295,8 +296,8 @@ corner at sign-off is given below, with extracted parasitics, 5% OCV and a
 ======  ==========  ==========  ==========
 Mode    SS          TT          FF
 ======  ==========  ==========  ==========
-func    +29.6 ps    +20.5 ps    +12.1 ps
-shift   +29.6 ps    +20.5 ps    +11.6 ps
+func    +44.6 ps    +29.1 ps    +14.7 ps
+shift   +44.6 ps    +25.5 ps    +9.5 ps
 ======  ==========  ==========  ==========
 
 Hold inside a block can read a few picoseconds worse in flat chip timing
@@ -307,12 +308,9 @@ than alone, so the chip should keep that margin on the block's ports.
 
 The macros' Liberty views are typical only. Their arcs carry a 10% derate,
 and every figure that rests on them is an estimate: macro power (71.9 mW of
-the 85.9 mW), the IR drop, and the timing of paths into and out of the
+the 86.3 mW), the IR drop, and the timing of paths into and out of the
 macros, also in the delivered models. The GDS holds the macros as empty
 cells, and their LEF abstracts stand for them in DRC and LVS.
 
-One target is open. The scan_clk insertion delay is 375.4 ps at SS against
-350 ps. scan_clk enters in the middle of the south edge and reaches the mclk
-mux on the west edge over 111.3 ps before the mclk tree. It affects the shift
-mode only, at 100 MHz, where the hold slack is given above. Sign-off's DRC
-covered 75 of the die's 374 windows in the release run.
+Every target of the specification is met. The surviving mutants and the
+sampled DRC are listed in the run record "r33: release 1.0".

@@ -639,7 +639,7 @@ At 53% utilization the core needs about 33,400 um2. The trial core is about
 160 x 206 um (32,960 um2, aspect 1.29), which gives 53.6%. The standard-cell
 area is an estimate until synthesis. The clock tree, hold buffers and repair
 added more than planned, so the core of the routed layout is 165.3 x 213.0 um
-(35,224 um2), at 52.7% on the closing layout (r30).
+(35,224 um2), at 53.2% on the closing layout (r33).
 
 The staging ring is a row of eight macros along the south edge, bit-sliced,
 each with a channel on its west side for its fclk write registers and mclk

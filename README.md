@@ -9,72 +9,70 @@ page in flight, and a line written during its copy is copied again. It is one
 flat block, `samoa_hpf`, in ASAP7 with 16 SRAM macros, 14 migration slots and
 APB4 configuration (pclk 100 MHz), in a functional and a scan-shift mode.
 
-![samoa_hpf, routed (run r30, release 1.0)](runs/layout.png)
+![samoa_hpf, routed (run r33, release 1.0)](runs/layout.png)
 
-The picture shows run r30, the layout of release 1.0: the staging ring along
+The picture shows run r33, the layout of release 1.0: the staging ring along
 the south edge, the lookup column of hotness and successor banks in the
 north-west, and the slot table and ordering logic in the middle.
 
 ## Status
 
-**Release 1.0** is commit 089c055, layout r30. Its release run was made from
+**Release 1.0** is commit 4965534, layout r33. Its release run was made from
 a fresh clone with `build/` empty: `make signoff SIGNOFF_ARGS=--record`, then
-`make handoff` and `make check-handoff`, in 29 minutes on eight threads. It is
-recorded in the run record "r30: closing layout and release 1.0" under runs/,
-and its sign-off figures are in `runs/signoff.csv`.
+`make handoff` and `make check-handoff`. It is recorded in the run record
+"r33: release 1.0" under runs/, and its sign-off figures are in
+`runs/signoff.csv`.
 
 The whole `signoff run`, in both modes and at SS, TT and FF, ended with
-**SIGNOFF PASS** (28 checks passed, the die-area goal included; frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge). The
-hand-off views pass their four checks (abstract, timing models, constraints
-and equivalence), each of which was seen to fail on an edited view.
+**SIGNOFF PASS** (the die-area goal included), and every target check of the
+project's own passes, so `signoff/pending` holds no row. The hand-off views
+pass their four checks (abstract, timing models, constraints and
+equivalence), each of which was seen to fail on an edited view.
 
-One target that the sign-off command does not measure is missed, and stands
-in `signoff/pending`: the scan_clk insertion delay is 375.4 ps at SS against
-350 ps. scan_clk enters in the middle of the south edge and reaches the mclk
-mux on the west edge over 111.3 ps before the mclk tree. Every functional
-clock meets the limit (mclk 294.0 ps). The attempts and the cause are in the
-run record "r17 to r32: clock insertion delay". `make signoff` therefore ends
-with an error from the project's own target checks while the sign-off command
-itself passes. Also open: mutants 2 and 11 survive (Samoa-HPF verification,
-section 8), DRC was drawn on a sample of the die's windows, and figures that
-rest on the SRAMs' typical-only Liberty are estimates.
+The scan_clk insertion delay, which missed its 350 ps limit on every layout
+with one clock mux a clock at the pins, meets it on r33 (336.7 ps at SS),
+where each unit takes its clocks through a mux of its own placed where its
+tree begins. That is an RTL change after the freeze (Samoa-HPF
+specification, section 10), and its trials are in the run record "r17 to
+r33: clock insertion delay". An earlier release run of r30 is kept as "r30:
+first release run". Still open: surviving mutants (Samoa-HPF verification,
+section 8), DRC drawn on a sample of the die's windows, and figures that rest
+on the SRAMs' typical-only Liberty, which are estimates.
 
-The RTL is frozen (Samoa-HPF specification, section 10). In CI the placed
-netlist is proved equal to the RTL. The equivalence job reads an x of the
-RTL as any value, because slot numbers 14 and 15 never index the 14-entry
-slot arrays. The bench asserts that at every such read (Samoa-HPF
-verification, section 3.1, and Tools, section 3, in tools/).
+In CI the placed netlist is proved equal to the RTL. The equivalence job
+reads an x of the RTL as any value, because slot numbers 14 and 15 never
+index the 14-entry slot arrays. The bench asserts that at every such read
+(Samoa-HPF verification, section 3.1, and Tools, section 3, in tools/).
 
 ## Targets and results
 
 The table below gives each target of the statement of work with the figure
-measured in the release run (r30, commit 089c055). "Sign-off" figures are
+measured in the release run (r33, commit 4965534). "Sign-off" figures are
 from its whole `signoff run`, "own check" figures from `make check-targets`
 on the same build, and "bench" figures from the workload run of the
 testbench.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | ≥ 0 | +101.4 ps (mclk, func) | sign-off | yes |
-| Hold, SS / TT / FF, functional mode | ≥ 0 | +29.6 / +20.5 / +12.1 ps | sign-off | yes |
-| Hold, SS / TT / FF, shift mode | ≥ 0 | +29.6 / +20.5 / +11.6 ps | sign-off | yes |
-| Port budgets (west, east, north, APB) | statement of work, section 4 | sdc, constrained and clocks pass; port skew 11.7 ps worst | sign-off | yes |
-| Skew per domain | ≤ 80 ps | 57.0 ps worst (scan_clk, SS); mclk 49.8 ps | own check | yes |
-| Insertion delay, root gates included | ≤ 350 ps | mclk 294.0, fclk 257.6, hclk 196.7, pclk 137.2 ps; scan_clk 375.4 ps, at SS | own check | no (scan_clk) |
-| Hold buffers | < 10% of cell area | 4.79% (4,294 cells and 27 ECO buffers) | own check | yes |
-| Idle standard-cell power | ≤ 15% of full load | 5.7% | own check | yes |
+| Setup, SS 0.63 V 100 C, 5% OCV, 3% uncertainty | ≥ 0 | +155.0 ps (mclk, func) | sign-off | yes |
+| Hold, SS / TT / FF, functional mode | ≥ 0 | +44.6 / +29.1 / +14.7 ps | sign-off | yes |
+| Hold, SS / TT / FF, shift mode | ≥ 0 | +44.6 / +25.5 / +9.5 ps | sign-off | yes |
+| Port budgets (west, east, north, APB) | statement of work, section 4 | sdc, constrained and clocks pass; port skew 17.8 ps worst | sign-off | yes |
+| Skew per domain | ≤ 80 ps | 73.5 ps worst (scan_clk, SS); mclk 67.3 ps | own check | yes |
+| Insertion delay, root gates included | ≤ 350 ps | mclk 306.0, fclk 270.2, hclk 232.8, pclk 154.9, scan_clk 336.7 ps, at SS | own check | yes |
+| Hold buffers | < 10% of cell area | 7.14% (6,721 cells and 43 ECO buffers) | own check | yes |
+| Idle standard-cell power | ≤ 15% of full load | 7.7% | own check | yes |
 | SLVT share | ≤ 35% of cells | 3.7% | own check | yes |
 | Outline | rectangle, aspect 1.2 to 1.4; die 36,200 to 37,550 um2 | 169.668 x 217.350 um, aspect 1.28, 36,877 um2 | sign-off and own check | yes |
-| Utilization | 53% | 52.7% routed (51.3% placed) | own check | yes |
+| Utilization | 53% | 53.2% routed (51.3% placed) | own check | yes |
 | Signal layers | M1 to M7 | no wire on M8 or M9; routing passes | sign-off | yes |
 | Static IR drop | ≤ 3% per rail | 0.573% (4.0 mV) | sign-off | yes |
 | DRC, LVS | clean | 0 router faults, drc and lvs pass | sign-off | yes |
 | Line throughput | ≤ 65.0 fclk cycles per page | 64 | bench, workload | yes |
 | Verdict latency | ≤ 10 mclk cycles | 8 | bench, workload | yes |
 | Miss intake | one per two mclk cycles | asserted in every run | bench | yes |
-| Size | about 48,000 placed cells | 54,976 cells after global placement (flow); 53,538 placed cells and 43,714 logic cells in the routed layout (sign-off) | flow and sign-off | yes |
-| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.3% branches; 28/30 and 20/20 | sign-off | yes |
+| Size | about 48,000 placed cells | 54,785 cells after global placement (flow); 55,814 placed cells and 43,433 logic cells in the routed layout (sign-off) | flow and sign-off | yes |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.3% branches; 27/30 and 19/20 | sign-off | yes |
 
 Figures that rest on the SRAM macros' typical-only Liberty (macro power, the
 IR drop and the 10% derate on their arcs) are estimates.
@@ -94,7 +92,7 @@ several gigabytes there.
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number checks (`make slot-checks`) and the bench checks that must fail (`make bench-fails`) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`); it exits with an error while the scan_clk insertion delay misses its target |
+| `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`); it exits with an error if the sign-off run or any own target check fails |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF for SS, TT and FF, and the SDC of both modes, into `build/handoff` |
 | `make handoff-views` | the same views from the final layout as it stands, without its stages |
 | `make check-handoff` | the hand-off views against the GDS, the pin plan, the routed timing at each corner, the netlist and the RTL; `make check-handoff-fails` sees each check fail once on an edited view |
