@@ -464,6 +464,12 @@ Number Change                                         Caught by     Behaviour at
        first read, not at the re-read                 races         again
 ====== ============================================== ============= ==============================================
 
+The sign-off run ``rtl_signoff``, made after commit d0424db on the RTL with
+the unit clock multiplexers and the bench of commit f067aed, drew its mutants
+anew with the same bars. It caught 27 of 30 over all modules and 19 of 20 in
+control logic. Its survivors are 2 and 11, as before, and two new ones, 10
+and 98, which section 8.2 shows to be unable to change a port from reset.
+
 The mutants that survive are listed below.
 
 ====== ============================================== ==================================================
@@ -475,11 +481,18 @@ Number Change                                         Reason
                                                       at the write data pins of a staging macro, which it
                                                       compares as a box, so it cannot show the change
                                                       to be invisible at the ports
+10     bit 3 of the reset value of the first stage    HOST_DROPPED decodes as 15 for the one mclk cycle
+       of the dropped count synchronizer set          after each mclk reset, while the configuration
+                                                      link is still down, so no statistic read can take
+                                                      it (section 8.2)
 11     write clock of staging RAM slice 5 inverted    the write lands half an fclk cycle later with the
                                                       same address and data, long before the read side
                                                       learns of the entry through the pointer
                                                       synchronizer, so zero-delay simulation cannot see
                                                       it. Timing analysis covers the edge
+98     every successor bank takes the lookup          the other banks take the address while they are
+       address at a lookup, not only the lookup's     disabled, because a lookup and a write-back never
+       own bank                                       come at one edge (section 8.2)
 ====== ============================================== ==================================================
 
 8.1 Surviving mutant 1
@@ -565,3 +578,90 @@ was found. At the first edge of a clear the RTL can still write the next
 free entry while its pointer returns to 0, but no reader reaches that
 entry, because the pointer jump arrives one mclk edge after ``host_active``
 has fallen.
+
+8.2 Surviving mutants 10 and 98
+-------------------------------
+
+Neither mutant can change a port from reset under the rules of the interface
+specification. This was shown from the RTL and by probes in the four-state
+simulator. The equivalence checker, run once by hand on each, proved
+nothing either way. No test was added for them. The patches
+``tests/mutants/mutant_10.patch`` and ``tests/mutants/mutant_98.patch`` apply
+the two mutants to a copy of the RTL, in the way of mutant 1.
+
+Mutant 10 resets bit 3 of ``first_stage`` in ``u_ordering.u_dropped_sync``,
+the synchronizer that brings the Gray count of dropped host events from hclk
+into mclk. Its output ``q`` still resets to zero. At the first mclk edge
+after the synchronized mclk reset is released, ``q`` takes the wrong first
+stage, so for one mclk cycle HOST_DROPPED decodes as 15 where the RTL gives
+0, and at the next edge ``q`` follows the count again. The count has one
+reader, the HOST_DROPPED answer register of a statistic read, which is loaded
+on mclk only while the synchronized statistic request differs from its
+acknowledge. Both are held at zero while the mclk side of the configuration
+link is down. That side is put into WAIT_DOWN by the same synchronized
+reset, and its echo synchronizer keeps it there for at least two edges after
+the release. At the edge that ends the wrong cycle the request and the
+acknowledge are therefore both zero, and nothing is loaded. An APB read of
+HOST_DROPPED during the mclk reset or before the link is up ends with
+PSLVERR in the RTL and the mutant alike.
+
+Mutant 98 makes every successor bank load the lookup's row address at a
+lookup edge, where the RTL loads it into the lookup's own bank only. The
+drawn mutant changes the logic of ``ram_addr`` alone, so the patch adds a
+second assignment to the address and leaves the enables and the write data
+as they are. At a lookup edge every other bank loads its enable from a
+write-back of the previous page, and a write-back needs ``current_valid``,
+which is set by a lookup at the edge before. The hotness unit accepts a
+lookup only in a read slot, and its root clock gate is enabled by
+``lookup_valid``, so ``read_slot`` falls at every edge that takes a lookup.
+Two lookups are therefore at least two edges apart, and a lookup never meets
+a write-back. The successor unit asserts this itself. The banks whose
+address the mutant changes are disabled at the next edge, and every bank
+loads its address again at each edge that enables it, in the RTL and the
+mutant alike. A bank's macro is clocked through a gate that its enable
+opens, so it never sees the changed address, and every bank keeps the same
+contents and read data. The clearing after reset takes priority over the
+lookup in both.
+
+The probes were bound into the mutated RTL and run over all twelve runs of
+the bench with seed 1 in the four-state simulator. Every run passed on both
+mutants. Their counts are listed below.
+
+======= ============================================ =====================================
+Mutant  Counted                                      Result
+======= ============================================ =====================================
+10      mclk reset releases, HOST_DROPPED loads, and 15 releases, 4 loads (in
+        fewest mclk edges from a release to a load   ``reset_mclk``, ``reset_hclk`` and
+                                                     ``registers``), 1,228 edges at least
+98      lookups, write-backs, and lookups made while 74,911 lookups, 56,488 write-backs,
+        ``current_valid`` is high                    none together
+======= ============================================ =====================================
+
+The bench therefore reads HOST_DROPPED long after every release, and the
+argument above shows that no stimulus can read it within two edges. The
+assertion in the successor unit ran in the same runs and in ``make
+slot-checks``, and did not fire.
+
+The equivalence checker compared the RTL with each mutant's netlist,
+synthesized as the flow does, once with the job that CI uses for the placed
+netlist and once with the four resets named and held for four cycles. The
+results are listed below.
+
+======= ======================== =================================================
+Mutant  Job                      Result
+======= ======================== =================================================
+10      as in CI                 no answer, budget of 600 s spent (504 s), no
+                                 relation between the registers found
+10      resets named             no answer, budget spent (494 s), no relation found
+98      as in CI                 not equal at address bit 5 of the macro of
+                                 successor bank 0, after 145 s, with no trace
+                                 because its replays changed no port
+98      resets named             no answer, budget spent (594 s)
+======= ======================== =================================================
+
+The checker compares a macro's pins as outputs, so for mutant 98 it counts
+an address change while the bank is disabled, which the macro ignores. Neither mutant
+was proved equivalent, so both stay survivors of the draw. The probes and the
+equivalence jobs used scratch files that are not kept, and none of them is
+part of CI.
+

@@ -36,9 +36,9 @@ mux on the west edge over 111.3 ps before the mclk tree. Every functional
 clock meets the limit (mclk 294.0 ps). The attempts and the cause are in the
 run record "r17 to r32: clock insertion delay". `make signoff` therefore ends
 with an error from the project's own target checks while the sign-off command
-itself passes. Also open: mutants 2 and 11 survive (Samoa-HPF verification,
-section 8), DRC was drawn on a sample of the die's windows, and figures that
-rest on the SRAMs' typical-only Liberty are estimates.
+itself passes. Also open: mutants 2, 10, 11 and 98 survive (Samoa-HPF
+verification, section 8), DRC was drawn on a sample of the die's windows, and
+figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The RTL is frozen (Samoa-HPF specification, section 10). In CI the placed
 netlist is proved equal to the RTL. The equivalence job reads an x of the
