@@ -107,7 +107,7 @@ meets. In the shift mode all four trees hang below scan_clk and are balanced
 against each other.
 
 The timing models give each clock pin's latency from an ideal edge, without
-the BUFx4, and therefore read less: mclk 236.0 to 284.3 ps at SS.
+the BUFx4, and therefore read less: mclk 230.5 to 296.3 ps at SS.
 
 4. Resets
 =========
@@ -279,7 +279,7 @@ View                        Contents
 
 Each view passed its check in the release run (run record "r33: release
 1.0", section 5). The timing models agree with the routed
-block timed at each corner alone within 0.92 ps on all 5,396 port arcs, and
+block timed at each corner alone within 0.73 ps on all 5,396 port arcs, and
 their clock latencies equal the trees within 0.01 ps. The hand-off SPEF
 comes from the router's extraction, which carries about 6% more wire
 capacitance than sign-off's, so the models are a little slower on wires than
