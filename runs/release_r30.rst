@@ -136,7 +136,7 @@ Scan flush                      16 chains, 9,817 flops                 yes
 ==============================  =====================================  =======
 
 The scan_clk miss and what limits it are given in section 4 of the
-insertion delay record, and stand in ``signoff/pending``.
+insertion delay record. The miss stood in ``signoff/pending`` until r33.
 
 4. Shift-mode hold and the two extractions
 ==========================================

@@ -25,7 +25,7 @@ a fresh clone with `build/` empty: `make signoff SIGNOFF_ARGS=--record`, then
 
 The whole `signoff run`, in both modes and at SS, TT and FF, ended with
 **SIGNOFF PASS** (the die-area goal included), and every target check of the
-project's own passes, so `signoff/pending` holds no row. The hand-off views
+project's own passes, so no row is pending (`signoff/pending` was removed). The hand-off views
 pass their four checks (abstract, timing models, constraints and
 equivalence), each of which was seen to fail on an edited view.
 
