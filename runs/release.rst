@@ -211,3 +211,31 @@ section 7.
 * asap7 has no LVS deck: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 * Mutants 2, 10, 11 and 98 survive (Samoa-HPF verification, section 8).
+
+7. Further checks
+=================
+
+``make check-handoff-fails`` was run on the release build. Four of its five
+cases failed on their edited views as they must (mclk moved to M5, one
+clock-to-output entry 10 ps late, a misspelt port, shift constraints
+without output delays). The equivalence case's edit named a gate instance of
+the r30 netlist, which in r33's netlist is another cell, so the edited copy
+equalled the original and the target stopped, as it must when its input is
+not edited. The edit was pointed at r33's gate in front of the
+``apb_prdata[3]`` register (commit d77691d), and the case then failed with
+EQUIVALENCE FAILED (exit 1). The edit must follow each new netlist.
+
+Two more draws of sign-off's DRC were run on the release build with
+``signoff run signoff/samoa_hpf.toml --only drc --seed N``, each in a folder
+of its own. Both passed, as listed below.
+
+=======  ========  =======================  ==========================================
+Seed     Verdict   Windows                  Markers not judged
+=======  ========  =======================  ==========================================
+default  pass      75 of 374                32,742 in 13 rules that stock blocks break
+2        pass      75 of 374                31,998 in 13 such rules
+3        pass      75 of 374                32,493 in 13 such rules
+=======  ========  =======================  ==========================================
+
+The default draw is the release run's own. Which windows the draws share was
+not read, so the three cover at most 225 windows.
