@@ -35,10 +35,11 @@ where each unit takes its clocks through a mux of its own placed where its
 tree begins. That is an RTL change after the freeze (Samoa-HPF
 specification, section 10), and its trials are in the run record "r17 to
 r33: clock insertion delay". An earlier release run of r30 is kept as "r30:
-first release run". Still open: mutants 2, 10, 11 and 98 survive, none of
-which can change a port from reset (Samoa-HPF verification, section 8), DRC
-was drawn on a sample of the die's windows, and figures that rest on the
-SRAMs' typical-only Liberty are estimates.
+first release run". Still open: mutants 2, 10, 11 and 98 survive. 10 and 98
+were shown unable to change a port from reset, and 2 and 11 are explained
+but not shown invisible (Samoa-HPF verification, section 8). DRC was drawn
+on a sample of the die's windows, and figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 In CI the placed netlist is proved equal to the RTL. The equivalence job
 reads an x of the RTL as any value, because slot numbers 14 and 15 never
