@@ -586,10 +586,12 @@ handoff-equiv:
 
 check-handoff-equiv: handoff-equiv
 
-# One gate of the hand-off netlist given another function
+# The cell in front of the apb_prdata[3] register given the opposite function,
+# found by query in each netlist
 check-handoff-equiv-fails:
 	@mkdir -p $(HANDOFF_CASES)
-	sed -f tests/cases/handoff_equiv_bad.sed $(HANDOFF_DIR)/samoa_hpf.v > $(HANDOFF_CASES)/equiv_bad.v
+	$(PYTHON) tests/cases/handoff_equiv_bad.py --register 'u_regs.apb_prdata[3]' $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    $(HANDOFF_DIR)/samoa_hpf.v $(HANDOFF_CASES)/equiv_bad.v
 	! cmp -s $(HANDOFF_DIR)/samoa_hpf.v $(HANDOFF_CASES)/equiv_bad.v
 	$(call expect_miss,$(MAKE) --no-print-directory handoff-equiv EQUIV_NETLIST=$(HANDOFF_CASES)/equiv_bad.v \
 	    EQUIV_FOLDER=$(HANDOFF_CASES)/equiv,$(HANDOFF_CASES)/equiv.log,EQUIVALENCE FAILED \(exit 1\))
