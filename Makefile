@@ -679,3 +679,114 @@ check-handoff-sdc-fails:
 	sed -f tests/cases/handoff_sdc_unconstrained_bad.sed $(HANDOFF_DIR)/samoa_hpf_shift.sdc > $(HANDOFF_CASES)/sdc_bad_shift.sdc
 	$(call expect_miss,$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC=$(HANDOFF_CASES)/sdc_bad_shift.sdc \
 	    HANDOFF_SDC_LOG=$(HANDOFF_CASES)/sdc_session_shift.log,$(HANDOFF_CASES)/sdc_shift.log,MISS  [0-9]+ unconstrained endpoints)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: successor offers off, a functional ECO on release 1.0
+# ----------------------------------------------------------------------------
+
+# The change is kept as patches under eco/succ_off and applied to a copy of
+# the RTL, the bench and design.json in the build folder, so that the frozen
+# sources still build release 1.0. The layout is release 1.0's final
+# database, patched by a script; its own synthesis is only the reference for
+# the equivalence checks.
+
+.PHONY: succ-off-source succ-off-synth succ-off-layout succ-off-signoff succ-off-targets succ-off-bench \
+        succ-off-handoff succ-off-check-handoff succ-off-check-handoff-fails succ-off-bench-fails
+
+SUCC_OFF_DIR     = build/succ_off
+SUCC_OFF_SOURCE  = $(SUCC_OFF_DIR)/source
+SUCC_OFF_DESIGN  = $(SUCC_OFF_SOURCE)/design.json
+SUCC_OFF_FLOW    = $(SUCC_OFF_DIR)/flow
+SUCC_OFF_WORK    = $(SUCC_OFF_DIR)/orfs
+SUCC_OFF_RESULTS = $(SUCC_OFF_WORK)/results/asap7/samoa_hpf/succ_off
+SUCC_OFF_REPORTS = $(SUCC_OFF_WORK)/reports/asap7/samoa_hpf/succ_off
+SUCC_OFF_FINAL   = $(SUCC_OFF_FLOW)/final
+SUCC_OFF_PATCHES = $(addprefix eco/succ_off/,rtl.patch model.patch bench.patch)
+SUCC_OFF_STAMPS  = $(SUCC_OFF_DIR)/stamps
+BENCH_FILES     := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) bench.files)
+
+# Every make below runs on the patched copy
+SUCC_OFF_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(SUCC_OFF_DESIGN) FLOW_BUILD=$(SUCC_OFF_FLOW) \
+                   CHECKS_DIR=$(SUCC_OFF_DIR)/checks HANDOFF_DIR=$(SUCC_OFF_DIR)/handoff
+
+$(SUCC_OFF_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) FORCE
+	$(content_stamp)
+
+succ-off-source: $(SUCC_OFF_DESIGN)
+
+$(SUCC_OFF_DESIGN): $(SUCC_OFF_STAMPS)/source.sha256
+	rm -rf $(SUCC_OFF_SOURCE)
+	mkdir -p $(SUCC_OFF_SOURCE)
+	cp -r rtl tb design.json $(SUCC_OFF_SOURCE)/
+	for patch in $(SUCC_OFF_PATCHES); do patch -s -d $(SUCC_OFF_SOURCE) -p1 < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb)/#"$(SUCC_OFF_SOURCE)/\1/#' $@
+
+succ-off-synth: $(SUCC_OFF_DESIGN)
+	$(SUCC_OFF_MAKE) synth
+
+# The patch on release 1.0's final layout, then the flow's fill, final
+# report and GDS merge in a flow variant of its own
+# The final database has no rule of its own, because the checks below run
+# with another FLOW_BUILD and must never lay out again. It is counted into
+# the stamp beside the GDS that it comes with.
+$(SUCC_OFF_STAMPS)/layout.sha256: $(FINAL_DIR)/samoa_hpf.gds eco/succ_off/layout_eco.tcl constraints/samoa_hpf_func.sdc FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(FINAL_DIR)/samoa_hpf.odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+succ-off-layout: $(SUCC_OFF_FINAL)/samoa_hpf.gds
+
+$(SUCC_OFF_FINAL)/samoa_hpf.gds: $(SUCC_OFF_STAMPS)/layout.sha256
+	rm -rf $(SUCC_OFF_RESULTS) $(SUCC_OFF_REPORTS) $(SUCC_OFF_FINAL)
+	mkdir -p $(SUCC_OFF_RESULTS) $(SUCC_OFF_REPORTS)
+	cp $(ECO_RESULTS)/5_1_grt.sdc $(SUCC_OFF_RESULTS)/5_1_grt.sdc
+	ECO_INPUT=$(FINAL_DIR)/samoa_hpf.odb ECO_OUTPUT=$(SUCC_OFF_RESULTS)/5_2_route.odb \
+	    ECO_SDC=constraints/samoa_hpf_func.sdc ECO_SPEF=$(SUCC_OFF_REPORTS)/layout_eco.spef \
+	    ECO_REPORT=$(SUCC_OFF_REPORTS)/layout_eco.rpt PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTING_LAYERS) \
+	    $(LAYOUT_SESSION) eco/succ_off/layout_eco.tcl > $(SUCC_OFF_REPORTS)/layout_eco.log 2>&1 \
+	    || (tail -20 $(SUCC_OFF_REPORTS)/layout_eco.log; exit 1)
+	cat $(SUCC_OFF_REPORTS)/layout_eco.rpt
+	$(LAYOUT_RUN) WORK_HOME=$(abspath $(SUCC_OFF_WORK)) FLOW_VARIANT=succ_off do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT_RUN) WORK_HOME=$(abspath $(SUCC_OFF_WORK)) FLOW_VARIANT=succ_off do-finish do-gds
+	mkdir -p $(SUCC_OFF_FINAL)
+	$(foreach view,odb def v,cp $(SUCC_OFF_RESULTS)/6_final.$(view) $(SUCC_OFF_FINAL)/samoa_hpf.$(view);)
+	cp $(SUCC_OFF_RESULTS)/6_final.gds $@
+	sha256sum $(SUCC_OFF_FINAL)/samoa_hpf.def
+
+# The whole sign-off of the ECO, then the own target checks on its layout
+succ-off-signoff: succ-off-synth $(SUCC_OFF_FINAL)/samoa_hpf.gds
+	@status=0; \
+	$(SIGNOFF) run signoff/samoa_hpf_succ_off.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory succ-off-targets || status=1; \
+	exit $$status
+
+# Hold buffers are counted against release 1.0's placement.
+succ-off-targets: $(SUCC_OFF_DESIGN)
+	$(SUCC_OFF_MAKE) PLACED_DEF=$(PLACED_DEF) check-targets
+
+succ-off-bench: $(SUCC_OFF_DESIGN)
+	$(SIGNOFF) run signoff/samoa_hpf_succ_off.toml --only lock,design,bench --out $(SUCC_OFF_DIR)/signoff_bench
+
+succ-off-handoff: $(SUCC_OFF_FINAL)/samoa_hpf.gds
+	$(SUCC_OFF_MAKE) handoff-views
+
+succ-off-check-handoff: $(SUCC_OFF_DESIGN)
+	$(SUCC_OFF_MAKE) check-handoff
+
+succ-off-check-handoff-fails: $(SUCC_OFF_DESIGN)
+	$(SUCC_OFF_MAKE) check-handoff-fails
+
+# The bench and model patches without the RTL patch: the promotion run must
+# see a successor requested while SUCC_THRESHOLD is zero.
+SUCC_OFF_UNPATCHED = $(SUCC_OFF_DIR)/unpatched
+
+succ-off-bench-fails:
+	rm -rf $(SUCC_OFF_UNPATCHED)
+	mkdir -p $(SUCC_OFF_UNPATCHED)
+	cp -r rtl tb $(SUCC_OFF_UNPATCHED)/
+	for patch in $(filter-out eco/succ_off/rtl.patch,$(SUCC_OFF_PATCHES)); do \
+	    patch -s -d $(SUCC_OFF_UNPATCHED) -p1 < $$patch || exit 1; \
+	done
+	$(call sim_file_list,$(SUCC_OFF_UNPATCHED)/files.f,$(addprefix $(SUCC_OFF_UNPATCHED)/,$(RTL_FILES) $(BENCH_FILES)))
+	$(call expect_miss,$(call SIM_RUN,$(SUCC_OFF_UNPATCHED)/files.f,samoa_hpf_tb,1) +test=promotion,\
+	    $(SUCC_OFF_UNPATCHED)/sim.log,successor offered while SUCC_THRESHOLD was zero)

@@ -281,7 +281,7 @@ Offset Name           Type Reset   Fields
 ====== ============== ==== ======= =========================================
 0x000  CTRL           RW   0x0     [0] ENABLE: allocate new slots
 0x004  THRESHOLD      RW   0x10    [7:0] promotion count
-0x008  SUCC_THRESHOLD RW   0x8     [3:0] successor confidence for promotion
+0x008  SUCC_THRESHOLD RW   0x8     [3:0] successor confidence for promotion, 0 turns successor offers off (release 1.1)
 0x00C  EPOCH_LENGTH   RW   0x400   [15:0] accepted misses per epoch, stored as 256 when written lower
 0x010  GUARD          RW   0x40    [11:0] guard time in mclk cycles
 0x014  MARK_LIMIT     RW   0x10    [7:0] marks after which a page is aborted
@@ -333,7 +333,17 @@ page's count is set to THRESHOLD minus one, so its next miss offers it again.
 For each page offered and not refused, a successor page whose confidence
 reaches SUCC_THRESHOLD is offered right after it. A page's successor is the
 page of the next miss to a different page, and its confidence rises when that
-order repeats.
+order repeats. A confidence is 1 to 15.
+
+From release 1.1, a SUCC_THRESHOLD of zero turns successor offers off, and
+no successor is then offered or refused. In release 1.0 the values 0 and 1
+act alike. Each successor is decided against the mclk copy of the
+configuration in the cycle of its page's hot offer. A configuration write
+ends only after the copy has been taken, so once a write of zero has ended
+no further successor is offered, and once a write of a non-zero value has
+ended successors are offered again. For a hot offer made while such a write
+is in flight the order is free, and its successor may or may not be offered.
+A successor already offered stays in the queue.
 
 The candidate queue holds eight pages. A page is refused while seven
 entries are taken or reserved by offers still in the queue's pipeline, so the

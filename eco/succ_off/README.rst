@@ -1,0 +1,99 @@
+..
+   ============================================================================
+   README.rst -- release 1.1 change: successor offers off
+   ============================================================================
+
+Successor offers off (release 1.1)
+==================================
+
+1. Request
+----------
+
+Some workloads miss in an order that does not repeat, and their successor
+offers take candidate queue entries and far-tier bandwidth for pages that are
+never used. Software must be able to turn successor offers off without a new
+register, so the change adds no flop, no scan cell and no clock sink, and is
+made on the signed-off layout of release 1.0.
+
+A SUCC_THRESHOLD of zero turns successor offers off. Values 1 to 15 keep
+their meaning. A successor's confidence is 1 to 15, so in release 1.0 the
+values 0 and 1 behaved alike, and no setting is lost. Hot offers, counting,
+decay, promotion, the candidate queue's reservation of its last entry,
+migration and ordering are unchanged.
+
+2. Change
+---------
+
+The patches below are applied by make to a copy of the RTL, the bench and
+design.json in ``build/succ_off/source``. The frozen sources are not edited, so
+``make signoff`` still builds release 1.0.
+
+============== ================================================================
+Patch          Change
+============== ================================================================
+rtl.patch      the successor's offer condition also requires a non-zero
+               SUCC_THRESHOLD, which gates the next state of the offer and
+               refusal registers of ``u_successor``
+model.patch    the reference model's rule for whether a successor of a given
+               confidence is offered
+bench.patch    a directed sequence at the end of the promotion run: successor
+               pairs in traffic while SUCC_THRESHOLD goes from 3 to 0 and to 1
+============== ================================================================
+
+The directed sequence is part of the promotion run because the sign-off
+bench takes at most twelve runs, and release 1.0 has twelve. It checks that
+no successor is requested while the threshold is zero, that hot pages are
+still promoted and migrated, and that successors are requested again after
+the write of 1. It fails on the unpatched RTL (section 4).
+
+3. Layout
+---------
+
+``layout_eco.tcl`` works on release 1.0's final database. It finds by name
+the two offer registers and the four mclk configuration bits of
+SUCC_THRESHOLD (bits 39 to 36 of ``u_regs.config_m``), adds four gates, and
+routes only the nets it touched:
+
+============================ ========== ==========================================
+Gate                         Cell       Function
+============================ ========== ==========================================
+``succ_off_zero_gate``       AND4x1     threshold is zero, from the four QN pins
+``succ_off_enable_gate``     INVx2      successor offers enabled
+``succ_off_offer_gate``      AND2x2     next state of ``u_successor.offer_valid``
+``succ_off_refused_gate``    AND2x2     next state of ``u_successor.refused``
+============================ ========== ==========================================
+
+Fill cells around each new gate are removed, every other cell is locked
+while the legalizer places the gates, and the ten touched nets are routed
+incrementally. The flow's fill step, final report and GDS merge then run in
+a flow variant of their own.
+
+4. Build and sign-off
+---------------------
+
+The make targets are listed below. None of them changes release 1.0's build
+folder. The shift-mode hold repair of release 1.0 is the unrelated ``eco``
+stage.
+
+============================== ================================================
+Target                         Result
+============================== ================================================
+``succ-off-source``            patched copy of the RTL, bench and design.json
+``succ-off-synth``             synthesis of the patched RTL, the reference of
+                               the equivalence checks
+``succ-off-layout``            the patched layout, its GDS and netlist
+``succ-off-signoff``           whole sign-off of the configuration
+                               ``samoa_hpf_succ_off``, then the own target
+                               checks on the patched layout
+``succ-off-targets``           the own target checks alone
+``succ-off-bench``             lock, design and bench on the patched copy
+``succ-off-handoff``           hand-off views of the patched layout
+``succ-off-check-handoff``     hand-off checks, and their fail cases with
+                               ``succ-off-check-handoff-fails``
+============================== ================================================
+
+The sign-off configuration includes the same locked limits as release 1.0.
+Its ``[frozen]`` table starts from release 1.0's final DEF and keeps ports,
+pins and their order, outline, clock tree and placement. Its goals were set
+from the gate count before the first run: four cells added, none removed,
+resized or moved, and at most ten nets routed again.
