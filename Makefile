@@ -51,7 +51,7 @@ synth: $(SYNTH_DIR)/samoa_hpf.v
 define content_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "$(TRIAL_SLOTS)" >> $@.new
+	@echo "$(TRIAL_SLOTS)$(STAMP_SETTING)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -131,8 +131,16 @@ ECO_RESULTS     = $(FLOW_BUILD)/orfs/results/asap7/samoa_hpf/eco
 ECO_REPORTS     = $(FLOW_BUILD)/orfs/reports/asap7/samoa_hpf/eco
 ECO_HOLD_MARGIN = 10
 ECO_DELAY_CELL  = BUFx2_ASAP7_75t_R
+# Empty to lay out release 1.0 again, whose ECO timed the slow and fast
+# corners in one session. A later layout sets fast, which is then timed alone
+# (Own timing sessions and the kit's Liberty releases, section 5).
+ECO_CORNER     ?=
 ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) *= *\([^ ]*\)/\1=\2/p' flow/config.mk)
 
+# The corner setting joins the stamp only when it is set, so that the stamp
+# of release 1.0 stays as it was. It is private to keep it out of the stamps
+# of earlier stages.
+$(STAMPS)/eco.sha256: private STAMP_SETTING = $(if $(ECO_CORNER), ECO_CORNER=$(ECO_CORNER))
 $(STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_route.odb flow/eco_hold.tcl constraints/samoa_hpf_shift.sdc FORCE
 	$(content_stamp)
 
@@ -145,6 +153,7 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha256 $(FLOW_RESULTS)/5_route.odb
 	ECO_INPUT=$(FLOW_RESULTS)/5_2_route.odb ECO_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
 	    ECO_SDC=constraints/samoa_hpf_shift.sdc ECO_SPEF=$(ECO_REPORTS)/eco_hold.spef \
 	    ECO_REPORT=$(ECO_REPORTS)/eco_hold.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+	    ECO_CORNER=$(ECO_CORNER) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTING_LAYERS) \
 	    $(LAYOUT_SESSION) flow/eco_hold.tcl > $(ECO_REPORTS)/eco_hold.log 2>&1 \
 	    || (tail -20 $(ECO_REPORTS)/eco_hold.log; exit 1)
@@ -292,6 +301,7 @@ CHECK_SPEF   ?= $(CHECKS_DIR)/$(basename $(notdir $(FINAL_ODB))).spef
 CHECK_THREADS = 3
 LAYOUT_TCL    = $(PNR) -exit -no_init -threads $(CHECK_THREADS)
 MODES         = func shift
+CHECK_CORNERS = slow typical fast
 MACRO_NAMES   = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 MACRO_MODELS  = $(foreach macro,$(MACRO_NAMES),rtl/models/$(macro).sv)
 CELL_MODELS   = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -352,13 +362,17 @@ $(CHECKS_DIR)/$(basename $(notdir $(FINAL_ODB))).spef: $(wildcard $(FINAL_ODB))
 	    || { $(TIMER_QUIET) $(CHECKS_DIR)/extract.log | tail -20; rm -f $@; exit 1; }
 	@grep -E '^(Routed|NOTE)' $(CHECKS_DIR)/extract.log
 
+# Each mode and corner is timed in a session of its own, as sign-off times.
 check-clock-tree: $(filter-out placement,$(CHECK_SPEF))
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for mode in $(MODES); do \
-	    $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
-	        $(LAYOUT_TCL) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$$mode.log 2>&1 || status=1; \
-	    $(TIMER_QUIET) $(CHECKS_DIR)/clock_tree_$$mode.log; \
+	    for corner in $(CHECK_CORNERS); do \
+	        log=$(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log; \
+	        $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
+	            CHECK_CORNER=$$corner $(LAYOUT_TCL) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	        $(TIMER_QUIET) $$log; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -379,7 +393,7 @@ trace-clock-tree: $(filter-out placement,$(CHECK_SPEF))
 check-clock-tree-fails:
 	$(call expect_miss,$(TIMING_ENV) CHECK_DB=tests/cases/timing_bad.def \
 	    CHECK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
-	    CHECK_SDC=tests/cases/timing_bad.sdc CHECK_SPEF=tests/cases/timing_bad.spef \
+	    CHECK_SDC=tests/cases/timing_bad.sdc CHECK_SPEF=tests/cases/timing_bad.spef CHECK_CORNER=slow \
 	    $(LAYOUT_TCL) scripts/check_clock_tree.tcl,$(CHECKS_DIR)/cases/clock_tree.log,MISS insertion.*skew)
 
 # Buffers that are new since placement are listed beside the hold buffers.
@@ -387,20 +401,24 @@ check-hold-buffers: $(filter-out placement,$(CHECK_SPEF))
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for mode in $(MODES); do \
-	    $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
-	        CHECK_MODE=$$mode CHECK_PLACED_DEF=$(PLACED_DEF) \
-	        $(LAYOUT_TCL) scripts/check_hold_buffers.tcl > $(CHECKS_DIR)/hold_$$mode.log 2>&1 || status=1; \
-	    $(TIMER_QUIET) $(CHECKS_DIR)/hold_$$mode.log; \
+	    for corner in $(CHECK_CORNERS); do \
+	        log=$(CHECKS_DIR)/hold_$${mode}_$$corner.log; \
+	        $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
+	            CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_PLACED_DEF=$(PLACED_DEF) \
+	            $(LAYOUT_TCL) scripts/check_hold_buffers.tcl > $$log 2>&1 || status=1; \
+	        $(TIMER_QUIET) $$log; \
+	    done; \
 	done; \
 	echo "Hold slack by mode and corner"; \
-	grep -h -E '^  (Mode|func|shift) ' $(addprefix $(CHECKS_DIR)/hold_,$(addsuffix .log,$(MODES))) | awk '/^  Mode/ && seen++ { next } 1'; \
+	grep -h -E '^  (Mode|func|shift) ' $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/hold_$(mode)_$(corner).log)) \
+	    | awk '/^  Mode/ && seen++ { next } 1'; \
 	exit $$status
 
 check-hold-buffers-fails:
 	$(call expect_miss,$(TIMING_ENV) CHECK_DB=tests/cases/timing_bad.def \
 	    CHECK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
 	    CHECK_SDC=tests/cases/timing_bad.sdc CHECK_SPEF=tests/cases/timing_bad.spef CHECK_MODE=func \
-	    CHECK_PLACED_DEF=tests/cases/timing_bad.def \
+	    CHECK_CORNER=fast CHECK_PLACED_DEF=tests/cases/timing_bad.def \
 	    $(LAYOUT_TCL) scripts/check_hold_buffers.tcl,$(CHECKS_DIR)/cases/hold.log,MISS  hold buffer area)
 
 # ----------------------------------------------------------------------------
@@ -420,13 +438,13 @@ check-idle-power: $(filter-out placement,$(CHECK_SPEF))
 	@windows="$$(awk '/^WINDOW/ { printf "%s %s %s ", $$2, $$3, $$4 }' $(POWER_DIR)/sim.log)"; \
 	$(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_func.sdc \
 	    CHECK_VCD=$(POWER_DIR)/activity.vcd CHECK_VCD_SCOPE=hpf_power_harness/bench/dut CHECK_WINDOWS="$$windows" \
-	    $(LAYOUT_TCL) scripts/check_idle_power.tcl > $(POWER_DIR)/power.log 2>&1; \
+	    CHECK_CORNER=typical $(LAYOUT_TCL) scripts/check_idle_power.tcl > $(POWER_DIR)/power.log 2>&1; \
 	status=$$?; $(TIMER_QUIET) $(POWER_DIR)/power.log; exit $$status
 
 check-idle-power-fails:
 	$(call expect_miss,$(TIMING_ENV) CHECK_DB=tests/cases/timing_bad.def \
 	    CHECK_LEFS="$(TECH_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
-	    CHECK_SDC=tests/cases/timing_bad.sdc CHECK_SPEF=tests/cases/timing_bad.spef \
+	    CHECK_SDC=tests/cases/timing_bad.sdc CHECK_SPEF=tests/cases/timing_bad.spef CHECK_CORNER=typical \
 	    CHECK_VCD=tests/cases/power_bad.vcd CHECK_VCD_SCOPE=power_bad/dut CHECK_WINDOWS="load 0 2000 idle 2000 4000" \
 	    $(LAYOUT_TCL) scripts/check_idle_power.tcl,$(CHECKS_DIR)/cases/power.log,Idle standard-cell power: [0-9.]+%)
 

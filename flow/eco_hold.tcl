@@ -22,9 +22,19 @@ read_db $::env(ECO_INPUT)
 # Corners
 # ----------------------------------------------------------------------------
 
-# Each Liberty group is pinned to its release date, since the kit also ships
-# a later SIMPLE set under another date.
-set corners {slow fast}
+# Each Liberty group is pinned to the file name that sign-off reads, since
+# the kit also ships a later SIMPLE set at FF. The FF SIMPLE RVT file of the
+# first date is a link to that later set.
+#
+# Release 1.0 was repaired in one session of both corners, in which the fast
+# corner loses the unconditional XOR and XNOR arcs of that file. ECO_CORNER
+# names one corner to be timed alone, as sign-off times. It is left unset to
+# lay out release 1.0 again.
+if {[info exists ::env(ECO_CORNER)] && $::env(ECO_CORNER) ne ""} {
+    set corners [list $::env(ECO_CORNER)]
+} else {
+    set corners {slow fast}
+}
 array set process {slow SS fast FF}
 set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 

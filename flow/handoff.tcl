@@ -11,8 +11,9 @@ set handoff  $::env(HANDOFF_DIR)
 # Libraries of this corner alone
 # ----------------------------------------------------------------------------
 
-# Each group is pinned to the release that sign-off reads. The kit also ships
-# a later SIMPLE set at FF, whose delays would replace those of the first.
+# Each group is pinned to the file name that sign-off reads. The kit also
+# ships a later SIMPLE set at FF, which a bare pattern would read a second
+# time, since the FF SIMPLE RVT file of the first date is a link to it.
 set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 
 foreach vt {RVT LVT SLVT} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_setup.tcl -- layout, corners and parasitics for own checks
+# timing_setup.tcl -- one corner, layout and parasitics for own checks
 # ============================================================================
 
 proc setting {name} {
@@ -31,6 +31,48 @@ proc captured {command} {
 }
 
 # ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+# One corner to a session, with its libraries read before the layout, as
+# sign-off times. In a session of several corners the router times every
+# corner on the arc groups of the cell that it read first, and drops the
+# groups that only another corner's file has. The XOR and XNOR cells of the
+# FF SIMPLE RVT file lost their unconditional arcs that way.
+set check_corner [setting CHECK_CORNER]
+array set corner_process {slow SS typical TT fast FF}
+if {![info exists corner_process($check_corner)]} {
+    puts "CHECK ERROR: unknown corner $check_corner"
+    exit 1
+}
+set check_corners [list $check_corner]
+
+# The file names that sign-off reads. Each group is pinned to its release
+# date, because the kit also ships a later SIMPLE set at FF, which a bare
+# pattern would read a second time. Note that the FF SIMPLE RVT file of the
+# first date is a link to that later set, so sign-off and these checks both
+# time those cells on it.
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+define_corners $check_corner
+set lib_dir [setting CHECK_LIB_DIR]
+foreach vt {RVT LVT SLVT} {
+    foreach {group date} $library_dates {
+        set pattern "$lib_dir/asap7sc7p5t_${group}_${vt}_$corner_process($check_corner)_nldm_${date}.lib*"
+        set found [glob -nocomplain $pattern]
+        if {[llength $found] != 1} {
+            puts "CHECK ERROR: no single Liberty file for $pattern"
+            exit 1
+        }
+        read_liberty -corner $check_corner [lindex $found 0]
+    }
+}
+# The macro views are typical only and serve every corner.
+foreach macro [setting CHECK_MACROS] {
+    read_liberty -corner $check_corner [need_file $lib_dir/$macro.lib]
+}
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
@@ -42,37 +84,6 @@ if {[file extension $check_database] eq ".def"} {
     read_def $check_database
 } else {
     read_db $check_database
-}
-
-# ----------------------------------------------------------------------------
-# Corners
-# ----------------------------------------------------------------------------
-
-# The SS, TT and FF Liberty sets of the kit. Each group is pinned to its
-# release date because the kit also ships a later SIMPLE set under another
-# date, which would be read twice.
-set check_corners {slow typical fast}
-array set corner_process {slow SS typical TT fast FF}
-set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-
-define_corners {*}$check_corners
-set lib_dir [setting CHECK_LIB_DIR]
-foreach corner $check_corners {
-    foreach vt {RVT LVT SLVT} {
-        foreach {group date} $library_dates {
-            set pattern "$lib_dir/asap7sc7p5t_${group}_${vt}_$corner_process($corner)_nldm_${date}.lib*"
-            set found [glob -nocomplain $pattern]
-            if {[llength $found] != 1} {
-                puts "CHECK ERROR: no single Liberty file for $pattern"
-                exit 1
-            }
-            read_liberty -corner $corner [lindex $found 0]
-        }
-    }
-    # The macro views are typical only and serve every corner.
-    foreach macro [setting CHECK_MACROS] {
-        read_liberty -corner $corner [need_file $lib_dir/$macro.lib]
-    }
 }
 
 if {![regexp {time\s+1ps} [captured report_units]]} {
