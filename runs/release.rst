@@ -175,6 +175,10 @@ router then also reports four XOR and XNOR arcs of a later SIMPLE release of
 the kit, which the database names, as passed by, while sign-off reads the
 first release alone. Which release those cells take their delays from in the
 own FF figures was not traced, and the order was not changed.
+This was traced later on the same build ("Own timing sessions and the kit's
+Liberty releases"). The database names no library. The FF SIMPLE RVT file
+that both sign-off and the own sessions read is itself the later release,
+and the arcs were passed by because three corners shared one session.
 
 5. Hand-off views
 =================

@@ -75,4 +75,5 @@ release run, recorded in "r30: first release run", and r31 and r32 are
 trials made after it on the same code. r33, with a clock mux for each unit's
 tree, is the closing layout of release 1.0 ("r33: release 1.0").
 The hand-off views of r15 and their checks are recorded in r15: hand-off
-views.
+views. The own timing sessions were brought to one corner each on the r33
+build, as recorded in "Own timing sessions and the kit's Liberty releases".
