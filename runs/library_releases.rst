@@ -34,7 +34,7 @@ Extraction                    ``extract_parasitics.tcl``     no libraries       
 ============================  =============================  =====================  =====================
 
 Every own figure below comes from the r33 release build (release 1.0),
-rebuilt by the integrator and copied into a build folder of its own. Its DEF has the
+rebuilt from a clean build folder and copied into one of its own. Its DEF has the
 sha256 ``d2e4e88b0bcf6acb55ad063fe72bdce86a7a236c176a530882004824073437fe``.
 The probes of the sections below used the extraction of
 ``make check-hold-buffers``.
@@ -179,7 +179,7 @@ DEF sha256 (first 8 digits)         d2e4e88b         859eec6e
 The setup figure of the fast corner alone is not comparable with that of
 the session of both corners, which includes the slow corner. The script of
 release 1.0 and this change without the setting gave the same report and
-the DEF of the integrator's build,
+the DEF of release 1.0,
 ``d2e4e88b0bcf6acb55ad063fe72bdce86a7a236c176a530882004824073437fe``. With the
 fast corner alone the DEF became
 ``859eec6e89137c0338d37bfd9fceb31af27a00ea34aef461b6d832085b4920e5``.

@@ -19,11 +19,17 @@ proc note {text} {
 # Corners
 # ----------------------------------------------------------------------------
 
-# The Liberty files are read before the database and pinned to the releases
-# that sign-off reads, since the kit also ships a later SIMPLE set.
+# One corner to a session, read before the database from the files that
+# sign-off reads: with two corners in one session the fast one loses the
+# unconditional XOR and XNOR arcs of its SIMPLE RVT file. The patch does not
+# depend on timing, which is reported at the slow corner unless ECO_CORNER
+# names another.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set corners {slow fast}
-array set process {slow SS fast FF}
+set corners slow
+if {[info exists ::env(ECO_CORNER)] && $::env(ECO_CORNER) ne ""} {
+    set corners [list $::env(ECO_CORNER)]
+}
+array set process {slow SS typical TT fast FF}
 set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 
 define_corners {*}$corners
