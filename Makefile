@@ -709,7 +709,7 @@ check-handoff-sdc-fails:
 # the equivalence checks.
 
 .PHONY: succ-off-source succ-off-synth succ-off-layout succ-off-signoff succ-off-targets succ-off-bench \
-        succ-off-handoff succ-off-check-handoff succ-off-check-handoff-fails succ-off-bench-fails
+        succ-off-handoff succ-off-check-handoff succ-off-check-handoff-fails succ-off-bench-fails succ-off-release
 
 SUCC_OFF_DIR     = build/succ_off
 SUCC_OFF_SOURCE  = $(SUCC_OFF_DIR)/source
@@ -781,6 +781,15 @@ succ-off-signoff: succ-off-synth $(SUCC_OFF_FINAL)/samoa_hpf.gds
 # Hold buffers are counted against release 1.0's placement.
 succ-off-targets: $(SUCC_OFF_DESIGN)
 	$(SUCC_OFF_MAKE) PLACED_DEF=$(PLACED_DEF) check-targets
+
+# The ECO's part of the release run, after `make signoff` has built release 1.0
+succ-off-release:
+	@status=0; \
+	$(MAKE) --no-print-directory succ-off-signoff || status=1; \
+	$(MAKE) --no-print-directory succ-off-handoff || status=1; \
+	$(MAKE) --no-print-directory succ-off-check-handoff || status=1; \
+	$(MAKE) --no-print-directory succ-off-check-handoff-fails || status=1; \
+	exit $$status
 
 succ-off-bench: $(SUCC_OFF_DESIGN)
 	$(SIGNOFF) run signoff/samoa_hpf_succ_off.toml --only lock,design,bench --out $(SUCC_OFF_DIR)/signoff_bench
