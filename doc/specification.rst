@@ -230,7 +230,9 @@ refuse it, the held entry is checked. If the page owns it, the successor
 differs from the page, and the confidence is at or above SUCC_THRESHOLD, the
 successor page is offered in the next cycle. Lookups are two cycles apart, so
 the queue sees at most one offer per mclk cycle. A refused successor offer is
-counted in REFUSED and changes no count.
+counted in REFUSED and changes no count. In release 1.1 the check also
+requires a non-zero SUCC_THRESHOLD, so a threshold of zero offers and
+refuses no successor (section 10).
 
 2.5 Candidate queue
 -------------------
@@ -843,3 +845,11 @@ clock pins, because the scan_clk insertion delay missed its 350 ps limit
 with every placement of pins and multiplexers that was tried (run record
 "r17 to r33: clock insertion delay"). The functional logic is unchanged, and
 the placed netlist is proved equal to the RTL in the functional mode.
+
+Release 1.1 changes the design without changing the frozen RTL. A
+SUCC_THRESHOLD of zero turns successor offers off (section 2.4), which gates
+the next state of the successor's two offer registers. The change is kept as
+a patch, with the bench and model patches that test it, and was made on
+release 1.0's routed layout by a functional ECO of four gates. Its request,
+patches and sign-off are described in the ECO's own notes under
+``eco/succ_off``.
