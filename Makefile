@@ -240,11 +240,12 @@ equiv: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/samoa_hpf.toml --early $(PLACED_DEF)
 
-# The sign-off bench, then the same runs with the slot number checks
+# The sign-off bench, then the same runs with the bound checks, and the
+# proof of mutant 2
 bench:
 	@status=0; \
 	$(SIGNOFF) run signoff/samoa_hpf.toml --only lock,design,bench || status=1; \
-	$(MAKE) --no-print-directory slot-checks bench-fails || status=1; \
+	$(MAKE) --no-print-directory bound-checks mutant-2-proof mutant-ports bench-fails || status=1; \
 	exit $$status
 
 # Bench, coverage and mutants, in a folder of their own so that they can run
@@ -255,7 +256,7 @@ function:
 	@status=0; \
 	$(SIGNOFF) run signoff/samoa_hpf.toml --only lock,design,bench,coverage,mutants \
 	    -j $(FUNCTION_CORES) --out build/signoff/function || status=1; \
-	$(MAKE) --no-print-directory slot-checks bench-fails || status=1; \
+	$(MAKE) --no-print-directory bound-checks mutant-2-proof mutant-ports bench-fails || status=1; \
 	exit $$status
 
 layout-ci: check-floorplan-fails place check-floorplan equiv early
@@ -492,40 +493,57 @@ check-scan-flush-fails:
 # Bench checks
 # ----------------------------------------------------------------------------
 
-.PHONY: slot-checks bench-fails slot-check-fails mutant-1-fails
+.PHONY: bound-checks bench-fails slot-check-fails staging-check-fails mutant-1-fails mutant-2-proof mutant-2-proof-fails \
+        mutant-ports mutant-ports-fails
 
-BENCH_SOURCES  = $(MACRO_MODELS) tb/hpf_ref_pkg.sv tb/samoa_hpf_tb.sv tb/hpf_slot_checks.sv
-SLOT_CHECK_DIR = $(CHECKS_DIR)/slot_checks
-MUTANT_DIR     = $(CHECKS_DIR)/mutant_1
+BENCH_SOURCES   = $(MACRO_MODELS) tb/hpf_ref_pkg.sv tb/samoa_hpf_tb.sv tb/hpf_slot_checks.sv tb/hpf_staging_checks.sv
+BOUND_CHECK_DIR = $(CHECKS_DIR)/bound_checks
+MUTANT_DIR      = $(CHECKS_DIR)/mutant_1
 
-# Every run of the bench list again, with the slot number checks bound into
-# the design. The sign-off bench may not reach inside the design, so the
-# checks cannot go into its file list.
-slot-checks:
-	$(call sim_file_list,$(SLOT_CHECK_DIR)/files.f,$(RTL_FILES) $(BENCH_SOURCES))
-	@$(PYTHON) scripts/design_files.py $(DESIGN_JSON) bench.plusargs > $(SLOT_CHECK_DIR)/runs.txt
+# Every run of the bench list again, with the slot number and staging checks
+# bound into the design. The sign-off bench may not reach inside the design,
+# so the checks cannot go into its file list. The checks print their counts
+# after BENCH PASS.
+bound-checks:
+	$(call sim_file_list,$(BOUND_CHECK_DIR)/files.f,$(RTL_FILES) $(BENCH_SOURCES))
+	@$(PYTHON) scripts/design_files.py $(DESIGN_JSON) bench.plusargs > $(BOUND_CHECK_DIR)/runs.txt
 	@failed=""; \
 	while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
-	    $(call SIM_RUN,$(SLOT_CHECK_DIR)/files.f,samoa_hpf_tb,1) $$plusargs > $(SLOT_CHECK_DIR)/$$name.log 2>&1; \
+	    log=$(BOUND_CHECK_DIR)/$$name.log; \
+	    $(call SIM_RUN,$(BOUND_CHECK_DIR)/files.f,samoa_hpf_tb,1) $$plusargs > $$log 2>&1; \
 	    status=$$?; \
-	    grep -m 3 'slot number' $(SLOT_CHECK_DIR)/$$name.log; \
-	    if [ $$status -eq 0 ] && [ "$$(tail -1 $(SLOT_CHECK_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    grep -m 3 '^ERROR: ' $$log; \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "$$name: pass"; \
 	    else \
 	        echo "$$name: FAIL (exit $$status)"; failed="$$failed $$name"; \
 	    fi; \
-	done < $(SLOT_CHECK_DIR)/runs.txt; \
-	if [ -n "$$failed" ]; then echo "SLOT CHECKS FAILED:$$failed"; exit 1; fi; \
-	echo "SLOT CHECKS PASSED"
+	    grep -E 'u_write_gate_check: |gen_slice.5..u_ram.u_ring_read_check: ' $$log | sed 's/^.*\.u_/  u_/'; \
+	done < $(BOUND_CHECK_DIR)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "BOUND CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "BOUND CHECKS PASSED"
 
-bench-fails: slot-check-fails mutant-1-fails
+bench-fails: slot-check-fails staging-check-fails mutant-1-fails mutant-2-proof-fails mutant-ports-fails
 
 # A workload run whose first line at the near-tier writer carries slot 14
 slot-check-fails:
 	$(call sim_file_list,$(CHECKS_DIR)/cases/slot_number.f,$(RTL_FILES) $(BENCH_SOURCES) tests/cases/slot_number_bad.sv)
 	$(call expect_miss,$(call SIM_RUN,$(CHECKS_DIR)/cases/slot_number.f,slot_number_bad,1) +test=workload,\
 	    $(CHECKS_DIR)/cases/slot_number.log,u_line_slot_check.*slot number 14 at)
+
+# The write root gate held shut after five lines, then slice 5 reading at the
+# write pointer with its write data changing after each falling edge
+staging-check-fails:
+	$(call sim_file_list,$(CHECKS_DIR)/cases/write_gate.f,$(RTL_FILES) $(BENCH_SOURCES) tests/cases/write_gate_bad.sv)
+	$(call expect_miss,$(call SIM_RUN,$(CHECKS_DIR)/cases/write_gate.f,write_gate_bad,1) +test=workload,\
+	    $(CHECKS_DIR)/cases/write_gate.log,u_write_gate_check.closed_cleared: write pointer 5)
+	grep -m 1 'u_write_gate_check.closed_no_write: ' $(CHECKS_DIR)/cases/write_gate.log
+	grep -m 1 'u_write_gate_check.write_after_open: ' $(CHECKS_DIR)/cases/write_gate.log
+	$(call sim_file_list,$(CHECKS_DIR)/cases/ring_read.f,$(RTL_FILES) $(BENCH_SOURCES) tests/cases/ring_read_bad.sv)
+	$(call expect_miss,$(call SIM_RUN,$(CHECKS_DIR)/cases/ring_read.f,ring_read_bad,1) +test=workload,\
+	    $(CHECKS_DIR)/cases/ring_read.log,gen_slice.5..u_ram.u_ring_read_check.read_after_landing: read of entry)
+	grep -m 1 'gen_slice.5..u_ram.u_ring_read_check.same_write: ' $(CHECKS_DIR)/cases/ring_read.log
 
 # Surviving mutant 1 of the sign-off draw against the reset_hclk run
 mutant-1-fails:
@@ -536,6 +554,96 @@ mutant-1-fails:
 	$(call sim_file_list,$(MUTANT_DIR)/files.f,$(addprefix $(MUTANT_DIR)/,$(RTL_FILES)) $(BENCH_SOURCES))
 	$(call expect_miss,$(call SIM_RUN,$(MUTANT_DIR)/files.f,samoa_hpf_tb,1) +test=reset_hclk,\
 	    $(MUTANT_DIR)/sim.log,verdict for id [0-9]+. which no waiting event has)
+
+# Signatures of every output in each run, RTL and mutants side by side. A
+# mutant passes when every checkpoint of every run equals the RTL's, which is
+# expected of mutants that no port can see. PORTS_RUNS replaces the bench list.
+PORTS_DIR     ?= $(CHECKS_DIR)/mutant_ports
+PORTS_MUTANTS ?= 2 11
+PORTS_SEEDS   ?= 1
+PORTS_RUNS    ?=
+PORTS_SOURCES  = $(MACRO_MODELS) tb/hpf_ref_pkg.sv tb/samoa_hpf_tb.sv tests/mutants/hpf_port_trace.sv
+
+mutant-ports:
+	rm -rf $(PORTS_DIR)
+	mkdir -p $(PORTS_DIR)
+	$(call sim_file_list,$(PORTS_DIR)/rtl.f,$(RTL_FILES) $(PORTS_SOURCES))
+	@for number in $(PORTS_MUTANTS); do \
+	    mkdir -p $(PORTS_DIR)/mutant_$$number && cp -r rtl $(PORTS_DIR)/mutant_$$number/rtl && \
+	    patch -s -d $(PORTS_DIR)/mutant_$$number -p1 < tests/mutants/mutant_$$number.patch || exit 1; \
+	    sed -E "s#^rtl/(hpf_|samoa_hpf)#$(PORTS_DIR)/mutant_$$number/rtl/\1#" $(PORTS_DIR)/rtl.f > $(PORTS_DIR)/mutant_$$number.f; \
+	done
+	@if [ -n "$(PORTS_RUNS)" ]; then echo "$(PORTS_RUNS)"; else $(PYTHON) scripts/design_files.py $(DESIGN_JSON) bench.plusargs; fi \
+	    > $(PORTS_DIR)/runs.txt
+	@failed=""; \
+	while read -r plusargs; do \
+	    for seed in $(PORTS_SEEDS); do \
+	        name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ',')_seed$$seed; \
+	        for design in rtl $(addprefix mutant_,$(PORTS_MUTANTS)); do \
+	            $(call SIM_RUN,$(PORTS_DIR)/$$design.f,hpf_port_trace,$$seed) $$plusargs +seed=$$seed \
+	                > $(PORTS_DIR)/$$name.$$design.log 2>&1; \
+	            grep '^PORTS' $(PORTS_DIR)/$$name.$$design.log > $(PORTS_DIR)/$$name.$$design.ports; \
+	        done; \
+	        if ! grep -q '^PORTS END' $(PORTS_DIR)/$$name.rtl.ports; then \
+	            echo "$$name: no signature from the RTL"; failed="$$failed $$name"; continue; \
+	        fi; \
+	        for number in $(PORTS_MUTANTS); do \
+	            if cmp -s $(PORTS_DIR)/$$name.rtl.ports $(PORTS_DIR)/$$name.mutant_$$number.ports; then \
+	                echo "$$name: mutant $$number ports equal ($$(cut -d' ' -f3 $(PORTS_DIR)/$$name.rtl.ports | tail -1) changes)"; \
+	            else \
+	                first=$$(diff $(PORTS_DIR)/$$name.rtl.ports $(PORTS_DIR)/$$name.mutant_$$number.ports \
+	                         | sed -n 's/^< PORTS [0-9]* \([0-9]*\) .*/\1/p' | head -1); \
+	                echo "$$name: mutant $$number ports differ, first in the checkpoint at $$first ps"; \
+	                failed="$$failed $$name/$$number"; \
+	            fi; \
+	        done; \
+	    done; \
+	done < $(PORTS_DIR)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "MUTANT PORTS DIFFER:$$failed"; exit 1; fi; \
+	echo "MUTANT PORTS EQUAL"
+
+# Mutant 1, which the reset_hclk run kills, must differ there
+mutant-ports-fails:
+	$(call expect_miss,$(MAKE) --no-print-directory mutant-ports PORTS_MUTANTS=1 PORTS_RUNS=+test=reset_hclk \
+	    PORTS_DIR=$(CHECKS_DIR)/cases/mutant_ports,\
+	    $(CHECKS_DIR)/cases/mutant_ports.log,test=reset_hclk_seed1: mutant 1 ports differ)
+
+# Mutant 2 of the sign-off draw against the RTL, from the first fclk edge in
+# reset, for any inputs and clock waveforms. The prove task must pass by
+# induction, and the cover task must reach a write before and after a closed
+# root gate. An undecided proof fails, as sby then exits non-zero.
+SBY            ?= sby
+PROOF_DIR       = $(CHECKS_DIR)/mutant_2_proof
+PROOF_RTL       = hpf_pkg.sv hpf_sync.sv hpf_clock_gate.sv hpf_stage_ram.sv hpf_far_requester.sv hpf_staging.sv
+PROOF_FORMAL    = hpf_formal_cells.sv hpf_mutant_2_miter.sv mutant_2.sby
+
+# $(call mutant_2_job,FOLDER,SED_OPTIONS)
+define mutant_2_job
+	rm -rf $(1)
+	mkdir -p $(1)/job
+	cp -r rtl $(1)/rtl
+	patch -s -d $(1) -p1 < tests/mutants/mutant_2.patch
+	sed -e 's/^module hpf_staging$$/module hpf_staging_mutant/' $(2) $(1)/rtl/hpf_staging.sv > $(1)/job/hpf_staging_mutant.sv
+	cp $(addprefix rtl/,$(PROOF_RTL)) $(addprefix tests/formal/,$(PROOF_FORMAL)) $(1)/job/
+endef
+
+mutant-2-proof:
+	$(call mutant_2_job,$(PROOF_DIR),)
+	@status=0; \
+	( cd $(PROOF_DIR)/job && $(SBY) -f mutant_2.sby ) > $(PROOF_DIR)/sby.log 2>&1 || status=$$?; \
+	grep -E 'summary: (engine|successful|  reached)|DONE' $(PROOF_DIR)/sby.log; \
+	if [ $$status -eq 0 ] && [ "$$(grep -c 'DONE (PASS, rc=0)' $(PROOF_DIR)/sby.log)" -eq 2 ]; then \
+	    echo "MUTANT 2 PROVED"; \
+	else \
+	    echo "MUTANT 2 NOT PROVED (exit $$status)"; exit 1; \
+	fi
+
+# The mutant with its pointer no longer cleared when the link drops
+mutant-2-proof-fails:
+	$(call mutant_2_job,$(CHECKS_DIR)/cases/mutant_2_proof,-f tests/cases/mutant_2_proof_bad.sed)
+	! grep -q "(!frst_n || !write_active)" $(CHECKS_DIR)/cases/mutant_2_proof/job/hpf_staging_mutant.sv
+	$(call expect_miss,sh -c 'cd $(CHECKS_DIR)/cases/mutant_2_proof/job && $(SBY) -f mutant_2.sby prove',\
+	    $(CHECKS_DIR)/cases/mutant_2_proof.log,failed assertion hpf_mutant_2_miter.write_gray_equal)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
