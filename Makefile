@@ -494,7 +494,7 @@ check-scan-flush-fails:
 # ----------------------------------------------------------------------------
 
 .PHONY: bound-checks bench-fails slot-check-fails staging-check-fails mutant-1-fails mutant-2-proof mutant-2-proof-fails \
-        mutant-ports mutant-ports-fails
+        mutant-ports mutant-ports-fails ring-read-proof
 
 BENCH_SOURCES   = $(MACRO_MODELS) tb/hpf_ref_pkg.sv tb/samoa_hpf_tb.sv tb/hpf_slot_checks.sv tb/hpf_staging_checks.sv
 BOUND_CHECK_DIR = $(CHECKS_DIR)/bound_checks
@@ -644,6 +644,30 @@ mutant-2-proof-fails:
 	! grep -q "(!frst_n || !write_active)" $(CHECKS_DIR)/cases/mutant_2_proof/job/hpf_staging_mutant.sv
 	$(call expect_miss,sh -c 'cd $(CHECKS_DIR)/cases/mutant_2_proof/job && $(SBY) -f mutant_2.sby prove',\
 	    $(CHECKS_DIR)/cases/mutant_2_proof.log,failed assertion hpf_mutant_2_miter.write_gray_equal)
+
+# Mutant 11's window on the far link as a whole, outside CI. PDR has not
+# decided it within its 40 minutes, so this target fails as it stands. The
+# frontend does not read the concurrent assertions of the join and the FIFO,
+# so the job's copies leave them out.
+RING_PROOF_DIR = $(CHECKS_DIR)/ring_read_proof
+RING_PROOF_RTL = hpf_pkg.sv hpf_sync.sv hpf_clock_gate.sv hpf_reset_sync.sv hpf_stage_ram.sv \
+                 hpf_far_requester.sv hpf_staging.sv
+RING_PROOF_STRIP = /: assert property ($$/,+1d
+
+ring-read-proof:
+	rm -rf $(RING_PROOF_DIR)
+	mkdir -p $(RING_PROOF_DIR)
+	cp $(addprefix rtl/,$(RING_PROOF_RTL)) $(addprefix tests/formal/,hpf_formal_cells.sv hpf_ring_read_proof.sv ring_read.sby) \
+	    $(RING_PROOF_DIR)/
+	$(foreach unit,hpf_cdc_join hpf_async_fifo,sed -e '$(RING_PROOF_STRIP)' rtl/$(unit).sv > $(RING_PROOF_DIR)/$(unit).sv;)
+	@status=0; \
+	( cd $(RING_PROOF_DIR) && $(SBY) -f ring_read.sby prove ) > $(RING_PROOF_DIR)/sby.log 2>&1 || status=$$?; \
+	grep -E 'summary: (engine|successful|  failed)|DONE' $(RING_PROOF_DIR)/sby.log; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(RING_PROOF_DIR)/sby.log; then \
+	    echo "RING READ WINDOW PROVED"; \
+	else \
+	    echo "RING READ WINDOW NOT PROVED (exit $$status)"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Hand-off views
