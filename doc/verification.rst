@@ -16,9 +16,9 @@ through its ports and is written from the Samoa-HPF interface specification.
 The reference model is the package ``hpf_ref_pkg``, which the scoreboard
 calls. No DPI, file output or hierarchical reference into the design is used,
 so the same sources run in Verilator (``--binary --timing``) and in the
-four-state simulator. The slot number checks of section 3.1 are bound into
-the design, so they run in a second pass over the same runs and not in the
-sign-off bench.
+four-state simulator. The slot number checks of section 3.1 and the staging
+checks of section 3.2 are bound into the design, so they run in a second
+pass over the same runs and not in the sign-off bench.
 
 The clocks run at their specified periods from staggered start phases. The
 mclk period is taken from ``+period_ns`` and defaults to 1.111 ns.
@@ -178,14 +178,16 @@ per-slot arrays with loop variables below SLOTS, which need no check. Arrays
 indexed by other pointers (candidate queue entries, staging issue log,
 statistics counters, lookup banks) are not slot arrays and are not checked.
 
-The sign-off bench may not reach inside the design, and its design check
-fails on a ``bind`` in the bench's file list. The checks therefore run in
-``make slot-checks``, which runs every ``+test`` of the bench list in
-``design.json`` with seed 1 in the four-state simulator, with the checker
-added, and passes only when every run exits 0 and ends with BENCH PASS.
-``make bench`` and ``make function`` (and so CI) run it after the sign-off
-bench. Gate-level runs and the sign-off mutant runs use a netlist without
-these modules, where the bind has no target and the checks are absent.
+The sign-off bench may not reach inside the design, and its design check fails
+on a ``bind`` in the bench's file list. The checks therefore run in
+``make bound-checks``, which runs every ``+test`` of the bench list in
+``design.json`` with seed 1 in the four-state simulator, with the checkers of
+sections 3.1 and 3.2 added, and passes only when every run exits 0 and prints
+BENCH PASS and no BENCH FAIL. The checkers print their counts after BENCH
+PASS, so the last line is not the test. ``make bench`` and ``make function``
+(and so CI) run it after the sign-off bench. Gate-level runs and the sign-off
+mutant runs use a netlist without these modules, where the bind has no target
+and the checks are absent.
 
 ``make slot-check-fails`` shows that the checks fail. It runs the workload
 with the wrapper ``tests/cases/slot_number_bad.sv``, which forces the near-tier
@@ -195,6 +197,58 @@ message came at 805.0 ns, followed by ``u_held_slot_check`` and
 ``u_line_done_slot_check`` as the forced number moved on, and the run exited
 1. The same wrapper, built by hand in Verilator with the sign-off bench's
 options, stopped at 795.0 ns on the first message with exit 1.
+
+3.2 Staging write clock checks
+------------------------------
+
+The staging ring's write side runs on ``write_clk``, which is fclk through the
+unit's root clock gate, and each slice macro writes on the falling edge of
+that clock through a gate of its own (Samoa-HPF specification, sections 2.9
+and 4.4). Sections 8.3 and 8.4 show that two surviving mutants of this
+clocking cannot change a port. Each argument rests on facts about the RTL,
+which the checkers in ``tb/hpf_staging_checks.sv`` assert in every run of
+``make bound-checks``. ``hpf_write_gate_check`` is bound into the staging unit
+and ``hpf_ring_read_check`` into every slice. Both sample their signals
+before the edge updates anything, as the clock gate's latch and the macro
+do. The assertions are listed below.
+
+============ ======================= ====================================================
+Checker      Assertion               Rule
+============ ======================= ====================================================
+write gate   ``closed_no_write``     at a rising fclk edge with the root gate's enable
+                                     low, ``ring_write`` is low
+write gate   ``closed_cleared``      at such an edge, ``write_active_last`` is high or
+                                     the write pointer and its Gray copy are zero
+write gate   ``write_after_open``    at a falling fclk edge with ``ring_write`` high, the
+                                     root gate was open at the rising edge before
+ring read    ``same_write``          the rising ``write_clk`` edge that follows a slice
+                                     write presents the same enable, address and data
+ring read    ``read_after_landing``  no slice read of an entry between its write and
+                                     that rising edge, nor at the same instant as it
+============ ======================= ====================================================
+
+At the end of a run each checker prints its counts. The ring read checker
+also prints the shortest time from the rising edge that follows a write to a
+read of the same entry, which is where mutant 11's write would land.
+
+``make staging-check-fails`` shows that the checks fail, with two wrappers of
+the workload run. ``tests/cases/write_gate_bad.sv`` forces the staging unit's
+``read_in_flight``, ``write_active`` and ``write_active_last`` low once the
+write pointer reaches 5, so the root gate stays shut while responses arrive.
+``tests/cases/ring_read_bad.sv`` makes slice 5 read at the write pointer and
+changes its write data 0.2 ns after each falling fclk edge. The first message
+of each assertion in the four-state simulator is listed below. Both runs
+exited 1.
+
+================== ======================= ==========
+Wrapper            Assertion               First
+================== ======================= ==========
+``write_gate_bad`` ``closed_no_write``     814.161 ns
+``write_gate_bad`` ``closed_cleared``      814.161 ns
+``write_gate_bad`` ``write_after_open``    815.411 ns
+``ring_read_bad``  ``same_write``          797.911 ns
+``ring_read_bad``  ``read_after_landing``  806.080 ns
+================== ======================= ==========
 
 4. Runs
 =======
@@ -407,6 +461,34 @@ grant        pass
 backpressure pass
 ============ ====== ==========================================
 
+``make slot-checks`` has since become ``make bound-checks``, which also runs
+the staging checks of section 3.2. The checks for the surviving mutants 2
+and 11 (sections 8.3 to 8.5) were added by commit ae6a887, which leaves the
+sign-off bench and the RTL as they were. They were run on that commit with
+the commands below. The sign-off bench passed all twelve runs again, with
+16.4 s of simulation in a step of 30.6 s and no run longer than 3.5 s, and
+the mutant check caught 27 of 30 and 19 of 20, with 2, 10, 11 and 98 as the
+survivors, as before.
+
+.. code-block:: sh
+
+   signoff run signoff/samoa_hpf.toml --only lock,design,bench -j 3 --out build/bench
+   signoff run signoff/samoa_hpf.toml --only lock,design,bench,mutants -j 4 --out build/mutants
+   make bound-checks mutant-2-proof mutant-ports
+   make bench-fails
+
+The times of the new steps, on the shared machine, are listed below.
+
+============================================== ===========
+Step                                           Whole step
+============================================== ===========
+``make bound-checks``, twelve runs             13.8 s
+``make mutant-2-proof``, prove and cover tasks 1 min 34 s
+``make mutant-ports``, 36 runs                 59 s
+``make bench-fails``, all six cases            1 min 34 s
+sign-off mutant check, 50 mutants              5 min 19 s
+============================================== ===========
+
 8. Coverage and mutation
 ========================
 
@@ -469,27 +551,31 @@ the unit clock multiplexers and the bench of commit f067aed, drew its mutants
 anew with the same bars. It caught 27 of 30 over all modules and 19 of 20 in
 control logic. Its survivors are 2 and 11, as before, and two new ones, 10
 and 98, which section 8.2 shows to be unable to change a port from reset.
+Sections 8.3 and 8.4 show the same for 2 and 11. Mutant 2 is proved equal to
+the RTL at the boundary of the staging unit by a formal check, and 11 is
+shown from the RTL, with the facts that the argument needs asserted in every
+run. Neither can be killed by a test at the ports, so both stay survivors of
+the draw.
 
 The mutants that survive are listed below.
 
 ====== ============================================== ==================================================
 Number Change                                         Reason
 ====== ============================================== ==================================================
-2      staging write clock gate held open during      extra clock pulses on the write side only, a
-       ``frst_n``                                     power change that no run shows at the ports. An
-                                                      equivalence check of the change finds a difference
-                                                      at the write data pins of a staging macro, which it
-                                                      compares as a box, so it cannot show the change
-                                                      to be invisible at the ports
+2      staging write root gate held open, its fclk    extra clock pulses on the write side only, which
+       reset term read as asserted                    load nothing that a ring write or the mclk side
+                                                      uses. Proved equal at the staging unit's
+                                                      boundary from reset (section 8.3)
 10     bit 3 of the reset value of the first stage    HOST_DROPPED decodes as 15 for the one mclk cycle
        of the dropped count synchronizer set          after each mclk reset, while the configuration
                                                       link is still down, so no statistic read can take
                                                       it (section 8.2)
 11     write clock of staging RAM slice 5 inverted    the write lands half an fclk cycle later with the
-                                                      same address and data, long before the read side
-                                                      learns of the entry through the pointer
-                                                      synchronizer, so zero-delay simulation cannot see
-                                                      it. Timing analysis covers the edge
+                                                      same address and data, at the edge that advances
+                                                      the write pointer, and the mclk side reads the
+                                                      entry three mclk periods after that at the
+                                                      earliest (section 8.4). Timing analysis covers
+                                                      the edge
 98     every successor bank takes the lookup          the other banks take the address while they are
        address at a lookup, not only the lookup's     disabled, because a lookup and a write-back never
        own bank                                       come at one edge (section 8.2)
@@ -665,3 +751,208 @@ was proved equivalent, so both stay survivors of the draw. The probes and the
 equivalence jobs used scratch files that are not kept, and none of them is
 part of CI.
 
+8.3 Surviving mutant 2
+----------------------
+
+The mutant reads the synchronized fclk reset as 0 in the term ``!frst_n`` of
+the staging unit's ``write_root_enable``. The write side's root gate is then
+always open, and ``write_clk`` runs at every fclk edge.
+``tests/mutants/mutant_2.patch`` applies it to a copy of the RTL. The mutant
+cannot change a port from reset. The argument comes first, then the proof
+and the runs that back it.
+
+The mutant differs from the RTL only at a rising fclk edge at which the RTL's
+gate is closed. There ``read_in_flight`` is low, ``write_active`` equals
+``write_active_last``, and the synchronized reset is released. The state that
+takes such an edge in the mutant alone is listed below.
+
+1. ``write_active_last`` loads ``write_active``, which it already holds.
+2. The write pointer and its Gray copy hold, because ``ring_write`` needs a
+   read outstanding and is low. With the link down they load zero, and the
+   RTL's are already zero, because the edge that cleared
+   ``write_active_last``, or the reset edge, cleared them as well.
+3. The port register loads ``far_rsp_data``. It is read only as the write
+   data of a ring write, on the falling edge after a rising edge that leaves
+   a read outstanding. A read outstanding after an edge needs
+   ``read_in_flight`` before it, so the RTL's gate is open at that edge too,
+   and both sides write the same response.
+4. The slice gates see ``write_clk`` fall after such an edge, but
+   ``ring_write`` stays low through the high phase before it, because no read
+   is outstanding, so no slice writes. Where a slice does write, the RTL's
+   ``write_clk`` falls at the same edge by step 3.
+
+The Gray pointer, which crosses to mclk, and every ring write (edge, address
+and data) are therefore the same in both designs. The mclk side and the rest
+of the block see the same ring, and the extra pulses change power only.
+
+``make mutant-2-proof`` proves this at the boundary of the staging unit with
+SymbiYosys and the SystemVerilog frontend of Yosys (read_slang). The miter
+``tests/formal/hpf_mutant_2_miter.sv`` holds the far requester once and the
+staging unit twice, as in the RTL and as in the mutant, on one fclk. Every
+input is free at every step: both clocks, the synchronized resets, the far
+tier's ports, the link state and the mclk-side inputs. This admits more than
+the interface allows. The clock gate is modelled by its cell's function (a
+latch that is open while the clock is low, then an AND gate), and each
+staging macro by its pins alone, in ``tests/formal/hpf_formal_cells.sv``. The
+RTL's own assertions in these units are removed for the proof. From the
+first rising fclk edge in reset on, the miter asserts the following at every
+step.
+
+======================= ===========================================================
+Assertion               Rule
+======================= ===========================================================
+``write_gray_equal``    the Gray write pointers are equal
+``write_pointer_equal`` the write pointers are equal
+``active_last_equal``   the ``write_active_last`` flops are equal
+``pointer_cleared``     in the RTL, ``write_active_last`` is high or the write pointer
+                        and its Gray copy are zero
+``response_equal``      with a read outstanding, the port registers are equal
+``gated_idle``          with fclk high and the RTL's ``write_clk`` low, no read is
+                        outstanding
+``mutant_clock_free``   the mutant's ``write_clk`` equals fclk
+``clock_equal``         each slice's write clock pin is the same in both
+``clock_gated``         with fclk high and the RTL's ``write_clk`` low, the RTL's
+                        slice write clock is low
+``clock_pending``       with fclk low and the RTL's slice write clock high, a read
+                        is outstanding
+``write_equal``         each side keeps a bit that turns at every write of a slice,
+                        and the bits are equal
+``address_equal``       the address of each slice's last write is the same in both
+``data_equal``          the data of each slice's last write is the same in both
+======================= ===========================================================
+
+Equal write clock pins and equal last writes at every step mean the same
+writes at the same edges. The other lines are the steps of the argument,
+which let the proof close by induction. The prove task ended PASS by
+k-induction at depth 12 with Yices in 1 min 34 s. The cover task reached a
+slice write, then a high phase of fclk with the RTL's root gate closed, then
+a further write, at steps 8, 12 and 14, so the assertions are not vacuous. An
+earlier form of the miter, with the port assertions and without the steps,
+was also proved by the PDR engine of ABC in about 7.5 min, by hand and not
+in CI.
+
+``make mutant-2-proof-fails`` runs the prove task on the mutant with its
+write pointer no longer cleared when the link drops
+(``tests/cases/mutant_2_proof_bad.sed``). The base case failed at step 11,
+at ``write_gray_equal`` and ``write_pointer_equal``.
+
+Since the clocks are free in the proof, it holds for any periods and phases,
+and for an fclk reset at any point of a copy. In the bench,
+``hpf_write_gate_check`` (section 3.2) asserts steps 2 to 4 at every edge of
+every run of ``make bound-checks``, and none fired. The counts of section 8.5
+show how often the gate was closed, which is where the mutant's clock runs
+alone. ``reset_fclk`` and ``backpressure`` assert ``frst_n`` in mid-copy with
+the mclk side still reading, and ``tag_error`` flushes the far link four
+times after tag errors. The outputs of these runs, as of all others, were
+the same on the RTL and the mutant (section 8.5).
+
+The proof relies on the gate cell's function as modelled, which was read
+against the kit's cell model but is not itself proved. Each step of the proof
+is one value of every signal, so clock glitches are not modelled.
+
+8.4 Surviving mutant 11
+-----------------------
+
+The mutant inverts the write clock of slice 5 at the macro's ``wclk`` pin.
+``tests/mutants/mutant_11.patch`` applies it to a copy of the RTL. The
+slice's gate clocks the inverse of ``write_clk`` with ``ring_write`` as its
+enable, so in the RTL the macro writes at each falling edge of ``write_clk``
+with ``ring_write`` high. In the mutant the pin rises when the gate's output
+falls. That happens at the next rising edge of ``write_clk``, with the latch
+still holding the ``ring_write`` of the write, and at no other time. The
+mutant therefore makes every write of slice 5, exactly half an fclk period
+(1.25 ns) late. A probe bound by hand to the slice 5 macro in the workload
+run, and not kept, saw the first write at 797.911 ns in the RTL and at
+799.161 ns in the mutant, with the same address and data. The mutant cannot
+change a port from reset, for the reasons below.
+
+1. The late write takes the same address and data. ``ring_write``, the write
+   pointer and the port register change only at rising fclk edges, and the
+   macro samples its pins before the edge updates them.
+2. The rising edge always comes. ``ring_write`` needs a read outstanding,
+   which keeps the root gate open for the next edge, and an fclk reset forces
+   the gate open.
+3. That edge advances the write pointer past the entry. The mclk side learns
+   of an entry only from the Gray pointer, through two synchronizer flops and
+   the aligning flop, and fetches it at the edge after. Both sides clear
+   their pointers when the far link drops, and the join lets neither resume
+   until the other has seen it down (Samoa-HPF specification, section 4.2),
+   so the pointer that mclk sees counts the writes of the current link. The
+   read therefore comes more than three mclk periods (3.333 ns) after the
+   mutant's write, and 4.583 ns after the RTL's, whatever the phase.
+4. The entry's previous line is read before its place is reserved again. A
+   line is written only in answer to a read issued after its reservation,
+   which has passed the command FIFO to fclk and the far tier, so the
+   previous read comes long before the next write of the entry.
+
+Every read of slice 5 returns the same data in both designs, and no port can
+differ. In silicon the change would cost the macro's write pins their half
+period of hold, which timing analysis checks, not simulation.
+
+In the bench, ``hpf_ring_read_check`` (section 3.2) asserts steps 1 and 2,
+and the consequence of steps 3 and 4 that no read of an entry comes between
+its write and the next rising edge, in every slice, at every edge of every
+run of ``make bound-checks``. None fired. The periods of mclk and fclk, 1,111
+ps and 2,500 ps, have no common factor, so the rising edges of mclk take
+every offset from those of fclk, to the bench's 1 ps resolution, within
+every 2.78 us. Each run is longer than that, so the clock phases that make
+the window smallest are met without a sweep. The closest read in nine of the
+twelve runs came 3.334 ns after the edge at which the mutant writes, three
+mclk periods and 1 ps (section 8.5).
+
+A formal proof of steps 3 and 4 needs the far link as a whole, which is the
+reset synchronizers, the link join, the command FIFO, the requester and both
+sides of the ring. ``tests/formal/hpf_ring_read_proof.sv`` wires them as the
+top level does, with both clocks and every other input free after both
+resets have been held over two edges of each clock, and asserts at slice 5
+that no read comes between a write and the next rising edge. Its cover task
+reaches a read of two ring lines at step 41, so the harness can read. Its
+prove task (``make ring-read-proof``, outside CI) ran the PDR engine of ABC
+for its limit of 40 minutes twice, once by hand and once through the target,
+on the machine shared with other runs. Both ended undecided, the second with
+``DONE (TIMEOUT, rc=8)``. An undecided proof counts for nothing, so the
+target fails as it stands. The argument for 11 therefore rests on the reasoning above and
+the assertions in the bench, not on a proof.
+
+8.5 Runs behind sections 8.3 and 8.4
+------------------------------------
+
+The counts below come from ``make bound-checks`` and ``make mutant-ports``
+with seed 1, on commit ae6a887. Closed edges are rising fclk edges with the
+RTL's write root gate closed, the edges at which only mutant 2's clock runs.
+Reads are those of slice 5, and the closest read is the shortest time from the
+rising edge that follows a write to a read of the same entry. Output changes
+are the changes of the output vector that
+``tests/mutants/hpf_port_trace.sv`` saw in the RTL's run.
+
+============ ======= ======= ======= ======== ======= ======== =========
+Run          Closed  Ring    Slice 5 Closest  Output  Mutant 2 Mutant 11
+             edges   writes  reads   read     changes ports    ports
+============ ======= ======= ======= ======== ======= ======== =========
+workload     1,187   3,477   3,477   3.334 ns 11,665  equal    equal
+reset_mclk   1,109   3,682   3,679   3.334 ns 12,369  equal    equal
+reset_hclk   1,198   4,066   4,066   3.334 ns 13,431  equal    equal
+reset_fclk   814     3,062   2,959   3.402 ns 12,532  equal    equal
+reset_pclk   1,705   3,901   3,901   3.334 ns 14,080  equal    equal
+races        3,842   3,305   3,305   3.334 ns 12,048  equal    equal
+tag_error    756     11,803  11,803  3.334 ns 59,594  equal    equal
+registers    3,634   128     128     3.374 ns 719     equal    equal
+idle         4,181   268     268     3.411 ns 1,038   equal    equal
+promotion    24,236  3,904   3,904   3.334 ns 50,905  equal    equal
+grant        3,090   4,690   4,690   3.334 ns 15,043  equal    equal
+backpressure 2,659   7,003   6,875   3.334 ns 34,924  equal    equal
+============ ======= ======= ======= ======== ======= ======== =========
+
+``make mutant-ports`` runs every run of the bench list on the RTL and on each
+mutant in the four-state simulator, with the wrapper
+``tests/mutants/hpf_port_trace.sv``, which folds the time and value of every
+output change into a signature and prints it every 500 changes. A mutant
+passes a run when every signature equals the RTL's. Both mutants passed all
+twelve runs with seed 1, and again with seeds 2 and 3, which were run by hand
+(``make mutant-ports PORTS_SEEDS="2 3"``, 48 comparisons). ``make
+mutant-ports-fails`` runs the same comparison for mutant 1 on ``reset_hclk``
+and sees it differ, first in the checkpoint at 1,921.524 ns.
+
+The signatures compare every output in every cycle, valid or not, so they
+are stricter than the scoreboard. They cover only the stimulus of the bench,
+and they are no proof for other stimulus.

@@ -35,9 +35,11 @@ where each unit takes its clocks through a mux of its own placed where its
 tree begins. That is an RTL change after the freeze (Samoa-HPF
 specification, section 10), and its trials are in the run record "r17 to
 r33: clock insertion delay". An earlier release run of r30 is kept as "r30:
-first release run". Still open: mutants 2, 10, 11 and 98 survive. 10 and 98
-were shown unable to change a port from reset, and 2 and 11 are explained
-but not shown invisible (Samoa-HPF verification, section 8). DRC was drawn
+first release run". Still open: mutants 2, 10, 11 and 98 survive, and none
+of them can change a port from reset. 10 and 98 were shown so from the RTL
+and by probes, 2 by a formal proof at the staging unit's boundary, and 11
+from the RTL with its premises asserted in every bench run (Samoa-HPF
+verification, sections 8.2 to 8.5). DRC was drawn
 on a sample of the die's windows, and figures that rest on the SRAMs'
 typical-only Liberty are estimates.
 
@@ -84,14 +86,16 @@ IR drop and the 10% derate on their arcs) are estimates.
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools that [tools/README.rst](tools/README.rst) lists with their versions
 and the step that each one runs. OpenROAD-flow-scripts and its ASAP7 platform
-are taken from `$FLOW_HOME` (default `/opt/orfs/flow`). `build/` is best made
-a link to a folder outside the checkout, because the layout runs write
-several gigabytes there.
+are taken from `$FLOW_HOME` (default `/opt/orfs/flow`). The proof of mutant 2
+needs SymbiYosys (`sby`, 0.68 was used) and Yosys with its built-in
+`read_slang` (0.69), with Yices as the solver. `build/` is best made a link
+to a folder outside the checkout, because the layout runs write several
+gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: bench, coverage, mutants, the slot number checks and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` |
-| `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number checks (`make slot-checks`) and the bench checks that must fail (`make bench-fails`) |
+| `bash .ci/run` | CI: bench, coverage, mutants, the bound checks, the proof of mutant 2, the port signatures of mutants 2 and 11 and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` |
+| `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number and staging checks bound in (`make bound-checks`), the proof of mutant 2 (`make mutant-2-proof`), the port signatures of mutants 2 and 11 (`make mutant-ports`) and the bench checks that must fail (`make bench-fails`) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`); it exits with an error if the sign-off run or any own target check fails |
