@@ -314,3 +314,39 @@ cells, and their LEF abstracts stand for them in DRC and LVS.
 
 Every target of the specification is met. The surviving mutants and the
 sampled DRC are listed in the run record "r33: release 1.0".
+
+11. Release 1.1
+===============
+
+Release 1.1 makes a SUCC_THRESHOLD of zero turn successor offers off
+(Samoa-HPF interface, section 5.1). It is a functional ECO of four gates on
+the routed layout of release 1.0, recorded in the run record "Release 1.1:
+successor offers off". What it changes for chip integration is listed below.
+
+==========================  ==================================================
+Item                        Release 1.1 against release 1.0
+==========================  ==================================================
+SUCC_THRESHOLD              0 turns successor offers off; 1 to 15 unchanged
+Pins, layers, blockages     unchanged; the LEF abstract is the same size with
+                            the same pins
+Outline and power pins      unchanged
+Clocks and scan             unchanged: no flop, scan cell or clock sink is
+                            added, and the clock trees are those of release
+                            1.0
+Netlist                     four new gates in front of the successor's two
+                            offer registers
+GDS, SPEF, Liberty          new views of the patched layout; in the timing
+                            models about 1,500 table lines of 109 pins move
+                            by 0.43 ps at most (SS), and the area is
+                            18,345.982 um2 against 18,345.646
+SDC                         unchanged
+==========================  ==================================================
+
+Every sign-off figure that section 9 and the earlier sections give for
+release 1.0 holds for release 1.1 as well: the worst slack of each mode and
+corner, the insertion delays and skews, the hold buffers and the idle power
+are unchanged (run record "Release 1.1: successor offers off", sections 4
+and 5). The hand-off views of release 1.1 are written by ``make
+succ-off-handoff`` into ``build/succ_off/handoff`` and checked by ``make
+succ-off-check-handoff``, as those of release 1.0.
+

@@ -48,6 +48,15 @@ the release build has the same checksum as that of the trial build of r33
 only its comparison with the figures recorded for r30. No figure moved
 between the closing layout and the release.
 
+The final DEF of release 1.0 (``build/flow/final/samoa_hpf.def``) has the
+SHA-256 checksum below. The release run of release 1.1 rebuilt it from a
+fresh clone of commit 4cee38a with the same checksum (run record "Release
+1.1: successor offers off", section 2).
+
+.. code-block:: text
+
+   d2e4e88b0bcf6acb55ad063fe72bdce86a7a236c176a530882004824073437fe
+
 2. Sign-off figures
 ===================
 

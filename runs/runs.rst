@@ -76,4 +76,7 @@ trials made after it on the same code. r33, with a clock mux for each unit's
 tree, is the closing layout of release 1.0 ("r33: release 1.0").
 The hand-off views of r15 and their checks are recorded in r15: hand-off
 views. The own timing sessions were brought to one corner each on the r33
-build, as recorded in "Own timing sessions and the kit's Liberty releases".
+build, as recorded in "Own timing sessions and the kit's Liberty releases". Release 1.1
+is r33 with a functional ECO of four gates on its final database, made by
+``make succ-off-layout`` and recorded in "Release 1.1: successor offers
+off"; it is not a run of its own in the table.

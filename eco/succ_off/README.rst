@@ -44,7 +44,7 @@ The directed sequence is part of the promotion run because the sign-off
 bench takes at most twelve runs, and release 1.0 has twelve. It checks that
 no successor is requested while the threshold is zero, that hot pages are
 still promoted and migrated, and that successors are requested again after
-the write of 1. It fails on the unpatched RTL (section 4).
+the write of 1. It fails on the unpatched RTL (section 5).
 
 3. Layout
 ---------
@@ -97,3 +97,27 @@ Its ``[frozen]`` table starts from release 1.0's final DEF and keeps ports,
 pins and their order, outline, clock tree and placement. Its goals were set
 from the gate count before the first run: four cells added, none removed,
 resized or moved, and at most ten nets routed again.
+
+5. Sign-off
+-----------
+
+The release run of release 1.1 (run record "Release 1.1: successor offers
+off") ended as listed below.
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+Whole ``signoff run``            SIGNOFF PASS, 29 checks, ``frozen`` and the
+                                 goals included
+Goals                            4 cells added; none removed, resized or
+                                 moved; 10 nets routed again
+Slack, every mode and corner     equal to release 1.0's within 0.1 ps
+Own target checks                all seven passed, with release 1.0's figures
+Hand-off views                   all four checks passed, and each failed on
+                                 its edited view
+Release 1.0 rebuilt              same DEF checksum as released
+===============================  ==============================================
+
+The bench on the patched copy also runs in CI (``make succ-off-bench``),
+with ``make succ-off-bench-fails``, which sees the unpatched RTL fail the
+directed sequence.

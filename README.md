@@ -17,6 +17,32 @@ north-west, and the slot table and ordering logic in the middle.
 
 ## Status
 
+**Release 1.1** is commit 4cee38a. It makes a SUCC_THRESHOLD of zero turn
+successor offers off (Samoa-HPF interface, section 5.1), by a functional ECO
+of four gates on release 1.0's routed database. The RTL, bench and model
+changes are patches under [eco/succ_off](eco/succ_off/README.rst), which make
+applies to a copy in the build folder, so the frozen sources still build
+release 1.0. Its release run, from a fresh clone with `build/` empty, was
+`make signoff SIGNOFF_ARGS=--record THREADS=8`, which rebuilt release 1.0
+with its released DEF checksum, then `make succ-off-release
+SIGNOFF_ARGS=--record THREADS=8`: the ECO's whole `signoff run`
+(configuration `samoa_hpf_succ_off`) ended with **SIGNOFF PASS**, its
+`[frozen]` table and goals included (4 cells added, none moved, 10 nets
+routed again), its own target checks and hand-off checks passed, and the
+slack of every mode and corner equals release 1.0's. The run is recorded in
+"Release 1.1: successor offers off" under runs/, with both releases' DEF
+checksums. The figures in the table below hold for both releases.
+
+Still open after release 1.1: mutant 11 is shown unable to change a port by
+an argument whose premises are asserted in every bench run, but its formal
+proof (`make ring-read-proof`, outside CI) ends undecided and so fails. The
+flow's own stages still time two corners in one session, in which the fast
+corner loses the unconditional XOR and XNOR arcs of its SIMPLE RVT file; the
+own checks and the layout ECO now time one corner a session, and the
+shift-mode hold ECO does so with `ECO_CORNER=fast`, which is left unset so
+that release 1.0 builds as released (run record "Own timing sessions and the
+kit's Liberty releases").
+
 **Release 1.0** is commit 4965534, layout r33. Its release run was made from
 a fresh clone with `build/` empty: `make signoff SIGNOFF_ARGS=--record`, then
 `make handoff` and `make check-handoff`. It is recorded in the run record
@@ -54,7 +80,9 @@ The table below gives each target of the statement of work with the figure
 measured in the release run (r33, commit 4965534). "Sign-off" figures are
 from its whole `signoff run`, "own check" figures from `make check-targets`
 on the same build, and "bench" figures from the workload run of the
-testbench.
+testbench. The release run of release 1.1 (commit 4cee38a) measured the same
+figures again on release 1.0 and on the patched layout, whose only
+differences are 4 more cells (55,818 placed) and 0.34 um2 more cell area.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
@@ -104,6 +132,8 @@ gigabytes there.
 | `make check-handoff` | the hand-off views against the GDS, the pin plan, the routed timing at each corner, the netlist and the RTL; `make check-handoff-fails` sees each check fail once on an edited view |
 | `make trace-clock-tree` | the latest clock pin of each clock traced stage by stage at SS, on the final layout |
 | `make model` | the two protocol models, outside CI (about ten minutes) |
+| `make succ-off-release` | after `make signoff`: release 1.1, that is the patched copy (`make succ-off-source`), its synthesis (`make succ-off-synth`), the ECO on release 1.0's final database (`make succ-off-layout`), the ECO's whole sign-off run and own target checks (`make succ-off-signoff`), and its hand-off views and checks (`make succ-off-handoff`, `make succ-off-check-handoff`, `make succ-off-check-handoff-fails`) into `build/succ_off` |
+| `make succ-off-bench` | lock, design and bench of release 1.1 on the patched copy, in CI with `make succ-off-bench-fails`, which sees the unpatched RTL fail the new directed sequence |
 
 ## Documents
 
@@ -116,4 +146,5 @@ gigabytes there.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
 | [doc/model_findings.rst](doc/model_findings.rst) | the protocol models and what they found |
 | [doc/verification.rst](doc/verification.rst) | the testbench runs, coverage and mutants |
+| [eco/succ_off/README.rst](eco/succ_off/README.rst) | the release 1.1 change request, its patches, the layout ECO and its sign-off |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs, with a record of each run that decided something |
