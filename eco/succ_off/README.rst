@@ -120,4 +120,6 @@ Release 1.0 rebuilt              same DEF checksum as released
 
 The bench on the patched copy also runs in CI (``make succ-off-bench``),
 with ``make succ-off-bench-fails``, which sees the unpatched RTL fail the
-directed sequence.
+directed sequence. The two took 46 s of a CI run of 9 min 0 s on a clean
+clone of commit b5e3acb. They run after the other CI jobs, so the 46 s add
+to the total.

@@ -133,7 +133,7 @@ gigabytes there.
 | `make trace-clock-tree` | the latest clock pin of each clock traced stage by stage at SS, on the final layout |
 | `make model` | the two protocol models, outside CI (about ten minutes) |
 | `make succ-off-release` | after `make signoff`: release 1.1, that is the patched copy (`make succ-off-source`), its synthesis (`make succ-off-synth`), the ECO on release 1.0's final database (`make succ-off-layout`), the ECO's whole sign-off run and own target checks (`make succ-off-signoff`), and its hand-off views and checks (`make succ-off-handoff`, `make succ-off-check-handoff`, `make succ-off-check-handoff-fails`) into `build/succ_off` |
-| `make succ-off-bench` | lock, design and bench of release 1.1 on the patched copy, in CI with `make succ-off-bench-fails`, which sees the unpatched RTL fail the new directed sequence |
+| `make succ-off-bench` | lock, design and bench of release 1.1 on the patched copy, in CI with `make succ-off-bench-fails`, which sees the unpatched RTL fail the new directed sequence (46 s of a 9 min CI run) |
 
 ## Documents
 
