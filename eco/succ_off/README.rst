@@ -49,10 +49,10 @@ the write of 1. It fails on the unpatched RTL (section 5).
 The sequence sees grant requests, not offers into the queue, so a successor
 offer that the queue drops as a duplicate is seen only through the PROMOTED
 count. It uses the thresholds 0, 1 and 3 alone, and the pair that may meet
-each write in flight is left unchecked, since its outcome is free. Two of
-its checks were seen to fail only against a wrong model, not a wrong RTL:
-that a successor is offered at a non-zero threshold, and that none is
-offered where a non-zero threshold forbids it.
+each write in flight is left unchecked, since its outcome is free. The check
+that a successor is offered at a non-zero threshold was seen to fail only
+against a wrong model, not a wrong RTL, and the check that none is offered
+where a non-zero threshold forbids it was never seen to fail.
 
 3. Layout
 ---------
