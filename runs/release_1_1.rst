@@ -101,8 +101,10 @@ nets that it touched. From its report:
 
 The ``frozen`` check compared the final layout with release 1.0's final DEF
 and passed on ports, pins, pin order, outline, clock tree and placement. Its
-figures met the goals that were set from the gate count before the first
-run, as listed below.
+figures met the goals, which come from the gate count, as listed below.
+The cell goals were set before the first run. The net goal was first 20,
+allowing ten neighbours to be redrawn, and became 10 after the first trial
+redrew none.
 
 ===============  ========  ====
 Figure           Measured  Goal

@@ -102,9 +102,12 @@ Target                         Result
 
 The sign-off configuration includes the same locked limits as release 1.0.
 Its ``[frozen]`` table starts from release 1.0's final DEF and keeps ports,
-pins and their order, outline, clock tree and placement. Its goals were set
-from the gate count before the first run: four cells added, none removed,
-resized or moved, and at most ten nets routed again.
+pins and their order, outline, clock tree and placement. Its goals come
+from the gate count: four cells added, none removed, resized or moved, and
+at most ten nets routed again. The cell goals were set before the first
+run. The net goal was first twenty, which let the router redraw up to ten
+neighbours, and was set to the ten touched nets after the first trial
+redrew no other net.
 
 5. Sign-off
 -----------
