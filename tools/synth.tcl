@@ -91,7 +91,12 @@ if {[info exists ::env(SYNTH_SLOTS)] && $::env(SYNTH_SLOTS) ne ""} {
 
 read_rtl -top $top {*}$include_args {*}$parameter_args {*}$rtl_files
 
-read_sdc -read_dir /opt/signoff constraints/samoa_hpf_func.sdc
+# The functional constraints of the build: release 1.0's, or a speed grade's
+# copy in the build folder
+if {![info exists ::env(SYNTH_SDC)] || $::env(SYNTH_SDC) eq ""} {
+    error "SYNTH_SDC is not set"
+}
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay, also those whose enable is constant.
 set gates {}

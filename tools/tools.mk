@@ -15,7 +15,7 @@ EQUIV        ?= eqcheck
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_RUN     = SYNTH_SLOTS=$(TRIAL_SLOTS) $(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) $(THREADS) $(PLATFORM_DIR)
+SYNTH_RUN     = SYNTH_SLOTS=$(TRIAL_SLOTS) SYNTH_SDC=$(FUNC_SDC) $(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) $(THREADS) $(PLATFORM_DIR)
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -24,7 +24,7 @@ SYNTH_RUN     = SYNTH_SLOTS=$(TRIAL_SLOTS) $(SYNTH) tools/synth.tcl $(DESIGN_JSO
 # The stock flow runs the router in place of OpenROAD.
 LAYOUT_RUN    = $(MAKE) -f $(FLOW_HOME)/Makefile \
                   FLOW_HOME=$(FLOW_HOME) \
-                  DESIGN_CONFIG=$(abspath flow/config.mk) \
+                  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
                   WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
                   OPENROAD_EXE=$(PNR) \
                   NUM_CORES=$(THREADS) \
