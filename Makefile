@@ -10,6 +10,13 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 
+# Flow settings and constraints. A speed grade points these at its own
+# settings and at its copy of the constraints in the build folder.
+FLOW_CONFIG  ?= flow/config.mk
+SDC_DIR      ?= constraints
+FUNC_SDC      = $(SDC_DIR)/samoa_hpf_func.sdc
+SHIFT_SDC     = $(SDC_DIR)/samoa_hpf_shift.sdc
+
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 FLOW_RESULTS  = $(FLOW_BUILD)/orfs/results/asap7/samoa_hpf/base
 FLOW_LOGS     = $(FLOW_BUILD)/orfs/logs/asap7/samoa_hpf/base
@@ -34,7 +41,7 @@ RTL_INCLUDES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) inc)
 # The global routing settings are read at the floorplan and kept in the
 # database, so they count as a floorplan input.
 FLOW_SCRIPTS  := flow/floorplan.tcl flow/pdn.tcl flow/global_route.tcl flow/scan_insert.tcl \
-                 flow/scan_stitch.tcl flow/place_checks.tcl flow/config.mk
+                 flow/scan_stitch.tcl flow/place_checks.tcl flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
 CTS_SCRIPTS   := flow/cts.tcl flow/cts_timing.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
@@ -57,7 +64,7 @@ endef
 
 STAMPS = $(FLOW_BUILD)/stamps
 
-$(STAMPS)/synth.sha256: $(DESIGN_JSON) $(RTL_FILES) constraints/samoa_hpf_func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(STAMPS)/synth.sha256: $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(content_stamp)
 
 $(SYNTH_DIR)/samoa_hpf.v: $(STAMPS)/synth.sha256
@@ -71,7 +78,7 @@ $(SYNTH_DIR)/samoa_hpf.v: $(STAMPS)/synth.sha256
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-FLOW_SDC_SOURCES = constraints/samoa_hpf_func.sdc constraints/samoa_hpf_flow.sdc
+FLOW_SDC_SOURCES = $(FUNC_SDC) constraints/samoa_hpf_flow.sdc
 
 $(STAMPS)/floorplan.sha256: $(SYNTH_DIR)/samoa_hpf.v $(FLOW_SDC_SOURCES) $(FLOW_SCRIPTS) tools/tools.mk FORCE
 	$(content_stamp)
@@ -101,10 +108,26 @@ $(PLACED_DEF): $(FLOW_RESULTS)/2_floorplan.odb
 FINAL_DIR   = $(FLOW_BUILD)/final
 HANDOFF_DIR = build/handoff
 
-$(STAMPS)/cts.sha256: $(PLACED_DEF) $(CTS_SCRIPTS) FORCE
+# HOLD_FAST=1 adds hold repair at the fast corner alone after the clock tree
+# stage, for a layout that times one corner to a session (hold_fast.tcl).
+# Release 1.0 leaves it unset. The setting joins the stamp only when set.
+HOLD_FAST        ?=
+HOLD_FAST_MARGIN ?= 15
+
+$(STAMPS)/cts.sha256: private STAMP_SETTING = $(if $(HOLD_FAST), HOLD_FAST_MARGIN=$(HOLD_FAST_MARGIN))
+$(STAMPS)/cts.sha256: $(PLACED_DEF) $(CTS_SCRIPTS) $(if $(HOLD_FAST),flow/hold_fast.tcl) FORCE
 	$(content_stamp)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
+
+define hold_fast_recipe
+mv $@ $(FLOW_RESULTS)/4_cts_slow.odb
+	HOLD_INPUT=$(FLOW_RESULTS)/4_cts_slow.odb HOLD_OUTPUT=$@ HOLD_SDC=$(FLOW_BUILD)/samoa_hpf_flow.sdc \
+	    HOLD_REPORT=$(FLOW_REPORTS)/4_hold_fast.rpt HOLD_MARGIN=$(HOLD_FAST_MARGIN) HOLD_DONT_USE='$(LAYOUT_DONT_USE)' \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SESSION) flow/hold_fast.tcl > $(FLOW_LOGS)/4_hold_fast.log 2>&1 \
+	    || (tail -20 $(FLOW_LOGS)/4_hold_fast.log; exit 1)
+	grep -E '^(before|after|hold buffers)' $(FLOW_REPORTS)/4_hold_fast.rpt
+endef
 
 # The flow's own stages track dates only, so a stage's results are removed
 # before it is run again. A new floorplan removes every later result, so each
@@ -112,6 +135,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256 $(PLACED_DEF)
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_*
 	$(LAYOUT_RUN) $(abspath $@)
+	$(if $(HOLD_FAST),$(hold_fast_recipe))
 	cat $(FLOW_REPORTS)/4_clock_tree.rpt | sed -n '/== summary/,$$p'
 
 $(STAMPS)/route.sha256: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) FORCE
@@ -141,7 +165,11 @@ ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) *= *\([^
 # of release 1.0 stays as it was. It is private to keep it out of the stamps
 # of earlier stages.
 $(STAMPS)/eco.sha256: private STAMP_SETTING = $(if $(ECO_CORNER), ECO_CORNER=$(ECO_CORNER))
-$(STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_route.odb flow/eco_hold.tcl constraints/samoa_hpf_shift.sdc FORCE
+# Each constraint file in ECO_SDCS is a pass of its own, in order; release 1.0
+# has the shift-mode pass alone.
+ECO_SDCS ?= $(SHIFT_SDC)
+
+$(STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_route.odb flow/eco_hold.tcl $(ECO_SDCS) FORCE
 	$(content_stamp)
 
 eco: $(ECO_RESULTS)/5_route.odb
@@ -150,14 +178,22 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha256 $(FLOW_RESULTS)/5_route.odb
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	ECO_INPUT=$(FLOW_RESULTS)/5_2_route.odb ECO_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
-	    ECO_SDC=constraints/samoa_hpf_shift.sdc ECO_SPEF=$(ECO_REPORTS)/eco_hold.spef \
-	    ECO_REPORT=$(ECO_REPORTS)/eco_hold.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-	    ECO_CORNER=$(ECO_CORNER) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTING_LAYERS) \
-	    $(LAYOUT_SESSION) flow/eco_hold.tcl > $(ECO_REPORTS)/eco_hold.log 2>&1 \
-	    || (tail -20 $(ECO_REPORTS)/eco_hold.log; exit 1)
-	grep -E '^(before|after|round|ECO)' $(ECO_REPORTS)/eco_hold.rpt
+	@input=$(FLOW_RESULTS)/5_2_route.odb; pass=0; last=$(words $(ECO_SDCS)); \
+	for sdc in $(ECO_SDCS); do \
+	    pass=$$((pass + 1)); name=eco_hold; output=$(ECO_RESULTS)/5_2_route.odb; \
+	    test $$pass -eq 1 || name=eco_hold_$$pass; \
+	    test $$pass -eq $$last || output=$(ECO_RESULTS)/5_2_route_pass$$pass.odb; \
+	    echo "ECO pass $$pass: $$sdc"; \
+	    ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	        ECO_SDC=$$sdc ECO_SPEF=$(ECO_REPORTS)/$$name.spef \
+	        ECO_REPORT=$(ECO_REPORTS)/$$name.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+	        ECO_CORNER=$(ECO_CORNER) \
+	        PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTING_LAYERS) \
+	        $(LAYOUT_SESSION) flow/eco_hold.tcl > $(ECO_REPORTS)/$$name.log 2>&1 \
+	        || { tail -20 $(ECO_REPORTS)/$$name.log; exit 1; }; \
+	    grep -E '^(before|after|round|ECO)' $(ECO_REPORTS)/$$name.rpt; \
+	    input=$$output; \
+	done
 	$(LAYOUT_RUN) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc
 
 gds: $(FINAL_DIR)/samoa_hpf.gds
@@ -206,8 +242,8 @@ handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/samoa_hpf.gds $(FINAL_DIR)/samoa_hpf.v $(HANDOFF_DIR)/
-	$(foreach mode,$(HANDOFF_MODES),cp constraints/samoa_hpf_$(mode).sdc $(HANDOFF_DIR)/samoa_hpf_$(mode).sdc;)
-	grep -v set_driving_cell constraints/samoa_hpf_func.sdc > $(HANDOFF_DIR)/view_func.sdc
+	$(foreach mode,$(HANDOFF_MODES),cp $(SDC_DIR)/samoa_hpf_$(mode).sdc $(HANDOFF_DIR)/samoa_hpf_$(mode).sdc;)
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_DIR)/view_func.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	    FINAL_DIR=$(abspath $(FINAL_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(corner) \
 	    $(LAYOUT_SESSION) flow/handoff.tcl > $(HANDOFF_DIR)/view_$(corner).log 2>&1 || { tail -20 $(HANDOFF_DIR)/view_$(corner).log; exit 1; };)
@@ -216,8 +252,10 @@ handoff-views:
 	ls -l $(HANDOFF_DIR)
 
 # A small picture of the routed block for the README
+PICTURE_FILE ?= runs/layout.png
+
 picture: $(FINAL_DIR)/samoa_hpf.gds
-	FINAL_DIR=$(abspath $(FINAL_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(abspath runs/layout.png) \
+	FINAL_DIR=$(abspath $(FINAL_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$(abspath $(PICTURE_FILE)) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
 
 # ----------------------------------------------------------------------------
@@ -370,7 +408,7 @@ check-clock-tree: $(filter-out placement,$(CHECK_SPEF))
 	for mode in $(MODES); do \
 	    for corner in $(CHECK_CORNERS); do \
 	        log=$(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log; \
-	        $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
+	        $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(SDC_DIR)/samoa_hpf_$$mode.sdc \
 	            CHECK_CORNER=$$corner $(LAYOUT_TCL) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	        $(TIMER_QUIET) $$log; \
 	    done; \
@@ -384,7 +422,7 @@ trace-clock-tree: $(filter-out placement,$(CHECK_SPEF))
 	@mkdir -p $(TRACE_DIR)
 	@for mode in $(MODES); do \
 	    clocks="mclk hclk fclk pclk"; test $$mode = shift && clocks=scan_clk; \
-	    $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
+	    $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(SDC_DIR)/samoa_hpf_$$mode.sdc \
 	        TRACE_CORNER=SS TRACE_CLOCKS="$$clocks" \
 	        $(LAYOUT_TCL) scripts/trace_clock_tree.tcl > $(TRACE_DIR)/$$mode.log 2>&1 \
 	        || { tail -5 $(TRACE_DIR)/$$mode.log; exit 1; }; \
@@ -404,7 +442,7 @@ check-hold-buffers: $(filter-out placement,$(CHECK_SPEF))
 	for mode in $(MODES); do \
 	    for corner in $(CHECK_CORNERS); do \
 	        log=$(CHECKS_DIR)/hold_$${mode}_$$corner.log; \
-	        $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_$$mode.sdc \
+	        $(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(SDC_DIR)/samoa_hpf_$$mode.sdc \
 	            CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_PLACED_DEF=$(PLACED_DEF) \
 	            $(LAYOUT_TCL) scripts/check_hold_buffers.tcl > $$log 2>&1 || status=1; \
 	        $(TIMER_QUIET) $$log; \
@@ -437,7 +475,7 @@ check-idle-power: $(filter-out placement,$(CHECK_SPEF))
 	    > $(POWER_DIR)/sim.log 2>&1 || { tail -20 $(POWER_DIR)/sim.log; exit 1; }
 	grep '^WINDOW' $(POWER_DIR)/sim.log
 	@windows="$$(awk '/^WINDOW/ { printf "%s %s %s ", $$2, $$3, $$4 }' $(POWER_DIR)/sim.log)"; \
-	$(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/samoa_hpf_func.sdc \
+	$(TIMING_ENV) CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(FUNC_SDC) \
 	    CHECK_VCD=$(POWER_DIR)/activity.vcd CHECK_VCD_SCOPE=hpf_power_harness/bench/dut CHECK_WINDOWS="$$windows" \
 	    CHECK_CORNER=typical $(LAYOUT_TCL) scripts/check_idle_power.tcl > $(POWER_DIR)/power.log 2>&1; \
 	status=$$?; $(TIMER_QUIET) $(POWER_DIR)/power.log; exit $$status
@@ -772,7 +810,7 @@ liberty_check = $(TIMING_ENV) CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_TOLERANCE
                 CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(HANDOFF_DIR)/samoa_hpf_$(1).spef CHECK_SDC=$(HANDOFF_VIEW_SDC) \
                 $(LAYOUT_TCL) scripts/check_handoff_liberty.tcl
 
-$(HANDOFF_VIEW_SDC): constraints/samoa_hpf_func.sdc
+$(HANDOFF_VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -949,3 +987,133 @@ succ-off-bench-fails:
 	$(call sim_file_list,$(SUCC_OFF_UNPATCHED)/files.f,$(addprefix $(SUCC_OFF_UNPATCHED)/,$(RTL_FILES) $(BENCH_FILES)))
 	$(call expect_miss,$(call SIM_RUN,$(SUCC_OFF_UNPATCHED)/files.f,samoa_hpf_tb,1) +test=promotion,\
 	    $(SUCC_OFF_UNPATCHED)/sim.log,successor offered while SUCC_THRESHOLD was zero)
+
+# ----------------------------------------------------------------------------
+# Speed grade M1100: mclk at 1.1 GHz, a new layout of release 1.1's function
+# ----------------------------------------------------------------------------
+
+# The grade's design.json, functional constraints, flow settings and any RTL
+# patch of its own live in grades/m1100. They apply to a copy of the sources
+# in build/m1100/source: the frozen RTL and bench, then release 1.1's patches,
+# then the grade's own. The layout is built by the rules above with the
+# grade's settings, from synthesis on.
+
+.PHONY: m1100-source m1100-synth m1100-place m1100-layout m1100-signoff m1100-targets m1100-bench m1100-handoff \
+        m1100-check-handoff m1100-check-handoff-fails m1100-release m1100-bounds m1100-bounds-fails \
+        m1100-footprint m1100-footprint-fails m1100-picture m1100-equiv
+
+M1100_GRADE   = grades/m1100
+M1100_DIR     = build/m1100
+M1100_SOURCE  = $(M1100_DIR)/source
+M1100_DESIGN  = $(M1100_SOURCE)/design.json
+M1100_FLOW    = $(M1100_DIR)/flow
+M1100_SDC_DIR = $(M1100_SOURCE)/constraints
+M1100_STAMPS  = $(M1100_DIR)/stamps
+M1100_PATCHES = $(sort $(wildcard $(M1100_GRADE)/*.patch))
+
+# Every make below runs on the grade's copy, with its settings. Hold is
+# repaired at the fast corner after the tree, then on the routed layout for
+# the flow's constraints (both modes) and for shift mode, each in a session
+# of that corner alone.
+M1100_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(M1100_DESIGN) FLOW_BUILD=$(M1100_FLOW) \
+                CHECKS_DIR=$(M1100_DIR)/checks HANDOFF_DIR=$(M1100_DIR)/handoff \
+                FLOW_CONFIG=$(M1100_GRADE)/config.mk SDC_DIR=$(M1100_SDC_DIR) HOLD_FAST=1 ECO_CORNER=fast \
+                ECO_SDCS="$(M1100_FLOW)/samoa_hpf_flow.sdc $(M1100_SDC_DIR)/samoa_hpf_shift.sdc"
+
+$(M1100_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) $(M1100_PATCHES) $(M1100_GRADE)/design.json \
+        $(M1100_GRADE)/samoa_hpf_func.sdc constraints/samoa_hpf_shift.sdc $(RTL_FILES) $(BENCH_FILES) FORCE
+	$(content_stamp)
+
+m1100-source: $(M1100_DESIGN)
+
+# The shift-mode constraints name no mclk figure and are release 1.0's.
+$(M1100_DESIGN): $(M1100_STAMPS)/source.sha256
+	rm -rf $(M1100_SOURCE)
+	mkdir -p $(M1100_SDC_DIR)
+	cp -r rtl tb $(M1100_SOURCE)/
+	for patch in $(SUCC_OFF_PATCHES) $(M1100_PATCHES); do patch -s -d $(M1100_SOURCE) -p1 < $$patch || exit 1; done
+	cp $(M1100_GRADE)/samoa_hpf_func.sdc constraints/samoa_hpf_shift.sdc $(M1100_SDC_DIR)/
+	sed -E 's#"(rtl|tb|constraints)/#"$(M1100_SOURCE)/\1/#' $(M1100_GRADE)/design.json > $@
+
+m1100-synth: $(M1100_DESIGN)
+	$(M1100_MAKE) synth
+
+m1100-place: $(M1100_DESIGN)
+	$(M1100_MAKE) place
+
+m1100-equiv: $(M1100_DESIGN)
+	$(M1100_MAKE) equiv
+
+m1100-layout: $(M1100_DESIGN)
+	$(M1100_MAKE) gds
+
+# The whole sign-off of the grade, then the own target checks on its layout.
+# The frozen footprint is read from release 1.0's final layout, which is
+# built first.
+m1100-signoff: $(FINAL_DIR)/samoa_hpf.gds $(M1100_DESIGN)
+	@status=0; \
+	$(M1100_MAKE) gds || status=1; \
+	$(SIGNOFF) run signoff/samoa_hpf_m1100.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory m1100-targets || status=1; \
+	exit $$status
+
+m1100-targets: $(M1100_DESIGN)
+	$(M1100_MAKE) check-targets
+
+# The locked bench on the grade's copy, mclk at 0.909 ns
+m1100-bench: $(M1100_DESIGN)
+	$(SIGNOFF) run signoff/samoa_hpf_m1100.toml --only lock,design,bench --out $(M1100_DIR)/signoff_bench
+
+# Each crossing bound into or out of mclk, and the mclk reset's, equals one
+# period of the faster clock of the pair.
+m1100-bounds: $(M1100_DESIGN)
+	tclsh scripts/check_crossing_bounds.tcl $(M1100_SDC_DIR)/samoa_hpf_func.sdc
+
+# The grade's constraints with the mclk to hclk bound written as 1,000 ps
+m1100-bounds-fails:
+	@mkdir -p $(M1100_DIR)/checks/cases
+	sed -f tests/cases/crossing_bound_bad.sed $(M1100_GRADE)/samoa_hpf_func.sdc > $(M1100_DIR)/checks/cases/crossing_bound_bad.sdc
+	! cmp -s $(M1100_GRADE)/samoa_hpf_func.sdc $(M1100_DIR)/checks/cases/crossing_bound_bad.sdc
+	$(call expect_miss,tclsh scripts/check_crossing_bounds.tcl $(M1100_DIR)/checks/cases/crossing_bound_bad.sdc,\
+	    $(M1100_DIR)/checks/cases/crossing_bounds.log,MISS  mclk to hclk bound 1000 ps)
+
+m1100-handoff: $(M1100_DESIGN)
+	$(M1100_MAKE) handoff
+
+m1100-check-handoff: $(M1100_DESIGN)
+	@status=0; \
+	$(M1100_MAKE) check-handoff || status=1; \
+	$(MAKE) --no-print-directory m1100-footprint || status=1; \
+	exit $$status
+
+m1100-check-handoff-fails: $(M1100_DESIGN)
+	$(M1100_MAKE) check-handoff-fails
+	$(MAKE) --no-print-directory m1100-footprint-fails
+
+# The grade's abstract against release 1.0's final layout: the same pins, on
+# the same layers and shapes, and the same outline
+M1100_FOOTPRINT = $(PYTHON) scripts/check_footprint --def $(FINAL_DIR)/samoa_hpf.def
+
+m1100-footprint:
+	$(M1100_FOOTPRINT) --lef $(M1100_DIR)/handoff/samoa_hpf.lef
+
+# The abstract with the pin mclk moved by one track
+m1100-footprint-fails:
+	@mkdir -p $(M1100_DIR)/checks/handoff_cases
+	sed -f tests/cases/footprint_bad.sed $(M1100_DIR)/handoff/samoa_hpf.lef > $(M1100_DIR)/checks/handoff_cases/footprint_bad.lef
+	$(call expect_miss,$(M1100_FOOTPRINT) --lef $(M1100_DIR)/checks/handoff_cases/footprint_bad.lef,\
+	    $(M1100_DIR)/checks/handoff_cases/footprint.log,MISS  pin mclk)
+
+m1100-picture: $(M1100_DESIGN)
+	$(M1100_MAKE) picture PICTURE_FILE=runs/m1100_layout.png
+
+# The grade's part of the release run, after `make signoff` has built release
+# 1.0 and `make succ-off-release` release 1.1
+m1100-release:
+	@status=0; \
+	$(MAKE) --no-print-directory m1100-signoff || status=1; \
+	$(MAKE) --no-print-directory m1100-bounds m1100-bounds-fails || status=1; \
+	$(MAKE) --no-print-directory m1100-handoff || status=1; \
+	$(MAKE) --no-print-directory m1100-check-handoff || status=1; \
+	$(MAKE) --no-print-directory m1100-check-handoff-fails || status=1; \
+	exit $$status

@@ -26,7 +26,7 @@ proc tree_report {title} {
     variable report
     set out [open $report a]
     puts $out "== $title"
-    foreach scene {slow fast} {
+    foreach scene [lmap scene_object [::sta::scenes] {$scene_object name}] {
         foreach clock [all_clocks] {
             with_output_to_variable latency { report_clock_latency -clocks $clock -scenes $scene -digits 1 }
             with_output_to_variable skew    { report_clock_skew -setup -clocks $clock -scenes $scene -digits 1 }
@@ -113,7 +113,7 @@ set out [open $report a]
 puts $out "== summary"
 puts $out [format "standard cells      %7d  %9.1f um2 (before repair %d, %.1f um2)" $cells_after $area_after $cells_before $area_before]
 puts $out [format "hold buffers        %7d  %9.1f um2  %5.2f%% of standard-cell area" $hold_count $hold_area [expr {100.0 * $hold_area / $area_after}]]
-foreach scene {slow fast} {
+foreach scene [lmap scene_object [::sta::scenes] {$scene_object name}] {
     foreach clock [all_clocks] {
         set name [get_name $clock]
         with_output_to_variable setup { report_checks -path_group $name -scenes $scene -path_delay max -format end -group_path_count 1 }

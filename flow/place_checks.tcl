@@ -43,11 +43,18 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count] &&
 }
 puts $out "unconstrained endpoints: [expr {[info exists count] ? $count : 0}]"
 
-# Worst setup slack of each clock at the slow corner
+# Worst setup slack of each clock at the slow corner: the scene named slow
+# where the flow loads two corners, else the one corner that it loads, which
+# is the slow one
+variable scenes [lmap scene_object [::sta::scenes] {$scene_object name}]
+variable setup_scene [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
+if {[llength $scenes] > 1 && $setup_scene ne "slow"} {
+    error "no slow scene among $scenes"
+}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     with_output_to_variable path {
-        report_checks -path_group $name -scenes slow -path_delay max -format end -group_path_count 1
+        report_checks -path_group $name -scenes $setup_scene -path_delay max -format end -group_path_count 1
     }
     if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $path -> slack]} {
         puts $out [format "setup slack %-8s %10.2f ps (slow corner)" $name $slack]

@@ -11,7 +11,7 @@ set out [open $report w]
 # Slack by clock and corner
 # ----------------------------------------------------------------------------
 
-foreach scene {slow fast} {
+foreach scene [lmap scene_object [::sta::scenes] {$scene_object name}] {
     foreach clock [all_clocks] {
         set name [get_name $clock]
         with_output_to_variable setup { report_checks -path_group $name -scenes $scene -path_delay max -format end -group_path_count 1 }

@@ -110,11 +110,26 @@ if {$check_spef eq "placement"} {
 # The port budgets are set against the mean clock arrival at the port
 # registers, which the constraints measure as they are read. The flag tells
 # them that the tree is built, so the parasitics must be in place first.
-set ::clock_tree_built 1
+#
+# Before the tree is built (CHECK_CLOCKS=ideal, for a placed layout), clocks
+# are ideal, as the flow times them there, and the budgets count from the
+# clock edge.
+set check_clocks propagated
+if {[info exists ::env(CHECK_CLOCKS)] && $::env(CHECK_CLOCKS) ne ""} {
+    set check_clocks $::env(CHECK_CLOCKS)
+}
+if {$check_clocks ni {ideal propagated}} {
+    puts "CHECK ERROR: CHECK_CLOCKS is $check_clocks, not ideal or propagated"
+    exit 1
+}
+set ::clock_tree_built [expr {$check_clocks eq "propagated"}]
 set check_sdc [need_file [setting CHECK_SDC]]
 read_sdc $check_sdc
-set_propagated_clock [all_clocks]
+if {$check_clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
 
 puts "Database:    $check_database"
 puts "Constraints: $check_sdc"
 puts "Parasitics:  $check_parasitics"
+puts "Clocks:      $check_clocks"

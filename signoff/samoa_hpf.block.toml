@@ -1,15 +1,6 @@
 # ============================================================================
-# samoa_hpf.block.toml -- modes, macros, ports and crossings of samoa_hpf
+# samoa_hpf.block.toml -- macros, ports and crossings of samoa_hpf
 # ============================================================================
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/samoa_hpf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/samoa_hpf_shift.sdc"]
 
 # Macros
 [[macro]]

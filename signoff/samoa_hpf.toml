@@ -2,7 +2,7 @@
 # samoa_hpf.toml -- sign-off configuration of the samoa_hpf level
 # ============================================================================
 
-include = ["signoff/samoa_hpf.limits.toml", "signoff/samoa_hpf.block.toml"]
+include = ["signoff/samoa_hpf.limits.toml", "signoff/samoa_hpf.modes.toml", "signoff/samoa_hpf.block.toml"]
 design  = "design.json"
 
 # The layout's build folder; -D flow=FOLDER judges another run

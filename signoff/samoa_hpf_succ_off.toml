@@ -2,7 +2,7 @@
 # samoa_hpf_succ_off.toml -- sign-off of release 1.1, the successor-off ECO
 # ============================================================================
 
-include = ["signoff/samoa_hpf.limits.toml", "signoff/samoa_hpf.block.toml"]
+include = ["signoff/samoa_hpf.limits.toml", "signoff/samoa_hpf.modes.toml", "signoff/samoa_hpf.block.toml"]
 name    = "samoa_hpf_succ_off"
 design  = "build/succ_off/source/design.json"
 
