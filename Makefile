@@ -1020,8 +1020,13 @@ M1100_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(M1100_DESIGN) FLOW_BU
                 FLOW_CONFIG=$(M1100_GRADE)/config.mk SDC_DIR=$(M1100_SDC_DIR) HOLD_FAST=1 ECO_CORNER=fast \
                 ECO_SDCS="$(M1100_FLOW)/samoa_hpf_flow.sdc $(M1100_SDC_DIR)/samoa_hpf_shift.sdc"
 
+# The frozen sources, named from the frozen design.json, so that the stamp
+# reads the same in the makes that run on the copy
+M1100_INPUTS := $(shell $(PYTHON) scripts/design_files.py design.json files) \
+                $(shell $(PYTHON) scripts/design_files.py design.json bench.files)
+
 $(M1100_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) $(M1100_PATCHES) $(M1100_GRADE)/design.json \
-        $(M1100_GRADE)/samoa_hpf_func.sdc constraints/samoa_hpf_shift.sdc $(RTL_FILES) $(BENCH_FILES) FORCE
+        $(M1100_GRADE)/samoa_hpf_func.sdc constraints/samoa_hpf_shift.sdc $(M1100_INPUTS) FORCE
 	$(content_stamp)
 
 m1100-source: $(M1100_DESIGN)

@@ -5,7 +5,8 @@
 
 """Sorts the ENDPOINT lines of failing_endpoints.tcl into the path classes of
 the speed grade plan and prints, for each class, the count of endpoints under
-zero slack and the worst slack. An endpoint that fits no class is listed as
+zero slack and the worst slack among the endpoints listed (the session lists
+those under its CHECK_SLACK_MAX). An endpoint that fits no class is listed as
 "other" with its names, and a log without its closing line is an error."""
 
 import argparse
@@ -40,9 +41,13 @@ def read(log):
             if not line.startswith("ENDPOINT "):
                 continue
             fields = line.split()
-            if len(fields) != 7:
+            # The path group's name may hold spaces ("path delay").
+            if len(fields) < 7:
                 raise SystemExit("%s: unparsed line: %s" % (log, line.strip()))
-            slack, group, start, end, cell, kind = fields[1:]
+            slack, group = fields[1], " ".join(fields[2:-4])
+            start, end, cell, kind = fields[-4:]
+            if kind not in ("check", "bound", "output"):
+                raise SystemExit("%s: unparsed line: %s" % (log, line.strip()))
             ends.append({"slack": float(slack), "group": group, "start": start, "end": end,
                          "cell": cell, "kind": kind})
     if done is None:
@@ -66,22 +71,23 @@ def main():
     parser.add_argument("--others", type=int, default=10, help="unclassed endpoints to list")
     args = parser.parse_args()
 
-    ends = [end for end in read(args.log) if end["slack"] < 0.0]
+    ends = read(args.log)
     table = {name: [] for name in ORDER}
     for end in ends:
         table[classify(end)].append(end)
 
     if args.label:
         print(args.label)
-    print("%-28s %9s %12s  %s" % ("class", "endpoints", "worst (ps)", "worst endpoint"))
+    print("%-28s %7s %12s  %s" % ("class", "failing", "worst (ps)", "worst endpoint"))
     for name in ORDER:
         members = table[name]
+        failing = sum(1 for end in members if end["slack"] < 0.0)
         if not members:
-            print("%-28s %9d %12s" % (name, 0, "-"))
+            print("%-28s %7d %12s" % (name, 0, "-"))
             continue
         worst = min(members, key=lambda end: end["slack"])
-        print("%-28s %9d %12.1f  %s from %s" % (name, len(members), worst["slack"], worst["end"], worst["start"]))
-    print("%-28s %9d" % ("all", len(ends)))
+        print("%-28s %7d %12.1f  %s from %s" % (name, failing, worst["slack"], worst["end"], worst["start"]))
+    print("%-28s %7d   (of %d endpoints listed)" % ("all", sum(1 for end in ends if end["slack"] < 0.0), len(ends)))
     for end in sorted(table["other"], key=lambda end: end["slack"])[:args.others]:
         print("other: %.1f %s from %s" % (end["slack"], end["end"], end["start"]))
     return 0
