@@ -38,10 +38,13 @@ include tools/tools.mk
 
 RTL_FILES    := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files)
 RTL_INCLUDES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) inc)
+# Files that a speed grade's settings name, such as its pin placement
+FLOW_INPUTS   ?=
 # The global routing settings are read at the floorplan and kept in the
 # database, so they count as a floorplan input.
 FLOW_SCRIPTS  := flow/floorplan.tcl flow/pdn.tcl flow/global_route.tcl flow/scan_insert.tcl \
-                 flow/scan_stitch.tcl flow/place_checks.tcl flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+                 flow/scan_stitch.tcl flow/place_checks.tcl flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
+                 $(FLOW_INPUTS)
 CTS_SCRIPTS   := flow/cts.tcl flow/cts_timing.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 
@@ -1000,7 +1003,7 @@ succ-off-bench-fails:
 
 .PHONY: m1100-source m1100-synth m1100-place m1100-layout m1100-signoff m1100-targets m1100-bench m1100-handoff \
         m1100-check-handoff m1100-check-handoff-fails m1100-release m1100-bounds m1100-bounds-fails \
-        m1100-footprint m1100-footprint-fails m1100-picture m1100-equiv
+        m1100-footprint m1100-footprint-fails m1100-picture m1100-equiv m1100-pins
 
 M1100_GRADE   = grades/m1100
 M1100_DIR     = build/m1100
@@ -1017,7 +1020,8 @@ M1100_PATCHES = $(sort $(wildcard $(M1100_GRADE)/*.patch))
 # of that corner alone.
 M1100_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(M1100_DESIGN) FLOW_BUILD=$(M1100_FLOW) \
                 CHECKS_DIR=$(M1100_DIR)/checks HANDOFF_DIR=$(M1100_DIR)/handoff \
-                FLOW_CONFIG=$(M1100_GRADE)/config.mk SDC_DIR=$(M1100_SDC_DIR) HOLD_FAST=1 ECO_CORNER=fast \
+                FLOW_CONFIG=$(M1100_GRADE)/config.mk FLOW_INPUTS=$(M1100_GRADE)/pins.tcl \
+                SDC_DIR=$(M1100_SDC_DIR) HOLD_FAST=1 ECO_CORNER=fast \
                 ECO_SDCS="$(M1100_FLOW)/samoa_hpf_flow.sdc $(M1100_SDC_DIR)/samoa_hpf_shift.sdc"
 
 # The frozen sources, named from the frozen design.json, so that the stamp
@@ -1108,6 +1112,12 @@ m1100-footprint-fails:
 	sed -f tests/cases/footprint_bad.sed $(M1100_DIR)/handoff/samoa_hpf.lef > $(M1100_DIR)/checks/handoff_cases/footprint_bad.lef
 	$(call expect_miss,$(M1100_FOOTPRINT) --lef $(M1100_DIR)/checks/handoff_cases/footprint_bad.lef,\
 	    $(M1100_DIR)/checks/handoff_cases/footprint.log,MISS  pin mclk)
+
+# The grade's pin placement, written again from release 1.0's final DEF. The
+# committed file must come out the same.
+m1100-pins: $(FINAL_DIR)/samoa_hpf.gds
+	$(PYTHON) scripts/pins_from_def $(FINAL_DIR)/samoa_hpf.def --name "release 1.0" -o $(M1100_DIR)/pins.tcl
+	cmp $(M1100_DIR)/pins.tcl $(M1100_GRADE)/pins.tcl && echo "PIN PLACEMENT IS RELEASE 1.0'S"
 
 m1100-picture: $(M1100_DESIGN)
 	$(M1100_MAKE) picture PICTURE_FILE=runs/m1100_layout.png

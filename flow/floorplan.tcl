@@ -203,6 +203,13 @@ set_io_pin_constraint -region top:$east60-$die_w -pin_names [ports_like {hclk hr
 # South: test
 set_io_pin_constraint -region bottom:* -pin_names [ports_like {scan_clk test_mode scan_en scan_in* scan_out*}]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+# A layout that keeps a release's footprint places every signal pin where
+# that release has it (FLOORPLAN_PINS_TCL, written from its final DEF), in
+# place of the plan above.
+if {[info exists ::env(FLOORPLAN_PINS_TCL)] && $::env(FLOORPLAN_PINS_TCL) ne ""} {
+    source $::env(FLOORPLAN_PINS_TCL)
+} else {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}
 
 }
