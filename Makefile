@@ -1003,7 +1003,7 @@ succ-off-bench-fails:
 
 .PHONY: m1100-source m1100-synth m1100-place m1100-layout m1100-signoff m1100-targets m1100-bench m1100-handoff \
         m1100-check-handoff m1100-check-handoff-fails m1100-release m1100-bounds m1100-bounds-fails \
-        m1100-footprint m1100-footprint-fails m1100-picture m1100-equiv m1100-pins
+        m1100-footprint m1100-footprint-fails m1100-picture m1100-equiv m1100-pins m1100-second-pops
 
 M1100_GRADE   = grades/m1100
 M1100_DIR     = build/m1100
@@ -1112,6 +1112,38 @@ m1100-footprint-fails:
 	sed -f tests/cases/footprint_bad.sed $(M1100_DIR)/handoff/samoa_hpf.lef > $(M1100_DIR)/checks/handoff_cases/footprint_bad.lef
 	$(call expect_miss,$(M1100_FOOTPRINT) --lef $(M1100_DIR)/checks/handoff_cases/footprint_bad.lef,\
 	    $(M1100_DIR)/checks/handoff_cases/footprint.log,MISS  pin mclk)
+
+# How often the ordering unit pops two host events in one mclk cycle, in
+# every run of the bench list with mclk at 0.909 ns, where the count must be
+# zero, and in the workload run at 1.111 ns, release 1.1's period, where it
+# must not (verification document, section 8.6). The probe is bound into the
+# grade's copy of the RTL.
+M1100_PROBE_DIR = $(M1100_DIR)/checks/second_pops
+
+# $(call second_pops,PLUSARGS,PERIOD,LOG): the run's count, or fail
+define second_pops
+$(call SIM_RUN,$(M1100_PROBE_DIR)/files.f,samoa_hpf_tb,1) $(1) +period_ns=$(2) > $(3) 2>&1 \
+    && grep -qx 'BENCH PASS' $(3) && sed -n 's/^SECOND POP PROBE: [0-9]* pops, \([0-9]*\) with a second event$$/\1/p' $(3) | grep .
+endef
+
+m1100-second-pops: $(M1100_DESIGN)
+	@mkdir -p $(M1100_PROBE_DIR)
+	@{ printf '%s\n' $(foreach model,$(CELL_MODELS),'$(SIM_LIBRARY) $(model)'); \
+	   $(PYTHON) scripts/design_files.py $(M1100_DESIGN) files; $(PYTHON) scripts/design_files.py $(M1100_DESIGN) bench.files; \
+	   echo tests/mutants/hpf_second_pop_probe.sv; } > $(M1100_PROBE_DIR)/files.f
+	@$(PYTHON) scripts/design_files.py $(M1100_DESIGN) bench.plusargs > $(M1100_PROBE_DIR)/runs.txt
+	@failed=""; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    count=$$($(call second_pops,$$plusargs,0.909,$(M1100_PROBE_DIR)/$$name.log)); \
+	    echo "$$name at 0.909 ns: $${count:-no count} second pops"; \
+	    test "$$count" = 0 || failed="$$failed $$name"; \
+	done < $(M1100_PROBE_DIR)/runs.txt; \
+	count=$$($(call second_pops,+test=workload,1.111,$(M1100_PROBE_DIR)/workload_1111.log)); \
+	echo "test=workload at 1.111 ns: $${count:-no count} second pops"; \
+	test -n "$$count" && test "$$count" -gt 0 || failed="$$failed workload_at_1.111"; \
+	if [ -n "$$failed" ]; then echo "SECOND POP COUNTS FAILED:$$failed"; exit 1; fi; \
+	echo "SECOND POP COUNTS PASSED"
 
 # The grade's pin placement, written again from release 1.0's final DEF. The
 # committed file must come out the same.

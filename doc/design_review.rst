@@ -181,3 +181,63 @@ within the latency limit and that no event is lost at one event per hclk
 cycle. A simulation has no synchronizer skew, so it cannot show the original
 fault. SR-5 is covered by the structure of the fix, in which no Gray pointer
 moves by more than one per edge of its clock.
+
+3. Review of the speed grade M1100 plan
+=======================================
+
+The plan for speed grade M1100 (mclk at 1.1 GHz; architecture plan, section
+10) was reviewed with the same method, and SG-1 to SG-4 are the faults found.
+The grade is built with each fix in place (``grades/m1100/README.rst``). The
+last column names the check or run that covers each finding; the results are
+in the run record "Speed grade M1100" under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - serious
+     - The crossing bounds are fixed numbers (1,000 ps for hclk and mclk,
+       1,111 ps for fclk and pclk with mclk). At 1.1 GHz mclk is the faster
+       clock, so a Gray pointer launched on mclk can step twice within the
+       bound and hclk can sample a code that never existed.
+     - The grade's functional constraints compute every crossing bound as one
+       period of the faster clock of the pair, and the ``mrst_n`` bound as
+       one mclk period: 909 ps for every crossing into or out of mclk.
+     - ``make m1100-bounds`` (in CI), which evaluates the constraints and
+       compares each mclk crossing bound and the ``mrst_n`` bound with the
+       faster period; ``make m1100-bounds-fails`` sees it fail on a 1,000 ps
+       bound
+   * - SG-2
+     - serious
+     - A copy of release 1.0's design.json runs the bench, the gate-level
+       runs, the mutants and the power activity with mclk at 1.111 ns while
+       the constraints time 0.909 ns.
+     - The grade's design.json gives mclk a ``period_ns`` and ``target_ns``
+       of 0.909.
+     - sign-off's ``bench`` item ``clock/mclk`` ("the runs applied 0.909
+       ns") in ``make m1100-bench`` (in CI) and in the grade's whole sign-off
+       run, and the workload run's figures (64 fclk cycles per page, verdict
+       latency 8 mclk cycles)
+   * - SG-3
+     - serious
+     - Useful skew on a late mclk capture register breaks the 80 ps scan_clk
+       skew limit and the shift-mode hold at FF, since every mclk leaf is a
+       scan_clk leaf.
+     - Useful skew is not a lever. The grade's tree is built as release
+       1.0's, with the same skew bound.
+     - the own clock tree check on scan_clk (``make m1100-targets``) and
+       sign-off's shift-mode hold at FF, both on the grade's layout
+   * - SG-4
+     - minor
+     - Port budgets count from the mean clock arrival, which a new layout
+       moves, and the chip balances its tree to it.
+     - The integration notes give the grade's insertion delay per clock and
+       corner beside release 1.0's, and the grade's timing models carry it.
+     - Samoa-HPF integration, section 12, and the hand-off timing-model check
+       (``make m1100-check-handoff``)
