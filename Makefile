@@ -1159,7 +1159,7 @@ m1100-picture: $(M1100_DESIGN)
 m1100-release:
 	@status=0; \
 	$(MAKE) --no-print-directory m1100-signoff || status=1; \
-	$(MAKE) --no-print-directory m1100-bounds m1100-bounds-fails || status=1; \
+	$(MAKE) --no-print-directory m1100-bounds m1100-bounds-fails m1100-pins m1100-second-pops || status=1; \
 	$(MAKE) --no-print-directory m1100-handoff || status=1; \
 	$(MAKE) --no-print-directory m1100-check-handoff || status=1; \
 	$(MAKE) --no-print-directory m1100-check-handoff-fails || status=1; \

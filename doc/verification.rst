@@ -956,3 +956,49 @@ and sees it differ, first in the checkpoint at 1,921.524 ns.
 The signatures compare every output in every cycle, valid or not, so they
 are stricter than the scoreboard. They cover only the stimulus of the bench,
 and they are no proof for other stimulus.
+
+8.6 Speed grade M1100: mutants 5 and 25
+---------------------------------------
+
+Speed grade M1100 runs the same RTL as release 1.1 with mclk at 0.909 ns,
+faster than hclk. Its sign-off draws the same mutants, and the locked bench
+at 0.909 ns caught 25 of the 30: mutants 2, 10 and 11 survive as in release
+1.0 (sections 8.2 to 8.4), and mutants 5 and 25 survive as well, which the
+workload run catches at 1.111 ns.
+
+============  ==========================================================
+Mutant        Change
+============  ==========================================================
+5             ``u_ordering.hit_slot[15]`` stuck at 0: a host event in the
+              second position of its mclk cycle never hits slot 1
+25            ``hit_line[1] == LINE_WIDTH'(l)`` stuck at 1 in
+              ``u_slot_table``: a hit in the second position marks every
+              line of its slot for a new copy
+============  ==========================================================
+
+Both act only on the second of two host events popped in one mclk cycle.
+The ordering unit pops a second event when both FIFO lanes show one at the
+same edge. The lanes are written alternately, one event per hclk edge at
+most, so their events are at least 1.000 ns apart. With mclk at 0.909 ns
+every such pair is seen at two different mclk edges, unless the older lane's
+pointer synchronizer resolves a cycle late, which the simulator does not
+model. At 1.111 ns, where mclk is the slower clock, two events often fall
+into one mclk cycle.
+
+``make m1100-second-pops`` counts these cycles with a probe bound into the
+ordering unit (``tests/mutants/hpf_second_pop_probe.sv``), in the four-state
+simulator on the grade's copy of the sources. In all twelve runs of the bench
+list at 0.909 ns the count is 0, of 7,500 host events in the workload run
+alone; in the workload run at 1.111 ns it is 749, so the probe sees second
+pops where they occur. The target fails if any run at 0.909 ns has one, or
+if the run at 1.111 ns has none. It runs in CI.
+
+The second position is reached in silicon, through the synchronizer's
+resolution, and the grade also works with mclk slower than 0.909 ns, so the
+logic is tested where a bench can reach it. The grade's sign-off
+configuration adds the locked bench's workload run with mclk at 1.111 ns as
+an ``[[extra_bench]]``, which sign-off counts for coverage and mutants. Its
+files are the locked bench and the grade's copy of release 1.1's patches;
+the design and the draw are unchanged. Sign-off counts an extra bench only
+outside a ``--release`` run, which this project does not use; with the
+locked bench alone the grade's draw is 25 of 30, under the bar of 26.

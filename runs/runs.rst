@@ -80,3 +80,21 @@ build, as recorded in "Own timing sessions and the kit's Liberty releases". Rele
 is r33 with a functional ECO of four gates on its final database, made by
 ``make succ-off-layout`` and recorded in "Release 1.1: successor offers
 off"; it is not a run of its own in the table.
+
+Speed grade M1100
+=================
+
+The speed grade's layouts (mclk at 0.909 ns, ``grades/m1100``) are listed
+below with the same figures, from the flow's own timing after global routing
+at the slow corner alone, and hold at that corner. They are recorded in
+"Speed grade M1100: trials and closure".
+
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflow        DRC     Area (um2)
+                                        (ps)         fclk
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+m01      14    GDS       +32.7          +236.0       +502.7 0     +40.5  not recorded    0       7,440
+m02      14    GDS       +20.4          +226.2       +513.4 0     +40.3  not recorded    0       7,478
+m03      14    GDS       +23.9          +225.5       +503.2 0     +40.4  2 edges         0       7,451
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+
