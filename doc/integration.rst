@@ -350,3 +350,101 @@ and 5). The hand-off views of release 1.1 are written by ``make
 succ-off-handoff`` into ``build/succ_off/handoff`` and checked by ``make
 succ-off-check-handoff``, as those of release 1.0.
 
+
+12. Speed grade M1100
+=====================
+
+Speed grade M1100 is the block for a DDR5-8800 near tier, with mclk at
+1.1 GHz (0.909 ns). It is a new layout of release 1.1's function that drops
+into the place of release 1.0 and 1.1, and it is part of release 1.2. Every
+figure of this section is from the release run of release 1.2, recorded in
+"Release 1.2: releases 1.0 and 1.1 and speed grade M1100" under ``runs/``,
+and is given beside release 1.0's (sections 3 and 9). The grade's sources and
+settings are described in ``grades/m1100/README.rst``.
+
+What does not change for chip integration:
+
+==========================  ==================================================
+Item                        Speed grade M1100 against release 1.0
+==========================  ==================================================
+Pins, layers, pin order     the same: every signal pin has release 1.0's
+                            layer, shape and place (sign-off's ``frozen``
+                            check on pins and pin order, and ``make
+                            m1100-footprint`` on the abstract)
+Outline and power pins      the same outline, 169.668 x 217.350 um; the same
+                            25 straps each of VDD and VSS on M6
+Function                    release 1.1's: SUCC_THRESHOLD 0 turns successor
+                            offers off (section 11); the same cycle behaviour
+                            at every port, verdict latency 8 mclk cycles and
+                            64 fclk cycles a page in the workload run
+hclk, fclk, pclk, scan_clk  the same periods and port budgets in picoseconds
+Scan                        16 chains on the same ports, 9,817 scan flops
+==========================  ==================================================
+
+What changes:
+
+==========================  ==================================================
+Item                        Speed grade M1100
+==========================  ==================================================
+mclk                        0.909 ns (1.1 GHz), setup uncertainty 27.3 ps
+Crossing bounds             every crossing into or out of mclk, and the
+                            ``mrst_n`` bound, is 909 ps, one mclk period,
+                            since mclk is now the faster clock of each pair
+                            (design review, SG-1)
+Constraints                 the grade's functional SDC; the shift-mode SDC is
+                            release 1.0's
+Netlist, GDS, SPEF          a new layout; the hand-off views are written by
+                            ``make m1100-handoff`` into ``build/m1100/handoff``
+Timing models               new models at SS, TT and FF, which carry the
+                            grade's clock latencies (below)
+Power                       90.6 mW on the workload run at TT, against 86.3
+                            mW; the macros take 73.3 mW of it
+Insertion delay             below; the chip's tree balances to it (SG-4)
+==========================  ==================================================
+
+The insertion delay (latest clock pin) and skew of each tree, from the
+project's clock tree check on its own extraction, without derates, as in
+section 3:
+
+========  =====  ======  ==========================  ==========================
+Clock     Mode   Corner  Release 1.0 (ps)            Speed grade M1100 (ps)
+========  =====  ======  ==========================  ==========================
+mclk      func   SS      306.0, skew 67.3            304.9, skew 74.7
+mclk      func   TT      229.2, skew 45.6            233.0, skew 52.2
+mclk      func   FF      191.9, skew 40.5            200.1, skew 48.8
+hclk      func   SS      232.8, skew 49.8            232.9, skew 49.2
+hclk      func   TT      169.2, skew 34.6            169.8, skew 34.1
+hclk      func   FF      139.3, skew 27.9            142.2, skew 27.9
+fclk      func   SS      270.2, skew 42.7            270.1, skew 38.9
+fclk      func   TT      204.9, skew 30.5            204.1, skew 27.8
+fclk      func   FF      171.9, skew 27.9            171.0, skew 24.6
+pclk      func   SS      154.9, skew 29.6            155.2, skew 26.7
+pclk      func   TT      114.0, skew 20.9            115.2, skew 20.1
+pclk      func   FF      96.3, skew 16.3             96.2, skew 16.0
+scan_clk  shift  SS      336.7, skew 73.5            296.4, skew 73.3
+scan_clk  shift  TT      259.3, skew 58.5            228.1, skew 54.7
+scan_clk  shift  FF      221.3, skew 56.7            191.4, skew 50.7
+========  =====  ======  ==========================  ==========================
+
+Sign-off measures the mean clock arrival at the port registers, from which
+the port budgets count. For mclk at SS it is 265.5 ps in the grade and
+269.6 ps in release 1.0. The
+timing models give each clock pin's latency from an ideal edge, without the
+BUFx4 of the constraints: mclk 221.7 to 295.0 ps at SS, against 230.5 to
+296.3 ps in release 1.0 (run record "Release 1.2: releases 1.0 and 1.1 and
+speed grade M1100", section 7, by corner and edge). The chip's tree is
+balanced to the grade's own models, since a difference in latency comes out
+of the west-edge budgets of 400 and 450 ps.
+
+Hold slack at sign-off, with the same margins as section 9:
+
+======  ==========  ==========  ==========
+Mode    SS          TT          FF
+======  ==========  ==========  ==========
+func    +39.3 ps    +23.9 ps    +9.1 ps
+shift   +39.3 ps    +23.9 ps    +9.1 ps
+======  ==========  ==========  ==========
+
+The grade's worst setup slack is +48.9 ps (functional mode, SS). Its hold
+buffers are 5.95% of the standard-cell area. The estimates of section 10
+(macro power, IR drop, macro paths) hold for the grade as well.

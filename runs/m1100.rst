@@ -153,3 +153,14 @@ mclk at 0.909 ns: ``make m1100-second-pops`` counts no such cycle in any of
 the twelve runs, and 749 in the workload run at 1.111 ns. The grade's
 configuration therefore adds the workload run at 1.111 ns as an extra bench
 (Samoa-HPF verification, section 8.6).
+
+5. Sign-off
+===========
+
+The grade was signed off in the release run of release 1.2 (commit 44c24f9,
+recorded in "Release 1.2: releases 1.0 and 1.1 and speed grade M1100"): its
+whole ``signoff run`` ended with SIGNOFF PASS (29 checks, ``frozen`` and the
+goals included, mutants 27 of 30 and 19 of 20 with the extra bench), its own
+target checks passed, and it rebuilt m03's final DEF (SHA-256
+2d376f2e...8b84ab4d). The cost against release 1.1 is in that record,
+section 5.

@@ -87,7 +87,8 @@ Speed grade M1100
 The speed grade's layouts (mclk at 0.909 ns, ``grades/m1100``) are listed
 below with the same figures, from the flow's own timing after global routing
 at the slow corner alone, and hold at that corner. They are recorded in
-"Speed grade M1100: trials and closure".
+"Speed grade M1100: trials and closure". m03 is the grade's layout in
+release 1.2 ("Release 1.2: releases 1.0 and 1.1 and speed grade M1100").
 
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflow        DRC     Area (um2)

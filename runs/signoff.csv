@@ -14,6 +14,21 @@ samoa_hpf,setup_slack_ns,0.155004
 samoa_hpf,synth_cells,43485
 samoa_hpf,timed_endpoints,43770
 samoa_hpf,wire_length_um,521321
+samoa_hpf_m1100,bench_fclk_cycles_per_page,64
+samoa_hpf_m1100,bench_verdict_latency_mclk,8
+samoa_hpf_m1100,cell_area_um2,7792.51
+samoa_hpf_m1100,core_area_um2,35224.1
+samoa_hpf_m1100,die_area_um2,36877.3
+samoa_hpf_m1100,excepted_endpoints,654
+samoa_hpf_m1100,exceptions,32
+samoa_hpf_m1100,hold_slack_ns,0.009144
+samoa_hpf_m1100,max_delays_ns,14.409
+samoa_hpf_m1100,period_ns,0.909
+samoa_hpf_m1100,power_mw,90.5797
+samoa_hpf_m1100,setup_slack_ns,0.048878
+samoa_hpf_m1100,synth_cells,42911
+samoa_hpf_m1100,timed_endpoints,43770
+samoa_hpf_m1100,wire_length_um,533615
 samoa_hpf_succ_off,bench_fclk_cycles_per_page,64
 samoa_hpf_succ_off,bench_verdict_latency_mclk,8
 samoa_hpf_succ_off,cell_area_um2,7888.83
