@@ -286,3 +286,12 @@ the sample of windows that sign-off takes. Mutant 11 still has no formal
 proof. With mclk faster than hclk the second event position of the ordering
 unit is reached only through the synchronizers' resolution, which no
 simulation here models; the logic is tested at 1.111 ns instead.
+
+9. Continuous integration
+=========================
+
+CI runs the grade's lock, design and bench (``make m1100-bench``), the
+crossing-bound check with its fail case and the second-pop counts. On a clean
+clone of commit 13e1b4f, with an empty HOME, ``bash .ci/run`` ended with "ci:
+4 passed, 0 failed" in 10 min 11 s, of which the grade's part took 66 s and
+release 1.1's bench 47 s.

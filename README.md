@@ -177,7 +177,7 @@ gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: bench, coverage, mutants, the bound checks, the proof of mutant 2, the port signatures of mutants 2 and 11 and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` |
+| `bash .ci/run` | CI: bench, coverage, mutants, the bound checks, the proof of mutant 2, the port signatures of mutants 2 and 11 and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early`; then release 1.1's bench on its patched copy with its fail case, and speed grade M1100's bench at 0.909 ns, crossing-bound check with its fail case and second-pop counts |
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number and staging checks bound in (`make bound-checks`), the proof of mutant 2 (`make mutant-2-proof`), the port signatures of mutants 2 and 11 (`make mutant-ports`) and the bench checks that must fail (`make bench-fails`) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
@@ -189,7 +189,7 @@ gigabytes there.
 | `make model` | the two protocol models, outside CI (about ten minutes) |
 | `make succ-off-release` | after `make signoff`: release 1.1, that is the patched copy (`make succ-off-source`), its synthesis (`make succ-off-synth`), the ECO on release 1.0's final database (`make succ-off-layout`), the ECO's whole sign-off run and own target checks (`make succ-off-signoff`), and its hand-off views and checks (`make succ-off-handoff`, `make succ-off-check-handoff`, `make succ-off-check-handoff-fails`) into `build/succ_off` |
 | `make m1100-release` | after `make signoff` and `make succ-off-release`: speed grade M1100, that is the grade's copy of the sources (`make m1100-source`), its layout (`make m1100-layout`), its whole sign-off run and own target checks (`make m1100-signoff`), the crossing-bound check and its fail case (`make m1100-bounds`, `make m1100-bounds-fails`), the pin placement compared with release 1.0's final DEF (`make m1100-pins`), the second-pop counts (`make m1100-second-pops`), and its hand-off views and checks with the footprint check (`make m1100-handoff`, `make m1100-check-handoff`, `make m1100-check-handoff-fails`) into `build/m1100` |
-| `make m1100-bench` | lock, design and bench of the grade on its copy, mclk at 0.909 ns; in CI with `make m1100-bounds m1100-bounds-fails m1100-second-pops` (CI_GRADE_COST) |
+| `make m1100-bench` | lock, design and bench of the grade on its copy, mclk at 0.909 ns; in CI with `make m1100-bounds m1100-bounds-fails m1100-second-pops` (66 s of a 10 min 11 s CI run on commit 13e1b4f) |
 | `make succ-off-bench` | lock, design and bench of release 1.1 on the patched copy, in CI with `make succ-off-bench-fails`, which sees the unpatched RTL fail the new directed sequence (46 s of a 9 min CI run) |
 
 ## Documents
