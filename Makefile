@@ -46,6 +46,8 @@ FLOW_SCRIPTS  := flow/floorplan.tcl flow/pdn.tcl flow/global_route.tcl flow/scan
                  flow/scan_stitch.tcl flow/place_checks.tcl flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
                  $(FLOW_INPUTS)
 CTS_SCRIPTS   := flow/cts.tcl flow/cts_timing.tcl
+# Hooks of the clock tree stage that a layout's settings add
+CTS_INPUTS    ?=
 ROUTE_SCRIPTS := flow/route.tcl
 
 .PHONY: FORCE model function layout-ci synth floorplan place cts route eco gds signoff signoff-record handoff handoff-views picture equiv early check-floorplan check-floorplan-fails bench ci clean
@@ -118,7 +120,7 @@ HOLD_FAST        ?=
 HOLD_FAST_MARGIN ?= 15
 
 $(STAMPS)/cts.sha256: private STAMP_SETTING = $(if $(HOLD_FAST), HOLD_FAST_MARGIN=$(HOLD_FAST_MARGIN))
-$(STAMPS)/cts.sha256: $(PLACED_DEF) $(CTS_SCRIPTS) $(if $(HOLD_FAST),flow/hold_fast.tcl) FORCE
+$(STAMPS)/cts.sha256: $(PLACED_DEF) $(CTS_SCRIPTS) $(CTS_INPUTS) $(if $(HOLD_FAST),flow/hold_fast.tcl) FORCE
 	$(content_stamp)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -1164,3 +1166,56 @@ m1100-release:
 	$(MAKE) --no-print-directory m1100-check-handoff || status=1; \
 	$(MAKE) --no-print-directory m1100-check-handoff-fails || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.3: layout revision B, release 1.1's function with spare cells
+# ----------------------------------------------------------------------------
+
+# Revision B is a new 900 MHz layout of release 1.1's function, built by the
+# rules above from a copy of the sources with release 1.1's patches. Its
+# settings in layouts/revb add spare cell groups after global placement and
+# take the grade's one-corner sessions.
+
+.PHONY: revb-source revb-synth revb-place revb-layout revb-signoff revb-targets revb-bench revb-handoff \
+        revb-check-handoff revb-check-handoff-fails revb-release revb-pins revb-picture revb-equiv
+
+REVB_LAYOUT  = layouts/revb
+REVB_DIR     = build/revb
+REVB_SOURCE  = $(REVB_DIR)/source
+REVB_DESIGN  = $(REVB_SOURCE)/design.json
+REVB_FLOW    = $(REVB_DIR)/flow
+REVB_STAMPS  = $(REVB_DIR)/stamps
+
+REVB_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(REVB_DESIGN) FLOW_BUILD=$(REVB_FLOW) \
+               CHECKS_DIR=$(REVB_DIR)/checks HANDOFF_DIR=$(REVB_DIR)/handoff \
+               FLOW_CONFIG=$(REVB_LAYOUT)/config.mk FLOW_INPUTS="$(REVB_LAYOUT)/pins.tcl flow/spares.tcl" \
+               CTS_INPUTS=flow/spares_fix.tcl HOLD_FAST=1 ECO_CORNER=fast \
+               ECO_SDCS="$(REVB_FLOW)/samoa_hpf_flow.sdc constraints/samoa_hpf_shift.sdc"
+
+$(REVB_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) design.json $(M1100_INPUTS) FORCE
+	$(content_stamp)
+
+revb-source: $(REVB_DESIGN)
+
+$(REVB_DESIGN): $(REVB_STAMPS)/source.sha256
+	rm -rf $(REVB_SOURCE)
+	mkdir -p $(REVB_SOURCE)
+	cp -r rtl tb $(REVB_SOURCE)/
+	for patch in $(SUCC_OFF_PATCHES); do patch -s -d $(REVB_SOURCE) -p1 < $$patch || exit 1; done
+	sed -E -e 's#"(rtl|tb)/#"$(REVB_SOURCE)/\1/#' -e 's#"flow/config.mk"#"$(REVB_LAYOUT)/config.mk"#' design.json > $@
+
+revb-synth: $(REVB_DESIGN)
+	$(REVB_MAKE) synth
+
+revb-place: $(REVB_DESIGN)
+	$(REVB_MAKE) place
+
+revb-equiv: $(REVB_DESIGN)
+	$(REVB_MAKE) equiv
+
+revb-layout: $(REVB_DESIGN)
+	$(REVB_MAKE) gds
+
+# ----------------------------------------------------------------------------
+# Release 1.3: hot offers off, a metal-only change on revision B
+# ----------------------------------------------------------------------------
