@@ -1188,7 +1188,7 @@ REVB_STAMPS  = $(REVB_DIR)/stamps
 
 REVB_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(REVB_DESIGN) FLOW_BUILD=$(REVB_FLOW) \
                CHECKS_DIR=$(REVB_DIR)/checks HANDOFF_DIR=$(REVB_DIR)/handoff \
-               FLOW_CONFIG=$(REVB_LAYOUT)/config.mk FLOW_INPUTS="$(REVB_LAYOUT)/pins.tcl flow/spares.tcl" \
+               FLOW_CONFIG=$(REVB_LAYOUT)/config.mk FLOW_INPUTS="$(REVB_LAYOUT)/pins.tcl $(REVB_LAYOUT)/spare_sites.tcl flow/spares.tcl" \
                CTS_INPUTS=flow/spares_fix.tcl HOLD_FAST=1 ECO_CORNER=fast \
                ECO_SDCS="$(REVB_FLOW)/samoa_hpf_flow.sdc constraints/samoa_hpf_shift.sdc"
 
