@@ -1216,6 +1216,64 @@ revb-equiv: $(REVB_DESIGN)
 revb-layout: $(REVB_DESIGN)
 	$(REVB_MAKE) gds
 
+# The whole sign-off of revision B, then the own target checks on its
+# layout. The frozen footprint is read from release 1.0's final layout.
+revb-signoff: $(FINAL_DIR)/samoa_hpf.gds $(REVB_DESIGN)
+	@status=0; \
+	$(REVB_MAKE) gds || status=1; \
+	$(SIGNOFF) run signoff/samoa_hpf_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory revb-targets || status=1; \
+	exit $$status
+
+revb-targets: $(REVB_DESIGN)
+	$(REVB_MAKE) check-targets
+
+revb-bench: $(REVB_DESIGN)
+	$(SIGNOFF) run signoff/samoa_hpf_revb.toml --only lock,design,bench --out $(REVB_DIR)/signoff_bench
+
+revb-handoff: $(REVB_DESIGN)
+	$(REVB_MAKE) handoff
+
+# The abstract's pins and outline against release 1.0's final layout
+REVB_FOOTPRINT = $(PYTHON) scripts/check_footprint --def $(FINAL_DIR)/samoa_hpf.def
+
+revb-check-handoff: $(REVB_DESIGN)
+	@status=0; \
+	$(REVB_MAKE) check-handoff || status=1; \
+	$(REVB_FOOTPRINT) --lef $(REVB_DIR)/handoff/samoa_hpf.lef || status=1; \
+	exit $$status
+
+revb-check-handoff-fails: $(REVB_DESIGN)
+	$(REVB_MAKE) check-handoff-fails
+	@mkdir -p $(REVB_DIR)/checks/handoff_cases
+	sed -f tests/cases/footprint_bad.sed $(REVB_DIR)/handoff/samoa_hpf.lef > $(REVB_DIR)/checks/handoff_cases/footprint_bad.lef
+	$(call expect_miss,$(REVB_FOOTPRINT) --lef $(REVB_DIR)/checks/handoff_cases/footprint_bad.lef,\
+	    $(REVB_DIR)/checks/handoff_cases/footprint.log,MISS  pin mclk)
+
+# The pin placement and the spare sites, written again from release 1.0's
+# final DEF. The committed files must come out the same.
+revb-pins: $(FINAL_DIR)/samoa_hpf.gds
+	@mkdir -p $(REVB_DIR)
+	$(PYTHON) scripts/pins_from_def $(FINAL_DIR)/samoa_hpf.def --name "release 1.0" -o $(REVB_DIR)/pins.tcl
+	cmp $(REVB_DIR)/pins.tcl $(REVB_LAYOUT)/pins.tcl && echo "PIN PLACEMENT IS RELEASE 1.0'S"
+	$(PYTHON) scripts/spare_sites $(FINAL_DIR)/samoa_hpf.def --name "release 1.0" -o $(REVB_DIR)/spare_sites.tcl
+	cmp $(REVB_DIR)/spare_sites.tcl $(REVB_LAYOUT)/spare_sites.tcl && echo "SPARE SITES ARE THE COMMITTED ONES"
+
+revb-picture: $(REVB_DESIGN)
+	$(REVB_MAKE) picture PICTURE_FILE=runs/revb_layout.png
+	$(PYTHON) scripts/spare_map $(REVB_FLOW)/final/samoa_hpf.def $(addprefix --lef ,$(LAYOUT_LEFS)) -o runs/revb_spares.png
+
+# Revision B's part of the release run. Its sign-off reads release 1.0's
+# final layout, which `make signoff` builds.
+revb-release:
+	@status=0; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
+	$(MAKE) --no-print-directory revb-pins revb-spares revb-spares-fails revb-chains revb-chains-fails || status=1; \
+	$(MAKE) --no-print-directory revb-handoff || status=1; \
+	$(MAKE) --no-print-directory revb-check-handoff || status=1; \
+	$(MAKE) --no-print-directory revb-check-handoff-fails || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Release 1.3: hot offers off, a metal-only change on revision B
 # ----------------------------------------------------------------------------
