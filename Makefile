@@ -1219,3 +1219,66 @@ revb-layout: $(REVB_DESIGN)
 # ----------------------------------------------------------------------------
 # Release 1.3: hot offers off, a metal-only change on revision B
 # ----------------------------------------------------------------------------
+
+# The change is kept as patches under eco/thr_off, applied after release
+# 1.1's to a copy of the RTL, the bench and design.json in the build folder.
+# The frozen sources still build release 1.0, and revision B's copy release
+# 1.1's function.
+
+.PHONY: thr-off-source thr-off-synth thr-off-bench thr-off-bench-fails
+
+THR_OFF_DIR     = build/thr_off
+THR_OFF_SOURCE  = $(THR_OFF_DIR)/source
+THR_OFF_DESIGN  = $(THR_OFF_SOURCE)/design.json
+THR_OFF_FLOW    = $(THR_OFF_DIR)/flow
+THR_OFF_PATCHES = $(addprefix eco/thr_off/,rtl.patch model.patch bench.patch)
+THR_OFF_STAMPS  = $(THR_OFF_DIR)/stamps
+
+THR_OFF_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(THR_OFF_DESIGN) FLOW_BUILD=$(THR_OFF_FLOW) \
+                  CHECKS_DIR=$(THR_OFF_DIR)/checks HANDOFF_DIR=$(THR_OFF_DIR)/handoff
+
+$(THR_OFF_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) design.json $(M1100_INPUTS) FORCE
+	$(content_stamp)
+
+thr-off-source: $(THR_OFF_DESIGN)
+
+$(THR_OFF_DESIGN): $(THR_OFF_STAMPS)/source.sha256
+	rm -rf $(THR_OFF_SOURCE)
+	mkdir -p $(THR_OFF_SOURCE)
+	cp -r rtl tb design.json $(THR_OFF_SOURCE)/
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES); do patch -s -d $(THR_OFF_SOURCE) -p1 < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb)/#"$(THR_OFF_SOURCE)/\1/#' $@
+
+thr-off-synth: $(THR_OFF_DESIGN)
+	$(THR_OFF_MAKE) synth
+
+thr-off-bench: $(THR_OFF_DESIGN)
+	$(SIGNOFF) run signoff/samoa_hpf_thr_off.toml --only lock,design,bench --out $(THR_OFF_DIR)/signoff_bench
+
+# The model and bench patches on two wrong RTLs, each run through the
+# promotion run. Without the RTL patch, a page is offered while THRESHOLD is
+# zero. With the gate on the offer register alone, a miss at zero with the
+# queue full is still refused and its count written to zero, so the page
+# counted at zero is not offered on its next miss after the queue drained.
+THR_OFF_UNPATCHED  = $(THR_OFF_DIR)/unpatched
+THR_OFF_OFFER_ONLY = $(THR_OFF_DIR)/offer_only
+
+# $(call thr_off_copy,FOLDER,RTL_PATCH): release 1.1's patches, then RTL_PATCH
+# in place of the change's own, then its model and bench patches
+define thr_off_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(SUCC_OFF_PATCHES) $(2) $(filter-out eco/thr_off/rtl.patch,$(THR_OFF_PATCHES)); do \
+	    patch -s -d $(1) -p1 < $$patch || exit 1; \
+	done
+	$(call sim_file_list,$(1)/files.f,$(addprefix $(1)/,$(RTL_FILES) $(BENCH_FILES)))
+endef
+
+thr-off-bench-fails:
+	$(call thr_off_copy,$(THR_OFF_UNPATCHED),)
+	$(call expect_miss,$(call SIM_RUN,$(THR_OFF_UNPATCHED)/files.f,samoa_hpf_tb,1) +test=promotion,\
+	    $(THR_OFF_UNPATCHED)/sim.log,offered while THRESHOLD was zero)
+	$(call thr_off_copy,$(THR_OFF_OFFER_ONLY),tests/cases/thr_off_offer_only.patch)
+	$(call expect_miss,$(call SIM_RUN,$(THR_OFF_OFFER_ONLY)/files.f,samoa_hpf_tb,1) +test=promotion,\
+	    $(THR_OFF_OFFER_ONLY)/sim.log,count not kept at THRESHOLD zero)
