@@ -1,0 +1,210 @@
+..
+   ============================================================================
+   README.rst -- release 1.3 change: hot offers off
+   ============================================================================
+
+Hot offers off (release 1.3)
+============================
+
+1. Request
+----------
+
+Software must be able to drain the candidate queue without new offers while
+the slots keep working. Clearing CTRL.ENABLE does not serve, because it stops
+new slots and leaves the queued pages where they are. The change adds no
+register, flop, scan cell or clock sink, and is made on layout revision B in
+metal only, from its spare cells.
+
+A THRESHOLD of zero turns hot offers off, and with them successor offers,
+which follow a hot offer only. At THRESHOLD zero a miss is neither offered nor
+refused, REFUSED does not count it, and its page's count is written back as
+counted, also while the candidate queue is full. Counting, decay, the queue,
+migration, ordering and the reset value of THRESHOLD (16) are unchanged.
+
+Each miss is decided against the mclk copy of the configuration in its
+cycle, so an offer made while a configuration write is in flight may or may
+not be made, as for SUCC_THRESHOLD in release 1.1. After THRESHOLD is raised
+again, a page whose count is at or above it is offered on its next miss.
+
+Releases 1.0 to 1.2 give zero no special meaning. Every count is at or above
+zero, so every missed page is offered. With the queue full the miss is
+refused, counted in REFUSED, and its count is written back as THRESHOLD minus
+one, which the refusal branch limits to zero:
+
+::
+
+   assign final_count = (promote & queue_full) ? threshold - {7'd0, threshold != 8'd0} : new_count;
+
+2. Change
+---------
+
+The patches below are applied by make, after release 1.1's three patches, to
+a copy of the RTL, the bench and design.json in ``build/thr_off/source``. The
+frozen sources are not edited.
+
+============== ================================================================
+Patch          Change
+============== ================================================================
+rtl.patch      ``promote`` in ``u_hotness`` also requires a non-zero
+               THRESHOLD, so the next state of the offer register, the next
+               state of the refusal register and the refusal select of the
+               count write-back all see the same gated decision
+model.patch    the reference model's rule for whether a count offers its page
+               (``hot_offered`` of the register model, and the hotness
+               model's ``miss``)
+bench.patch    a directed sequence at the end of the promotion run, after
+               release 1.1's, and the run name ``thr_off`` that runs it alone
+============== ================================================================
+
+The gate is placed on ``promote`` and not on the offer register alone,
+because the refusal register and the count write-back are loads of the same
+decision. Gating only the offer would leave a miss at zero refused with the
+queue full and its count written to zero (section 2.2).
+
+The subtraction in the refusal branch keeps its ``threshold != 8'd0`` term.
+``promote`` now implies a non-zero threshold, so the term is always one where
+it is selected, and it is left in place to keep the metal change small.
+
+2.1 Directed sequence
+^^^^^^^^^^^^^^^^^^^^^
+
+The sequence is part of the promotion run, because the sign-off bench takes
+at most twelve runs and release 1.0 has twelve, and because that run already
+checks counting, refusals and release 1.1's successor offers. It adds about
+9 us of simulated time, and the promotion run's watchdog is raised from 100
+to 120 us. Its steps are listed below. SUCC_THRESHOLD is 3, EPOCH_LENGTH is
+0xFFFF so that no count decays, and each successor pair is a hot page with 16
+misses whose successor follows it seven times (release 1.1's pairs).
+
+==== ============================================================ ==========================================
+Step Stimulus                                                     Checks
+==== ============================================================ ==========================================
+1    CTRL.ENABLE cleared, eight pages of 16 misses at THRESHOLD   PROMOTED rises by 7, REFUSED by 1, so the
+     16                                                           queue is full
+2    THRESHOLD written to zero with the queue full, 40 misses to  REFUSED and PROMOTED unchanged
+     one new page and one to the refused page
+3    CTRL.ENABLE set                                              the seven queued pages complete, neither
+                                                                  page of step 2 is requested
+4    four pairs in host traffic at THRESHOLD zero                 no hot page or successor requested,
+                                                                  PROMOTED unchanged
+5    six pairs in traffic, THRESHOLD written to 16 after the      each pair decided before or after the
+     second pair's last miss                                      write, by the rule in force
+6    one more miss to each page of step 2                         both requested and completed (counts 41
+                                                                  and 17 at THRESHOLD 16)
+7    six pairs in traffic, THRESHOLD written to zero after the    each pair decided before or after the
+     second hot page's request                                    write, by the rule in force
+==== ============================================================ ==========================================
+
+A pair is judged under the value in force at its hot page's last miss, the
+only miss that can offer it. It is decided under the old value if its hot
+page was requested before the write started, or if its last miss came more
+than 16 mclk cycles before the write started, which is more than the nine or
+so cycles that a miss takes from the port to its decision. It is decided
+under the new value if its last miss came after the write ended. Any other pair may have met the write in
+flight and is left unchecked, since its outcome is free. Each judged write
+must have at least one pair decided on each side (steps 5 and 7), and step 4
+at least one after.
+
+While THRESHOLD is zero, from the end of step 2 to the write of step 5 and
+after step 7, a watcher fails any grant request for a page when the miss
+before the page's first miss came after the zero write ended. The page's own
+first miss is not enough, because a hot offer decided during the write may
+still name the page as its successor.
+
+The sequence does not see offers into the queue, only grant requests and the
+PROMOTED and REFUSED counts. An offer at zero that the queue drops as a
+duplicate is therefore not seen, because DROPPED is not read. It uses the thresholds 0 and 16 only. It does
+not check the count of a page offered or refused at zero while the write is
+in flight. The count kept at zero is seen only through the next offer after
+THRESHOLD is raised, so a count written back too high is not seen.
+
+2.2 Fail cases
+^^^^^^^^^^^^^^
+
+``make thr-off-bench-fails`` runs the promotion run in the simulator on two
+wrong RTLs, each with release 1.1's patches and this change's model and bench
+patches. Each run must fail, and with the message listed below.
+
+============ ========================================== ===================================
+Case         RTL                                        Message
+============ ========================================== ===================================
+unpatched    release 1.1's, as releases 1.0 to 1.2      ``offered while THRESHOLD was
+             behave at zero                             zero``
+offer only   ``tests/cases/thr_off_offer_only.patch``,  ``count not kept at THRESHOLD
+             the gate on the offer register alone       zero``
+============ ========================================== ===================================
+
+3. Layout
+---------
+
+The metal-only change on revision B's layout is described in section 3 below.
+
+4. Build and checks
+-------------------
+
+The make targets of the change are listed below. None of them changes the
+build folders of releases 1.0 and 1.1 or of revision B.
+
+========================== ====================================================
+Target                     Result
+========================== ====================================================
+``thr-off-source``         patched copy of the RTL, bench and design.json in
+                           ``build/thr_off/source``
+``thr-off-synth``          synthesis of the patched RTL into
+                           ``build/thr_off/flow``
+``thr-off-bench``          lock, design and bench of ``samoa_hpf_thr_off`` on
+                           the patched copy
+``thr-off-bench-fails``    the promotion run on the two wrong RTLs of
+                           section 2.2, each of which must fail
+========================== ====================================================
+
+The bench and its fail cases are not yet run in CI.
+
+5. Function sign-off
+--------------------
+
+The functional checks of ``samoa_hpf_thr_off`` were run on the patches of
+commit fe07ff3 with ``signoff run signoff/samoa_hpf_thr_off.toml --only
+lock,design,bench,coverage,mutants -j 4``, and those of release 1.1 in the
+same way on its configuration ``samoa_hpf_succ_off``. The results are
+listed below.
+
+========================= ======================= =======================
+Check                     ``samoa_hpf_thr_off``   ``samoa_hpf_succ_off``
+========================= ======================= =======================
+Bench                     12 of 12 runs pass      12 of 12 runs pass
+Coverage, lines           100% (1,032 of 1,032)   100% (1,032 of 1,032)
+Coverage, branches        99.3% (412 of 415)      99.3% (412 of 415)
+Mutants, all              27 of 30                27 of 30
+Mutants, control logic    19 of 20                19 of 20
+========================= ======================= =======================
+
+Both draws hold the same 50 mutants with the same verdicts. The edit moves
+only the line of one mutant, a bit of ``new_count`` inverted in the promote
+compare (number 3 here, 24 in release 1.1), which the promotion run catches
+in both. The new ``threshold != 8'd0`` term is not drawn, so the change
+brings no mutant of its own, and its removal is seen only by the fail cases
+of section 2.2. The survivors are 2, 10 and 11 of the first draw and 98 of
+the control draw. They are release 1.0's survivors, which Samoa-HPF
+verification, sections 8.2 to 8.5, shows unable to change a port from reset
+(mutant 11 by an argument, its formal proof being still undecided). No
+survivor comes from the change.
+
+The promotion run now ends at 88 us of simulated time, against 80 us in
+release 1.1. The twelve runs took 26.4 s of wall time together in the run
+above, under the 40 s of the bench's limit, but the machine was shared with
+other jobs at the time and release 1.1's runs took 18.1 s there, so the wall
+times are not a fair comparison.
+
+5.1 What was not seen to fail
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The checks of the sequence that neither fail case nor any other run was
+seen to fail are listed below.
+
+* PROMOTED unchanged while THRESHOLD is zero with the queue full (releases
+  1.0 to 1.2 refuse these misses and do not queue them).
+* Neither page of step 2 requested before THRESHOLD is raised.
+* At least one pair decided on each side of a judged write.
+* The reference model's own checks at zero and after the raise, and the
+  PROMOTED and REFUSED counts of step 1.
