@@ -280,7 +280,7 @@ nothing and return zero.
 Offset Name           Type Reset   Fields
 ====== ============== ==== ======= =========================================
 0x000  CTRL           RW   0x0     [0] ENABLE: allocate new slots
-0x004  THRESHOLD      RW   0x10    [7:0] promotion count
+0x004  THRESHOLD      RW   0x10    [7:0] promotion count, 0 turns hot offers off (release 1.3)
 0x008  SUCC_THRESHOLD RW   0x8     [3:0] successor confidence for promotion, 0 turns successor offers off (release 1.1)
 0x00C  EPOCH_LENGTH   RW   0x400   [15:0] accepted misses per epoch, stored as 256 when written lower
 0x010  GUARD          RW   0x40    [11:0] guard time in mclk cycles
@@ -344,6 +344,18 @@ no further successor is offered, and once a write of a non-zero value has
 ended successors are offered again. For a hot offer made while such a write
 is in flight the order is free, and its successor may or may not be offered.
 A successor already offered stays in the queue.
+
+From release 1.3, a THRESHOLD of zero turns hot offers off, and with them
+successor offers. A miss is then neither offered nor refused, REFUSED does
+not count it, and its page's count is kept as counted, also while the queue
+is full. After THRESHOLD is raised again, a page whose count is at or above
+it is offered on its next miss. Releases 1.0 to 1.2 offer every missed page
+at zero, and with the queue full refuse it and set its count to zero. Each
+miss is decided against the mclk copy of THRESHOLD, so a miss decided while a
+write of THRESHOLD is in flight may or may not be offered. Software can set
+THRESHOLD to zero to let the slots drain the candidate queue without new
+offers. Clearing CTRL.ENABLE instead stops new slots and leaves the pages
+queued.
 
 The candidate queue holds eight pages. A page is refused while seven
 entries are taken or reserved by offers still in the queue's pipeline, so the

@@ -176,6 +176,19 @@ stays hot. The queue's full signal is sampled before edge 3. If the queue is
 full, the offer is refused and the row is written back with the page's count
 set to THRESHOLD minus one, so that the next miss offers the page again.
 
+From release 1.3's change (configuration ``samoa_hpf_thr_off``), a THRESHOLD
+of zero turns hot offers off, and with them successor offers, which follow a
+hot offer only. The promote decision also requires a non-zero THRESHOLD, and
+the offer register, the refusal register and the count write-back all take
+that one decision. At zero a miss is neither offered nor refused, REFUSED
+does not count it, and its count is written back as counted, also while the
+queue is full. A page whose count is at or above THRESHOLD when it is raised
+again is offered on its next miss. Each miss is decided against the mclk
+copy of THRESHOLD at edge 3, so a miss decided while a configuration write
+is in flight may or may not be offered. Releases 1.0 to 1.2 give zero no
+special meaning. They offer every missed page, and with the queue full they
+refuse it, count it in REFUSED and write its count to zero (section 10).
+
 2.3 Scrubber and epoch hold
 ---------------------------
 
@@ -232,7 +245,9 @@ successor page is offered in the next cycle. Lookups are two cycles apart, so
 the queue sees at most one offer per mclk cycle. A refused successor offer is
 counted in REFUSED and changes no count. In release 1.1 the check also
 requires a non-zero SUCC_THRESHOLD, so a threshold of zero offers and
-refuses no successor (section 10).
+refuses no successor (section 10). From release 1.3's change a THRESHOLD of
+zero makes no hot offer, so no successor is offered or refused either
+(section 2.2).
 
 2.5 Candidate queue
 -------------------
@@ -853,3 +868,12 @@ a patch, with the bench and model patches that test it, and was made on
 release 1.0's routed layout by a functional ECO of four gates. Its request,
 patches and sign-off are described in the ECO's own notes under
 ``eco/succ_off``.
+
+Release 1.3 makes a second change in the same way. A THRESHOLD of zero turns
+hot offers off (section 2.2), which gates the hotness unit's promote
+decision, and so the next state of its offer and refusal registers and the
+refusal select of the count write-back. The change is kept as a patch applied
+after release 1.1's, with the bench and model patches that test it, and is
+made in metal only on layout revision B, from its spare cells. It is signed
+off as the configuration ``samoa_hpf_thr_off``. Its request, patches and bench
+sequence are described in the change's notes, "Hot offers off (release 1.3)".
