@@ -38,6 +38,10 @@ LAYOUT_RUN    = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # One script in a session of the router, as for the hand-off views
 LAYOUT_SESSION = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# Hook of a metal-only ECO that keeps its nets to a layer range, in the
+# router's own command
+ECO_NET_LAYERS_TCL = tools/eco_net_layers.tcl
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
