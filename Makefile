@@ -1340,3 +1340,91 @@ thr-off-bench-fails:
 	$(call thr_off_copy,$(THR_OFF_OFFER_ONLY),tests/cases/thr_off_offer_only.patch)
 	$(call expect_miss,$(call SIM_RUN,$(THR_OFF_OFFER_ONLY)/files.f,samoa_hpf_tb,1) +test=promotion,\
 	    $(THR_OFF_OFFER_ONLY)/sim.log,count not kept at THRESHOLD zero)
+
+# The change drawn on revision B's final layout from its spare cells, then
+# the flow's fill, final report and GDS merge in a flow variant of its own,
+# with revision B's settings. The final database is counted into the stamp
+# beside the GDS that it comes with.
+.PHONY: thr-off-layout thr-off-signoff thr-off-targets thr-off-handoff thr-off-check-handoff \
+        thr-off-check-handoff-fails thr-off-used thr-off-picture thr-off-release
+
+THR_OFF_WORK    = $(THR_OFF_DIR)/orfs
+THR_OFF_RESULTS = $(THR_OFF_WORK)/results/asap7/samoa_hpf/thr_off
+THR_OFF_REPORTS = $(THR_OFF_WORK)/reports/asap7/samoa_hpf/thr_off
+THR_OFF_FINAL   = $(THR_OFF_FLOW)/final
+THR_OFF_USED    = $(THR_OFF_DIR)/spares_used.txt
+REVB_FINAL      = $(REVB_FLOW)/final
+
+$(THR_OFF_STAMPS)/layout.sha256: $(REVB_FINAL)/samoa_hpf.gds eco/thr_off/layout_eco.tcl $(ECO_NET_LAYERS_TCL) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(REVB_FINAL)/samoa_hpf.odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+thr-off-layout: $(THR_OFF_FINAL)/samoa_hpf.gds
+
+$(THR_OFF_FINAL)/samoa_hpf.gds: $(THR_OFF_STAMPS)/layout.sha256
+	rm -rf $(THR_OFF_RESULTS) $(THR_OFF_REPORTS) $(THR_OFF_FINAL)
+	mkdir -p $(THR_OFF_RESULTS) $(THR_OFF_REPORTS)
+	cp $(REVB_FLOW)/orfs/results/asap7/samoa_hpf/eco/5_1_grt.sdc $(THR_OFF_RESULTS)/5_1_grt.sdc
+	ECO_INPUT=$(REVB_FINAL)/samoa_hpf.odb ECO_OUTPUT=$(THR_OFF_RESULTS)/5_2_route.odb \
+	    ECO_REPORT=$(THR_OFF_REPORTS)/layout_eco.rpt ECO_USED=$(THR_OFF_USED) \
+	    ECO_NET_LAYERS_TCL=$(ECO_NET_LAYERS_TCL) \
+	    $(LAYOUT_SESSION) eco/thr_off/layout_eco.tcl > $(THR_OFF_REPORTS)/layout_eco.log 2>&1 \
+	    || (tail -20 $(THR_OFF_REPORTS)/layout_eco.log; exit 1)
+	grep -E '^(spares used|nets drawn again|nets whose)' $(THR_OFF_REPORTS)/layout_eco.rpt
+	$(LAYOUT_RUN) DESIGN_CONFIG=$(abspath $(REVB_LAYOUT)/config.mk) WORK_HOME=$(abspath $(THR_OFF_WORK)) \
+	    SDC_FILE=$(abspath $(REVB_FLOW)/samoa_hpf_flow.sdc) FLOW_VARIANT=thr_off do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT_RUN) DESIGN_CONFIG=$(abspath $(REVB_LAYOUT)/config.mk) WORK_HOME=$(abspath $(THR_OFF_WORK)) \
+	    SDC_FILE=$(abspath $(REVB_FLOW)/samoa_hpf_flow.sdc) FLOW_VARIANT=thr_off do-finish do-gds
+	mkdir -p $(THR_OFF_FINAL)
+	$(foreach view,odb def v,cp $(THR_OFF_RESULTS)/6_final.$(view) $(THR_OFF_FINAL)/samoa_hpf.$(view);)
+	cp $(THR_OFF_RESULTS)/6_final.gds $@
+	sha256sum $(THR_OFF_FINAL)/samoa_hpf.def
+
+# The list of used spares as the change wrote it, against the committed copy
+thr-off-used: $(THR_OFF_FINAL)/samoa_hpf.gds
+	cmp $(THR_OFF_USED) eco/thr_off/spares_used.txt && echo "USED SPARES ARE THE COMMITTED LIST"
+
+# The whole sign-off of the change, then the own target checks on its layout.
+# Hold buffers are counted against revision B's placement.
+thr-off-signoff: thr-off-synth $(THR_OFF_FINAL)/samoa_hpf.gds
+	@status=0; \
+	$(SIGNOFF) run signoff/samoa_hpf_thr_off.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory thr-off-targets || status=1; \
+	exit $$status
+
+thr-off-targets: $(THR_OFF_DESIGN)
+	$(THR_OFF_MAKE) PLACED_DEF=$(REVB_FLOW)/orfs/results/asap7/samoa_hpf/base/3_3_place_gp.def check-targets
+
+thr-off-handoff: $(THR_OFF_FINAL)/samoa_hpf.gds
+	$(THR_OFF_MAKE) handoff-views
+
+# The change's abstract against revision B's: the same pins and outline
+THR_OFF_FOOTPRINT = $(PYTHON) scripts/check_footprint --def $(REVB_FINAL)/samoa_hpf.def
+
+thr-off-check-handoff: $(THR_OFF_DESIGN)
+	@status=0; \
+	$(THR_OFF_MAKE) check-handoff || status=1; \
+	$(THR_OFF_FOOTPRINT) --lef $(THR_OFF_DIR)/handoff/samoa_hpf.lef || status=1; \
+	exit $$status
+
+thr-off-check-handoff-fails: $(THR_OFF_DESIGN)
+	$(THR_OFF_MAKE) check-handoff-fails
+	@mkdir -p $(THR_OFF_DIR)/checks/handoff_cases
+	sed -f tests/cases/footprint_bad.sed $(THR_OFF_DIR)/handoff/samoa_hpf.lef > $(THR_OFF_DIR)/checks/handoff_cases/footprint_bad.lef
+	$(call expect_miss,$(THR_OFF_FOOTPRINT) --lef $(THR_OFF_DIR)/checks/handoff_cases/footprint_bad.lef,\
+	    $(THR_OFF_DIR)/checks/handoff_cases/footprint.log,MISS  pin mclk)
+
+thr-off-picture: $(THR_OFF_FINAL)/samoa_hpf.gds
+	$(PYTHON) scripts/spare_map $(THR_OFF_FINAL)/samoa_hpf.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --used eco/thr_off/spares_used.txt -o runs/thr_off_spares.png
+
+# The change's part of the release run, after revision B's
+thr-off-release:
+	@status=0; \
+	$(MAKE) --no-print-directory thr-off-signoff || status=1; \
+	$(MAKE) --no-print-directory thr-off-used thr-off-bench-fails thr-off-spares thr-off-spares-fails || status=1; \
+	$(MAKE) --no-print-directory thr-off-handoff || status=1; \
+	$(MAKE) --no-print-directory thr-off-check-handoff || status=1; \
+	$(MAKE) --no-print-directory thr-off-check-handoff-fails || status=1; \
+	exit $$status
