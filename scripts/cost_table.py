@@ -4,12 +4,13 @@
 # ============================================================================
 
 """Prints RST tables of two builds side by side: the worst setup and hold
-slack of every mode and corner, cell area and counts, threshold voltage
-shares, hold buffers, full-load and idle power, IR drop, and insertion delay
-and skew of every clock at every corner. Each build is given as
-LABEL:REPORT:CHECKS:DEF, where REPORT is sign-off's report.json of its whole
-run, CHECKS the folder of its own target checks and DEF its final layout. A
-figure that cannot be read stops the script: none is left blank."""
+slack of every mode and corner, cell area and counts, spare cells,
+utilization, threshold voltage shares, hold buffers, full-load and idle
+power, leakage, IR drop, and insertion delay and skew of every clock at every
+corner. Each build is given as LABEL:REPORT:CHECKS:DEF, where REPORT is
+sign-off's report.json of its whole run, CHECKS the folder of its own target
+checks and DEF its final layout. A figure that cannot be read stops the
+script: none is left blank."""
 
 import argparse
 import json
@@ -71,6 +72,13 @@ class Build:
             shares[vt] = (int(match.group(1)), float(match.group(2)))
         return shares
 
+    def spare_cells(self):
+        text = read_text(self.layout)
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+        if not section:
+            fail("%s: no COMPONENTS section" % self.layout)
+        return len(re.findall(r"^\s*- spare_\S+ ", section.group(1), re.M))
+
     def hold_buffers(self):
         text = read_text(self.checks / "hold_func_slow.log")
         count = int(search(r"^\s+Hold buffers\s+(\d+)", text, "hold check").group(1))
@@ -130,6 +138,8 @@ def main():
     rows.append(["standard-cell area (um2)"] + ["{:,.1f}".format(build.figure("cell_area_um2")) for build in builds])
     rows.append(["placed standard cells"] + ["{:,}".format(int(build.figure("placed_cells"))) for build in builds])
     rows.append(["logic cells"] + ["{:,}".format(int(build.figure("logic_cells"))) for build in builds])
+    rows.append(["spare cells"] + ["{:,}".format(build.spare_cells()) for build in builds])
+    rows.append(["utilization, sign-off"] + ["%.1f%%" % build.figure("utilisation_pct") for build in builds])
     shares = [build.vt_shares() for build in builds]
     for vt in ("LVT", "SLVT"):
         rows.append(["%s share of cells" % vt] + ["%.1f%% (%s)" % (share[vt][1], "{:,}".format(share[vt][0]))

@@ -102,8 +102,8 @@ proc polarity_tree {net polarity} {
     return $tree
 }
 
-# Layers at or above V5 that a net's wiring touches
-proc upper_shapes {net} {
+# Shapes of a net's wiring, those at or above V5 alone with upper set
+proc wire_shapes {net {upper 1}} {
     set wire [$net getWire]
     set shapes {}
     if {$wire eq "NULL"} {
@@ -124,7 +124,7 @@ proc upper_shapes {net} {
             set layer [[$shape getTechLayer] getName]
             set name $layer
         }
-        if {$layer in {M6 M7 M8 M9}} {
+        if {!$upper || $layer in {M6 M7 M8 M9}} {
             lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
@@ -147,11 +147,13 @@ proc centre {insts} {
 # ----------------------------------------------------------------------------
 
 set upper_before [dict create]
+set wiring_before [dict create]
 foreach net [$block getNets] {
-    set shapes [upper_shapes $net]
+    set shapes [wire_shapes $net]
     if {[llength $shapes] > 0} {
         dict set upper_before [$net getName] $shapes
     }
+    dict set wiring_before [$net getName] [wire_shapes $net 0]
 }
 note "nets with wiring on V5 to M7: [dict size $upper_before]"
 
@@ -170,7 +172,7 @@ foreach bit {40 41 42 43 44 45 46 47} {
     set choice ""
     foreach entry [polarity_tree [pin_net $register QN] 1] {
         lassign $entry net polarity
-        if {!$polarity || [llength [upper_shapes $net]] > 0} continue
+        if {!$polarity || [llength [wire_shapes $net]] > 0} continue
         set loads [llength [input_loads $net]]
         if {$choice eq "" || $loads < [lindex $choice 1]} {
             set choice [list $net $loads]
@@ -396,6 +398,14 @@ connect $enable_gate A $zero_net
 set enable_net [new_net thr_off_enable]
 connect $enable_gate Y $enable_net
 
+# The write-back select sits in the lookup channel, 45 um away across the
+# successor macros. A spare BUFx4 drives that part of the zero net, since the
+# NOR4 alone gave a 332 ps edge at SS there, over the limit of 320 ps.
+set zero_buffer [take_spare buf4 [centre [list $zero_gate]]]
+connect $zero_buffer A $zero_net
+set far_zero_net [new_net thr_off_zero_far]
+connect $zero_buffer Y $far_zero_net
+
 # ----------------------------------------------------------------------------
 # Promote decision
 # ----------------------------------------------------------------------------
@@ -418,12 +428,12 @@ foreach entry $select_gates {
     if {[regexp {^AO21} $master] && $pin eq "B"} {
         take_loads $output $or_gate Y thr_off_select_$label
         connect $or_gate A $output
-        connect $or_gate B $zero_net
+        connect $or_gate B $far_zero_net
     } elseif {[regexp {^AO32} $master] && $pin in {B1 B2}} {
         set other [expr {$pin eq "B1" ? "B2" : "B1"}]
         set and_gate [take_spare and2 [centre [list $inst]]]
         connect $and_gate A [pin_net $inst $other]
-        connect $and_gate B $zero_net
+        connect $and_gate B $far_zero_net
         set term [new_net thr_off_term_$label]
         connect $and_gate Y $term
         take_loads $output $or_gate Y thr_off_select_$label
@@ -496,7 +506,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 set moved {}
 foreach net [$block getNets] {
     set name [$net getName]
-    set shapes [upper_shapes $net]
+    set shapes [wire_shapes $net]
     set before [expr {[dict exists $upper_before $name] ? [dict get $upper_before $name] : {}}]
     if {$shapes ne $before} {
         lappend moved $name
@@ -504,6 +514,21 @@ foreach net [$block getNets] {
 }
 note "nets whose wiring on V5 to M7 changed: [llength $moved]"
 foreach name $moved {
+    note "  $name"
+}
+
+# Nets that the router moved to make way, beside those drawn again
+set redrawn {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $changed $name]} continue
+    set before [expr {[dict exists $wiring_before $name] ? [dict get $wiring_before $name] : {}}]
+    if {[wire_shapes $net 0] ne $before} {
+        lappend redrawn $name
+    }
+}
+note "nets moved by the router: [llength $redrawn]"
+foreach name $redrawn {
     note "  $name"
 }
 close $report
