@@ -137,7 +137,75 @@ offer only   ``tests/cases/thr_off_offer_only.patch``,  ``count not kept at THRE
 3. Layout
 ---------
 
-The metal-only change on revision B's layout is described in section 3 below.
+The change is drawn on the final layout of revision B (``layouts/revb``)
+from its spare cells, in metal and vias alone. ``layout_eco.tcl`` works on
+revision B's final database, and the flow's fill, final report and GDS merge
+then run in a flow variant of their own (``make thr-off-layout``). No cell is
+added, removed, resized or moved.
+
+3.1 Mapping
+^^^^^^^^^^^
+
+The script finds the points of the change by the registers' names and the
+netlist around them, and stops if any is not found as expected:
+
+* For each THRESHOLD bit (bits 47 to 40 of the mclk configuration copy), a
+  net of the register's buffer and inverter tree that has QN's polarity,
+  which is high when the bit is zero. Only a net whose wiring stays below V5
+  is taken, so that it can be drawn again without the upper masks.
+* The promote decision with the update valid: the input that the next-state
+  gates of the hotness unit's offer and refusal registers share, of two
+  loads.
+* The write-back select: each gate that takes the inverted full flag of the
+  candidate queue and whose cone reaches the hotness write data registers.
+  In revision B these are an AO21 (the full flag alone in an OR term) and
+  an AO32 (with the comparator's first stage in the same term).
+
+The spares used are those nearest to each point, in the roles below. The
+design keeps its gates, and the new gates take over their loads:
+
+==================  ======================  ==========================================
+Function            Spares                  Connection
+==================  ======================  ==========================================
+threshold zero      two NAND2s, an OAI22    a NAND of each pair of bit nets (the OAI22
+                    and an AOI22, NOR4      and AOI22 with each net on both halves),
+                                            and the NOR4 of the four pairs, high
+                                            exactly when THRESHOLD is zero
+enable              INVx1                   the inverted zero
+far zero            BUFx4                   drives the zero net across the successor
+                                            macros to the lookup channel (45 um)
+offer and refusal   AND2                    the promote net ANDed with the enable,
+                                            into both next-state gates
+write-back select   OR2 (AO21), AND2 and    the gate's output ORed with zero, or with
+                    OR2 (AO32)              zero ANDed with the term's other input
+==================  ======================  ==========================================
+
+``make thr-off-used`` compares the list of used spares that the script
+writes with ``spares_used.txt``, which is that list as committed (generated,
+not edited).
+
+3.2 Routing
+^^^^^^^^^^^
+
+Every net that gained or lost a pin is drawn again, the used spares' tie
+nets included, and nothing else is rerouted on purpose. The nets drawn again
+are held to M2 to M5 by the router's own per-net layer range, through the
+hook named ``ECO_NET_LAYERS_TCL`` in the make include, since the flow's
+commands did not keep them there (run record "Hot offers off: trials of the
+metal-only draw"). The script stops if a net to be drawn again has wiring
+on V5 or above, and reports every net whose wiring on V5 to M7 changed and
+every other net that the router moved.
+
+Sign-off's ``[frozen]`` table starts from revision B's final DEF and keeps
+ports, pins, pin order, outline, clock tree and base layers, with the wires
+and vias on V5, M6, V6 and M7. Its goals are no cell added, removed,
+resized or moved, and at most 31 nets drawn again, a bound set after trial
+t02. No timing fix may add a cell, so the long zero net is driven by a spare
+buffer.
+
+``scripts/changed_masks`` compares the wiring of two DEFs mask by mask. On
+revision B's layout and the change's, only M2 to M5 and V1 to V4 differ (the
+cells' own M1 is base layers), so the change needs eight new masks.
 
 4. Build and checks
 -------------------
@@ -156,9 +224,14 @@ Target                     Result
                            the patched copy
 ``thr-off-bench-fails``    the promotion run on the two wrong RTLs of
                            section 2.2, each of which must fail
+``thr-off-layout``         the change on revision B's final layout
+``thr-off-signoff``        the whole sign-off, then the own target checks
+``thr-off-spares``         the spare inventory with the used spares connected
+``thr-off-handoff``        hand-off views, with ``thr-off-check-handoff``
+                           and its fail cases; the abstract's pins and
+                           outline against revision B's
+``thr-off-release``        all of the above, after revision B's part
 ========================== ====================================================
-
-The bench and its fail cases are not yet run in CI.
 
 5. Function sign-off
 --------------------
