@@ -39,7 +39,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Set after trial t02, the first whose sign-off counted the nets drawn again:
+# Set after try 5 (run record "Hot offers off: trials of the metal-only
+# draw"), the first whose sign-off counted the nets drawn again:
 # 31 nets, the 29 that the script draws again (11 new ones, and 18 old ones
 # that gained or lost a pin, the spares' tie nets among them) and 2 that the
 # router moved to make way. A later draw that touches more nets fails here.

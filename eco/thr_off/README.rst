@@ -199,8 +199,8 @@ every other net that the router moved.
 Sign-off's ``[frozen]`` table starts from revision B's final DEF and keeps
 ports, pins, pin order, outline, clock tree and base layers, with the wires
 and vias on V5, M6, V6 and M7. Its goals are no cell added, removed,
-resized or moved, and at most 31 nets drawn again, a bound set after trial
-t02. No timing fix may add a cell, so the long zero net is driven by a spare
+resized or moved, and at most 31 nets drawn again, a bound set after try 5
+of the run record "Hot offers off: trials of the metal-only draw". No timing fix may add a cell, so the long zero net is driven by a spare
 buffer.
 
 ``scripts/changed_masks`` compares the wiring of two DEFs mask by mask. On
