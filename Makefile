@@ -1217,8 +1217,14 @@ revb-layout: $(REVB_DESIGN)
 	$(REVB_MAKE) gds
 
 # The whole sign-off of revision B, then the own target checks on its
-# layout. The frozen footprint is read from release 1.0's final layout.
-revb-signoff: $(FINAL_DIR)/samoa_hpf.gds $(REVB_DESIGN)
+# layout. The frozen footprint is read from release 1.0's final layout,
+# which `make gds` builds. It is not a prerequisite, so that a release run
+# can sign off revision B beside release 1.0's own sign-off without a second
+# make on release 1.0's stages.
+REVB_NEEDS_RELEASE_1_0 = @test -s $(FINAL_DIR)/samoa_hpf.def || { echo "missing $(FINAL_DIR)/samoa_hpf.def: run make gds first"; exit 1; }
+
+revb-signoff: $(REVB_DESIGN)
+	$(REVB_NEEDS_RELEASE_1_0)
 	@status=0; \
 	$(REVB_MAKE) gds || status=1; \
 	$(SIGNOFF) run signoff/samoa_hpf_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -1252,7 +1258,8 @@ revb-check-handoff-fails: $(REVB_DESIGN)
 
 # The pin placement and the spare sites, written again from release 1.0's
 # final DEF. The committed files must come out the same.
-revb-pins: $(FINAL_DIR)/samoa_hpf.gds
+revb-pins:
+	$(REVB_NEEDS_RELEASE_1_0)
 	@mkdir -p $(REVB_DIR)
 	$(PYTHON) scripts/pins_from_def $(FINAL_DIR)/samoa_hpf.def --name "release 1.0" -o $(REVB_DIR)/pins.tcl
 	cmp $(REVB_DIR)/pins.tcl $(REVB_LAYOUT)/pins.tcl && echo "PIN PLACEMENT IS RELEASE 1.0'S"

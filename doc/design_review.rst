@@ -241,3 +241,74 @@ in the run record "Speed grade M1100" under ``runs/``.
        corner beside release 1.0's, and the grade's timing models carry it.
      - Samoa-HPF integration, section 12, and the hand-off timing-model check
        (``make m1100-check-handoff``)
+
+4. Review of the release 1.3 plan
+=================================
+
+The plan for layout revision B with spare cells and the metal-only change on
+it (architecture plan, section 11) was reviewed with the same method, and
+SC-1 to SC-5 are the faults found. Revision B and the change are built with
+each fix in place (``layouts/revb/README.rst``, ``eco/thr_off/README.rst``).
+The last column names the check or run that covers each finding. The results
+are in the run records "Layout revision B: spare cells and the first trial",
+"Hot offers off: trials of the metal-only draw" and "Release 1.3: layout
+revision B and the hot-offers-off change" under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SC-1
+     - serious
+     - The scan flush counts every scan flop of the final netlist and the
+       chain check wants every scan flop in a chain, so the 129 tied spare
+       flops fail both.
+     - Both leave out the instances named ``spare_``. The spare inventory
+       check counts the spare flops.
+     - the scan flush in ``make revb-targets`` and ``make
+       thr-off-targets`` (it failed on trial b01 before the fix), ``make
+       revb-chains`` on revision B's final DEF, and ``make
+       revb-chains-fails``, which sees the chain check fail on a non-spare
+       scan flop taken out of its chain
+   * - SC-2
+     - serious
+     - With no group in the lookup channels, a point of a channel's rows lies
+       about 50 um from any group.
+     - The 15 um bound holds over every standard-cell row. Channel groups sit
+       on the channels' centre lines.
+     - the distance bound of ``make revb-spares`` on revision B's final DEF,
+       and ``make revb-spares-fails``, which sees it fail with the lookup
+       channel's groups removed
+   * - SC-3
+     - serious
+     - Gating only the offer register leaves the refusal branch, which writes
+       a count of zero for every miss at THRESHOLD zero with the queue full.
+     - At THRESHOLD zero a miss is neither offered nor refused and keeps its
+       count. The layout change gates every load of the promote decision,
+       the write-back select included.
+     - the directed sequence in the promotion run (queue held full at zero,
+       then a page above the raised threshold offered on its next miss),
+       which ``make thr-off-bench-fails`` sees fail on the offer-register
+       gate alone; sign-off's ``equiv`` on the change's layout
+   * - SC-4
+     - minor
+     - The inventory check wants every spare input tied, so it fails on the
+       change's layout.
+     - The check reads the change's list of used spares and checks those as
+       connected, the rest as on revision B.
+     - ``make thr-off-spares`` on the change's layout, and ``make
+       thr-off-spares-fails`` with a tied spare on the list
+   * - SC-5
+     - minor
+     - A spare flop joined to a leaf net adds a clock sink, which fails
+       ``[frozen]`` clock_tree.
+     - A change that uses a spare flop lists the sink under ``except`` with
+       its reason. This change uses none.
+     - the change's used-spares list (``eco/thr_off/spares_used.txt``, no
+       flop) and sign-off's ``frozen`` clock_tree item on the change, with
+       no ``except``
