@@ -534,12 +534,15 @@ check-xcheck-fails:
 
 SCAN_DIR = $(CHECKS_DIR)/scan_flush
 
+# Spare flops are tied off outside the chains and are not counted.
+SPARE_PREFIX = spare_
+
 # Every scan flop of the netlist must be found in exactly one chain.
 check-scan-flush:
 	$(call sim_netlist,$(FINAL_NET),$(SCAN_DIR)/netlist.v)
 	$(call sim_file_list,$(SCAN_DIR)/files.f,$(SIM_NETLIST) $(MACRO_MODELS) $(SCAN_DIR)/netlist.v \
 	    tests/scan_flush/hpf_scan_flush_tb.sv)
-	flops=$$(grep -c -E '^\s*SDF[HL]x' $(FINAL_NET)); \
+	flops=$$(grep -E '^\s*SDF[HL]x' $(FINAL_NET) | grep -c -v -E '^\s*SDF[HL]x\S*\s+\\?$(SPARE_PREFIX)'); \
 	$(call SIM_RUN,$(SCAN_DIR)/files.f,hpf_scan_flush_tb,1) +scan_flops=$$flops > $(SCAN_DIR)/sim.log 2>&1; \
 	status=$$?; grep -E '^chain|SCAN FLUSH|rror' $(SCAN_DIR)/sim.log; \
 	test $$status -eq 0 && grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/sim.log
