@@ -1219,6 +1219,64 @@ revb-equiv: $(REVB_DESIGN)
 revb-layout: $(REVB_DESIGN)
 	$(REVB_MAKE) gds
 
+# Spare cell groups and scan chains of revision B's final layout, and the
+# spares that the metal-only change connects. Point REVB_FINAL_DEF and
+# THR_OFF_FINAL_DEF at another build to check its layout.
+.PHONY: revb-spares revb-spares-fails revb-chains revb-chains-fails thr-off-spares thr-off-spares-fails
+
+REVB_FINAL_DEF    ?= $(REVB_FLOW)/final/samoa_hpf.def
+REVB_CASES         = $(REVB_DIR)/checks/cases
+THR_OFF_DIR        = build/thr_off
+THR_OFF_FINAL_DEF ?= $(THR_OFF_DIR)/flow/final/samoa_hpf.def
+THR_OFF_CASES      = $(THR_OFF_DIR)/checks/cases
+SPARES_USED        = eco/thr_off/spares_used.txt
+SPARE_CHECK        = $(PYTHON) scripts/check_spares $(addprefix --lef ,$(LAYOUT_LEFS))
+CHAIN_CHECK        = $(PYTHON) scripts/check_floorplan --chains-only --def
+
+# $(call logged_check,COMMAND,LOG): the command's report, kept in LOG
+define logged_check
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+endef
+
+revb-spares:
+	$(call logged_check,$(SPARE_CHECK) $(REVB_FINAL_DEF),$(REVB_DIR)/checks/spares.log)
+
+# The lookup channel's groups removed, and one spare NAND2 input taken off
+# its tie net
+revb-spares-fails:
+	@mkdir -p $(REVB_CASES)
+	$(PYTHON) tests/cases/spares_channel_bad.py $(REVB_FINAL_DEF) $(REVB_CASES)/spares_channel_bad.def
+	$(call expect_miss,$(SPARE_CHECK) $(REVB_CASES)/spares_channel_bad.def,\
+	    $(REVB_CASES)/spares_channel.log,MISS  row \S+ point \((4[6-9]|5[0-8])\.[0-9]+.{2}[0-9.]+\) lies [0-9.]+ um from)
+	sed -f tests/cases/spares_untied_bad.sed $(REVB_FINAL_DEF) > $(REVB_CASES)/spares_untied_bad.def
+	! cmp -s $(REVB_FINAL_DEF) $(REVB_CASES)/spares_untied_bad.def
+	$(call expect_miss,$(SPARE_CHECK) $(REVB_CASES)/spares_untied_bad.def,\
+	    $(REVB_CASES)/spares_untied.log,MISS  spare_[gc][0-9]{3}_nand2 input B on no net)
+
+revb-chains:
+	$(call logged_check,$(CHAIN_CHECK) $(REVB_FINAL_DEF),$(REVB_DIR)/checks/chains.log)
+
+# One flop rewired out of its chain, which still runs from scan_in to scan_out
+revb-chains-fails:
+	@mkdir -p $(REVB_CASES)
+	$(PYTHON) tests/cases/scan_chain_bad.py $(REVB_FINAL_DEF) $(REVB_CASES)/scan_chain_bad.def
+	$(call expect_miss,$(CHAIN_CHECK) $(REVB_CASES)/scan_chain_bad.def,\
+	    $(REVB_CASES)/scan_chain.log,MISS  every scan flop is in a chain)
+	! grep -E '^MISS  chain' $(REVB_CASES)/scan_chain.log
+
+thr-off-spares:
+	$(call logged_check,$(SPARE_CHECK) --used $(SPARES_USED) $(THR_OFF_FINAL_DEF),$(THR_OFF_DIR)/checks/spares.log)
+
+# Revision B's layout with one of its spare NAND2s, still tied, listed as used
+thr-off-spares-fails:
+	@mkdir -p $(THR_OFF_CASES)
+	{ echo "# a spare of revision B that is still tied"; grep -m 1 -o -E 'spare_[gc][0-9]{3}_nand2' $(REVB_FINAL_DEF); } \
+	    > $(THR_OFF_CASES)/spares_used_bad.txt
+	grep -q '^spare_' $(THR_OFF_CASES)/spares_used_bad.txt
+	$(call expect_miss,$(SPARE_CHECK) --used $(THR_OFF_CASES)/spares_used_bad.txt $(REVB_FINAL_DEF),\
+	    $(THR_OFF_CASES)/spares_used.log,MISS  spare_[gc][0-9]{3}_nand2 is listed as used but every input is still tied)
+
 # ----------------------------------------------------------------------------
 # Release 1.3: hot offers off, a metal-only change on revision B
 # ----------------------------------------------------------------------------
