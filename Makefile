@@ -1287,7 +1287,7 @@ revb-release:
 # Spare cell groups and scan chains of revision B's final layout, and the
 # spares that the metal-only change connects. Point REVB_FINAL_DEF and
 # THR_OFF_FINAL_DEF at another build to check its layout.
-.PHONY: revb-spares revb-spares-fails revb-chains revb-chains-fails thr-off-spares thr-off-spares-fails
+.PHONY: revb-spares revb-spares-fails revb-chains revb-chains-fails thr-off-spares thr-off-spares-fails spares-fails-ci
 
 REVB_FINAL_DEF    ?= $(REVB_FLOW)/final/samoa_hpf.def
 REVB_CASES         = $(REVB_DIR)/checks/cases
@@ -1340,6 +1340,26 @@ thr-off-spares-fails:
 	grep -q '^spare_' $(THR_OFF_CASES)/spares_used_bad.txt
 	$(call expect_miss,$(SPARE_CHECK) --used $(THR_OFF_CASES)/spares_used_bad.txt $(REVB_FINAL_DEF),\
 	    $(THR_OFF_CASES)/spares_used.log,MISS  spare_[gc][0-9]{3}_nand2 is listed as used but every input is still tied)
+
+# The same cases on a small DEF written by tests/cases/spares_small.py, for
+# CI, which lays out no revision B: it passes as written and fails with the
+# channel's groups removed, with a spare input untied, and with a tied spare
+# listed as used.
+SPARES_CI = build/ci_cases/spares
+
+spares-fails-ci:
+	@mkdir -p $(SPARES_CI)
+	$(PYTHON) tests/cases/spares_small.py > $(SPARES_CI)/small.def
+	$(call logged_check,$(SPARE_CHECK) $(SPARES_CI)/small.def,$(SPARES_CI)/small.log)
+	$(PYTHON) tests/cases/spares_channel_bad.py $(SPARES_CI)/small.def $(SPARES_CI)/channel_bad.def
+	$(call expect_miss,$(SPARE_CHECK) $(SPARES_CI)/channel_bad.def,\
+	    $(SPARES_CI)/channel.log,MISS  row \S+ point \((4[6-9]|5[0-8])\.[0-9]+.{2}[0-9.]+\) lies [0-9.]+ um from)
+	sed -f tests/cases/spares_untied_bad.sed $(SPARES_CI)/small.def > $(SPARES_CI)/untied_bad.def
+	$(call expect_miss,$(SPARE_CHECK) $(SPARES_CI)/untied_bad.def,\
+	    $(SPARES_CI)/untied.log,MISS  spare_[gc][0-9]{3}_nand2 input B on no net)
+	echo spare_c001_nand2 > $(SPARES_CI)/used_bad.txt
+	$(call expect_miss,$(SPARE_CHECK) --used $(SPARES_CI)/used_bad.txt $(SPARES_CI)/small.def,\
+	    $(SPARES_CI)/used.log,MISS  spare_c001_nand2 is listed as used but every input is still tied)
 
 # ----------------------------------------------------------------------------
 # Release 1.3: hot offers off, a metal-only change on revision B
