@@ -1504,7 +1504,7 @@ thr-off-check-handoff-fails: $(THR_OFF_DESIGN)
 
 thr-off-picture: $(THR_OFF_FINAL)/samoa_hpf.gds
 	$(PYTHON) scripts/spare_map $(THR_OFF_FINAL)/samoa_hpf.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    --used eco/thr_off/spares_used.txt -o runs/thr_off_spares.png
+	    --used eco/thr_off/spares_used.txt --base $(REVB_FINAL)/samoa_hpf.def --scale 8 -o runs/thr_off_spares.png
 
 # The change's part of the release run, after revision B's
 thr-off-release:
