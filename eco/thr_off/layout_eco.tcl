@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
-# Netlist helpers
+# Netlist procedures
 # ----------------------------------------------------------------------------
 
 # Names are compared without the escapes that the database keeps before
