@@ -1486,13 +1486,16 @@ thr-off-targets: $(THR_OFF_DESIGN)
 thr-off-handoff: $(THR_OFF_FINAL)/samoa_hpf.gds
 	$(THR_OFF_MAKE) handoff-views
 
-# The change's abstract against revision B's: the same pins and outline
+# The change's abstract against revision B's: the same pins and outline,
+# and the same file
 THR_OFF_FOOTPRINT = $(PYTHON) scripts/check_footprint --def $(REVB_FINAL)/samoa_hpf.def
 
 thr-off-check-handoff: $(THR_OFF_DESIGN)
 	@status=0; \
 	$(THR_OFF_MAKE) check-handoff || status=1; \
 	$(THR_OFF_FOOTPRINT) --lef $(THR_OFF_DIR)/handoff/samoa_hpf.lef || status=1; \
+	cmp $(REVB_DIR)/handoff/samoa_hpf.lef $(THR_OFF_DIR)/handoff/samoa_hpf.lef \
+	    && echo "ABSTRACT EQUALS REVISION B'S" || status=1; \
 	exit $$status
 
 thr-off-check-handoff-fails: $(THR_OFF_DESIGN)
