@@ -29,6 +29,21 @@ samoa_hpf_m1100,setup_slack_ns,0.048878
 samoa_hpf_m1100,synth_cells,42911
 samoa_hpf_m1100,timed_endpoints,43770
 samoa_hpf_m1100,wire_length_um,533615
+samoa_hpf_revb,bench_fclk_cycles_per_page,64
+samoa_hpf_revb,bench_verdict_latency_mclk,8
+samoa_hpf_revb,cell_area_um2,7895.71
+samoa_hpf_revb,core_area_um2,35224.1
+samoa_hpf_revb,die_area_um2,36877.3
+samoa_hpf_revb,excepted_endpoints,654
+samoa_hpf_revb,exceptions,32
+samoa_hpf_revb,hold_slack_ns,0.00778
+samoa_hpf_revb,max_delays_ns,14.611
+samoa_hpf_revb,period_ns,1.111
+samoa_hpf_revb,power_mw,86.2186
+samoa_hpf_revb,setup_slack_ns,0.120516
+samoa_hpf_revb,synth_cells,43049
+samoa_hpf_revb,timed_endpoints,43770
+samoa_hpf_revb,wire_length_um,530693
 samoa_hpf_succ_off,bench_fclk_cycles_per_page,64
 samoa_hpf_succ_off,bench_verdict_latency_mclk,8
 samoa_hpf_succ_off,cell_area_um2,7888.83
@@ -44,3 +59,18 @@ samoa_hpf_succ_off,setup_slack_ns,0.155004
 samoa_hpf_succ_off,synth_cells,43049
 samoa_hpf_succ_off,timed_endpoints,43770
 samoa_hpf_succ_off,wire_length_um,521384
+samoa_hpf_thr_off,bench_fclk_cycles_per_page,64
+samoa_hpf_thr_off,bench_verdict_latency_mclk,8
+samoa_hpf_thr_off,cell_area_um2,7895.71
+samoa_hpf_thr_off,core_area_um2,35224.1
+samoa_hpf_thr_off,die_area_um2,36877.3
+samoa_hpf_thr_off,excepted_endpoints,654
+samoa_hpf_thr_off,exceptions,32
+samoa_hpf_thr_off,hold_slack_ns,0.007783
+samoa_hpf_thr_off,max_delays_ns,14.611
+samoa_hpf_thr_off,period_ns,1.111
+samoa_hpf_thr_off,power_mw,86.2192
+samoa_hpf_thr_off,setup_slack_ns,0.08073
+samoa_hpf_thr_off,synth_cells,43343
+samoa_hpf_thr_off,timed_endpoints,43770
+samoa_hpf_thr_off,wire_length_um,531075
