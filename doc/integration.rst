@@ -448,3 +448,129 @@ shift   +39.3 ps    +23.9 ps    +9.1 ps
 The grade's worst setup slack is +48.9 ps (functional mode, SS). Its hold
 buffers are 5.95% of the standard-cell area. The estimates of section 10
 (macro power, IR drop, macro paths) hold for the grade as well.
+
+13. Release 1.3: layout revision B and the hot-offers-off change
+================================================================
+
+13.1 Revision B
+---------------
+
+Layout revision B is release 1.1's function laid out anew at 900 MHz with
+spare cells designed in, so that a later functional change costs metal masks
+and not a new base. It drops into the place of releases 1.0 and 1.1. Every
+figure of this section is from the release run of release 1.3, recorded in
+"Release 1.3: layout revision B and the hot-offers-off change" under
+``runs/``. Its sources and settings are described in
+``layouts/revb/README.rst``.
+
+==========================  ==================================================
+Item                        Revision B against release 1.1
+==========================  ==================================================
+Pins, layers, pin order     the same as release 1.0's (sign-off's ``frozen``
+                            check and the abstract's footprint check)
+Outline and power pins      the same outline, 169.668 x 217.350 um; the same
+                            25 straps each of VDD and VSS on M6
+Function, clocks, budgets   the same: release 1.1's function, constraints and
+                            port budgets
+Scan                        16 chains on the same ports, 9,817 scan flops;
+                            the 129 spare flops are in no chain
+Netlist, GDS, SPEF          a new layout; the hand-off views are written by
+                            ``make revb-handoff`` into ``build/revb/handoff``
+Power                       86.2 mW on the workload run at TT, against 86.3
+                            mW; spare leakage is part of the 2.106 mW
+==========================  ==================================================
+
+The spare inventory is 77 groups of 1,107 cells, 2.02% of the standard cells
+and 1.81% of their area (``make revb-spares``):
+
+=============  ======  ==========================================================
+Group          Count   Cells, each RVT and fixed
+=============  ======  ==========================================================
+full           52      TIEHI, TIELO, INVx1, INVx4, BUFx2, BUFx4, NAND2, NOR2,
+                       AND2, OR2, NOR4, AOI22, OAI22, XOR2 and two SDFHx1 flops
+channel        25      TIEHI, TIELO, INVx1, BUFx2, NAND2, NOR2, AND2, OR2, NOR4,
+                       AOI22 and one SDFHx1 flop
+=============  ======  ==========================================================
+
+Every point of every standard-cell row lies within 15 um of a group (13.7 um
+at worst), the rows of the lookup channels and of the staging channels
+included. The map ``runs/revb_spares.png`` shows the groups in red. Spares
+are named ``spare_<group>_<role>``. Their inputs are on the group's tie nets
+``spare_<group>_hi`` and ``spare_<group>_lo``, and their outputs are open.
+The spare flops' clock, scan enable and data are tied low, so they are no
+clock tree sinks.
+
+A metal-only change is made on revision B's final database by a script that
+reconnects spares (an example is ``eco/thr_off/layout_eco.tcl``):
+
+1. Take the nearest spare of each needed role and release it from its tie
+   nets, then connect its inputs and output. The design's own gates stay,
+   and the new gates take over their loads.
+2. Draw again every net that gained or lost a pin, held to M2 to M5 so that
+   the wires of V5 and above are kept, and keep cells, fill and the clock
+   tree in place.
+3. Sign off with ``[frozen]`` against revision B's final DEF, keeping ports,
+   pins, pin order, outline, clock tree and base layers, with ``layers`` on
+   V5 to M7, and goals of no cell added, removed, resized or moved.
+4. A change that uses a spare flop connects its clock to a leaf net of its
+   domain without re-timing the tree. It lists that sink under ``except``
+   in ``[frozen]`` with its reason and lists the flop as not scanned.
+
+The insertion delay (latest clock pin) and skew of each tree, from the
+project's clock tree check on its own extraction, without derates, as in
+section 3:
+
+========  ======  ====================  ====================
+Clock     Corner  Release 1.1 (ps)      Revision B (ps)
+========  ======  ====================  ====================
+mclk      SS      306.0, skew 67.3      291.6, skew 60.8
+mclk      TT      229.2, skew 45.6      223.6, skew 46.4
+mclk      FF      191.9, skew 40.5      189.8, skew 41.5
+hclk      SS      232.8, skew 49.8      235.5, skew 54.7
+hclk      TT      169.2, skew 34.6      171.4, skew 36.6
+hclk      FF      139.3, skew 27.9      143.1, skew 30.2
+fclk      SS      270.2, skew 42.7      267.9, skew 44.0
+fclk      TT      204.9, skew 30.5      206.4, skew 36.1
+fclk      FF      171.9, skew 27.9      176.0, skew 33.1
+pclk      SS      154.9, skew 29.6      162.7, skew 29.7
+pclk      TT      114.0, skew 20.9      120.0, skew 20.0
+pclk      FF      96.3, skew 16.3       101.0, skew 15.6
+scan_clk  SS      336.7, skew 73.5      302.6, skew 71.5
+scan_clk  TT      259.3, skew 58.5      233.6, skew 54.7
+scan_clk  FF      221.3, skew 56.7      198.6, skew 50.9
+========  ======  ====================  ====================
+
+The mean mclk arrival at the port registers, from which the port budgets
+count, is 257.8 ps at SS in revision B and 269.6 ps in release 1.1. The
+timing models give mclk pin latencies of 227.6 to 276.7 ps (rise) and 222.6
+to 282.0 ps (fall) at SS, against 235.3 to 282.5 and 230.5 to 296.3 ps in
+release 1.1. The chip's tree is balanced to revision B's own models.
+
+Hold slack at sign-off is +38.7, +24.4 and +8.8 ps at SS, TT and FF in
+functional mode, and +38.7, +21.5 and +7.8 ps in shift mode. Worst setup
+slack is +120.5 ps (functional mode, SS).
+
+13.2 The hot-offers-off change
+------------------------------
+
+The change on revision B makes a THRESHOLD of zero turn hot offers off, and
+with them successor offers (Samoa-HPF interface, sections 4 and 5.1). It is
+drawn from 11 of revision B's spares in metal and vias alone
+(``eco/thr_off/README.rst``).
+
+==========================  ==================================================
+Item                        The change against revision B
+==========================  ==================================================
+Pins, outline, abstract     the same: the abstract's pins and outline equal
+                            revision B's (``make thr-off-check-handoff``)
+Cells, fill, clock tree     the same cells in the same places, fill too, and
+                            the same clock tree (sign-off's ``frozen``)
+Masks                       new M2, M3, M4, M5, V1, V2, V3 and V4; M1, V5,
+                            M6, V6 and M7 and every base layer are revision
+                            B's
+Timing                      worst setup slack +80.7 ps at SS, on the
+                            comparator path through a new OR2 of the
+                            write-back select; hold as revision B's
+Spares                      11 used (``eco/thr_off/spares_used.txt``), no
+                            flop among them, 1,096 left
+==========================  ==================================================

@@ -1002,3 +1002,16 @@ files are the locked bench and the grade's copy of release 1.1's patches;
 the design and the draw are unchanged. Sign-off counts an extra bench only
 outside a ``--release`` run, which this project does not use; with the
 locked bench alone the grade's draw is 25 of 30, under the bar of 26.
+
+8.7 Revision B and the hot-offers-off change
+--------------------------------------------
+
+Revision B's bench, coverage and mutants are release 1.1's, since the spare
+cells are not in the RTL: 27 of 30 and 19 of 20, survivors 2, 10, 11 and 98.
+The change's bench adds a directed sequence to the promotion run
+(``eco/thr_off/README.rst``, section 2.1). Its draw holds the same 50
+mutants with the same verdicts, and the new ``threshold != 0`` term is not
+drawn, so its removal is caught only by the two fail cases of ``make
+thr-off-bench-fails``: the unpatched RTL and a gate on the offer register
+alone (SC-3). Both scores were measured again in the release run of release
+1.3.

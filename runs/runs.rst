@@ -99,3 +99,21 @@ m02      14    GDS       +20.4          +226.2       +513.4 0     +40.3  not rec
 m03      14    GDS       +23.9          +225.5       +503.2 0     +40.4  2 edges         0       7,451
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 
+
+Layout revision B
+=================
+
+Revision B's layout (``layouts/revb``, spare cells, mclk at 1.111 ns) is
+listed below with the same figures, from the flow's own timing after global
+routing at the slow corner alone. It is recorded in "Layout revision B:
+spare cells and the first trial", and b01 is revision B's layout in release
+1.3 ("Release 1.3: layout revision B and the hot-offers-off change"). The
+metal-only change on it is not a layout of its own; its five tries are in
+"Hot offers off: trials of the metal-only draw".
+
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflow        DRC     Area (um2)
+                                        (ps)         fclk
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+b01      14    GDS       +109.2         +223.6       +510.5 0     +39.1  1 edge          0       7,896
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========

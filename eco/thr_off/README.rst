@@ -281,3 +281,14 @@ seen to fail are listed below.
 * At least one pair decided on each side of a judged write.
 * The reference model's own checks at zero and after the raise, and the
   PROMOTED and REFUSED counts of step 1.
+
+6. Sign-off
+-----------
+
+The configuration is ``signoff/samoa_hpf_thr_off.toml``. It includes the
+locked limits of release 1.0, and its ``[frozen]`` table and goals are those
+of section 3.2. In the release run of release 1.3 its whole sign-off ended
+with SIGNOFF PASS under ``--release``, and its own target checks, the spare
+inventory with the used spares, the bench's fail cases and the hand-off
+checks passed (run record "Release 1.3: layout revision B and the
+hot-offers-off change").
