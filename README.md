@@ -17,6 +17,49 @@ north-west, and the slot table and ordering logic in the middle.
 
 ## Status
 
+**Release 1.3** is commit 624a199: releases 1.0, 1.1 and 1.2, **layout
+revision B** and the **hot-offers-off change** on it. Revision B is a new
+900 MHz layout of release 1.1's function with 1,107 spare cells in 77 groups
+designed in (2.0% of the standard cells), on release 1.0's pins, pin order
+and outline, so that a functional change found later costs metal masks and
+not a new base ([layouts/revb](layouts/revb/README.rst); Samoa-HPF
+integration, section 13). The change makes a THRESHOLD of zero turn hot
+offers off, and with them successor offers (Samoa-HPF interface, sections 4
+and 5.1). It is drawn on revision B's final database from 11 of its spares,
+in metal and vias alone: no cell is added, removed, resized or moved, the
+clock tree and every base layer are revision B's, and so are the wires and
+vias of V5, M6, V6 and M7, so it needs eight new masks, M2 to M5 and V1 to
+V4 ([eco/thr_off](eco/thr_off/README.rst)).
+
+Its release run, from a fresh clone with `build/` empty on eight threads a
+run, rebuilt releases 1.0, 1.1 and M1100 to their released DEF checksums
+with their sign-offs as release 1.2 did, and then signed off revision B and
+the change with `--release`: both whole `signoff run`s ended with **SIGNOFF
+PASS** (configurations `samoa_hpf_revb` and `samoa_hpf_thr_off`), their
+`[frozen]` tables, goals and record included, and their own target checks,
+spare inventory checks, hand-off views and checks passed, with each fail case
+failing. The run is recorded in "Release 1.3: layout revision B and the
+hot-offers-off change" under runs/, with the five DEF checksums and both
+cost tables; revision B's first trial and the change's tries are in "Layout
+revision B: spare cells and the first trial" and "Hot offers off: trials of
+the metal-only draw".
+
+Configurations signed off under `--release`: `samoa_hpf_revb` and
+`samoa_hpf_thr_off`. Releases 1.0 and 1.1 were signed off with `--record`, as
+they were released, and the grade M1100 also with `--record`: under
+`--release` its mutation score with the locked bench alone is 25 of 30, under
+the bar of 26 (below).
+
+Still open after release 1.3: the grade's locked-bench mutation score under
+`--release` (below); mutant 11's formal proof, which ends undecided; release
+1.0's layout still times two corners in one session, so that it builds as
+released. Revision B's hold at FF is +8.8 ps (functional) and +7.8 ps
+(shift), above zero but with less margin than release 1.1's. The spare
+inventory check reports the spares' share without bounding it, and some of
+its fail modes were seen to fail only outside its committed cases. In the
+release run the disk filled once; the three steps that it stopped were run
+again in the same clone (run record, section 1).
+
 **Release 1.2** is commit 44c24f9: releases 1.0 and 1.1 and **speed
 grade M1100**, the block for a DDR5-8800 near tier with mclk at 1.1 GHz
 (0.909 ns). The grade is a new layout of release 1.1's function, closed at
@@ -164,6 +207,33 @@ and speed grade M1100", section 5.
 | Line throughput, verdict latency | ≤ 65.0 fclk cycles per page, ≤ 10 mclk cycles | 64, 8 | bench, workload at 0.909 ns | yes |
 | Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs at 0.909 ns; 99.3% lines, 99.0% branches; 27/30 and 19/20 with the extra run at 1.111 ns (25/30 without) | sign-off | yes |
 
+### Layout revision B and the hot-offers-off change
+
+The targets of revision B and of the change, measured in the release run of
+release 1.3 (commit 624a199) in the same way. Every target that the table
+does not list is met as in release 1.0; the cost tables against release 1.1
+and against revision B are in the run record "Release 1.3: layout revision B
+and the hot-offers-off change", sections 4 and 6.
+
+![samoa_hpf revision B with its spare groups in red (run b01, release 1.3)](runs/revb_spares.png)
+
+| Target | Limit | Revision B | The change | Source | Met |
+|---|---|---|---|---|---|
+| Setup, SS, 5% OCV, 3% uncertainty | ≥ 0 | +120.5 ps (mclk, func) | +80.7 ps (mclk, func) | sign-off | yes |
+| Hold, SS / TT / FF, functional mode | ≥ 0 | +38.7 / +24.4 / +8.8 ps | +38.7 / +24.4 / +8.8 ps | sign-off | yes |
+| Hold, SS / TT / FF, shift mode | ≥ 0 | +38.7 / +21.5 / +7.8 ps | +38.7 / +21.5 / +7.8 ps | sign-off | yes |
+| Pins, pin order, outline | release 1.0's | 0 changes | 0 changes against revision B; abstract equal | sign-off (frozen) and own check | yes |
+| Clock tree, base layers, V5 to M7 | revision B's (the change) | | 0 changes; no cell added, removed, resized or moved; 31 nets drawn again (bound 31) | sign-off (frozen, goals) | yes |
+| Skew per domain | ≤ 80 ps | 71.5 ps worst (scan_clk, SS); mclk 60.8 ps | as revision B | own check | yes |
+| Insertion delay | ≤ 350 ps | mclk 291.6, fclk 267.9, hclk 235.5, pclk 162.7, scan_clk 302.6 ps, at SS | as revision B | own check | yes |
+| Hold buffers | < 10% of cell area | 5.39% (5,273 cells) | 5.39% | own check | yes |
+| Idle standard-cell power | ≤ 15% of full load | 7.6% | 7.6% | own check | yes |
+| SLVT share | ≤ 35% of cells | 3.0% (LVT 5.4%) | 3.0% | own check | yes |
+| Spare cells | about 1.5 to 2% of the cells, every row within 15 um of a group | 1,107 (2.02% of cells, 1.81% of area), 13.7 um at worst | 11 used, connected; 1,096 as revision B's | own check | yes |
+| Scan | 16 chains, every flop but the spares | 9,817 flops in 16 chains, 129 spare flops left out | as revision B | own check | yes |
+| Static IR drop | ≤ 3% per rail | 0.572% (4.0 mV) | as revision B | sign-off | yes |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.3% branches; 27/30 and 19/20 | 12 of 12 runs with the change's sequence; 27/30 and 19/20 | sign-off | yes |
+
 ## Building and checking
 
 The project needs the installed `signoff` command, which is its sign-off, and
@@ -177,7 +247,7 @@ gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: bench, coverage, mutants, the bound checks, the proof of mutant 2, the port signatures of mutants 2 and 11 and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early`; then release 1.1's bench on its patched copy with its fail case, and speed grade M1100's bench at 0.909 ns, crossing-bound check with its fail case and second-pop counts |
+| `bash .ci/run` | CI: bench, coverage, mutants, the bound checks, the proof of mutant 2, the port signatures of mutants 2 and 11 and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early`; then release 1.1's bench on its patched copy with its fail case, speed grade M1100's bench at 0.909 ns, crossing-bound check with its fail case and second-pop counts, and the benches of revision B and of the hot-offers-off change with the change's fail cases and the spare inventory check's fail cases |
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number and staging checks bound in (`make bound-checks`), the proof of mutant 2 (`make mutant-2-proof`), the port signatures of mutants 2 and 11 (`make mutant-ports`) and the bench checks that must fail (`make bench-fails`) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
@@ -191,6 +261,9 @@ gigabytes there.
 | `make m1100-release` | after `make signoff` and `make succ-off-release`: speed grade M1100, that is the grade's copy of the sources (`make m1100-source`), its layout (`make m1100-layout`), its whole sign-off run and own target checks (`make m1100-signoff`), the crossing-bound check and its fail case (`make m1100-bounds`, `make m1100-bounds-fails`), the pin placement compared with release 1.0's final DEF (`make m1100-pins`), the second-pop counts (`make m1100-second-pops`), and its hand-off views and checks with the footprint check (`make m1100-handoff`, `make m1100-check-handoff`, `make m1100-check-handoff-fails`) into `build/m1100` |
 | `make m1100-bench` | lock, design and bench of the grade on its copy, mclk at 0.909 ns; in CI with `make m1100-bounds m1100-bounds-fails m1100-second-pops` (66 s of a 10 min 11 s CI run on commit 13e1b4f) |
 | `make succ-off-bench` | lock, design and bench of release 1.1 on the patched copy, in CI with `make succ-off-bench-fails`, which sees the unpatched RTL fail the new directed sequence (46 s of a 9 min CI run) |
+| `make revb-release` | after `make gds`: layout revision B, that is its copy of the sources with release 1.1's patches (`make revb-source`), its layout with spare cells (`make revb-layout`), its whole sign-off run and own target checks (`make revb-signoff`), the pin and spare-site files compared with release 1.0's final DEF (`make revb-pins`), the spare inventory and chain checks with their fail cases (`make revb-spares`, `make revb-spares-fails`, `make revb-chains`, `make revb-chains-fails`), and its hand-off views and checks with the footprint check (`make revb-handoff`, `make revb-check-handoff`, `make revb-check-handoff-fails`) into `build/revb` |
+| `make thr-off-release` | after `make revb-release`: the hot-offers-off change, that is its patched copy and synthesis (`make thr-off-source`, `make thr-off-synth`), the metal-only draw on revision B's final database (`make thr-off-layout`), its whole sign-off run and own target checks (`make thr-off-signoff`), the used-spare list compared with the committed one (`make thr-off-used`), the bench's fail cases (`make thr-off-bench-fails`), the inventory check with the used spares connected and its fail case (`make thr-off-spares`, `make thr-off-spares-fails`), and its hand-off views and checks, the abstract equal to revision B's (`make thr-off-handoff`, `make thr-off-check-handoff`, `make thr-off-check-handoff-fails`) into `build/thr_off` |
+| `make revb-bench thr-off-bench` | lock, design and bench of revision B and of the change on their copies; in CI with `make thr-off-bench-fails spares-fails-ci`, the bench's two fail cases and the inventory check on a small generated DEF with its three fail cases (95 s of a 13 min 10 s CI run on commit 624a199, made beside the release run) |
 
 ## Documents
 
@@ -205,4 +278,6 @@ gigabytes there.
 | [doc/verification.rst](doc/verification.rst) | the testbench runs, coverage and mutants |
 | [grades/m1100/README.rst](grades/m1100/README.rst) | speed grade M1100: the request, its sources and settings, sign-off and commands |
 | [eco/succ_off/README.rst](eco/succ_off/README.rst) | the release 1.1 change request, its patches, the layout ECO and its sign-off |
+| [layouts/revb/README.rst](layouts/revb/README.rst) | layout revision B: what differs from release 1.1's layout, the spare groups, their sites and ties, the checks and the sign-off |
+| [eco/thr_off/README.rst](eco/thr_off/README.rst) | the release 1.3 change (a THRESHOLD of zero turns hot offers off): its patches, bench sequence, the metal-only draw on revision B's spares and its sign-off |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs, with a record of each run that decided something |
