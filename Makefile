@@ -50,7 +50,7 @@ CTS_SCRIPTS   := flow/cts.tcl flow/cts_timing.tcl
 CTS_INPUTS    ?=
 ROUTE_SCRIPTS := flow/route.tcl
 
-.PHONY: FORCE model function layout-ci synth floorplan place cts route eco gds signoff signoff-record handoff handoff-views picture equiv early check-floorplan check-floorplan-fails bench ci clean
+.PHONY: FORCE model function layout-ci synth floorplan place cts global-route route eco gds signoff signoff-record handoff handoff-views picture equiv early check-floorplan check-floorplan-fails bench ci clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -152,6 +152,12 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sha256 $(FLOW_RESULTS)/4_cts.odb
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(LAYOUT_RUN) $(abspath $(FLOW_RESULTS)/5_1_grt.odb)
 	$(LAYOUT_RUN) $(abspath $@)
+
+# Global routing alone, to judge a floorplan before detailed routing. The
+# route stage runs it again.
+global-route: $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(LAYOUT_RUN) $(abspath $(FLOW_RESULTS)/5_1_grt.odb)
 
 # Shift-mode hold repair on the routed database. It works on the layout
 # before fill cells and writes a flow variant of its own, whose fill, final
@@ -1518,3 +1524,93 @@ thr-off-release:
 	$(MAKE) --no-print-directory thr-off-check-handoff || status=1; \
 	$(MAKE) --no-print-directory thr-off-check-handoff-fails || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.4: derivative C, release 1.3's function on a smaller outline
+# ----------------------------------------------------------------------------
+
+# A new 900 MHz layout of the frozen RTL with release 1.1's and the hot-offers-
+# off change's patches, on a die of at most 30,000 um2, with revision B's spare
+# cell scheme and flow settings. Its settings, floorplan, pins and spare sites
+# are in layouts/compact.
+.PHONY: compact-source compact-synth compact-place compact-global-route compact-layout compact-signoff \
+        compact-targets compact-bench compact-handoff compact-check-handoff compact-check-handoff-fails \
+        compact-pins compact-picture compact-equiv compact-early compact-check-floorplan compact-layout-ci \
+        compact-release
+
+COMPACT_LAYOUT = layouts/compact
+COMPACT_DIR    = build/compact
+COMPACT_SOURCE = $(COMPACT_DIR)/source
+COMPACT_DESIGN = $(COMPACT_SOURCE)/design.json
+COMPACT_FLOW   = $(COMPACT_DIR)/flow
+COMPACT_STAMPS = $(COMPACT_DIR)/stamps
+COMPACT_FINAL  = $(COMPACT_FLOW)/final
+
+COMPACT_MAKE   = $(MAKE) --no-print-directory DESIGN_JSON=$(COMPACT_DESIGN) FLOW_BUILD=$(COMPACT_FLOW) \
+                 CHECKS_DIR=$(COMPACT_DIR)/checks HANDOFF_DIR=$(COMPACT_DIR)/handoff \
+                 FLOW_CONFIG=$(COMPACT_LAYOUT)/config.mk \
+                 FLOW_INPUTS="$(addprefix $(COMPACT_LAYOUT)/,floorplan.tcl pins.tcl spare_sites.tcl) flow/spares.tcl" \
+                 CTS_INPUTS=flow/spares_fix.tcl HOLD_FAST=1 ECO_CORNER=fast \
+                 ECO_SDCS="$(COMPACT_FLOW)/samoa_hpf_flow.sdc constraints/samoa_hpf_shift.sdc"
+
+$(COMPACT_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) design.json $(M1100_INPUTS) FORCE
+	$(content_stamp)
+
+compact-source: $(COMPACT_DESIGN)
+
+$(COMPACT_DESIGN): $(COMPACT_STAMPS)/source.sha256
+	rm -rf $(COMPACT_SOURCE)
+	mkdir -p $(COMPACT_SOURCE)
+	cp -r rtl tb design.json $(COMPACT_SOURCE)/
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES); do patch -s -d $(COMPACT_SOURCE) -p1 < $$patch || exit 1; done
+	sed -i -E -e 's#"(rtl|tb)/#"$(COMPACT_SOURCE)/\1/#' -e 's#"flow/config.mk"#"$(COMPACT_LAYOUT)/config.mk"#' $@
+
+compact-synth: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) synth
+
+compact-place: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) place
+
+compact-global-route: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) global-route
+
+compact-equiv: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) equiv
+
+compact-layout: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) gds
+
+compact-check-floorplan: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) check-floorplan
+
+compact-early: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) place
+	$(SIGNOFF) run signoff/samoa_hpf_compact.toml --early $(COMPACT_FLOW)/orfs/results/asap7/samoa_hpf/base/3_3_place_gp.def \
+	    --out $(COMPACT_DIR)/signoff_early
+
+compact-signoff: $(COMPACT_DESIGN)
+	$(REVB_NEEDS_RELEASE_1_0)
+	@status=0; \
+	$(COMPACT_MAKE) gds || status=1; \
+	$(SIGNOFF) run signoff/samoa_hpf_compact.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory compact-targets || status=1; \
+	exit $$status
+
+compact-targets: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) check-targets
+
+compact-bench: $(COMPACT_DESIGN)
+	$(SIGNOFF) run signoff/samoa_hpf_compact.toml --only lock,design,bench --out $(COMPACT_DIR)/signoff_bench
+
+compact-handoff: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) handoff
+
+compact-check-handoff: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) check-handoff
+
+compact-check-handoff-fails: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) check-handoff-fails
+
+compact-picture: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) picture PICTURE_FILE=runs/compact_layout.png
+	$(PYTHON) scripts/spare_map $(COMPACT_FINAL)/samoa_hpf.def $(addprefix --lef ,$(LAYOUT_LEFS)) -o runs/compact_spares.png
