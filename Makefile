@@ -2,6 +2,10 @@
 # Makefile -- build and checks of samoa_hpf
 # ============================================================================
 
+# A recipe that fails, or is cut short by a full disk, leaves no file that a
+# later make would take as current.
+.DELETE_ON_ERROR:
+
 DESIGN_JSON  ?= design.json
 FLOW_BUILD   ?= build/flow
 THREADS      ?= 8
