@@ -58,6 +58,14 @@ export MACRO_PLACE_HALO  = 1 1
 
 export PDN_TCL         = $(PROJECT_DIR)/flow/pdn.tcl
 
+# Bands of the floorplan and outline checks: die area as min and max (um2),
+# utilization as centre and tolerance (%). Not exported, as the flow does not
+# use them. The core is sized from the synthesized cell area at 53%, and the
+# clock tree, repair and hold buffers add a few points after placement, so 3
+# points either way is allowed.
+OUTLINE_DIE_AREA_UM2    = 36200 37550
+OUTLINE_UTILIZATION_PCT = 53 3
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -15,6 +15,11 @@ export CORE_AREA = 2.16 2.16 149.742 195.21
 
 export FOOTPRINT_TCL = $(PROJECT_DIR)/layouts/compact/floorplan.tcl
 
+# Bands of the floorplan and outline checks, in place of release 1.0's 53%.
+# Both are derived in this folder's README.
+OUTLINE_DIE_AREA_UM2    = 28500 30000
+OUTLINE_UTILIZATION_PCT = 66 3
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
