@@ -274,12 +274,13 @@ picture: $(FINAL_DIR)/samoa_hpf.gds
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan --def $(PLACED_DEF) --config flow/config.mk $(addprefix --lef ,$(LAYOUT_LEFS))
+	$(PYTHON) scripts/check_floorplan --def $(PLACED_DEF) --config $(FLOW_CONFIG) $(addprefix --lef ,$(LAYOUT_LEFS))
 
 # A placed design whose outline, macros, pins and chains miss the plan
 check-floorplan-fails:
-	! $(PYTHON) scripts/check_floorplan --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk \
-	    $(addprefix --lef ,$(LAYOUT_LEFS))
+	$(call expect_miss,$(PYTHON) scripts/check_floorplan --def tests/cases/floorplan_bad.def \
+	    --config tests/cases/floorplan_bad.mk $(addprefix --lef ,$(LAYOUT_LEFS)),\
+	    $(CHECKS_DIR)/cases/floorplan.log,MISS  die area 2500.0 um2 within 36200 to 37550)
 
 equiv: $(PLACED_DEF)
 	rm -rf $(EQUIV_DIR)
