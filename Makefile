@@ -510,11 +510,11 @@ check-vt-mix-fails:
 	$(call expect_miss,$(PYTHON) scripts/check_vt_mix tests/cases/vt_mix_bad.def,$(CHECKS_DIR)/cases/vt_mix.log,SLVT [0-9.]+% of cells)
 
 check-outline:
-	$(PYTHON) scripts/check_outline $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS))
+	$(PYTHON) scripts/check_outline $(FINAL_DEF) --config $(FLOW_CONFIG) $(addprefix --lef ,$(LAYOUT_LEFS))
 
 check-outline-fails:
-	$(call expect_miss,$(PYTHON) scripts/check_outline tests/cases/outline_bad.def $(addprefix --lef ,$(LAYOUT_LEFS)),\
-	    $(CHECKS_DIR)/cases/outline.log,aspect 1.000 outside)
+	$(call expect_miss,$(PYTHON) scripts/check_outline tests/cases/outline_bad.def --config flow/config.mk \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)),$(CHECKS_DIR)/cases/outline.log,aspect 1.000 outside)
 
 # ----------------------------------------------------------------------------
 # Four-state and scan simulations
