@@ -516,6 +516,44 @@ check-outline-fails:
 	$(call expect_miss,$(PYTHON) scripts/check_outline tests/cases/outline_bad.def --config flow/config.mk \
 	    $(addprefix --lef ,$(LAYOUT_LEFS)),$(CHECKS_DIR)/cases/outline.log,aspect 1.000 outside)
 
+# Both checks against derivative C's bands, for CI, which lays out no
+# derivative C. tests/cases/outline_small.py writes the placed DEFs, whose only
+# nets are the scan chains. The first trial's 2,733 sites by 715 rows at 66%
+# passes both. 2,750 sites by 716 rows (30,203 um2) misses the die band, 53%
+# misses the utilization band, and settings without a band or with a missing
+# include cannot be checked.
+.PHONY: band-fails-ci
+
+BAND_CI       = build/ci_cases/band
+BAND_SETTINGS = layouts/compact/config.mk
+BAND_LEFS     = $(addprefix --lef ,$(LAYOUT_LEFS))
+
+band-fails-ci:
+	@mkdir -p $(BAND_CI)
+	$(PYTHON) tests/cases/outline_small.py --sites 2733 --rows 715 --utilization 66 > $(BAND_CI)/inside.def
+	$(PYTHON) tests/cases/outline_small.py --sites 2750 --rows 716 --utilization 66 > $(BAND_CI)/over.def
+	$(PYTHON) tests/cases/outline_small.py --sites 2733 --rows 715 --utilization 53 > $(BAND_CI)/sparse.def
+	$(call logged_check,$(PYTHON) scripts/check_outline $(BAND_CI)/inside.def --config $(BAND_SETTINGS) $(BAND_LEFS),\
+	    $(BAND_CI)/outline_inside.log)
+	$(call logged_check,$(PYTHON) scripts/check_floorplan --def $(BAND_CI)/inside.def --config $(BAND_SETTINGS) $(BAND_LEFS),\
+	    $(BAND_CI)/floorplan_inside.log)
+	$(call expect_miss,$(PYTHON) scripts/check_outline $(BAND_CI)/over.def --config $(BAND_SETTINGS) $(BAND_LEFS),\
+	    $(BAND_CI)/outline_over.log,OUTLINE CHECK FAILED: die area 30203.3 um2 outside 28500 to 30000$$)
+	$(call expect_miss,$(PYTHON) scripts/check_floorplan --def $(BAND_CI)/over.def --config $(BAND_SETTINGS) $(BAND_LEFS),\
+	    $(BAND_CI)/floorplan_over.log,MISS  die area 30203.3 um2 within 28500 to 30000)
+	$(call expect_miss,$(PYTHON) scripts/check_outline $(BAND_CI)/sparse.def --config $(BAND_SETTINGS) $(BAND_LEFS),\
+	    $(BAND_CI)/outline_sparse.log,OUTLINE CHECK FAILED: utilization 53.0% outside 66% \+- 3$$)
+	$(call expect_miss,$(PYTHON) scripts/check_floorplan --def $(BAND_CI)/sparse.def --config $(BAND_SETTINGS) $(BAND_LEFS),\
+	    $(BAND_CI)/floorplan_sparse.log,MISS  utilization 53.0% within 66 \+- 3% \(specification 53%\))
+	$(call expect_miss,$(PYTHON) scripts/check_outline $(BAND_CI)/inside.def --config tests/cases/band_missing.mk $(BAND_LEFS),\
+	    $(BAND_CI)/outline_missing.log,OUTLINE CHECK FAILED: .* sets no die area band)
+	$(call expect_miss,$(PYTHON) scripts/check_floorplan --def $(BAND_CI)/inside.def --config tests/cases/band_missing.mk \
+	    $(BAND_LEFS),$(BAND_CI)/floorplan_missing.log,MISS  OUTLINE_DIE_AREA_UM2 .* is a die area band)
+	$(call expect_miss,$(PYTHON) scripts/check_outline $(BAND_CI)/inside.def --config tests/cases/band_include_bad.mk \
+	    $(BAND_LEFS),$(BAND_CI)/outline_include.log,OUTLINE CHECK FAILED: .* includes .*settings.mk: No such file)
+	$(call expect_miss,$(PYTHON) scripts/check_floorplan --def $(BAND_CI)/inside.def --config tests/cases/band_include_bad.mk \
+	    $(BAND_LEFS),$(BAND_CI)/floorplan_include.log,FLOORPLAN CHECK FAILED: .* includes .*settings.mk: No such file)
+
 # ----------------------------------------------------------------------------
 # Four-state and scan simulations
 # ----------------------------------------------------------------------------
