@@ -32,13 +32,13 @@ export CORNERS =
 # ----------------------------------------------------------------------------
 
 # Release 1.0's pins scaled to the new edges (pins.tcl, written by
-# scripts/pins_scaled). Unset, the plan's regions are left to the pin placer.
-export FLOORPLAN_PINS_TCL ?= $(PROJECT_DIR)/layouts/compact/pins.tcl
+# scripts/pins_scaled)
+export FLOORPLAN_PINS_TCL = $(PROJECT_DIR)/layouts/compact/pins.tcl
 
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_TCL ?= $(PROJECT_DIR)/flow/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/spares_fix.tcl
 export SPARE_SITES            = $(PROJECT_DIR)/layouts/compact/spare_sites.tcl
