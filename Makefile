@@ -1626,6 +1626,9 @@ compact-layout: $(COMPACT_DESIGN)
 compact-check-floorplan: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) check-floorplan
 
+# Through global placement, with the floorplan check and early sign-off, for CI
+compact-layout-ci: compact-check-floorplan compact-early
+
 compact-early: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) place
 	$(SIGNOFF) run signoff/samoa_hpf_compact.toml --early $(COMPACT_FLOW)/orfs/results/asap7/samoa_hpf/base/3_3_place_gp.def \
@@ -1657,3 +1660,60 @@ compact-check-handoff-fails: $(COMPACT_DESIGN)
 compact-picture: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) picture PICTURE_FILE=runs/compact_layout.png
 	$(PYTHON) scripts/spare_map $(COMPACT_FINAL)/samoa_hpf.def $(addprefix --lef ,$(LAYOUT_LEFS)) -o runs/compact_spares.png
+
+# Pin file, written again from release 1.0's final DEF and compared with the
+# committed one
+COMPACT_DIE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' $(COMPACT_LAYOUT)/config.mk))
+
+compact-pins:
+	$(REVB_NEEDS_RELEASE_1_0)
+	@mkdir -p $(COMPACT_DIR)
+	$(PYTHON) scripts/pins_scaled $(FINAL_DIR)/samoa_hpf.def --die $(COMPACT_DIE) --name "release 1.0" \
+	    -o $(COMPACT_DIR)/pins.tcl --table $(COMPACT_DIR)/pins_table.rst
+	cmp $(COMPACT_DIR)/pins.tcl $(COMPACT_LAYOUT)/pins.tcl && echo "PIN FILE IS THE COMMITTED ONE"
+	cmp $(COMPACT_DIR)/pins_table.rst $(COMPACT_LAYOUT)/pins_table.rst && echo "PIN TABLE IS THE COMMITTED ONE"
+
+# Spare cell groups and scan chains of the final layout. The bad channel case
+# removes the groups of the lookup column's middle channel, between the
+# second and third bank pairs.
+.PHONY: compact-spares compact-spares-fails compact-chains compact-chains-fails
+
+COMPACT_FINAL_DEF ?= $(COMPACT_FINAL)/samoa_hpf.def
+COMPACT_CASES      = $(COMPACT_DIR)/checks/cases
+COMPACT_CHANNEL    = 46.8 66.96 58.0 194.16
+
+compact-spares:
+	$(call logged_check,$(SPARE_CHECK) $(COMPACT_FINAL_DEF),$(COMPACT_DIR)/checks/spares.log)
+
+compact-spares-fails:
+	@mkdir -p $(COMPACT_CASES)
+	$(PYTHON) tests/cases/spares_channel_bad.py --channel $(COMPACT_CHANNEL) $(COMPACT_FINAL_DEF) \
+	    $(COMPACT_CASES)/spares_channel_bad.def
+	$(call expect_miss,$(SPARE_CHECK) $(COMPACT_CASES)/spares_channel_bad.def,\
+	    $(COMPACT_CASES)/spares_channel.log,MISS  row \S+ point \((4[6-9]|5[0-8])\.[0-9]+.{2}[0-9.]+\) lies [0-9.]+ um from)
+	sed -f tests/cases/spares_untied_bad.sed $(COMPACT_FINAL_DEF) > $(COMPACT_CASES)/spares_untied_bad.def
+	! cmp -s $(COMPACT_FINAL_DEF) $(COMPACT_CASES)/spares_untied_bad.def
+	$(call expect_miss,$(SPARE_CHECK) $(COMPACT_CASES)/spares_untied_bad.def,\
+	    $(COMPACT_CASES)/spares_untied.log,MISS  spare_[gc][0-9]{3}_nand2 input B on no net)
+
+compact-chains:
+	$(call logged_check,$(CHAIN_CHECK) $(COMPACT_FINAL_DEF),$(COMPACT_DIR)/checks/chains.log)
+
+compact-chains-fails:
+	@mkdir -p $(COMPACT_CASES)
+	$(PYTHON) tests/cases/scan_chain_bad.py $(COMPACT_FINAL_DEF) $(COMPACT_CASES)/scan_chain_bad.def
+	$(call expect_miss,$(CHAIN_CHECK) $(COMPACT_CASES)/scan_chain_bad.def,\
+	    $(COMPACT_CASES)/scan_chain.log,MISS  every scan flop is in a chain)
+	! grep -E '^MISS  chain' $(COMPACT_CASES)/scan_chain.log
+
+# Derivative C's part of the release run, after the five released layouts
+# are rebuilt
+compact-release:
+	@status=0; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-pins compact-spares compact-spares-fails compact-chains compact-chains-fails || status=1; \
+	$(MAKE) --no-print-directory band-fails-ci || status=1; \
+	$(MAKE) --no-print-directory compact-handoff || status=1; \
+	$(MAKE) --no-print-directory compact-check-handoff || status=1; \
+	$(MAKE) --no-print-directory compact-check-handoff-fails || status=1; \
+	exit $$status

@@ -7,7 +7,8 @@ import argparse
 import re
 import sys
 
-# The lookup channel between the hotness and successor macro pairs (um)
+# The lookup channel between the hotness and successor macro pairs in
+# release 1.0's floorplan (um)
 CHANNEL = (46.8, 86.4, 58.0, 213.6)
 
 
@@ -28,12 +29,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
+    parser.add_argument("--channel", nargs=4, type=float, default=CHANNEL, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the channel's box in um")
     args = parser.parse_args()
 
     with open(args.source) as handle:
         text = handle.read()
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-    x0, y0, x1, y1 = (value * units for value in CHANNEL)
+    x0, y0, x1, y1 = (value * units for value in args.channel)
     removed = set()
 
     def drop_component(statement):
