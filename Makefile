@@ -1578,7 +1578,7 @@ thr-off-release:
 # are in layouts/compact.
 .PHONY: compact-source compact-synth compact-place compact-global-route compact-layout compact-signoff \
         compact-targets compact-bench compact-handoff compact-check-handoff compact-check-handoff-fails \
-        compact-pins compact-picture compact-equiv compact-early compact-check-floorplan compact-layout-ci \
+        compact-pins compact-pins-fails compact-picture compact-equiv compact-early compact-check-floorplan compact-layout-ci \
         compact-release
 
 COMPACT_LAYOUT = layouts/compact
@@ -1661,17 +1661,40 @@ compact-picture: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) picture PICTURE_FILE=runs/compact_layout.png
 	$(PYTHON) scripts/spare_map $(COMPACT_FINAL)/samoa_hpf.def $(addprefix --lef ,$(LAYOUT_LEFS)) -o runs/compact_spares.png
 
-# Pin file, written again from release 1.0's final DEF and compared with the
-# committed one
-COMPACT_DIE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' $(COMPACT_LAYOUT)/config.mk))
+# Derivative C's pins, written again from release 1.0's final DEF. The
+# committed files must come out the same, and the pin file must pass its check.
+COMPACT_PINS      = $(PYTHON) scripts/pins_scaled $(FINAL_DIR)/samoa_hpf.def --name "release 1.0"
+COMPACT_DIE       = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' $(COMPACT_LAYOUT)/config.mk))
+COMPACT_PIN_CASES = $(COMPACT_DIR)/checks/pin_cases
 
 compact-pins:
 	$(REVB_NEEDS_RELEASE_1_0)
 	@mkdir -p $(COMPACT_DIR)
-	$(PYTHON) scripts/pins_scaled $(FINAL_DIR)/samoa_hpf.def --die $(COMPACT_DIE) --name "release 1.0" \
-	    -o $(COMPACT_DIR)/pins.tcl --table $(COMPACT_DIR)/pins_table.rst
+	$(COMPACT_PINS) --die $(COMPACT_DIE) -o $(COMPACT_DIR)/pins.tcl --table $(COMPACT_DIR)/pins_table.rst
 	cmp $(COMPACT_DIR)/pins.tcl $(COMPACT_LAYOUT)/pins.tcl && echo "PIN FILE IS THE COMMITTED ONE"
 	cmp $(COMPACT_DIR)/pins_table.rst $(COMPACT_LAYOUT)/pins_table.rst && echo "PIN TABLE IS THE COMMITTED ONE"
+	$(COMPACT_PINS) --die $(COMPACT_DIE) --check $(COMPACT_LAYOUT)/pins.tcl
+
+# Eleven faults in a copy of the pin file, and a die whose west edge is too
+# short for the data bus and the line-write pins after it
+compact-pins-fails:
+	$(REVB_NEEDS_RELEASE_1_0)
+	@mkdir -p $(COMPACT_PIN_CASES)
+	sed -f tests/cases/pins_scaled_bad.sed $(COMPACT_LAYOUT)/pins.tcl > $(COMPACT_PIN_CASES)/pins_bad.tcl
+	! cmp -s $(COMPACT_LAYOUT)/pins.tcl $(COMPACT_PIN_CASES)/pins_bad.tcl
+	$(call expect_miss,$(COMPACT_PINS) --die $(COMPACT_DIE) --check $(COMPACT_PIN_CASES)/pins_bad.tcl,\
+	    $(COMPACT_PIN_CASES)/pins_bad.log,^12 misses)
+	@for miss in 'header does not name' 'unparsed line' 'vd_hit\[0\] of the source is not placed' \
+	             'apb_paddr\[0\] stands 1.8900 um from a die corner' 'far_rsp_data\[511\] .* not at the source' \
+	             'host_ev_type .* outside its part' 'scan_clk is not the source.s M5 shape' \
+	             'scan_en .* off the M5 tracks' 'test_mode is on no edge' 'miss_addr\[3\] and miss_addr\[2\] stand' \
+	             'north edge.s order differs'; do \
+	    grep -q -E "^MISS  .*$$miss" $(COMPACT_PIN_CASES)/pins_bad.log || { echo "no miss for $$miss"; exit 1; }; \
+	done
+	rm -f $(COMPACT_PIN_CASES)/pins_short.tcl
+	$(call expect_miss,$(COMPACT_PINS) --die 151.902 106 -o $(COMPACT_PIN_CASES)/pins_short.tcl,\
+	    $(COMPACT_PIN_CASES)/pins_short.log,MISS  the west edge cannot hold its pins)
+	test ! -e $(COMPACT_PIN_CASES)/pins_short.tcl
 
 # Spare cell groups and scan chains of the final layout. The bad channel case
 # removes the groups of the lookup column's middle channel, between the
@@ -1711,7 +1734,7 @@ compact-chains-fails:
 compact-release:
 	@status=0; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
-	$(MAKE) --no-print-directory compact-pins compact-spares compact-spares-fails compact-chains compact-chains-fails || status=1; \
+	$(MAKE) --no-print-directory compact-pins compact-pins-fails compact-spares compact-spares-fails compact-chains compact-chains-fails || status=1; \
 	$(MAKE) --no-print-directory band-fails-ci || status=1; \
 	$(MAKE) --no-print-directory compact-handoff || status=1; \
 	$(MAKE) --no-print-directory compact-check-handoff || status=1; \
