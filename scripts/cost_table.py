@@ -3,14 +3,14 @@
 # cost_table.py -- two builds side by side, from sign-off and the own checks
 # ============================================================================
 
-"""Prints RST tables of two builds side by side: the worst setup and hold
-slack of every mode and corner, cell area and counts, spare cells,
-utilization, threshold voltage shares, hold buffers, full-load and idle
-power, leakage, IR drop, and insertion delay and skew of every clock at every
-corner. Each build is given as LABEL:REPORT:CHECKS:DEF, where REPORT is
-sign-off's report.json of its whole run, CHECKS the folder of its own target
-checks and DEF its final layout. A figure that cannot be read stops the
-script: none is left blank."""
+"""Prints RST tables of two builds side by side: the worst setup and hold slack
+of every mode and corner, die and core area, cell area and counts, spare
+cells, utilization, wire length, threshold voltage shares, hold buffers,
+full-load and idle power, leakage, IR drop, and insertion delay and skew of
+every clock at every corner. Each build is given as LABEL:REPORT:CHECKS:DEF,
+where REPORT is sign-off's report.json of its whole run, CHECKS the folder of
+its own target checks and DEF its final layout. A figure that cannot be read
+stops the script: none is left blank."""
 
 import argparse
 import json
@@ -135,11 +135,14 @@ def main():
 
     rows = []
     rows.append(["period of mclk (ns)"] + ["%.3f" % build.figure("period_mclk_ns") for build in builds])
+    rows.append(["die area (um2)"] + ["{:,.0f}".format(build.figure("die_area_um2")) for build in builds])
+    rows.append(["core area (um2)"] + ["{:,.0f}".format(build.figure("core_area_um2")) for build in builds])
     rows.append(["standard-cell area (um2)"] + ["{:,.1f}".format(build.figure("cell_area_um2")) for build in builds])
     rows.append(["placed standard cells"] + ["{:,}".format(int(build.figure("placed_cells"))) for build in builds])
     rows.append(["logic cells"] + ["{:,}".format(int(build.figure("logic_cells"))) for build in builds])
     rows.append(["spare cells"] + ["{:,}".format(build.spare_cells()) for build in builds])
     rows.append(["utilization, sign-off"] + ["%.1f%%" % build.figure("utilisation_pct") for build in builds])
+    rows.append(["wire length (um)"] + ["{:,.0f}".format(build.figure("wire_length_um")) for build in builds])
     shares = [build.vt_shares() for build in builds]
     for vt in ("LVT", "SLVT"):
         rows.append(["%s share of cells" % vt] + ["%.1f%% (%s)" % (share[vt][1], "{:,}".format(share[vt][0]))
