@@ -1740,3 +1740,59 @@ compact-release:
 	$(MAKE) --no-print-directory compact-check-handoff || status=1; \
 	$(MAKE) --no-print-directory compact-check-handoff-fails || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Staging band crossing and area table
+# ----------------------------------------------------------------------------
+
+# Each east-west wire crosses a staging slice on M6 alone. The bound is
+# release 1.0's worst cut on its own global route guides, counted the same
+# way (slice 4, 397 nets on 473 free tracks).
+BAND_CROSSING       = $(PYTHON) scripts/band_crossing --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+BAND_CROSSING_BOUND = 397
+BAND_CASES          = build/ci_cases/band_crossing
+COMPACT_RESULTS     = $(COMPACT_FLOW)/orfs/results/asap7/samoa_hpf/base
+AREA_TABLE          = $(PYTHON) scripts/area_table $(addprefix --lef ,$(LAYOUT_LEFS))
+
+.PHONY: band-crossing band-crossing-fails band-crossing-fails-ci compact-band-crossing compact-area-table
+
+# Release 1.0's routed wires, a report without a bound
+band-crossing:
+	$(REVB_NEEDS_RELEASE_1_0)
+	$(call logged_check,$(BAND_CROSSING) $(FINAL_DIR)/samoa_hpf.def,$(CHECKS_DIR)/band_crossing.log)
+
+# The same with a bound one below its worst cut
+band-crossing-fails:
+	$(REVB_NEEDS_RELEASE_1_0)
+	$(call expect_miss,$(BAND_CROSSING) --bound 401 $(FINAL_DIR)/samoa_hpf.def,\
+	    $(CHECKS_DIR)/cases/band_crossing_bound.log,MISS  worst cut of 402 nets \(slice 4\) is over the bound of 401)
+
+# A small DEF and guide from tests/cases/band_crossing_small.py with 13
+# crossings among wiring that must not count: both pass at a bound of 13 and
+# fail at 12.
+band-crossing-fails-ci:
+	@mkdir -p $(BAND_CASES)
+	$(PYTHON) tests/cases/band_crossing_small.py $(BAND_CASES)/small.def $(BAND_CASES)/small.guide
+	$(call logged_check,$(BAND_CROSSING) --slices 1 --bound 13 $(BAND_CASES)/small.def,$(BAND_CASES)/wires.log)
+	$(call logged_check,$(BAND_CROSSING) --slices 1 --bound 13 --guide $(BAND_CASES)/small.guide $(BAND_CASES)/small.def,\
+	    $(BAND_CASES)/guide.log)
+	$(call expect_miss,$(BAND_CROSSING) --slices 1 --bound 12 $(BAND_CASES)/small.def,\
+	    $(BAND_CASES)/wires_bound.log,MISS  worst cut of 13 nets \(slice 0\) is over the bound of 12)
+	$(call expect_miss,$(BAND_CROSSING) --slices 1 --bound 12 --guide $(BAND_CASES)/small.guide $(BAND_CASES)/small.def,\
+	    $(BAND_CASES)/guide_bound.log,MISS  worst cut of 13 nets \(slice 0\) is over the bound of 12)
+
+# Derivative C at global routing, from the guides beside its placement
+compact-band-crossing:
+	$(call logged_check,$(BAND_CROSSING) --bound $(BAND_CROSSING_BOUND) --guide $(COMPACT_RESULTS)/route.guide \
+	    $(COMPACT_RESULTS)/3_3_place_gp.def,$(COMPACT_DIR)/checks/band_crossing.log)
+
+# The committed area table of derivative C's settings with revision B's
+# cells. It takes the band's crossing also when that is over its bound, but
+# never an older report.
+compact-area-table:
+	rm -f $(COMPACT_DIR)/checks/band_crossing.log
+	-$(MAKE) --no-print-directory compact-band-crossing
+	$(AREA_TABLE) $(COMPACT_LAYOUT)/config.mk --cells $(REVB_FINAL_DEF) \
+	    --band-crossing $(COMPACT_DIR)/checks/band_crossing.log --title "Area table of derivative C" \
+	    -o $(COMPACT_LAYOUT)/area_table.rst
