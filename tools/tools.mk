@@ -68,6 +68,10 @@ SIM_NETLIST   = -nospecify
 SYNTH_UNMATCHED  = 'SDC-002'
 LAYOUT_UNMATCHED = 'WARNING STA-[0-9]+\].* not found'
 
+# The global route log's line on its tightest area, which the congestion map
+# copies beside the final congestion table
+LAYOUT_TIGHTEST  = 'Tightest area'
+
 .PHONY: check-tools
 check-tools:
 	@for tool in $(SYNTH) $(PNR) $(EQUIV); do \
