@@ -1796,3 +1796,33 @@ compact-area-table:
 	$(AREA_TABLE) $(COMPACT_LAYOUT)/config.mk --cells $(REVB_FINAL_DEF) \
 	    --band-crossing $(COMPACT_DIR)/checks/band_crossing.log --title "Area table of derivative C" \
 	    -o $(COMPACT_LAYOUT)/area_table.rst
+
+# ----------------------------------------------------------------------------
+# Congestion map
+# ----------------------------------------------------------------------------
+
+# Demand over free tracks per gcell from the global route's guides. It is a
+# report and judges nothing.
+CONGESTION_MAP  ?= $(FLOW_REPORTS)/congestion_map.png
+CONGESTION_TEXT ?= $(FLOW_REPORTS)/congestion_map.txt
+
+.PHONY: congestion-map congestion-map-fails compact-congestion-map
+
+congestion-map:
+	$(PYTHON) scripts/congestion_map --guide $(FLOW_RESULTS)/route.guide --def $(PLACED_DEF) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --layer M6 \
+	    --log $(FLOW_LOGS)/5_1_grt.log --log-line $(LAYOUT_TIGHTEST) \
+	    -o $(CONGESTION_MAP) --summary $(CONGESTION_TEXT)
+
+congestion-map-fails:
+	@mkdir -p $(CHECKS_DIR)/cases
+	printf 'net\n(\n0 0 570 1140 M3\n)\n' > $(CHECKS_DIR)/cases/congestion.guide
+	$(call expect_miss,$(PYTHON) scripts/congestion_map --guide $(CHECKS_DIR)/cases/missing.guide \
+	    --def tests/cases/floorplan_bad.def -o $(CHECKS_DIR)/cases/congestion.png,$(CHECKS_DIR)/cases/congestion_missing.log,cannot read guide file)
+	$(call expect_miss,$(PYTHON) scripts/congestion_map --guide /dev/null \
+	    --def tests/cases/floorplan_bad.def -o $(CHECKS_DIR)/cases/congestion.png,$(CHECKS_DIR)/cases/congestion_empty.log,no guide boxes)
+	$(call expect_miss,$(PYTHON) scripts/congestion_map --guide $(CHECKS_DIR)/cases/congestion.guide \
+	    --def tests/cases/floorplan_bad.def -o $(CHECKS_DIR)/cases/congestion.png,$(CHECKS_DIR)/cases/congestion_tracks.log,no TRACKS)
+
+compact-congestion-map: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) congestion-map
