@@ -9,10 +9,14 @@ include = ["signoff/samoa_hpf_compact.limits.toml", "signoff/samoa_hpf.modes.tom
 name    = "samoa_hpf_compact"
 design  = "build/compact/source/design.json"
 
+# The layout's build folder; -D flow=FOLDER judges a trial
+[vars]
+flow = "build/compact/flow"
+
 [files]
-synth = "build/compact/flow/synth/samoa_hpf.v"
-def   = "build/compact/flow/final/samoa_hpf.def"
-gds   = "build/compact/flow/final/samoa_hpf.gds"
+synth = "$flow/synth/samoa_hpf.v"
+def   = "$flow/final/samoa_hpf.def"
+gds   = "$flow/final/samoa_hpf.gds"
 
 # The outline is new, so pin shapes and places differ from release 1.0's.
 # Each pin keeps its port, its edge and its order along that edge.
