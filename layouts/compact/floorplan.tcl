@@ -139,6 +139,13 @@ foreach span $channels {
 # One row of eight slices on an 18 um pitch, each with a 9.6 um channel on
 # its west side for its write and read registers. The last slice ends 3.6 um
 # from the core's east edge, where the far-tier data enters.
+#
+# The row stands 12.96 um above the core's lower edge. East-west wires cross
+# a slice on M6 alone, and with the row on the core's edge the worst slice
+# was crossed by 401 nets, over release 1.0's 397. The channel below the row
+# carries the lowest quarter of both data buses, whose pins are packed from
+# the south, on M2, M4 and M6 beside the line registers.
+set band_y        12.96
 set slice_pitch   18.0
 set slice_channel 9.64
 set regfile_w     8.36
@@ -154,7 +161,7 @@ set regfile_h     33.6
 for {set slice 0} {$slice < 8} {incr slice} {
     set x [expr {$core_x + $slice_channel + $slice * $slice_pitch}]
     set x [format %.3f [expr {floor(($x - 0.378) / 0.432 + 1e-6) * 0.432 + 0.378}]]
-    place_fixed [lindex $staging $slice] $x [grid_y 0] R0
+    place_fixed [lindex $staging $slice] $x [macro_y $band_y] R0
 }
 
 # ----------------------------------------------------------------------------
