@@ -312,3 +312,87 @@ revision B and the hot-offers-off change" under ``runs/``.
      - the change's used-spares list (``eco/thr_off/spares_used.txt``, no
        flop) and sign-off's ``frozen`` clock_tree item on the change, with
        no ``except``
+
+5. Review of the release 1.4 plan
+=================================
+
+The plan for derivative C, release 1.3's function on a die of at most
+30,000 um2 (architecture plan, section 12), was reviewed with the same
+method, and CO-1 to CO-5 are the faults found. Derivative C is built with
+each fix in place (``layouts/compact/README.rst``). The results are in the
+run records "Derivative C: trials of the floorplan" and "Release 1.4:
+derivative C" under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CO-1
+     - serious
+     - No die inside the goal can hold 53% utilization: the largest core it
+       allows is 28,516 um2, which revision B's 18,774 um2 of macros, cells
+       and taps fill to 65.8%. The floorplan and outline checks hard-code
+       53 +- 3% and 36,200 to 37,550 um2, so every compact layout fails
+       them.
+     - The die-area goal replaces the 53% for derivative C alone. Both
+       checks read the die and utilization bands from each layout's
+       settings (derivative C: 28,500 to 30,000 um2 and 66% +- 3, derived
+       in its README) and print the utilization beside 53%.
+     - the floorplan check on derivative C's placement
+       (``make compact-check-floorplan``, in CI) and the outline check on
+       its final layout; ``make band-fails-ci`` (in CI), where both pass on a
+       small layout inside derivative C's bands and fail on a die of 30,203
+       um2, on 53% utilization and on settings without a band; release 1.0's
+       verdicts and figures unchanged
+   * - CO-2
+     - serious
+     - Scaled by 0.908, 655 of the 669 west pins fall off the M4 tracks, and
+       snapped, 115 west pairs end one track apart. Left to the pin placer,
+       the 381 pins outside the data buses take a new order, and
+       ``pin_order`` fails.
+     - ``scripts/pins_scaled`` writes the pin file from release 1.0's final
+       DEF: each edge's order kept, every pin on a track of its layer inside
+       its scaled edge part, two tracks from its neighbours, and the data
+       buses packed from the south at 0.096 um.
+     - sign-off's ``frozen`` ``ports`` and ``pin_order`` against release
+       1.0's DEF; ``make compact-pins`` writes the file again and compares
+       it in the release run, and ``make compact-pins-fails`` sees the
+       script's check fail on eleven faults and on a short west edge. Trial
+       c01, with pins left to the pin placer, had 350 pins out of order.
+   * - CO-3
+     - serious
+     - M7 runs north-south, so east-west wires cross a slice on M6 alone.
+       Release 1.0 crossed 365 bits at one cut, and scaled pins raise it to
+       about 403. M6 and M7 keep no reserve.
+     - The crossing is counted on M6 alone at each slice's centre line
+       (``scripts/band_crossing``) and kept at or below release 1.0's count
+       by the same method, 397 nets. The data pins keep release 1.0's
+       packing. M6 and M7 are no lever. The 365 of the review could not be
+       reproduced.
+     - ``make compact-band-crossing`` at global routing (trial c02 at 401
+       nets failed it; c03, raised 12.96 um, passed at 388), the global route
+       with no overflow and the congestion map ``runs/compact_congestion.png``
+       in "Derivative C: trials of the floorplan"; ``make
+       band-crossing-fails-ci`` (in CI) and ``make band-crossing-fails``
+   * - CO-4
+     - minor
+     - The plan's example die of 151.9 x 197.5 um is 30,000.25 um2, over the
+       goal, and its core is not a whole number of rows.
+     - The die is 2,733 sites by 715 rows: 151.902 x 197.370 um, 29,980.9
+       um2, aspect 1.299.
+     - sign-off's die-area goal (``goals``) and the outline check
+   * - CO-5
+     - minor
+     - Every macro pin is on M4 at 0.060 + 0.048k um above the macro's lower
+       edge, so a macro in MX or R180 on the 2.16 um grid has all its pins
+       half a track off M4.
+     - Every macro stands in R0 or MY on a multiple of 2.16 um from the
+       core's lower edge. The slices keep the 0.378 um offset, which holds
+       for R0.
+     - the floorplan's global and detailed routes with no pin-access fault,
+       and sign-off's ``routing`` and ``drc`` checks on derivative C
