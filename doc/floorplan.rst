@@ -44,7 +44,10 @@ netlist's macro, tap and standard-cell area and the 2.16 um margin. The die
 of 169.668 x 217.350 um (36,877 um2) lies inside it. The floorplan check, on
 the placed design, and the outline check, on the final layout, hold the die
 to the same band and the utilization to 53 +/- 3% (macros, taps and cells
-over the core). The planned standard-cell area is an estimate
+over the core). Both read the bands from the layout's flow settings
+(``OUTLINE_DIE_AREA_UM2`` and ``OUTLINE_UTILIZATION_PCT`` in
+``flow/config.mk``), so that derivative C keeps its own
+(``layouts/compact/README.rst``, section 2). The planned standard-cell area is an estimate
 good to about a tenth (2 points of utilization), and global placement comes
 before the clock tree and timing repair, which add their buffers later.
 
