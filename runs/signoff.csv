@@ -14,6 +14,21 @@ samoa_hpf,setup_slack_ns,0.155004
 samoa_hpf,synth_cells,43485
 samoa_hpf,timed_endpoints,43770
 samoa_hpf,wire_length_um,521321
+samoa_hpf_compact,bench_fclk_cycles_per_page,64
+samoa_hpf_compact,bench_verdict_latency_mclk,8
+samoa_hpf_compact,cell_area_um2,7969.28
+samoa_hpf_compact,core_area_um2,28490.7
+samoa_hpf_compact,die_area_um2,29980.9
+samoa_hpf_compact,excepted_endpoints,654
+samoa_hpf_compact,exceptions,32
+samoa_hpf_compact,hold_slack_ns,0.009314
+samoa_hpf_compact,max_delays_ns,14.611
+samoa_hpf_compact,period_ns,1.111
+samoa_hpf_compact,power_mw,86.2801
+samoa_hpf_compact,setup_slack_ns,0.148136
+samoa_hpf_compact,synth_cells,43343
+samoa_hpf_compact,timed_endpoints,43770
+samoa_hpf_compact,wire_length_um,515558
 samoa_hpf_m1100,bench_fclk_cycles_per_page,64
 samoa_hpf_m1100,bench_verdict_latency_mclk,8
 samoa_hpf_m1100,cell_area_um2,7792.51
