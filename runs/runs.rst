@@ -117,3 +117,23 @@ Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflo
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 b01      14    GDS       +109.2         +223.6       +510.5 0     +39.1  1 edge          0       7,896
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+
+Derivative C
+============
+
+Derivative C's layouts (``layouts/compact``, a die of 29,981 um2, mclk at
+1.111 ns) are listed below with the same figures, from the flow's own timing
+after global routing at the slow corner alone. The overflow column reads the
+global router's final congestion report. They are recorded in "Derivative C:
+trials of the floorplan", and c03 is derivative C's layout in release 1.4
+("Release 1.4: derivative C"). c01's build folder was reused, so its router
+faults and cell area were not kept.
+
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflow        DRC     Area (um2)
+                                        (ps)         fclk
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+c01      14    GDS       +33.2          +222.8       +332.2 0     +41.3  none            n/a     n/a
+c02      14    GDS       +109.0         +219.6       +552.3 0     +36.5  none            0       7,927
+c03      14    GDS       +113.7         +236.9       +481.1 0     +40.6  none            0       7,969
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========

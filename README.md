@@ -17,6 +17,44 @@ north-west, and the slot table and ordering logic in the middle.
 
 ## Status
 
+**Release 1.4** is commit 6cd6f6e: releases 1.0 to 1.3 and **derivative
+C**, release 1.3's function (release 1.1's and the hot-offers-off change's
+patches) laid out anew at 900 MHz on a die of 151.902 x 197.370 um
+(29,981 um2), 18.7% smaller than release 1.0's, with revision B's spare
+cells designed in ([layouts/compact](layouts/compact/README.rst); Samoa-HPF
+integration, section 14). The chip re-plans the block's slot: each pin keeps
+its port, its edge and its order along that edge, at new positions written
+from release 1.0's final DEF. For this derivative alone the die-area goal of
+at most 30,000 um2 takes the place of the specification's 53% utilization,
+which no die inside the goal can hold; it is at 66.1%.
+
+![samoa_hpf derivative C with its spare groups in red (run c03, release 1.4)](runs/compact_spares.png)
+
+Its release run, from a fresh clone with `build/` empty on eight threads a
+run, rebuilt the five released layouts (releases 1.0 and 1.1, M1100,
+revision B and the hot-offers-off change) to their released DEF checksums,
+without repeating their sign-offs, which release 1.3's run made. It then
+laid out derivative C, whose whole `signoff run` (configuration
+`samoa_hpf_compact`) ended with **SIGNOFF PASS** under `--release`, its
+die-area goal, `[frozen]` ports and pin order, and record included; its own
+target checks, spare inventory and chain checks, pin file check, hand-off
+views and checks passed, with each fail case failing. The run is recorded in
+"Release 1.4: derivative C" under runs/, with the six DEF checksums, the
+cost table against revision B and the worst paths; the floorplan's three
+trials are in "Derivative C: trials of the floorplan".
+
+Configurations signed off under `--release`: `samoa_hpf_compact`,
+`samoa_hpf_revb` and `samoa_hpf_thr_off`. Releases 1.0 and 1.1 were signed
+off with `--record`, as they were released, and the grade M1100 also with
+`--record` (below).
+
+Still open after release 1.4: the design review's 365 bits for release 1.0's
+staging-band crossing could not be reproduced; the project counts release
+1.0 at 397 nets at its worst slice (402 on its routed wires) and holds
+derivative C to that (388). Derivative C's placed utilization, 63.3%, lies
+0.3 points inside the floorplan check's band of 66 +- 3%, and its FF hold
+slack is +9.3 ps. The items still open after release 1.3 (below) stay open.
+
 **Release 1.3** is commit 624a199: releases 1.0, 1.1 and 1.2, **layout
 revision B** and the **hot-offers-off change** on it. Revision B is a new
 900 MHz layout of release 1.1's function with 1,107 spare cells in 77 groups
@@ -234,6 +272,32 @@ and the hot-offers-off change", sections 4 and 6.
 | Static IR drop | ≤ 3% per rail | 0.572% (4.0 mV) | as revision B | sign-off | yes |
 | Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.3% branches; 27/30 and 19/20 | 12 of 12 runs with the change's sequence; 27/30 and 19/20 | sign-off | yes |
 
+### Derivative C
+
+The targets of derivative C, measured in the release run of release 1.4
+(commit 6cd6f6e) in the same way. Every target that the table does not list
+is met as in release 1.0; the cost against revision B is in the run record
+"Release 1.4: derivative C", section 4.
+
+| Target | Limit | Measured | Source | Met |
+|---|---|---|---|---|
+| Die area | ≤ 30,000 um2 | 29,980.9 um2 (151.902 x 197.370 um, aspect 1.30) | sign-off (goals) and own check | yes |
+| Utilization | replaced by the die area for this derivative; band 66% +- 3 | 66.1% routed (63.3% placed) | own check | yes |
+| Setup, SS, 5% OCV, 3% uncertainty | ≥ 0 | +148.1 ps (mclk, func) | sign-off | yes |
+| Hold, SS / TT / FF, functional mode | ≥ 0 | +41.0 / +25.3 / +9.3 ps | sign-off | yes |
+| Hold, SS / TT / FF, shift mode | ≥ 0 | +41.0 / +25.3 / +9.3 ps | sign-off | yes |
+| Ports, pin order | release 1.0's | 0 changes against release 1.0's final DEF | sign-off (frozen) | yes |
+| Skew per domain | ≤ 80 ps | 75.3 ps worst (scan_clk, SS); mclk 70.3 ps | own check | yes |
+| Insertion delay | ≤ 350 ps | mclk 316.4, fclk 260.8, hclk 214.2, pclk 157.7, scan_clk 284.4 ps, at SS | own check | yes |
+| Hold buffers | < 10% of cell area | 6.42% (6,333 cells) | own check | yes |
+| Idle standard-cell power | ≤ 15% of full load | 7.8% | own check | yes |
+| SLVT share | ≤ 35% of cells | 3.9% (LVT 4.1%) | own check | yes |
+| Spare cells | revision B's mix and share, every row within 15 um of a group | 1,105 (1.97% of cells, 1.81% of area), 13.5 um at worst | own check | yes |
+| Scan | 16 chains, every flop but the spares | 9,817 flops in 16 chains | own check | yes |
+| Staging band crossing on M6 | ≤ release 1.0's, 397 nets | 388 nets (slice 3) at global routing | own check | yes |
+| Static IR drop | ≤ 3% per rail | 0.566% (3.96 mV) | sign-off | yes |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.3% branches; 27/30 and 19/20 | sign-off | yes |
+
 ## Building and checking
 
 The project needs the installed `signoff` command, which is its sign-off, and
@@ -247,7 +311,7 @@ gigabytes there.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: bench, coverage, mutants, the bound checks, the proof of mutant 2, the port signatures of mutants 2 and 11 and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early`; then release 1.1's bench on its patched copy with its fail case, speed grade M1100's bench at 0.909 ns, crossing-bound check with its fail case and second-pop counts, and the benches of revision B and of the hot-offers-off change with the change's fail cases and the spare inventory check's fail cases |
+| `bash .ci/run` | CI: bench, coverage, mutants, the bound checks, the proof of mutant 2, the port signatures of mutants 2 and 11 and the bench checks that must fail, beside synthesis, floorplan, scan and global placement, the placement checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early`; then release 1.1's bench on its patched copy with its fail case, speed grade M1100's bench at 0.909 ns, crossing-bound check with its fail case and second-pop counts, and the benches of revision B and of the hot-offers-off change with the change's fail cases and the spare inventory check's fail cases; the fail cases of the floorplan and outline bands, the staging-band crossing and the congestion map; and, beside the benches, derivative C through global placement with its floorplan check and early sign-off (`make compact-layout-ci`, 197 s of an 11 min 38 s CI run on commit 6cd6f6e) |
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number and staging checks bound in (`make bound-checks`), the proof of mutant 2 (`make mutant-2-proof`), the port signatures of mutants 2 and 11 (`make mutant-ports`) and the bench checks that must fail (`make bench-fails`) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
@@ -263,6 +327,8 @@ gigabytes there.
 | `make succ-off-bench` | lock, design and bench of release 1.1 on the patched copy, in CI with `make succ-off-bench-fails`, which sees the unpatched RTL fail the new directed sequence (46 s of a 9 min CI run) |
 | `make revb-release` | after `make gds`: layout revision B, that is its copy of the sources with release 1.1's patches (`make revb-source`), its layout with spare cells (`make revb-layout`), its whole sign-off run and own target checks (`make revb-signoff`), the pin and spare-site files compared with release 1.0's final DEF (`make revb-pins`), the spare inventory and chain checks with their fail cases (`make revb-spares`, `make revb-spares-fails`, `make revb-chains`, `make revb-chains-fails`), and its hand-off views and checks with the footprint check (`make revb-handoff`, `make revb-check-handoff`, `make revb-check-handoff-fails`) into `build/revb` |
 | `make thr-off-release` | after `make revb-release`: the hot-offers-off change, that is its patched copy and synthesis (`make thr-off-source`, `make thr-off-synth`), the metal-only draw on revision B's final database (`make thr-off-layout`), its whole sign-off run and own target checks (`make thr-off-signoff`), the used-spare list compared with the committed one (`make thr-off-used`), the bench's fail cases (`make thr-off-bench-fails`), the inventory check with the used spares connected and its fail case (`make thr-off-spares`, `make thr-off-spares-fails`), and its hand-off views and checks, the abstract equal to revision B's (`make thr-off-handoff`, `make thr-off-check-handoff`, `make thr-off-check-handoff-fails`) into `build/thr_off` |
+| `make compact-release` | after `make gds`: derivative C, that is its copy of the sources with both changes' patches (`make compact-source`), its layout (`make compact-layout`), its whole sign-off run and own target checks (`make compact-signoff`), the pin file written again from release 1.0's final DEF and compared, with its fail cases (`make compact-pins`, `make compact-pins-fails`), the spare inventory and chain checks with their fail cases (`make compact-spares`, `make compact-spares-fails`, `make compact-chains`, `make compact-chains-fails`), the band cases (`make band-fails-ci`), and its hand-off views and checks (`make compact-handoff`, `make compact-check-handoff`, `make compact-check-handoff-fails`) into `build/compact` |
+| `make compact-global-route` | derivative C to global routing, to judge a floorplan; then `make compact-band-crossing` (the staging band's M6 crossing against release 1.0's 397 nets), `make compact-congestion-map` (the congestion map from the router's guides) and `make compact-area-table` |
 | `make revb-bench thr-off-bench` | lock, design and bench of revision B and of the change on their copies; in CI with `make thr-off-bench-fails spares-fails-ci`, the bench's two fail cases and the inventory check on a small generated DEF with its three fail cases (95 s of a 13 min 10 s CI run on commit 624a199, made beside the release run) |
 
 ## Documents
@@ -280,4 +346,5 @@ gigabytes there.
 | [eco/succ_off/README.rst](eco/succ_off/README.rst) | the release 1.1 change request, its patches, the layout ECO and its sign-off |
 | [layouts/revb/README.rst](layouts/revb/README.rst) | layout revision B: what differs from release 1.1's layout, the spare groups, their sites and ties, the checks and the sign-off |
 | [eco/thr_off/README.rst](eco/thr_off/README.rst) | the release 1.3 change (a THRESHOLD of zero turns hot offers off): its patches, bench sequence, the metal-only draw on revision B's spares and its sign-off |
+| [layouts/compact/README.rst](layouts/compact/README.rst) | derivative C: the request, the outline and its bands, the floorplan, the pin file, the spares, the flow's changes, the checks and the sign-off |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs, with a record of each run that decided something |
