@@ -603,6 +603,10 @@ Scan                        16 chains on the same ports; the spare flops are
                             in no chain
 Spares                      75 groups of 1,105 cells, 1.81% of the cell area,
                             every row point within 15 um of a group
+Abstract                    ``samoa_hpf.lef``, CLASS BLOCK, 151.902 by
+                            197.37 um, 1,405 signal pins and the two supply
+                            pins; M1 to M7 obstructed over the block, as in
+                            section 1
 Views                       written by ``make compact-handoff`` into
                             ``build/compact/handoff`` and checked by ``make
                             compact-check-handoff``
