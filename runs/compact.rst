@@ -92,10 +92,11 @@ edge.
 
 The band's crossing stayed over the bound: 401 nets at slice 6. Of them, 203
 are far-tier data port nets that run from the east pins over slices 7 and 6
-to registers further west, and most of the rest are their buffered
-continuations. The 512 data pins of each bus are packed from the south up to
-49.8 um, and with the row on the core's edge each pin below 35.8 um can only
-reach the west over the slices on M6. The line of one slice's 64 bits
+to registers further west, 191 are nets between cells, and the rest are
+clock and scan-enable nets. The 512 data pins of each bus are packed from
+the south up to 49.8 um, and with the row on the core's edge a pin below
+35.8 um reaches the west over the slices on M6 unless its wire first climbs
+above the row. The line of one slice's 64 bits
 crosses every slice east of it on the far-tier side, and every slice west
 of it on the near-tier side, so no order of slices changes the count.
 
