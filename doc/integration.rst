@@ -217,15 +217,45 @@ delay, from ``scan_clk``, and their hold slack is given in section 9.
 7. Power
 ========
 
-On the sustained workload of the testbench, at TT, the block draws 86.3 mW,
-of which the macros take 71.9 mW by their Liberty views. In the project's
-own idle window the standard cells draw 7.7% of their power under load
-(1.52 mW against 19.72 mW).
+Sign-off's workload power figure, ``power_mw``, is the block's power on the
+testbench's sustained workload run at TT, averaged over the whole run. It
+is not the block's Liberty power alone. Every sign-off limits file carries
+the statement of work's macro power for the IR-drop target as
+``[power] macro_mw`` (5 mW per fakeram_256x128, 3 mW per fakeram_256x64 and
+2.5 mW per fakeregfile_128x64, 52 mW for the 16 macros), and sign-off adds it
+to each macro's own Liberty power. The figures of the release run of release
+1.0 are split below.
+
+==============================  ==========  ==========================================
+Figure                          Power       Made up of
+==============================  ==========  ==========================================
+``power_mw``                    86.25 mW    Liberty power and ``macro_mw``
+``macro_mw``                    52 mW       the statement of work's budget, no
+                                            measurement
+Liberty power of the block      34.25 mW    ``power_mw`` less 52 mW
+Sign-off's macro power          71.9 mW     52 mW of ``macro_mw`` and about 19.9 mW
+                                            of the macros' Liberty power
+Macros' fixed leakage           2.06 mW     128.9 uW per macro, part of their
+                                            Liberty power
+==============================  ==========  ==========================================
+
+For the chip's power budget the block's Liberty power (34.25 mW) is the
+figure to take, with the macros' part an estimate (section 10).
+
+The project's own power check measures over the steady window of the same
+workload, not over the whole run, so its figures are not parts of
+``power_mw``. In the check's idle window the standard cells draw 7.7% of
+their power under load (release run of release 1.0). On release 1.1's
+layout, which is release 1.0's with four gates added, the check gave
+19.72 mW for the standard cells and 25.17 mW for the macros under load, and
+1.52 mW for the standard cells idle, in the release run of release 1.2.
 
 The IR-drop limit of 3% of the supply on each rail is the block's own share,
 measured from its power pins. The static drop is 0.573% (4.0 mV), with the
-supply held ideal at the 25 pin shapes of each rail on M6 and the macros'
-power from their Liberty (71.9 mW on the workload). The drop in the chip grid above the block adds to
+supply held ideal at the 25 pin shapes of each rail on M6. The analysis
+takes each instance's power from the same sum as ``power_mw``, so each macro
+carries its ``macro_mw`` on top of its Liberty power (71.9 mW for the 16
+macros on the workload). The drop in the chip grid above the block adds to
 it and must be budgeted at chip level. The power pins and their layers are
 given by the LEF abstract.
 
@@ -307,9 +337,13 @@ than alone, so the chip should keep that margin on the block's ports.
 ============================
 
 The macros' Liberty views are typical only. Their arcs carry a 10% derate,
-and every figure that rests on them is an estimate: macro power (71.9 mW of
-the 86.3 mW), the IR drop, and the timing of paths into and out of the
-macros, also in the delivered models. The GDS holds the macros as empty
+and every figure that rests on them is an estimate: the macros' Liberty
+power (about 19.9 mW of the block's 34.25 mW of Liberty power in the release
+run of release 1.0), the IR drop, and the timing of paths into and out of
+the macros, also in the delivered models. Sign-off's ``power_mw`` of that
+run (86.25 mW) and its macro power (71.9 mW) both hold the 52 mW of
+``macro_mw`` (section 7), which is the statement of work's budget for the
+IR-drop target and not a measurement. The GDS holds the macros as empty
 cells, and their LEF abstracts stand for them in DRC and LVS.
 
 Every target of the specification is met. The surviving mutants and the
@@ -397,8 +431,12 @@ Netlist, GDS, SPEF          a new layout; the hand-off views are written by
                             ``make m1100-handoff`` into ``build/m1100/handoff``
 Timing models               new models at SS, TT and FF, which carry the
                             grade's clock latencies (below)
-Power                       90.6 mW on the workload run at TT, against 86.3
-                            mW; the macros take 73.3 mW of it
+Power                       ``power_mw`` 90.58 mW on the workload run at
+                            TT, 38.58 mW of Liberty power and the 52 mW of
+                            ``macro_mw`` (section 7), against release 1.0's
+                            86.25 mW (34.25 mW); sign-off's macro power is
+                            73.3 mW, the 52 mW and about 21.3 mW of the
+                            macros' Liberty power
 Insertion delay             below; the chip's tree balances to it (SG-4)
 ==========================  ==================================================
 
@@ -447,7 +485,7 @@ shift   +39.3 ps    +23.9 ps    +9.1 ps
 
 The grade's worst setup slack is +48.9 ps (functional mode, SS). Its hold
 buffers are 5.95% of the standard-cell area. The estimates of section 10
-(macro power, IR drop, macro paths) hold for the grade as well.
+(the macros' Liberty power, IR drop, macro paths) hold for the grade as well.
 
 13. Release 1.3: layout revision B and the hot-offers-off change
 ================================================================
@@ -476,8 +514,11 @@ Scan                        16 chains on the same ports, 9,817 scan flops;
                             the 129 spare flops are in no chain
 Netlist, GDS, SPEF          a new layout; the hand-off views are written by
                             ``make revb-handoff`` into ``build/revb/handoff``
-Power                       86.2 mW on the workload run at TT, against 86.3
-                            mW; spare leakage is part of the 2.106 mW
+Power                       ``power_mw`` 86.22 mW on the workload run at
+                            TT, 34.22 mW of Liberty power and the 52 mW of
+                            ``macro_mw`` (section 7), against release 1.1's
+                            86.25 mW (34.25 mW); spare leakage is part of
+                            the 2.106 mW of leakage
 ==========================  ==================================================
 
 The spare inventory is 77 groups of 1,107 cells, 2.02% of the standard cells
@@ -603,6 +644,11 @@ Scan                        16 chains on the same ports; the spare flops are
                             in no chain
 Spares                      75 groups of 1,105 cells, 1.81% of the cell area,
                             every row point within 15 um of a group
+Power                       ``power_mw`` 86.28 mW on the workload run at
+                            TT, 34.28 mW of Liberty power and the 52 mW of
+                            ``macro_mw`` (section 7), against revision B's
+                            86.22 mW (34.22 mW) in the release run of
+                            release 1.3
 Abstract                    ``samoa_hpf.lef``, CLASS BLOCK, 151.902 by
                             197.37 um, 1,405 signal pins and the two supply
                             pins; M1 to M7 obstructed over the block, as in

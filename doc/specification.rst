@@ -484,25 +484,37 @@ read through a two-flop synchronizer. STATUS bits are synchronized to pclk.
 
 The block uses 16 ASAP7 platform macros, each behind a wrapper, with
 behavioural models written by the project. They are listed below with the
-power used for the IR-drop analysis.
+macro power that the statement of work gives for the IR-drop target
+(``macro_mw``).
 
-================== ===== =============== ======================== ========================== ================ =======
-Macro              Count Size (um)       Use                      Clock                      Wrapper          Power
-================== ===== =============== ======================== ========================== ================ =======
+================== ===== =============== ======================== ========================== ================ ========
+Macro              Count Size (um)       Use                      Clock                      Wrapper          macro_mw
+================== ===== =============== ======================== ========================== ================ ========
 fakeram_256x128    4     16.72 x 84.0    hotness banks            mclk, gated                hpf_sram_256x128 5 mW
 fakeram_256x64     4     16.72 x 42.0    successor banks          mclk, gated                hpf_sram_256x64  3 mW
 fakeregfile_128x64 8     8.36 x 33.6     staging ring slices      write fclk (falling), read hpf_stage_ram    2.5 mW
                                                                   mclk, both gated
-================== ===== =============== ======================== ========================== ================ =======
+================== ===== =============== ======================== ========================== ================ ========
 
-Each macro has a clock gate beside its clock pin, enabled by its access. The single-port banks read and write in one cycle each, with a
-synchronous read. The staging macros have a write port on inverted fclk and a
-read port on mclk, each with a separate gate.
+Each macro has a clock gate beside its clock pin, enabled by its access. The
+single-port banks read and write in one cycle each, with a synchronous read.
+The staging macros have a write port on inverted fclk and a read port on
+mclk, each with a separate gate.
+
+Every sign-off limits file carries these figures as ``[power] macro_mw``,
+52 mW for the 16 macros. Sign-off adds each macro's figure to the power that
+its Liberty view gives on the testbench's workload run, and uses the sum both
+in the IR-drop analysis (section 6) and in its workload power figure
+(``power_mw``). The macro power of a sign-off run is therefore not the
+macros' Liberty power. In the release run of release 1.0 the macros came to
+71.9 mW, which is the 52 mW of ``macro_mw`` and about 19.9 mW of Liberty
+power. The Liberty part includes a fixed leakage of 128.9 uW per macro,
+2.06 mW for the 16.
 
 The macro Liberty views are typical only (0.7 V, 25 C). Their arcs carry a
-10% derate in both modes, and all figures that rest on them (macro setup,
-hold and access times, and the timing of paths to and from the macros) is an
-estimate.
+10% derate in both modes, and every figure that rests on them (macro setup,
+hold and access times, the timing of paths to and from the macros, and the
+macros' Liberty power) is an estimate.
 
 4. Clocks, resets and modes
 ===========================
@@ -678,11 +690,19 @@ the macros if the drop needs it. The macro power pins (M4) are joined to the
 M5 straps. Signals route on M1 to M7 only.
 
 The IR-drop limit is 3% of the supply on each rail, VDD and VSS, as set in
-the statement of work, section 4. The plan budgeted 5 mW per 256x128 macro,
-3 mW per 256x64 macro and 2.5 mW per staging macro, 52 mW for the 16 macros
-in all. Sign-off's analysis takes the macros' power from their Liberty views
-instead, 71.9 mW on the testbench's workload run at TT in the release run,
-with the standard-cell power of the same run, and measured 0.573%.
+the statement of work, section 4. For this target the statement of work
+gives the macros' power as 5 mW per 256x128 macro, 3 mW per 256x64 macro and
+2.5 mW per staging macro, 52 mW for the 16 macros (``macro_mw``, section 3).
+Sign-off's analysis adds these figures to each macro's own Liberty power on
+the testbench's workload run at TT, and takes the standard cells' power from
+the same run. In the release run of release 1.0 the macros came to 71.9 mW
+(52 mW of ``macro_mw`` and about 19.9 mW of Liberty power), and the drop was
+0.573%.
+
+Sign-off's workload power figure, ``power_mw``, is the sum of the same
+per-instance power, averaged over the whole workload run. It therefore holds
+the 52 mW of ``macro_mw`` on top of the block's Liberty power. In the release
+run of release 1.0 it is 86.25 mW, of which 34.25 mW is Liberty power.
 
 7. Clock trees and physical budgets
 ===================================
