@@ -1826,3 +1826,291 @@ congestion-map-fails:
 
 compact-congestion-map: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) congestion-map
+
+# ----------------------------------------------------------------------------
+# Release 1.5: derivative C-LP, derivative C at less workload power
+# ----------------------------------------------------------------------------
+
+# Derivative C's function, outline, pins and floorplan, with C-LP's own RTL
+# patches after release 1.1's and the hot-offers-off change's. Its settings
+# and patches are in layouts/lp.
+.PHONY: lp-source lp-synth lp-place lp-global-route lp-layout lp-signoff lp-targets lp-bench lp-handoff \
+        lp-check-handoff lp-check-handoff-fails lp-picture lp-equiv lp-early lp-check-floorplan lp-layout-ci \
+        lp-baseline lp-mutants lp-spares lp-spares-fails lp-chains lp-chains-fails lp-release
+
+LP_LAYOUT  = layouts/lp
+LP_DIR    ?= build/lp
+LP_SOURCE  = $(LP_DIR)/source
+LP_DESIGN  = $(LP_SOURCE)/design.json
+LP_FLOW    = $(LP_DIR)/flow
+LP_STAMPS  = $(LP_DIR)/stamps
+LP_FINAL   = $(LP_FLOW)/final
+LP_PATCHES = $(addprefix $(LP_LAYOUT)/,rtl_clock_gates.patch rtl_scrub.patch)
+
+LP_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(LP_DESIGN) FLOW_BUILD=$(LP_FLOW) \
+             CHECKS_DIR=$(LP_DIR)/checks HANDOFF_DIR=$(LP_DIR)/handoff \
+             FLOW_CONFIG=$(LP_LAYOUT)/config.mk \
+             FLOW_INPUTS="$(addprefix $(COMPACT_LAYOUT)/,floorplan.tcl pins.tcl spare_sites.tcl) flow/spares.tcl" \
+             CTS_INPUTS=flow/spares_fix.tcl HOLD_FAST=1 ECO_CORNER=fast \
+             ECO_SDCS="$(LP_FLOW)/samoa_hpf_flow.sdc constraints/samoa_hpf_shift.sdc"
+
+LP_NEEDS_COMPACT = @test -s $(COMPACT_FINAL)/samoa_hpf.def || { echo "missing $(COMPACT_FINAL)/samoa_hpf.def: run make compact-layout first"; exit 1; }
+
+$(LP_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(LP_PATCHES) design.json $(M1100_INPUTS) FORCE
+	$(content_stamp)
+
+lp-source: $(LP_DESIGN)
+
+$(LP_DESIGN): $(LP_STAMPS)/source.sha256
+	rm -rf $(LP_SOURCE)
+	mkdir -p $(LP_SOURCE)
+	cp -r rtl tb design.json $(LP_SOURCE)/
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(LP_PATCHES); do patch -s -d $(LP_SOURCE) -p1 < $$patch || exit 1; done
+	sed -i -E -e 's#"(rtl|tb)/#"$(LP_SOURCE)/\1/#' -e 's#"flow/config.mk"#"$(LP_LAYOUT)/config.mk"#' $@
+
+lp-synth: $(LP_DESIGN)
+	$(LP_MAKE) synth
+
+lp-place: $(LP_DESIGN)
+	$(LP_MAKE) place
+
+lp-global-route: $(LP_DESIGN)
+	$(LP_MAKE) global-route
+
+lp-equiv: $(LP_DESIGN)
+	$(LP_MAKE) equiv
+
+lp-layout: $(LP_DESIGN)
+	$(LP_MAKE) gds
+
+lp-check-floorplan: $(LP_DESIGN)
+	$(LP_MAKE) check-floorplan
+
+# Through global placement, with the floorplan check and early sign-off, for CI
+lp-layout-ci: lp-check-floorplan lp-early
+
+lp-early: $(LP_DESIGN)
+	$(LP_MAKE) place
+	$(SIGNOFF) run signoff/samoa_hpf_lp.toml --early $(LP_FLOW)/orfs/results/asap7/samoa_hpf/base/3_3_place_gp.def \
+	    --out $(LP_DIR)/signoff_early
+
+lp-signoff: $(LP_DESIGN)
+	$(LP_NEEDS_COMPACT)
+	@status=0; \
+	$(LP_MAKE) gds || status=1; \
+	$(SIGNOFF) run signoff/samoa_hpf_lp.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lp-targets || status=1; \
+	exit $$status
+
+lp-targets: $(LP_DESIGN)
+	$(LP_MAKE) check-targets
+
+lp-bench: $(LP_DESIGN)
+	$(SIGNOFF) run signoff/samoa_hpf_lp.toml --only lock,design,bench --out $(LP_DIR)/signoff_bench
+
+# The mutation bars on the sources with the patches given (default: all of
+# C-LP's). A release run allows no --only, and the configuration names no
+# extra bench, so this run counts the locked bench alone, as a release does.
+LP_MUTANT_PATCHES ?= $(LP_PATCHES)
+LP_MUTANT_DIR      = $(LP_DIR)/mutants_$(subst .patch,,$(notdir $(lastword $(LP_MUTANT_PATCHES))))
+
+lp-mutants:
+	rm -rf $(LP_MUTANT_DIR)/source
+	mkdir -p $(LP_MUTANT_DIR)/source
+	cp -r rtl tb design.json $(LP_MUTANT_DIR)/source/
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(LP_MUTANT_PATCHES); do \
+	    patch -s -d $(LP_MUTANT_DIR)/source -p1 < $$patch || exit 1; done
+	sed -i -E -e 's#"(rtl|tb)/#"$(LP_MUTANT_DIR)/source/\1/#' $(LP_MUTANT_DIR)/source/design.json
+	$(SIGNOFF) run signoff/samoa_hpf_lp.toml -D source=$(LP_MUTANT_DIR)/source --only lock,design,bench,mutants \
+	    -j $(THREADS) --out $(LP_MUTANT_DIR)/signoff
+
+# Derivative C's released layout under C-LP's limits: the power baseline,
+# which must miss the power goal. The other goals are not measured by these
+# checks.
+lp-baseline:
+	$(LP_NEEDS_COMPACT)
+	$(call expect_miss,$(SIGNOFF) run signoff/samoa_hpf_lp_baseline.toml --only power,ir,goals -j $(THREADS) \
+	    --out $(LP_DIR)/signoff_baseline,$(LP_DIR)/baseline.log,fail power_mw: [0-9.]+ \(at most 82.8\))
+	grep -E '^(PASS|FAIL) +(power|ir) ' $(LP_DIR)/baseline.log
+	! grep -E '^FAIL +(power|ir) ' $(LP_DIR)/baseline.log
+
+# ----------------------------------------------------------------------------
+# C-LP scrub passes: the hotness unit against derivative C's
+# ----------------------------------------------------------------------------
+
+# A copy of the sources with release 1.1's and the hot-offers-off change's
+# patches and C-LP's scrub patch alone. The hotness unit of that copy and of
+# derivative C's copy run the same directed and random cases, and every
+# output must change in the same cycle to the same value.
+.PHONY: lp-scrub-source lp-scrub-test lp-scrub-test-fails
+
+LP_SCRUB_DIR     = build/lp_scrub
+LP_SCRUB_SOURCE  = $(LP_SCRUB_DIR)/source
+LP_SCRUB_DESIGN  = $(LP_SCRUB_SOURCE)/design.json
+LP_SCRUB_STAMPS  = $(LP_SCRUB_DIR)/stamps
+LP_SCRUB_PATCHES = $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) layouts/lp/rtl_scrub.patch
+LP_SCRUB_UNIT    = hpf_pkg.sv hpf_clock_gate.sv hpf_sram_256x128.sv hpf_hotness.sv
+LP_SCRUB_TB      = tests/lp/hpf_hotness_trace_tb.sv
+LP_SCRUB_CASES   = starved_40 starved_255 chase trickle oldest sweep random
+LP_SCRUB_BAD     = hold bypass bookkeeping
+
+$(LP_SCRUB_STAMPS)/source.sha256: $(LP_SCRUB_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) FORCE
+	$(content_stamp)
+
+lp-scrub-source: $(LP_SCRUB_DESIGN)
+
+$(LP_SCRUB_DESIGN): $(LP_SCRUB_STAMPS)/source.sha256
+	rm -rf $(LP_SCRUB_SOURCE)
+	mkdir -p $(LP_SCRUB_SOURCE)
+	cp -r rtl tb design.json $(LP_SCRUB_SOURCE)/
+	for patch in $(LP_SCRUB_PATCHES); do patch -s -d $(LP_SCRUB_SOURCE) -p1 < $$patch || exit 1; done
+	sed -i -E -e 's#"(rtl|tb)/#"$(LP_SCRUB_SOURCE)/\1/#' $@
+
+# $(call lp_scrub_lists,FOLDER,RTL): file lists of derivative C's unit and of
+# the unit in RTL
+define lp_scrub_lists
+	$(call sim_file_list,$(1)/ref.f,$(MACRO_MODELS) $(addprefix $(COMPACT_SOURCE)/rtl/,$(LP_SCRUB_UNIT)) $(LP_SCRUB_TB))
+	$(call sim_file_list,$(1)/new.f,$(MACRO_MODELS) $(addprefix $(2)/,$(LP_SCRUB_UNIT)) $(LP_SCRUB_TB))
+endef
+
+# $(call lp_scrub_compare,FOLDER): every case on both lists of the folder
+lp_scrub_compare = REF_SIM='$(call SIM_RUN,$(1)/ref.f,hpf_hotness_trace_tb,1)' \
+                   NEW_SIM='$(call SIM_RUN,$(1)/new.f,hpf_hotness_trace_tb,1)' \
+                   sh tests/lp/hpf_hotness_trace.sh $(1) $(LP_SCRUB_CASES)
+
+lp-scrub-test: $(COMPACT_DESIGN) $(LP_SCRUB_DESIGN)
+	rm -rf $(LP_SCRUB_DIR)/trace
+	$(call lp_scrub_lists,$(LP_SCRUB_DIR)/trace,$(LP_SCRUB_SOURCE)/rtl)
+	$(call logged_check,$(call lp_scrub_compare,$(LP_SCRUB_DIR)/trace),$(LP_SCRUB_DIR)/trace/compare.log)
+
+# Three wrong ways to skip, each on the patched copy. A refresh spacing of
+# nine epochs lets a stamp reach sixteen epochs and wrap, so that a page
+# left alone comes back undecayed and is offered at its first miss. The
+# bypass taken from a skipped scrub reads another row from the write data
+# register, so that a lookup chasing the scrubber loses its page. A skipped
+# pass that ends at its first slot lets the root gate close early, so that
+# the read slots come later.
+LP_SCRUB_CASES_DIR = $(LP_SCRUB_DIR)/cases
+
+lp-scrub-test-fails: CHECKS_DIR = $(LP_SCRUB_DIR)/checks
+lp-scrub-test-fails: $(COMPACT_DESIGN) $(LP_SCRUB_DESIGN)
+	rm -rf $(LP_SCRUB_CASES_DIR)
+	for name in $(LP_SCRUB_BAD); do \
+	    mkdir -p $(LP_SCRUB_CASES_DIR)/$$name && cp -r $(LP_SCRUB_SOURCE)/rtl $(LP_SCRUB_CASES_DIR)/$$name/rtl && \
+	    patch -s -d $(LP_SCRUB_CASES_DIR)/$$name -p1 < tests/cases/lp_scrub_$${name}_bad.patch || exit 1; \
+	done
+	$(call lp_scrub_lists,$(LP_SCRUB_CASES_DIR)/hold,$(LP_SCRUB_CASES_DIR)/hold/rtl)
+	$(call lp_scrub_lists,$(LP_SCRUB_CASES_DIR)/bypass,$(LP_SCRUB_CASES_DIR)/bypass/rtl)
+	$(call lp_scrub_lists,$(LP_SCRUB_CASES_DIR)/bookkeeping,$(LP_SCRUB_CASES_DIR)/bookkeeping/rtl)
+	$(call expect_miss,$(call lp_scrub_compare,$(LP_SCRUB_CASES_DIR)/hold),\
+	    $(LP_SCRUB_CASES_DIR)/hold.log,sweep: traces differ at line [0-9]+ in phase count_[0-9]+: reference .cycle ([0-9]+) ready=1 offer=0 page=cf30c01 refused=0.* design .cycle \1 ready=1 offer=1 page=cf30c01 refused=0)
+	$(call expect_miss,$(call lp_scrub_compare,$(LP_SCRUB_CASES_DIR)/bypass),\
+	    $(LP_SCRUB_CASES_DIR)/bypass.log,chase: traces differ at line [0-9]+ in phase chase: reference .cycle ([0-9]+) ready=1 offer=1 page=([0-9a-f]+) refused=0.* design .cycle \1 ready=1 offer=0 page=\2 refused=0)
+	$(call expect_miss,$(call lp_scrub_compare,$(LP_SCRUB_CASES_DIR)/bookkeeping),\
+	    $(LP_SCRUB_CASES_DIR)/bookkeeping.log,traces differ at line [0-9]+ in phase [a-z_0-9]+: .* .the same outputs later by [0-9]+ cycles?.)
+
+# ----------------------------------------------------------------------------
+# Power breakdown of a sign-off power run
+# ----------------------------------------------------------------------------
+
+.PHONY: power-access-counts power-breakdown-fails lp-baseline-power lp-power-breakdown
+
+ACCESS_DIR     ?= $(LP_DIR)/access
+ACCESS_COUNTS  ?= $(ACCESS_DIR)/access_counts.txt
+ACCESS_HARNESS  = tests/power/hpf_access_counts.sv
+ACCESS_BENCH    = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) bench.files)
+BREAKDOWN       = $(PYTHON) scripts/power_breakdown $(addprefix --liberty ,$(MACRO_LIBS))
+
+# Macro clock cycles by access type over the workload run, in RTL, on the
+# sources that DESIGN_JSON names. The run must pass, and every cycle of a
+# bank must have an access type.
+power-access-counts:
+	@mkdir -p $(ACCESS_DIR) $(dir $(ACCESS_COUNTS))
+	$(call sim_file_list,$(ACCESS_DIR)/access.f,$(RTL_FILES) $(ACCESS_BENCH) $(ACCESS_HARNESS))
+	$(call SIM_RUN,$(ACCESS_DIR)/access.f,hpf_access_counts,1) +test=workload > $(ACCESS_DIR)/access.log 2>&1 \
+	    || { tail -20 $(ACCESS_DIR)/access.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(ACCESS_DIR)/access.log \
+	    || { tail -20 $(ACCESS_DIR)/access.log; echo "the workload run did not pass"; exit 1; }
+	@grep -qx 'ACCESS COUNTS COMPLETE' $(ACCESS_DIR)/access.log \
+	    || { grep -E '^(ERROR|RUN|ACCESS)' $(ACCESS_DIR)/access.log; echo "access counts incomplete"; exit 1; }
+	grep -E '^(RUN|ACCESS) [a-z]' $(ACCESS_DIR)/access.log > $(ACCESS_COUNTS)
+	@cat $(ACCESS_COUNTS)
+
+# A power table with a short line, a negative figure and a total that is
+# not the sum of its parts
+power-breakdown-fails:
+	$(call expect_miss,$(BREAKDOWN) tests/cases/power_instances_bad.tsv -o $(CHECKS_DIR)/cases/power_breakdown.rst,\
+	    $(CHECKS_DIR)/cases/power_breakdown.log,CHECK ERROR: .*power_instances_bad.tsv:4: unparsed line)
+	grep -m 1 'CHECK ERROR: .*:5: negative' $(CHECKS_DIR)/cases/power_breakdown.log
+	grep -m 1 'CHECK ERROR: .*:6: total_w' $(CHECKS_DIR)/cases/power_breakdown.log
+
+# Derivative C's baseline power run under C-LP's limits, with the access
+# counts of derivative C's sources
+LP_BASELINE_POWER = $(LP_DIR)/signoff_baseline/power/instances.tsv
+LP_POWER          = build/signoff/samoa_hpf_lp/power/instances.tsv
+
+lp-baseline-power:
+	@test -s $(LP_BASELINE_POWER) || { echo "missing $(LP_BASELINE_POWER): run make lp-baseline first"; exit 1; }
+	$(MAKE) --no-print-directory DESIGN_JSON=$(COMPACT_DESIGN) ACCESS_DIR=$(LP_DIR)/access_baseline power-access-counts
+	$(BREAKDOWN) $(LP_BASELINE_POWER) --accesses $(LP_DIR)/access_baseline/access_counts.txt --make-target lp-baseline-power \
+	    --title "Power of derivative C under C-LP's limits" -o $(LP_LAYOUT)/baseline_power.rst
+
+# C-LP's sign-off power run against the baseline, with C-LP's access counts
+lp-power-breakdown: $(LP_DESIGN)
+	@test -s $(LP_BASELINE_POWER) || { echo "missing $(LP_BASELINE_POWER): run make lp-baseline first"; exit 1; }
+	@test -s $(LP_POWER) || { echo "missing $(LP_POWER): run make lp-signoff first"; exit 1; }
+	$(MAKE) --no-print-directory DESIGN_JSON=$(LP_DESIGN) ACCESS_DIR=$(LP_DIR)/access power-access-counts
+	$(BREAKDOWN) $(LP_POWER) --before $(LP_BASELINE_POWER) --accesses $(LP_DIR)/access/access_counts.txt \
+	    --make-target lp-power-breakdown --title "Power of derivative C-LP against derivative C" \
+	    -o $(LP_DIR)/lp_power.rst
+
+lp-handoff: $(LP_DESIGN)
+	$(LP_MAKE) handoff
+
+lp-check-handoff: $(LP_DESIGN)
+	$(LP_MAKE) check-handoff
+
+lp-check-handoff-fails: $(LP_DESIGN)
+	$(LP_MAKE) check-handoff-fails
+
+lp-picture: $(LP_DESIGN)
+	$(LP_MAKE) picture PICTURE_FILE=runs/lp_layout.png
+
+# Spare cell groups and scan chains of the final layout, with derivative C's
+# fail cases
+LP_FINAL_DEF ?= $(LP_FINAL)/samoa_hpf.def
+LP_CASES      = $(LP_DIR)/checks/cases
+
+lp-spares:
+	$(call logged_check,$(SPARE_CHECK) $(LP_FINAL_DEF),$(LP_DIR)/checks/spares.log)
+
+lp-spares-fails:
+	@mkdir -p $(LP_CASES)
+	$(PYTHON) tests/cases/spares_channel_bad.py --channel $(COMPACT_CHANNEL) $(LP_FINAL_DEF) \
+	    $(LP_CASES)/spares_channel_bad.def
+	$(call expect_miss,$(SPARE_CHECK) $(LP_CASES)/spares_channel_bad.def,\
+	    $(LP_CASES)/spares_channel.log,MISS  row \S+ point \((4[6-9]|5[0-8])\.[0-9]+.{2}[0-9.]+\) lies [0-9.]+ um from)
+	sed -f tests/cases/spares_untied_bad.sed $(LP_FINAL_DEF) > $(LP_CASES)/spares_untied_bad.def
+	! cmp -s $(LP_FINAL_DEF) $(LP_CASES)/spares_untied_bad.def
+	$(call expect_miss,$(SPARE_CHECK) $(LP_CASES)/spares_untied_bad.def,\
+	    $(LP_CASES)/spares_untied.log,MISS  spare_[gc][0-9]{3}_nand2 input B on no net)
+
+lp-chains:
+	$(call logged_check,$(CHAIN_CHECK) $(LP_FINAL_DEF),$(LP_DIR)/checks/chains.log)
+
+lp-chains-fails:
+	@mkdir -p $(LP_CASES)
+	$(PYTHON) tests/cases/scan_chain_bad.py $(LP_FINAL_DEF) $(LP_CASES)/scan_chain_bad.def
+	$(call expect_miss,$(CHAIN_CHECK) $(LP_CASES)/scan_chain_bad.def,\
+	    $(LP_CASES)/scan_chain.log,MISS  every scan flop is in a chain)
+	! grep -E '^MISS  chain' $(LP_CASES)/scan_chain.log
+
+# C-LP's part of the release run, after the six released layouts are rebuilt
+lp-release:
+	@status=0; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-spares lp-spares-fails lp-chains lp-chains-fails || status=1; \
+	$(MAKE) --no-print-directory lp-handoff || status=1; \
+	$(MAKE) --no-print-directory lp-check-handoff || status=1; \
+	$(MAKE) --no-print-directory lp-check-handoff-fails || status=1; \
+	exit $$status
