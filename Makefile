@@ -1924,15 +1924,15 @@ lp-mutants:
 	$(SIGNOFF) run signoff/samoa_hpf_lp.toml -D source=$(LP_MUTANT_DIR)/source --only lock,design,bench,mutants \
 	    -j $(THREADS) --out $(LP_MUTANT_DIR)/signoff
 
-# Derivative C's released layout under C-LP's limits: the power baseline,
-# which must miss the power goal. The other goals are not measured by these
-# checks.
+# Derivative C's released layout under C-LP's limits: the power baseline and
+# the figures that C-LP is compared with. The whole run must fail on the
+# power goal alone.
 lp-baseline:
 	$(LP_NEEDS_COMPACT)
-	$(call expect_miss,$(SIGNOFF) run signoff/samoa_hpf_lp_baseline.toml --only power,ir,goals -j $(THREADS) \
+	$(call expect_miss,$(SIGNOFF) run signoff/samoa_hpf_lp_baseline.toml -j $(THREADS) \
 	    --out $(LP_DIR)/signoff_baseline,$(LP_DIR)/baseline.log,fail power_mw: [0-9.]+ \(at most 82.8\))
-	grep -E '^(PASS|FAIL) +(power|ir) ' $(LP_DIR)/baseline.log
-	! grep -E '^FAIL +(power|ir) ' $(LP_DIR)/baseline.log
+	grep -E '^SIGNOFF FAIL .*failed: goals;' $(LP_DIR)/baseline.log
+	! grep -E '^(FAIL|ERROR) ' $(LP_DIR)/baseline.log | grep -v -E '^FAIL +goals '
 
 # ----------------------------------------------------------------------------
 # C-LP scrub passes: the hotness unit against derivative C's
