@@ -208,6 +208,22 @@ with the pass limit, this keeps all stamps at most eight epochs old. The
 With no misses the epoch does not advance. Once all banks have caught up, the
 scrubbers stop and the lookup's root clock gate can close.
 
+In derivative C-LP (release 1.5) a pass reads and writes its rows only if
+the bank's last pass that did so began four or more epochs earlier. The
+reset initialization counts as such a pass at epoch zero. Every other pass
+keeps its read and write slots, its row pointer and its part in the epoch
+hold, with the bank left idle, and the next read of a row that it leaves
+alone decays the row by all the epochs since its stamp. A read that follows
+a skipped scrub of the same row takes the bank, not the bypass, because the
+skipped scrub loads no write data. A skipped pass begins at most three
+epochs after the last refreshing pass and, being held, lets the epoch reach
+at most seven epochs after it before the next pass begins. That pass
+refreshes, and is held in turn at most eleven epochs after the last refresh.
+The bound on a valid stamp's age is therefore eleven epochs in C-LP, and the
+hotness unit asserts it. The 4-bit stamp is still unambiguous, and a shift of
+eight or more still clears any count, so decay in two steps equals decay in
+one and the unit's outputs are derivative C's cycle for cycle.
+
 2.4 Successor table
 -------------------
 
@@ -630,7 +646,32 @@ Clock gating is used throughout, to meet the idle power target. Each unit
 has a root clock gate (``hpf_clock_gate``, an ASAP7 ICG with its test enable
 on ``test_mode``). A root gate is enabled while its unit holds work or has a
 request at its input. Each macro has a gate beside its clock pin.
-Synthesis infers leaf gates for register banks.
+Synthesis infers no clock gates of its own (its report names none), so every
+gate in the netlist is one of the RTL's 39 instances, and a register with a
+load enable is otherwise clocked by its unit's root-gated clock and holds
+its value through a multiplexer.
+
+Derivative C-LP (release 1.5) adds 58 register gates and removes the
+statistics counters' shared gate, 96 gates in all. Each new gate takes its
+unit's ungated clock and is enabled exactly when its register can load, so
+every register stays one gate deep. They are listed below.
+
+============================= ============= ======================================
+Registers                     Gates         Enabled by
+============================= ============= ======================================
+Issue log, 128 entries        16, one for   an issue into the group of eight
+                              eight entries entries that the reservation points at
+Staging read register         1             a load from the fetch stage
+Near-tier held line           1             a load from the staging ring
+Slot marks and page           14, one a     a reset, a host hit, a re-copy read of
+                              slot          the slot or its allocation
+Statistics counters           14, one a     its increment or a reset
+                              counter
+Candidate queue pages         8, one an     an offer written at the tail
+                              entry
+Completed page history        4, one for    a recent page written into the group
+                              four entries
+============================= ============= ======================================
 
 The following stay on the ungated branch of their tree: reset synchronizers,
 synchronizers, join handshakes, the APB registers, and the port flops of
