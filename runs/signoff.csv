@@ -29,6 +29,21 @@ samoa_hpf_compact,setup_slack_ns,0.148136
 samoa_hpf_compact,synth_cells,43343
 samoa_hpf_compact,timed_endpoints,43770
 samoa_hpf_compact,wire_length_um,515558
+samoa_hpf_lp,bench_fclk_cycles_per_page,64
+samoa_hpf_lp,bench_verdict_latency_mclk,8
+samoa_hpf_lp,cell_area_um2,8017.32
+samoa_hpf_lp,core_area_um2,28490.7
+samoa_hpf_lp,die_area_um2,29980.9
+samoa_hpf_lp,excepted_endpoints,654
+samoa_hpf_lp,exceptions,32
+samoa_hpf_lp,hold_slack_ns,0.00897
+samoa_hpf_lp,max_delays_ns,14.611
+samoa_hpf_lp,period_ns,1.111
+samoa_hpf_lp,power_mw,80.9033
+samoa_hpf_lp,setup_slack_ns,0.111215
+samoa_hpf_lp,synth_cells,43019
+samoa_hpf_lp,timed_endpoints,44012
+samoa_hpf_lp,wire_length_um,520459
 samoa_hpf_m1100,bench_fclk_cycles_per_page,64
 samoa_hpf_m1100,bench_verdict_latency_mclk,8
 samoa_hpf_m1100,cell_area_um2,7792.51
