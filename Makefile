@@ -2062,7 +2062,7 @@ lp-power-breakdown: $(LP_DESIGN)
 	$(MAKE) --no-print-directory DESIGN_JSON=$(LP_DESIGN) ACCESS_DIR=$(LP_DIR)/access power-access-counts
 	$(BREAKDOWN) $(LP_POWER) --before $(LP_BASELINE_POWER) --accesses $(LP_DIR)/access/access_counts.txt \
 	    --make-target lp-power-breakdown --title "Power of derivative C-LP against derivative C" \
-	    -o $(LP_DIR)/lp_power.rst
+	    -o $(LP_LAYOUT)/lp_power.rst
 
 lp-handoff: $(LP_DESIGN)
 	$(LP_MAKE) handoff
