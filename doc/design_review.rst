@@ -396,3 +396,97 @@ derivative C" under ``runs/``.
        for R0.
      - the floorplan's global and detailed routes with no pin-access fault,
        and sign-off's ``routing`` and ``drc`` checks on derivative C
+
+6. Review of the release 1.5 plan
+=================================
+
+The plan for derivative C-LP, derivative C with its workload power cut by a
+tenth in derivative C's slot (architecture plan, section 13), was reviewed
+with the same method, and LP-1 to LP-7 are the faults found. C-LP is built
+with each fix in place (``layouts/lp/README.rst``). The results are in the
+run records "Derivative C-LP: trials of the levers" and "Release 1.5:
+derivative C-LP" under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LP-1
+     - serious
+     - Draft limits without ``macro_mw`` would judge C-LP's IR drop at about
+       31 mW of power where the statement of work's target takes 86 mW, a
+       relaxed target.
+     - ``macro_mw`` stays in C-LP's locked limits, and the goal is
+       ``power_mw`` at most 82.8 mW: 52 mW of IR budget plus 30.8 mW of
+       Liberty power, 10% under derivative C's 34.28 mW.
+     - sign-off's ``ir`` and ``goals`` checks on C-LP's layout in the
+       release run of release 1.5; ``make lp-baseline``, derivative C's
+       layout under the same limits (86.28 mW, which misses the goal)
+   * - LP-2
+     - serious
+     - The epoch advances only as the scrubbers progress. With a pass every
+       fourth epoch, a page at 40 in a starved bank sees one elapsed epoch
+       instead of four and is offered where derivative C leaves it, and a
+       hold moved to eight epochs reverses the case for a page at 255.
+     - The scrubber's row pointer, pass start, lag, hold and read slots stay
+       derivative C's. Only the bank access of a pass that no stamp needs
+       is skipped, and the stamp bound becomes eleven epochs in the
+       specification (section 2.3) and in the hotness unit's assertion.
+     - ``make lp-scrub-test`` (in CI): the hotness unit's trace against
+       derivative C's in seven cases, the starved bank at 40 and 255 among
+       them; ``make lp-scrub-test-fails`` (in CI) sees a spacing of nine
+       epochs, a bypass from a skipped scrub and a pass that ends early
+       each fail it
+   * - LP-3
+     - serious
+     - The plan put 2.1 mW of leakage in the standard cells and listed
+       leakage as a lever. The macros leak 2.06 mW and the standard cells
+       about 0.05 mW, so at least 1.7 mW must come from registers, gates
+       and the clock tree.
+     - Leakage is no lever. Each lever was estimated from the baseline's
+       breakdown before any layout.
+     - ``layouts/lp/baseline_power.rst`` (``make lp-baseline-power``) and
+       the estimate-against-measured table of "Derivative C-LP: trials of
+       the levers"
+   * - LP-4
+     - serious
+     - Under a release only the locked bench counts for mutants. A skipped
+       write leaves a mutant that behaves like derivative C, which no port
+       test can catch, and two such mutants take 27 of 30 to 25.
+     - The mutation check runs with the locked bench alone on each patched
+       source before its layout (``make lp-mutants``), and a lever enters
+       only with both bars met.
+     - the mutation runs of "Derivative C-LP: trials of the levers" (patch
+       01, patch 02 and both: 27 of 30 and 19 of 20 each); sign-off's
+       ``mutants`` check in C-LP's release sign-off
+   * - LP-5
+     - serious
+     - C-LP is a new layout in derivative C's slot, and the chip balances
+       its tree to the block's insertion delay, which the ``[frozen]``
+       footprint does not see.
+     - The integration notes give C-LP's insertion delay and skew per clock
+       and corner beside derivative C's, and name each clock that moved by
+       more than 10 ps at any corner as one that the chip must re-balance.
+     - the own clock tree check on C-LP's final layout, in Samoa-HPF
+       integration, section 15
+   * - LP-6
+     - minor
+     - A skipped write-back that does not load the write-data register
+       breaks the next read's bypass.
+     - No write-back of a lookup is skipped. A skipped scrub loads no write
+       data, so the read after it takes the bank, never the bypass.
+     - the locked bench; ``make lp-scrub-test``, whose chase case runs
+       lookups right behind skipped scrubs of their row, and its bypass fail
+       case
+   * - LP-7
+     - minor
+     - ``power_mw`` is the whole run's average, and the own check's full
+       load the steady window's, so the two are not the same quantity.
+     - The power correction says so wherever both appear.
+     - Samoa-HPF specification, sections 3 and 6; Samoa-HPF integration,
+       section 7; the README

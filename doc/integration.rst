@@ -692,3 +692,67 @@ scan_clk  FF      198.6, skew 50.9      183.7, skew 54.1
 
 The mclk tree is 24.8 ps later at SS than revision B's and its skew 9.5 ps
 wider. Both stay inside the limits of 350 ps and 80 ps.
+
+15. Release 1.5: derivative C-LP
+================================
+
+Derivative C-LP is derivative C at less workload power, in derivative C's
+slot: the same function, clocks, outline, ports, pins, pin order, power pins
+and floorplan, with two RTL changes that only the power sees (register clock
+gates and scrub passes that skip the bank when no stamp needs them). Its
+sources and settings are described in ``layouts/lp/README.rst``. Every
+figure of this section is from the release run of release 1.5, recorded in
+"Release 1.5: derivative C-LP" under ``runs/``, and derivative C's from its
+layout rebuilt in that run to its released DEF.
+
+==========================  ==================================================
+Item                        Derivative C-LP against derivative C
+==========================  ==================================================
+Outline, pins, power pins   derivative C's: sign-off's ``frozen`` keeps ports,
+                            pins, pin order and outline against derivative C's
+                            final DEF, and the pin table of section 14 holds
+Function, clocks, budgets   derivative C's function at the ports, cycle for
+                            cycle in the testbench; release 1.0's constraints
+                            and port budgets
+Scan                        16 chains on the same ports, 9,849 scan flops
+                            (32 more, in the hotness unit's scrubbers)
+Power                       ``power_mw`` 80.90 mW on the workload run at TT,
+                            28.90 mW of Liberty power and the 52 mW of
+                            ``macro_mw`` (section 7), against derivative C's
+                            86.28 mW (34.28 mW); idle standard-cell power
+                            12.8% of full load in the own check
+Views                       written by ``make lp-handoff`` into
+                            ``build/lp/handoff`` and checked by ``make
+                            lp-check-handoff``; new timing models
+==========================  ==================================================
+
+The insertion delay (latest clock pin) and skew of each tree, from the
+project's clock tree check on its own extraction, without derates, as in
+section 3. C-LP is a new layout, and its trees differ from derivative C's.
+
+========  ======  ====================  ====================  ===========
+Clock     Corner  Derivative C (ps)     C-LP (ps)             Moved (ps)
+========  ======  ====================  ====================  ===========
+mclk      SS      316.4, skew 70.3      302.6, skew 76.5      -13.8
+mclk      TT      244.9, skew 55.3      236.1, skew 65.0      -8.8
+mclk      FF      207.1, skew 48.6      201.8, skew 63.0      -5.3
+hclk      SS      214.2, skew 38.4      214.3, skew 40.7      +0.1
+hclk      TT      157.1, skew 27.5      156.6, skew 29.2      -0.5
+hclk      FF      132.7, skew 23.1      130.6, skew 23.5      -2.1
+fclk      SS      260.8, skew 54.8      272.9, skew 46.3      +12.1
+fclk      TT      195.0, skew 39.8      203.4, skew 31.1      +8.4
+fclk      FF      161.8, skew 35.2      169.4, skew 27.0      +7.6
+pclk      SS      157.7, skew 30.9      156.2, skew 28.4      -1.5
+pclk      TT      115.4, skew 21.3      115.4, skew 20.9      0.0
+pclk      FF      97.0, skew 15.7       97.6, skew 17.0       +0.6
+scan_clk  SS      284.4, skew 75.3      301.3, skew 77.3      +16.9
+scan_clk  TT      217.4, skew 58.6      231.9, skew 60.6      +14.5
+scan_clk  FF      183.7, skew 54.1      195.9, skew 57.0      +12.2
+========  ======  ====================  ====================  ===========
+
+Three clocks move by more than the 10 ps of hold uncertainty at some
+corner, so the chip must re-balance its tree to C-LP's timing models for
+them: mclk (13.8 ps earlier at SS), fclk (12.1 ps later at SS) and scan_clk
+(up to 16.9 ps later). hclk and pclk move by 2.1 ps at most. Every tree
+stays inside the limits of 350 ps and 80 ps, with 3.5 ps of skew margin on
+mclk and 2.7 ps on scan_clk at SS.
