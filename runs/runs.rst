@@ -137,3 +137,23 @@ c01      14    GDS       +33.2          +222.8       +332.2 0     +41.3  none   
 c02      14    GDS       +109.0         +219.6       +552.3 0     +36.5  none            0       7,927
 c03      14    GDS       +113.7         +236.9       +481.1 0     +40.6  none            0       7,969
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+
+Derivative C-LP
+===============
+
+Derivative C-LP's layouts (``layouts/lp``, derivative C's floorplan and
+settings with C-LP's RTL patches) are listed below with the same figures,
+from the flow's own timing after global routing at the slow corner alone.
+They are recorded in "Derivative C-LP: trials of the levers", and t03 is
+C-LP's layout in release 1.5 ("Release 1.5: derivative C-LP"). Each trial
+was built in a folder of its own. Area is the standard-cell area without
+taps, from ``scripts/area_table`` on the final DEF.
+
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflow        DRC     Area (um2)
+                                        (ps)         fclk
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+t01      14    GDS       +41.4          +147.4       +442.8 0     +41.5  1 edge          0       7,950
+t02      14    GDS       +104.4         +242.3       +562.0 0     +43.0  1 edge          0       8,009
+t03      14    GDS       +53.8          +231.9       +454.3 0     +42.8  none            0       8,017
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
