@@ -1836,7 +1836,7 @@ compact-congestion-map: $(COMPACT_DESIGN)
 # and patches are in layouts/lp.
 .PHONY: lp-source lp-synth lp-place lp-global-route lp-layout lp-signoff lp-targets lp-bench lp-handoff \
         lp-check-handoff lp-check-handoff-fails lp-picture lp-equiv lp-early lp-check-floorplan lp-layout-ci \
-        lp-baseline lp-mutants lp-spares lp-spares-fails lp-chains lp-chains-fails lp-release
+        lp-baseline lp-mutants lp-spares lp-spares-fails lp-chains lp-chains-fails lp-release lp-cost-table
 
 LP_LAYOUT  = layouts/lp
 LP_DIR    ?= build/lp
@@ -1925,14 +1925,18 @@ lp-mutants:
 	    -j $(THREADS) --out $(LP_MUTANT_DIR)/signoff
 
 # Derivative C's released layout under C-LP's limits: the power baseline and
-# the figures that C-LP is compared with. The whole run must fail on the
-# power goal alone.
+# the figures that C-LP is compared with. Derivative C was signed off whole in
+# release 1.4, so the checks that give the goals and the cost table's figures
+# are run, and they must fail on the power goal alone.
+LP_BASELINE_CHECKS = design,bench,size,placement,routing,slack,power,ir,goals
+
 lp-baseline:
 	$(LP_NEEDS_COMPACT)
-	$(call expect_miss,$(SIGNOFF) run signoff/samoa_hpf_lp_baseline.toml -j $(THREADS) \
+	$(call expect_miss,$(SIGNOFF) run signoff/samoa_hpf_lp_baseline.toml --only $(LP_BASELINE_CHECKS) -j $(THREADS) \
 	    --out $(LP_DIR)/signoff_baseline,$(LP_DIR)/baseline.log,fail power_mw: [0-9.]+ \(at most 82.8\))
 	grep -E '^SIGNOFF FAIL .*failed: goals;' $(LP_DIR)/baseline.log
 	! grep -E '^(FAIL|ERROR) ' $(LP_DIR)/baseline.log | grep -v -E '^FAIL +goals '
+	! grep -E '^ +(error|fail) ' $(LP_DIR)/baseline.log | grep -v -E 'fail power_mw'
 
 # ----------------------------------------------------------------------------
 # C-LP scrub passes: the hotness unit against derivative C's
@@ -2063,6 +2067,15 @@ lp-power-breakdown: $(LP_DESIGN)
 	$(BREAKDOWN) $(LP_POWER) --before $(LP_BASELINE_POWER) --accesses $(LP_DIR)/access/access_counts.txt \
 	    --make-target lp-power-breakdown --title "Power of derivative C-LP against derivative C" \
 	    -o $(LP_LAYOUT)/lp_power.rst
+
+# C-LP against derivative C: slack, areas, cells, power, IR drop and trees,
+# from C-LP's whole sign-off and the baseline run, with both own checks
+lp-cost-table: $(LP_DESIGN)
+	$(PYTHON) scripts/cost_table.py \
+	    "derivative C:$(LP_DIR)/signoff_baseline/report.json:$(COMPACT_DIR)/checks:$(COMPACT_FINAL)/samoa_hpf.def" \
+	    "C-LP:build/signoff/samoa_hpf_lp/report.json:$(LP_DIR)/checks:$(LP_FINAL)/samoa_hpf.def" \
+	    > $(LP_DIR)/cost_table.rst
+	cat $(LP_DIR)/cost_table.rst
 
 lp-handoff: $(LP_DESIGN)
 	$(LP_MAKE) handoff

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The power baseline of derivative C-LP: derivative C's released layout,
-# judged with C-LP's power goal. Its power, ir and goals checks are run.
+# judged with C-LP's power goal.
 include = ["signoff/samoa_hpf_lp.limits.toml", "signoff/samoa_hpf.modes.toml", "signoff/samoa_hpf.block.toml"]
 name    = "samoa_hpf_lp_baseline"
 design  = "build/compact/source/design.json"
