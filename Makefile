@@ -1932,6 +1932,7 @@ LP_BASELINE_CHECKS = design,bench,size,placement,routing,slack,power,ir,goals
 
 lp-baseline:
 	$(LP_NEEDS_COMPACT)
+	@mkdir -p $(LP_DIR)
 	$(call expect_miss,$(SIGNOFF) run signoff/samoa_hpf_lp_baseline.toml --only $(LP_BASELINE_CHECKS) -j $(THREADS) \
 	    --out $(LP_DIR)/signoff_baseline,$(LP_DIR)/baseline.log,fail power_mw: [0-9.]+ \(at most 82.8\))
 	grep -E '^SIGNOFF FAIL .*failed: goals;' $(LP_DIR)/baseline.log
