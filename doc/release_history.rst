@@ -30,6 +30,8 @@ Release  Commit   Contents                                  Run record
                   it
 1.4      6cd6f6e  releases 1.0 to 1.3 and derivative C      "Release 1.4: derivative C"
                   (c03)
+1.5      e8d52eb  releases 1.0 to 1.4 and derivative C-LP   "Release 1.5: derivative C-LP"
+                  (t03)
 =======  =======  ========================================  ========================================
 
 1. Release 1.0
@@ -472,3 +474,72 @@ slice (402 on its routed wires) and holds derivative C to that (388).
 Derivative C's placed utilization, 63.3%, lies 0.3 points inside the
 floorplan check's band of 66 +- 3%, and its FF hold slack is +9.3 ps. The
 items still open after release 1.3 (section 4.3) stay open.
+
+6. Release 1.5: derivative C-LP
+===============================
+
+6.1 Release run
+---------------
+
+Release 1.5 is commit e8d52eb: releases 1.0 to 1.4 and derivative C-LP.
+This is derivative C with its workload power cut by a tenth, in derivative
+C's slot: the same function at the ports, 900 MHz, outline, ports, pins, pin
+order and floorplan ("Derivative C-LP: derivative C at less workload power",
+and Samoa-HPF integration, section 15). The saving comes from two RTL
+patches that change nothing at the ports: clock gates on the registers that
+load in few of their clocked cycles, and scrub passes that leave the
+hotness banks idle when no stamp needs them. Sign-off's ``power_mw`` fell from 86.28 to 80.90 mW
+against the goal of 82.8 mW, and the block's Liberty power from 34.28 to
+28.90 mW (15.7%).
+
+Its release run, from a fresh clone with ``build/`` empty on eight threads a
+run, rebuilt the six released layouts (releases 1.0 and 1.1, M1100,
+revision B, the hot-offers-off change and derivative C) to their released
+DEF checksums, without repeating their sign-offs. It then laid out C-LP,
+whose whole ``signoff run`` (configuration ``samoa_hpf_lp``) ended with
+SIGNOFF PASS under ``--release``, its power, die-area and bench goals,
+``[frozen]`` ports, pins, pin order and outline against derivative C's
+final DEF, and record included. Its own target checks, spare inventory and
+chain checks, hand-off views and checks passed, with each fail case
+failing. The baseline, derivative C's layout under C-LP's limits, gave
+86.28 mW and missed the goal, as it must. The run is recorded in "Release
+1.5: derivative C-LP" under ``runs/``, with the seven DEF checksums, the
+cost table and power breakdown against derivative C and the worst paths.
+The trials of the levers are in "Derivative C-LP: trials of the levers".
+
+Configurations signed off under ``--release``: ``samoa_hpf_lp``,
+``samoa_hpf_compact``, ``samoa_hpf_revb`` and ``samoa_hpf_thr_off``.
+Releases 1.0 and 1.1 were signed off with ``--record``, as they were
+released, and the grade M1100 also with ``--record`` (section 3.1).
+
+In CI, C-LP's bench, the scrub trace comparison with its fail cases and the
+power breakdown's fail case run in the foreground, and C-LP is taken
+through global placement with its floorplan check and early sign-off
+(``make lp-layout-ci``) after derivative C's, beside the benches.
+
+6.2 Targets and results
+-----------------------
+
+The targets of C-LP were measured in the release run of release 1.5 (commit
+e8d52eb) in the same way, and are listed in the README. Every target that
+the README's table does not list is met as in release 1.0. The cost against
+derivative C is in the run record "Release 1.5: derivative C-LP", section 4.
+
+.. figure:: ../runs/lp_layout.png
+
+   ``samoa_hpf`` derivative C-LP, routed (run t03, release 1.5).
+
+6.3 Open items
+--------------
+
+- The mclk and scan_clk skew at SS are 76.5 and 77.3 ps, within 3.5 ps of the
+  80 ps limit, and the FF hold slack is +9.0 ps in both modes.
+- The idle share rose from derivative C's 7.8% to 12.8%, inside the 15%
+  limit, because the register gates sit on the ungated clocks.
+- The workload run lasts about four epochs, so C-LP skips all three of its
+  scrub passes. Over a long run one pass in four still refreshes, and a bank
+  that lookups starve refreshes on every pass.
+- The statement of work's macro power (52 mW) is part of ``power_mw``, and
+  the macros' own Liberty power rests on typical-only views, so the power
+  figures are estimates, as in every release.
+

@@ -17,11 +17,13 @@ north-west, and the slot table and ordering logic in the middle.
 
 ## Releases
 
-Release 1.4 (commit 6cd6f6e) is the newest. It holds releases 1.0 to 1.3 and
-derivative C, release 1.3's function laid out anew on a die 18.7% smaller
-than release 1.0's, with the same ports and pin order. Each release's run,
-targets and open items are described in
-[doc/release_history.rst](doc/release_history.rst).
+Release 1.5 (commit e8d52eb) is the newest. It holds releases 1.0 to
+1.4 and derivative C-LP, derivative C with its workload power cut from
+86.28 to 80.90 mW (`power_mw`) in derivative C's slot: the same function,
+900 MHz, outline, ports, pins and floorplan, with register clock gates and
+scrub passes that skip the hotness banks when no stamp needs them
+([layouts/lp](layouts/lp/README.rst)). Each release's run, targets and open
+items are described in [doc/release_history.rst](doc/release_history.rst).
 
 The released configurations are listed below. Each row is from the whole
 sign-off run of the release run that released it, with setup slack at SS and
@@ -35,6 +37,7 @@ hold slack at FF.
 | 1.3, revision B (b01) | 624a199 | `samoa_hpf_revb` | SIGNOFF PASS, `--release` | +120.5 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
 | 1.3, hot-offers-off change | 624a199 | `samoa_hpf_thr_off` | SIGNOFF PASS, `--release` | +80.7 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
 | 1.4, derivative C (c03) | 6cd6f6e | `samoa_hpf_compact` | SIGNOFF PASS, `--release` | +148.1 ps | +9.3 / +9.3 ps | 29,981 um2 | 86.28 mW (34.28 mW) |
+| 1.5, derivative C-LP (t03) | e8d52eb | `samoa_hpf_lp` | SIGNOFF PASS, `--release` | +111.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 80.90 mW (28.90 mW) |
 
 Workload power is sign-off's `power_mw`, the block's power on the
 testbench's workload run at TT, averaged over the whole run. It is not the
@@ -51,32 +54,32 @@ run), so its figures are not parts of `power_mw`.
 
 ## Targets and results
 
-The targets of derivative C, the newest release, were measured in the
-release run of release 1.4 (commit 6cd6f6e) and are listed below.
+The targets of derivative C-LP, the newest release, were measured in the
+release run of release 1.5 (commit e8d52eb) and are listed below.
 "Sign-off" figures are from its whole `signoff run`, "own check" figures
-from `make check-targets` on the same build, and "bench" figures from the
+from `make lp-targets` on the same build, and "bench" figures from the
 workload run of the testbench. Every target that the table does not list is
-met as in release 1.0, and the cost against revision B is in the run record
-"Release 1.4: derivative C", section 4.
+met as in release 1.0, and the cost against derivative C is in the run
+record "Release 1.5: derivative C-LP", section 4.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Die area | ≤ 30,000 um2 | 29,980.9 um2 (151.902 x 197.370 um, aspect 1.30) | sign-off (goals) and own check | yes |
-| Utilization | replaced by the die area for this derivative; band 66% +- 3 | 66.1% routed (63.3% placed) | own check | yes |
-| Setup, SS, 5% OCV, 3% uncertainty | ≥ 0 | +148.1 ps (mclk, func) | sign-off | yes |
-| Hold, SS / TT / FF, functional mode | ≥ 0 | +41.0 / +25.3 / +9.3 ps | sign-off | yes |
-| Hold, SS / TT / FF, shift mode | ≥ 0 | +41.0 / +25.3 / +9.3 ps | sign-off | yes |
-| Ports, pin order | release 1.0's | 0 changes against release 1.0's final DEF | sign-off (frozen) | yes |
-| Skew per domain | ≤ 80 ps | 75.3 ps worst (scan_clk, SS); mclk 70.3 ps | own check | yes |
-| Insertion delay | ≤ 350 ps | mclk 316.4, fclk 260.8, hclk 214.2, pclk 157.7, scan_clk 284.4 ps, at SS | own check | yes |
-| Hold buffers | < 10% of cell area | 6.42% (6,333 cells) | own check | yes |
-| Idle standard-cell power | ≤ 15% of full load | 7.8% | own check | yes |
-| SLVT share | ≤ 35% of cells | 3.9% (LVT 4.1%) | own check | yes |
-| Spare cells | revision B's mix and share, every row within 15 um of a group | 1,105 (1.97% of cells, 1.81% of area), 13.5 um at worst | own check | yes |
-| Scan | 16 chains, every flop but the spares | 9,817 flops in 16 chains | own check | yes |
-| Staging band crossing on M6 | ≤ release 1.0's, 397 nets | 388 nets (slice 3) at global routing | own check | yes |
-| Static IR drop | ≤ 3% per rail | 0.566% (3.96 mV) | sign-off | yes |
-| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 99.3% branches; 27/30 and 19/20 | sign-off | yes |
+| Workload power | `power_mw` ≤ 82.8 mW (derivative C's Liberty power less 10%, plus 52 mW of `macro_mw`) | 80.90 mW, 28.90 mW of Liberty power (derivative C 86.28 and 34.28) | sign-off (goals) | yes |
+| Ports, pins, pin order, outline | derivative C's | 0 changes against derivative C's final DEF | sign-off (frozen) | yes |
+| Die area | ≤ 30,000 um2 | 29,980.9 um2, derivative C's outline | sign-off (goals) | yes |
+| Setup, SS, 5% OCV, 3% uncertainty | ≥ 0 | +111.2 ps (mclk, func) | sign-off | yes |
+| Hold, SS / TT / FF, functional mode | ≥ 0 | +42.1 / +24.6 / +9.0 ps | sign-off | yes |
+| Hold, SS / TT / FF, shift mode | ≥ 0 | +42.1 / +24.6 / +9.0 ps | sign-off | yes |
+| Skew per domain | ≤ 80 ps | 77.3 ps worst (scan_clk, SS); mclk 76.5 ps | own check | yes |
+| Insertion delay | ≤ 350 ps | mclk 302.6, fclk 272.9, hclk 214.3, pclk 156.2, scan_clk 301.3 ps, at SS | own check | yes |
+| Hold buffers | < 10% of cell area | 6.56% (6,572 cells) | own check | yes |
+| Idle standard-cell power | ≤ 15% of full load | 12.8% (1.81 of 14.12 mW) | own check | yes |
+| SLVT share | ≤ 35% of cells | 4.1% (LVT 4.0%) | own check | yes |
+| Spare cells | revision B's mix, every row within 15 um of a group | 1,105 (1.97% of cells, 1.80% of area), 13.9 um at worst | own check | yes |
+| Scan | 16 chains, every flop but the spares | 9,849 flops in 16 chains | own check | yes |
+| Static IR drop | ≤ 3% per rail | 0.458% (3.21 mV) | sign-off | yes |
+| Line throughput, verdict latency | ≤ 65.0 fclk cycles per page, ≤ 10 mclk cycles | 64, 8 | bench, workload | yes |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 98.1% branches; 27/30 and 19/20 | sign-off | yes |
 
 ## Building and checking
 
@@ -109,6 +112,10 @@ gigabytes there. The commands are listed below.
 | `make thr-off-release` | after `make revb-release`: the hot-offers-off change into `build/thr_off`, by `make thr-off-source`, `thr-off-synth`, `thr-off-layout` (the metal-only draw), `thr-off-signoff`, `thr-off-used`, `thr-off-bench-fails`, `thr-off-spares`, `thr-off-spares-fails`, `thr-off-handoff`, `thr-off-check-handoff` and `thr-off-check-handoff-fails` |
 | `make compact-release` | after `make gds`: derivative C into `build/compact`, by `make compact-source`, `compact-layout`, `compact-signoff`, `compact-pins`, `compact-pins-fails`, `compact-spares`, `compact-spares-fails`, `compact-chains`, `compact-chains-fails`, `band-fails-ci`, `compact-handoff`, `compact-check-handoff` and `compact-check-handoff-fails` |
 | `make compact-global-route` | derivative C to global routing, to judge a floorplan; then `make compact-band-crossing` (the staging band's M6 crossing against release 1.0's 397 nets), `make compact-congestion-map` (the congestion map from the router's guides) and `make compact-area-table` |
+| `make lp-release` | after `make compact-layout`: derivative C-LP into `build/lp`, by `make lp-source`, `lp-layout`, `lp-signoff`, `lp-spares`, `lp-spares-fails`, `lp-chains`, `lp-chains-fails`, `lp-handoff`, `lp-check-handoff` and `lp-check-handoff-fails` |
+| `make lp-baseline` | derivative C's layout under C-LP's limits, which must miss the power goal alone; `make lp-baseline-power` and `make lp-power-breakdown` split the power by kind, unit, register and macro access, and `make lp-cost-table` sets C-LP against derivative C |
+| `make lp-mutants` | the mutation bars with the locked bench alone on the sources with the patches in `LP_MUTANT_PATCHES` |
+| `make lp-bench` | lock, design and bench of C-LP on its copy; in CI with `make lp-scrub-test lp-scrub-test-fails power-breakdown-fails` (the hotness unit's trace against derivative C's, and the fail cases) and `make lp-layout-ci` (through global placement with the floorplan check and early sign-off) |
 | `make revb-bench thr-off-bench` | lock, design and bench of revision B and of the change on their copies; in CI with `make thr-off-bench-fails spares-fails-ci` (the inventory check on a small generated DEF) |
 
 ## Documents
@@ -128,12 +135,21 @@ gigabytes there. The commands are listed below.
 | [layouts/revb/README.rst](layouts/revb/README.rst) | layout revision B: what differs from release 1.1's layout, the spare groups, their sites and ties, the checks and the sign-off |
 | [eco/thr_off/README.rst](eco/thr_off/README.rst) | the release 1.3 change (a THRESHOLD of zero turns hot offers off): its patches, bench sequence, the metal-only draw on revision B's spares and its sign-off |
 | [layouts/compact/README.rst](layouts/compact/README.rst) | derivative C: the request, the outline and its bands, the floorplan, the pin file, the spares, the flow's changes, the checks and the sign-off |
+| [layouts/lp/README.rst](layouts/lp/README.rst) | derivative C-LP: the request, the power figure and baseline, the levers with their estimates and measures, the tests, the checks and the sign-off |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs, with a record of each run that decided something |
 
 ## Open items
 
-The following stay open after release 1.4, and are described with their
+The following stay open after release 1.5, and are described with their
 releases in the release history.
+
+- C-LP's mclk and scan_clk skew at SS are 76.5 and 77.3 ps, within 3.5 ps
+  of the 80 ps limit, and its FF hold slack is +9.0 ps (release 1.5's run).
+- C-LP's idle share rose from derivative C's 7.8% to 12.8%, inside the 15%
+  limit, because its register gates sit on the ungated clocks.
+- The scrub patch skips every scrub pass of the workload run, which lasts
+  about four epochs. Over a long run it saves about three quarters of the
+  scrub power, and a bank that lookups starve refreshes on every pass.
 
 - Mutants 2, 10, 11 and 98 survive, and none of them can change a port from
   reset. Mutant 11's formal proof (`make ring-read-proof`, outside CI) ends
