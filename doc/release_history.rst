@@ -515,7 +515,11 @@ released, and the grade M1100 also with ``--record`` (section 3.1).
 In CI, C-LP's bench, the scrub trace comparison with its fail cases and the
 power breakdown's fail case run in the foreground, and C-LP is taken
 through global placement with its floorplan check and early sign-off
-(``make lp-layout-ci``) after derivative C's, beside the benches.
+(``make lp-layout-ci``) after derivative C's, beside the benches. The
+benches now run beside the bench, coverage and mutant job. On commit
+efe2813 CI passed 7 of 7 in 15 min 48 s, of which C-LP's part took 125 s in
+the foreground and 304 s in the background. With the benches after that job,
+the same checks took 19 min 8 s on commit d59bc90.
 
 6.2 Targets and results
 -----------------------
