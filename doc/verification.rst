@@ -1015,3 +1015,52 @@ drawn, so its removal is caught only by the two fail cases of ``make
 thr-off-bench-fails``: the unpatched RTL and a gate on the offer register
 alone (SC-3). Both scores were measured again in the release run of release
 1.3.
+
+8.8 Derivative C-LP
+-------------------
+
+C-LP's bench is derivative C's, unchanged, and its RTL is derivative C's with
+two patches (``layouts/lp/README.rst``). The mutation check was run with the
+locked bench alone on each patched source before its layout, and again in
+the whole sign-off of the release run of release 1.5. The scores are listed
+below.
+
+=========================  ==========  ==========  ==========================
+Sources                    All         Control     Survivors
+=========================  ==========  ==========  ==========================
+patch 01, register gates   27 of 30    19 of 20    2, 9, 10 and control 97
+patch 02, scrub passes     27 of 30    19 of 20    3, 10, 11 and control 98
+both (release 1.5)         27 of 30    19 of 20    3, 9, 10 and control 97
+=========================  ==========  ==========  ==========================
+
+The numbers move with the draw, which each new expression changes, but the
+survivors are derivative C's 2, 10, 11 and 98 in every run (its whole
+sign-off under C-LP's limits drew the same four): the staging write gate's
+reset term, a reset constant of the dropped-event synchronizer, slice 5's
+write clock inverted, and the successor's bank select stuck at one
+(sections 8.2 to 8.4). No new expression of either patch survives. In the first form of
+patch 01, whose gated registers were arrays written from several clocks, the
+prover could not model the design, no survivor was tried for equivalence,
+and the score was 25 of 30 (run record "Derivative C-LP: trials of the
+levers", section 3).
+
+Coverage in the release run is 100% of 1,046 lines and 98.1% of 419
+branches. The branch of ``hpf_hotness`` line 50 (a stamp eight or more
+epochs old) is now reached, because C-LP's skipped scrub passes let stamps
+grow older. The branches that no run reaches are listed below.
+
+================================  =========================================================
+Place                             Reason
+================================  =========================================================
+``hpf_clock_mux`` line 13         scan clock selected, as before
+``hpf_async_fifo`` line 63        as before
+``hpf_staging`` lines 188 and     the load condition false at an edge of its own gated
+242, ``hpf_near_writer`` line     clock; each register's gate opens only for its load, so
+143, ``hpf_regs`` line 419,       in the functional mode the condition is true at every
+``hpf_candidate_queue`` lines     edge, and it is false only in scan mode, where
+173 and 232                       ``test_mode`` holds every gate open
+================================  =========================================================
+
+The scrub patch is also checked by ``make lp-scrub-test`` against derivative
+C's hotness unit, cycle for cycle, with its three fail cases (design review,
+LP-2 and LP-6).
