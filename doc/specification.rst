@@ -938,3 +938,12 @@ after release 1.1's, with the bench and model patches that test it, and is
 made in metal only on layout revision B, from its spare cells. It is signed
 off as the configuration ``samoa_hpf_thr_off``. Its request, patches and bench
 sequence are described in the change's notes, "Hot offers off (release 1.3)".
+
+Release 1.5 changes the design for power alone, without changing the
+frozen RTL. Derivative C-LP adds register clock gates (section 4.4) and scrub
+passes that leave a bank idle when no stamp needs them (section 2.3), as two
+patches applied after release 1.1's and release 1.3's, each with its reason
+from the power breakdown of derivative C. Neither changes the behaviour at
+the ports, so the bench is not patched. They are described in
+"Derivative C-LP: derivative C at less workload power" and signed off as
+the configuration ``samoa_hpf_lp``.
