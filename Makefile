@@ -2014,6 +2014,58 @@ lp-scrub-test-fails: $(COMPACT_DESIGN) $(LP_SCRUB_DESIGN)
 	$(call expect_miss,$(call lp_scrub_compare,$(LP_SCRUB_CASES_DIR)/bookkeeping),\
 	    $(LP_SCRUB_CASES_DIR)/bookkeeping.log,traces differ at line [0-9]+ in phase [a-z_0-9]+: .* .the same outputs later by [0-9]+ cycles?.)
 
+# Every output of every run of the bench, on derivative C's RTL and on C-LP's,
+# folded into signatures at checkpoints (the mutants' port trace). Neither of
+# C-LP's patches may change an output in any cycle. The fail case gates the
+# staging read register on a narrower enable than its load, which the
+# backpressure run shows.
+.PHONY: lp-port-trace lp-port-trace-fails lp-port-trace-run
+
+LP_TRACE_DIR     = $(LP_DIR)/port_trace
+LP_TRACE_SOURCES = $(MACRO_MODELS) $(COMPACT_SOURCE)/tb/hpf_ref_pkg.sv $(COMPACT_SOURCE)/tb/samoa_hpf_tb.sv \
+                   tests/mutants/hpf_port_trace.sv
+LP_TRACE_UNITS   = $(shell $(PYTHON) scripts/design_files.py design.json files)
+
+# $(call lp_port_trace,FOLDER,RTL): each run on derivative C's RTL and on RTL
+define lp_port_trace
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(call sim_file_list,$(1)/reference.f,$(addprefix $(COMPACT_SOURCE)/,$(LP_TRACE_UNITS)) $(LP_TRACE_SOURCES))
+	$(call sim_file_list,$(1)/design.f,$(addprefix $(2)/,$(subst rtl/,,$(LP_TRACE_UNITS))) $(LP_TRACE_SOURCES))
+	@$(PYTHON) scripts/design_files.py $(COMPACT_DESIGN) bench.plusargs > $(1)/runs.txt
+	@failed=""; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    for design in reference design; do \
+	        $(call SIM_RUN,$(1)/$$design.f,hpf_port_trace,1) $$plusargs > $(1)/$$name.$$design.log 2>&1; \
+	        grep '^PORTS' $(1)/$$name.$$design.log > $(1)/$$name.$$design.ports; \
+	    done; \
+	    if ! grep -q '^PORTS END' $(1)/$$name.reference.ports || ! grep -q '^PORTS END' $(1)/$$name.design.ports; then \
+	        echo "$$name: a run gave no signature"; failed="$$failed $$name"; \
+	    elif cmp -s $(1)/$$name.reference.ports $(1)/$$name.design.ports; then \
+	        echo "$$name: outputs equal ($$(cut -d' ' -f3 $(1)/$$name.reference.ports | tail -1) changes)"; \
+	    else \
+	        echo "$$name: outputs differ"; failed="$$failed $$name"; \
+	    fi; \
+	done < $(1)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "PORT TRACES DIFFER:$$failed"; exit 1; fi; \
+	echo "PORT TRACES EQUAL"
+endef
+
+lp-port-trace: $(COMPACT_DESIGN) $(LP_DESIGN)
+	$(call lp_port_trace,$(LP_TRACE_DIR),$(LP_SOURCE)/rtl)
+
+lp-port-trace-fails: $(COMPACT_DESIGN) $(LP_DESIGN)
+	rm -rf $(LP_TRACE_DIR)_bad
+	mkdir -p $(LP_TRACE_DIR)_bad
+	cp -r $(LP_SOURCE)/rtl $(LP_TRACE_DIR)_bad/rtl
+	patch -s -d $(LP_TRACE_DIR)_bad -p1 < tests/cases/lp_line_gate_bad.patch
+	$(call expect_miss,$(MAKE) --no-print-directory lp-port-trace-run LP_TRACE_RUN_DIR=$(LP_TRACE_DIR)_bad/traces \
+	    LP_TRACE_RUN_RTL=$(LP_TRACE_DIR)_bad/rtl,$(LP_TRACE_DIR)_bad/traces.log,^PORT TRACES DIFFER: .*test=backpressure)
+
+lp-port-trace-run:
+	$(call lp_port_trace,$(LP_TRACE_RUN_DIR),$(LP_TRACE_RUN_RTL))
+
 # ----------------------------------------------------------------------------
 # Power breakdown of a sign-off power run
 # ----------------------------------------------------------------------------

@@ -115,7 +115,7 @@ gigabytes there. The commands are listed below.
 | `make lp-release` | after `make compact-layout`: derivative C-LP into `build/lp`, by `make lp-source`, `lp-layout`, `lp-signoff`, `lp-spares`, `lp-spares-fails`, `lp-chains`, `lp-chains-fails`, `lp-handoff`, `lp-check-handoff` and `lp-check-handoff-fails` |
 | `make lp-baseline` | derivative C's layout under C-LP's limits, which must miss the power goal alone; `make lp-baseline-power` and `make lp-power-breakdown` split the power by kind, unit, register and macro access, and `make lp-cost-table` sets C-LP against derivative C |
 | `make lp-mutants` | the mutation bars with the locked bench alone on the sources with the patches in `LP_MUTANT_PATCHES` |
-| `make lp-bench` | lock, design and bench of C-LP on its copy; in CI with `make lp-scrub-test lp-scrub-test-fails power-breakdown-fails` (the hotness unit's trace against derivative C's, and the fail cases) and `make lp-layout-ci` (through global placement with the floorplan check and early sign-off) |
+| `make lp-bench` | lock, design and bench of C-LP on its copy; in CI with `make lp-scrub-test lp-scrub-test-fails lp-port-trace lp-port-trace-fails power-breakdown-fails` (the hotness unit's trace and every bench run's outputs against derivative C's RTL, and the fail cases) and `make lp-layout-ci` (through global placement with the floorplan check and early sign-off) |
 | `make revb-bench thr-off-bench` | lock, design and bench of revision B and of the change on their copies; in CI with `make thr-off-bench-fails spares-fails-ci` (the inventory check on a small generated DEF) |
 
 ## Documents
