@@ -41,7 +41,7 @@ cells, full load and idle (mW)         19.66, 1.54   14.12, 2.02   14.12, 1.98  
 mclk skew at SS                        70.3 ps       67.9 ps       69.4 ps       76.5 ps
 scan_clk skew at SS                    75.3 ps       70.1 ps       73.0 ps       77.3 ps
 mclk setup at global route, SS         +113.7 ps     +41.4 ps      +104.4 ps     +53.8 ps
-mutants, all and control               27/30, 19/20  25/30, n/a    27/30, 19/20  27/30, 19/20
+mutants, all and control               27/30, 19/20  25/30, 16/20  27/30, 19/20  27/30, 19/20
 =====================================  ============  ============  ============  ============
 
 Derivative C's figures are from the baseline run (``make lp-baseline``) and
@@ -91,8 +91,8 @@ three are skipped, since the run lasts about four epochs.
 
 The first form of patch 01 kept each gated register as one array, with the
 entries of each gate written from its own clock. It laid out cleanly and saved
-3.88 mW, but the mutation check caught only 25 of 30. Its prover could not
-model the design:
+3.88 mW, but the mutation check caught only 25 of 30 and 16 of 20, under
+the bar of 26 for the first. Its prover could not model the design:
 
 .. code-block:: text
 
