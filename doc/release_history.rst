@@ -517,9 +517,10 @@ power breakdown's fail case run in the foreground, and C-LP is taken
 through global placement with its floorplan check and early sign-off
 (``make lp-layout-ci``) after derivative C's, beside the benches. The
 benches now run beside the bench, coverage and mutant job. On commit
-efe2813 CI passed 7 of 7 in 15 min 48 s, of which C-LP's part took 125 s in
-the foreground and 304 s in the background. With the benches after that job,
-the same checks took 19 min 8 s on commit d59bc90.
+0a4f872, with C-LP's port trace comparison and its fail case, CI passed 7 of
+7 in 14 min 15 s, of which C-LP's part took 212 s in the foreground and
+264 s in the background. With the benches after that job and without the
+port trace, the same checks took 19 min 8 s on commit d59bc90.
 
 6.2 Targets and results
 -----------------------
