@@ -2180,3 +2180,63 @@ lp-release:
 	$(MAKE) --no-print-directory lp-check-handoff || status=1; \
 	$(MAKE) --no-print-directory lp-check-handoff-fails || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.6: derivative W, C-LP with the hotness and successor tables in
+# three 256x256 macros
+# ----------------------------------------------------------------------------
+
+# C-LP's sources with one more patch, applied to a copy as for C-LP. Its flow
+# settings, floorplan and rules are in layouts/wide.
+.PHONY: wide-source wide-model wide-model-check wide-model-check-fails wide-mutants
+
+WIDE_LAYOUT  = layouts/wide
+WIDE_DIR    ?= build/wide
+WIDE_SOURCE  = $(WIDE_DIR)/source
+WIDE_DESIGN  = $(WIDE_SOURCE)/design.json
+WIDE_FLOW    = $(WIDE_DIR)/flow
+WIDE_STAMPS  = $(WIDE_DIR)/stamps
+WIDE_FINAL   = $(WIDE_FLOW)/final
+WIDE_PATCHES = $(LP_PATCHES) $(WIDE_LAYOUT)/rtl_wide_sram.patch
+
+$(WIDE_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(WIDE_PATCHES) design.json \
+                              rtl/models/fakeram7_256x256.sv $(M1100_INPUTS) FORCE
+	$(content_stamp)
+
+wide-source: $(WIDE_DESIGN)
+
+$(WIDE_DESIGN): $(WIDE_STAMPS)/source.sha256
+	rm -rf $(WIDE_SOURCE)
+	mkdir -p $(WIDE_SOURCE)
+	cp -r rtl tb design.json $(WIDE_SOURCE)/
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(WIDE_PATCHES); do patch -s -d $(WIDE_SOURCE) -p1 < $$patch || exit 1; done
+	sed -i -E -e 's#"(rtl|tb)/#"$(WIDE_SOURCE)/\1/#' -e 's#"flow/config.mk"#"$(WIDE_LAYOUT)/config.mk"#' $@
+
+# The wide macro's model is the 256x128 model with its name and width changed
+# (scripts/wide_model). The committed copy must equal a fresh one.
+WIDE_MODEL = $(PYTHON) scripts/wide_model rtl/models/fakeram_256x128.sv
+
+wide-model:
+	$(WIDE_MODEL) -o rtl/models/fakeram7_256x256.sv
+
+WIDE_MODEL_FILE ?= rtl/models/fakeram7_256x256.sv
+
+wide-model-check:
+	@mkdir -p $(WIDE_DIR)/checks
+	$(WIDE_MODEL) -o $(WIDE_DIR)/checks/fakeram7_256x256.sv
+	cmp $(WIDE_MODEL_FILE) $(WIDE_DIR)/checks/fakeram7_256x256.sv && echo "MODEL MATCHES ITS GENERATOR"
+
+# A model whose write enable is inverted must fail the comparison
+wide-model-check-fails:
+	@mkdir -p $(WIDE_DIR)/checks/cases
+	sed -e 's/if (we_in)/if (!we_in)/' rtl/models/fakeram7_256x256.sv > $(WIDE_DIR)/checks/cases/fakeram7_256x256_bad.sv
+	$(call expect_miss,$(MAKE) --no-print-directory wide-model-check WIDE_MODEL_FILE=$(WIDE_DIR)/checks/cases/fakeram7_256x256_bad.sv,\
+	    $(WIDE_DIR)/checks/cases/model.log,fakeram7_256x256_bad.sv .*differ)
+
+# The mutation bars with the locked bench alone, as a release counts them,
+# on W's sources before its layout
+wide-mutants: $(WIDE_DESIGN)
+	$(SIGNOFF) run signoff/samoa_hpf_wide.toml --only lock,design,bench,mutants -j $(THREADS) --out $(WIDE_DIR)/mutants
+
+include $(WIDE_LAYOUT)/tests.mk
+include $(WIDE_LAYOUT)/flow.mk
