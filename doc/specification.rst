@@ -189,6 +189,24 @@ is in flight may or may not be offered. Releases 1.0 to 1.2 give zero no
 special meaning. They offer every missed page, and with the queue full they
 refuse it, count it in REFUSED and write its count to zero (section 10).
 
+In derivative W (release 1.6) the table stands in two 256x256 macros, H0
+and H1. Set s is in macro H[s[1]], row s[9:2], half s[0] (bits 127:0 for an
+even set, bits 255:128 for an odd one), so derivative C-LP's bank k is half
+k[0] of macro k[1] and every row index is unchanged. Two sets share each row,
+for example sets 4 and 5, and a lookup reads and writes the whole row:
+
+* At edge 2 the lookup decays and compares its own half, and registers the
+  other half as read.
+* At edge 3 the write data is the updated half beside the other half as
+  read. The other set's counts and stamps are left as they were, which lazy
+  decay allows.
+* The bypass compares macro and row, not set. A read that falls on a row
+  whose write-back is pending takes the whole 256-bit row from the write data
+  register, the other set's half included.
+
+The lookup order and edges are C-LP's, so the unit's outputs equal C-LP's
+cycle for cycle as long as the epoch hold engages in neither (section 2.3).
+
 2.3 Scrubber and epoch hold
 ---------------------------
 
@@ -223,6 +241,24 @@ The bound on a valid stamp's age is therefore eleven epochs in C-LP, and the
 hotness unit asserts it. The 4-bit stamp is still unambiguous, and a shift of
 eight or more still clears any count, so decay in two steps equals decay in
 one and the unit's outputs are derivative C's cycle for cycle.
+
+In derivative W each hotness macro has one scrubber. It walks the macro's
+256 rows in a pass and refreshes both sets of a row, writing both halves back
+decayed and restamped. It uses the read slots that the lookup leaves free on
+its macro. C-LP's skip rule, pass limit, lag and epoch hold apply to each
+macro, so a valid stamp is at most eleven epochs old, and the unit asserts
+this for both halves of every row it reads. A read that follows a skipped
+scrub of its row takes the macro, as in C-LP.
+
+A W scrubber shares its macro's read slots with lookups to two of C-LP's
+banks. With set[1] = page[1] ^ page[11], streams of consecutive pages and of
+every other page alternate between the macros, and a stride of four pages
+starves one bank in C-LP as well. Page pairs every four pages (p, p+1, p+4,
+p+5 and so on) are the one pattern that keeps a W macro busy in every read
+slot while no C-LP bank is. Its scrubber then gets no slot, and the epoch is
+held four epochs after its pass began. The hold therefore engages at other
+times than in C-LP, and decay, counts and offers differ from C-LP's. That
+behaviour is within this specification.
 
 2.4 Successor table
 -------------------
@@ -264,6 +300,21 @@ requires a non-zero SUCC_THRESHOLD, so a threshold of zero offers and
 refuses no successor (section 10). From release 1.3's change a THRESHOLD of
 zero makes no hot offer, so no successor is offered or refused either
 (section 2.2).
+
+In derivative W the table stands in one 256x256 macro, S0. Set s is in row
+s[9:2], quarter s[1:0] (bits 64q+63:64q), so four sets share each row. The
+row of the current page is read at the same edge as before and held whole,
+256 bits, until the next lookup. The write-back, one edge after the next
+miss's read, writes the held row with the previous page's quarter updated
+and the other three as held. A read of a row whose write-back is pending
+takes the whole row from the write data register, so forwarding is by row.
+That write-back is performed at the edge at which the new row is captured,
+and it is the only write to S0 between a read and the held row's own
+write-back. The held row therefore takes every write made to its row after
+it was read, and no entry is written back stale. Reads fall on one parity of
+edge and writes on the other, so the single port of S0 is asked at most once
+per edge at one miss every two cycles. After a reset every row of H0, H1 and
+S0 is cleared, one row per macro a cycle, in the same 256 cycles as before.
 
 2.5 Candidate queue
 -------------------
@@ -531,6 +582,27 @@ The macro Liberty views are typical only (0.7 V, 25 C). Their arcs carry a
 10% derate in both modes, and every figure that rests on them (macro setup,
 hold and access times, the timing of paths to and from the macros, and the
 macros' Liberty power) is an estimate.
+
+Derivative W (release 1.6) holds the hotness and successor tables in three
+256x256 macros (sections 2.2 to 2.4), which brings the count to 11. The
+memory test and repair of the expander give each instance its own collar and
+fuses, so the count is what matters. The macro has the 256x128's access time
+(218 ps), access energy and leakage, and no power figure of its own in the
+statement of work. Its ``macro_mw`` is the larger rate by bit of the two
+tables that it replaces, four 256x64 macros at 3 mW, so W's 11 macros carry
+56 mW. Its model is written from the 256x128 model by ``scripts/wide_model``,
+which changes the name and the width only. W's macros are listed below.
+
+================== ===== =============== ========================== ================ ========
+Macro              Count Size (um)       Use                        Wrapper          macro_mw
+================== ===== =============== ========================== ================ ========
+fakeram7_256x256   2     33.25 x 84.0    hotness, H0 and H1         hpf_sram_256x256 12 mW
+fakeram7_256x256   1     33.25 x 84.0    successor, S0              hpf_sram_256x256 12 mW
+fakeregfile_128x64 8     8.36 x 33.6     staging ring slices        hpf_stage_ram    2.5 mW
+================== ===== =============== ========================== ================ ========
+
+The three wide macros are clocked by mclk through a gate each, enabled by
+their access. All 525 pins of the wide macro are on its west edge on M4.
 
 4. Clocks, resets and modes
 ===========================
@@ -947,3 +1019,10 @@ from the power breakdown of derivative C. Neither changes the behaviour at
 the ports, so the bench is not patched. They are described in
 "Derivative C-LP: derivative C at less workload power" and signed off as
 the configuration ``samoa_hpf_lp``.
+
+Release 1.6 changes the memories. Derivative W holds the hotness and
+successor tables in three 256x256 macros (sections 2.2 to 2.4 and 3), by one
+patch applied after C-LP's two. Its reason is the expander's limit of 11
+SRAM instances for this block. The bench is not patched. The change is
+described in "Derivative W: the tables in 256x256 macros" and signed off as
+the configuration ``samoa_hpf_wide``.

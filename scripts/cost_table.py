@@ -4,16 +4,20 @@
 # ============================================================================
 
 """Prints RST tables of two builds side by side: the worst setup and hold slack
-of every mode and corner, die and core area, cell area and counts, spare
-cells, utilization, wire length, threshold voltage shares, hold buffers,
-full-load and idle power, leakage, IR drop, and insertion delay and skew of
-every clock at every corner. Each build is given as LABEL:REPORT:CHECKS:DEF,
-where REPORT is sign-off's report.json of its whole run, CHECKS the folder of
-its own target checks and DEF its final layout. A figure that cannot be read
-stops the script: none is left blank."""
+of every mode and corner, die and core area, macros and their halos, cell
+area and counts, flops, spare cells, utilization, wire length, threshold
+voltage shares, hold buffers, full-load and idle power, leakage, IR drop,
+insertion delay and skew of every clock at every corner, and with --power
+the Liberty power by kind and unit. Each build is given as
+LABEL:REPORT:CHECKS:DEF, where REPORT is sign-off's report.json of its run,
+CHECKS the folder of its own target checks and DEF its final layout. A figure
+that cannot be read stops the script: none is left blank."""
 
 import argparse
+import importlib.machinery
+import importlib.util
 import json
+import os
 import re
 import subprocess
 import sys
@@ -23,6 +27,20 @@ MODES = ["func", "shift"]
 CORNERS = ["SS", "TT", "FF"]
 CHECK_CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 CLOCKS = {"func": ["mclk", "hclk", "fclk", "pclk"], "shift": ["scan_clk"]}
+
+MACRO_CELL = re.compile(r"^(fakeram|fakeregfile)")
+FLOP_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+MACRO_LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+
+
+def breakdown_module():
+    """scripts/power_breakdown, which has no .py suffix, loaded as a module."""
+    path = Path(__file__).with_name("power_breakdown")
+    loader = importlib.machinery.SourceFileLoader("power_breakdown", str(path))
+    spec = importlib.util.spec_from_loader("power_breakdown", loader)
+    module = importlib.util.module_from_spec(spec)
+    loader.exec_module(module)
+    return module
 
 
 def fail(text):
@@ -49,6 +67,7 @@ class Build:
         if len(parts) != 4:
             fail("a build is LABEL:REPORT:CHECKS:DEF, not %s" % spec)
         self.label, report, checks, self.layout = parts
+        self.report_path = Path(report)
         self.report = json.loads(read_text(report))
         if self.report.get("verdict") is None:
             fail("%s has no verdict" % report)
@@ -78,6 +97,60 @@ class Build:
         if not section:
             fail("%s: no COMPONENTS section" % self.layout)
         return len(re.findall(r"^\s*- spare_\S+ ", section.group(1), re.M))
+
+    def components(self):
+        """(name, cell, halo in um or None) of every component of the DEF."""
+        text = read_text(self.layout)
+        units = int(search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, self.layout).group(1))
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+        if not section:
+            fail("%s: no COMPONENTS section" % self.layout)
+        found = []
+        for entry in section.group(1).split(";"):
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", entry)
+            if not match:
+                continue
+            halo = re.search(r"\+ HALO (-?\d+) (-?\d+) (-?\d+) (-?\d+)", entry)
+            halo = tuple(int(value) / units for value in halo.groups()) if halo else None
+            found.append((match.group(1), match.group(2), halo))
+        if not found:
+            fail("%s: no components" % self.layout)
+        return found
+
+    def macros(self):
+        """Count, area and halo area of the macros, from the DEF and the kit's LEFs."""
+        count = 0
+        area = 0.0
+        halo_area = 0.0
+        for name, cell, halo in self.components():
+            if not MACRO_CELL.match(cell):
+                continue
+            lef = read_text(MACRO_LEF_DIR / ("%s.lef" % cell))
+            size = search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", lef, "LEF of " + cell)
+            width, height = float(size.group(1)), float(size.group(2))
+            if halo is None:
+                fail("%s: macro %s has no halo" % (self.layout, name))
+            left, bottom, right, top = halo
+            count += 1
+            area += width * height
+            halo_area += (width + left + right) * (height + bottom + top) - width * height
+        if not count:
+            fail("%s: no macros" % self.layout)
+        return count, area, halo_area
+
+    def flops(self):
+        """Flip-flops in the DEF, spares left out."""
+        return sum(1 for name, cell, halo in self.components()
+                   if FLOP_CELL.match(cell) and not name.startswith("spare_"))
+
+    def liberty_power(self, module):
+        path = self.report_path.parent / "power" / "instances.tsv"
+        if not path.is_file():
+            fail("missing %s" % path)
+        try:
+            return module.breakdown(module.read_instances(str(path)), str(path))
+        except module.CheckError as error:
+            fail("%s: %s" % (path, error))
 
     def hold_buffers(self):
         text = read_text(self.checks / "hold_func_slow.log")
@@ -113,10 +186,48 @@ def signed(value):
     return "%+.1f" % value
 
 
+def power_tables(builds, labels):
+    """Liberty power of each build by kind and by unit, from power/instances.tsv."""
+    module = breakdown_module()
+    results = [build.liberty_power(module) for build in builds]
+    header = ["Kind"] + ["%s (mW)" % label for label in labels] + ["Change (mW)"]
+    rows = []
+    masters = sorted(set(master for result in results for master in result["macros"]))
+    for master in masters:
+        for part in ("clocked", "leakage"):
+            values = [result["macros"].get(master, {}).get(part, 0.0) for result in results]
+            counts = [result["macros"].get(master, {}).get("count", 0) for result in results]
+            rows.append(["%s x%s, %s" % (master, "/".join(str(count) for count in counts), part)]
+                        + ["%.3f" % value for value in values] + ["%+.3f" % (values[1] - values[0])])
+    for key, label in module.KINDS:
+        values = [result["kinds"].get(key, (0, 0.0))[1] for result in results]
+        rows.append([label.split(" (")[0]] + ["%.3f" % value for value in values]
+                    + ["%+.3f" % (values[1] - values[0])])
+    totals = [result["total"] for result in results]
+    rows.append(["Liberty power, total"] + ["%.3f" % value for value in totals] + ["%+.3f" % (totals[1] - totals[0])])
+    power_mw = [build.figure("power_mw") for build in builds]
+    rows.append(["power_mw, with macro_mw"] + ["%.2f" % value for value in power_mw]
+                + ["%+.2f" % (power_mw[1] - power_mw[0])])
+    print(table(header, rows))
+    print()
+
+    units = sorted(set(unit for result in results for unit in result["units"]))
+    rows = []
+    for unit in units:
+        values = [sum(result["units"].get(unit, {}).values()) for result in results]
+        rows.append([unit] + ["%.3f" % value for value in values] + ["%+.3f" % (values[1] - values[0])])
+    tops = [sum(entry[1] for entry in result["top"].values()) for result in results]
+    rows.append(["top level"] + ["%.3f" % value for value in tops] + ["%+.3f" % (tops[1] - tops[0])])
+    print(table(["Unit"] + ["%s (mW)" % label for label in labels] + ["Change (mW)"], rows))
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="LABEL:REPORT:CHECKS:DEF of the reference build")
     parser.add_argument("after", help="LABEL:REPORT:CHECKS:DEF of the build to compare")
+    parser.add_argument("--power", action="store_true",
+                        help="Liberty power by kind and unit, from power/instances.tsv beside each report")
     args = parser.parse_args()
     builds = [Build(args.before), Build(args.after)]
     labels = [build.label for build in builds]
@@ -137,9 +248,16 @@ def main():
     rows.append(["period of mclk (ns)"] + ["%.3f" % build.figure("period_mclk_ns") for build in builds])
     rows.append(["die area (um2)"] + ["{:,.0f}".format(build.figure("die_area_um2")) for build in builds])
     rows.append(["core area (um2)"] + ["{:,.0f}".format(build.figure("core_area_um2")) for build in builds])
+    if args.power:
+        macros = [build.macros() for build in builds]
+        rows.append(["macros"] + ["%d" % macro[0] for macro in macros])
+        rows.append(["macro area (um2)"] + ["{:,.0f}".format(macro[1]) for macro in macros])
+        rows.append(["halo area (um2)"] + ["{:,.0f}".format(macro[2]) for macro in macros])
     rows.append(["standard-cell area (um2)"] + ["{:,.1f}".format(build.figure("cell_area_um2")) for build in builds])
     rows.append(["placed standard cells"] + ["{:,}".format(int(build.figure("placed_cells"))) for build in builds])
     rows.append(["logic cells"] + ["{:,}".format(int(build.figure("logic_cells"))) for build in builds])
+    if args.power:
+        rows.append(["flip-flops, spares left out"] + ["{:,}".format(build.flops()) for build in builds])
     rows.append(["spare cells"] + ["{:,}".format(build.spare_cells()) for build in builds])
     rows.append(["utilization, sign-off"] + ["%.1f%%" % build.figure("utilisation_pct") for build in builds])
     rows.append(["wire length (um)"] + ["{:,.0f}".format(build.figure("wire_length_um")) for build in builds])
@@ -161,6 +279,9 @@ def main():
                                            for build in builds])
     print(table(["Figure"] + labels, rows))
     print()
+
+    if args.power:
+        power_tables(builds, labels)
 
     rows = []
     for mode in MODES:
