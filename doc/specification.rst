@@ -250,6 +250,18 @@ macro, so a valid stamp is at most eleven epochs old, and the unit asserts
 this for both halves of every row it reads. A read that follows a skipped
 scrub of its row takes the macro, as in C-LP.
 
+A W scrubber finishes its pass later than C-LP's scrubbers of the same two
+banks. The read slots alternate only while the unit's root gate is open, so a
+gate held open for a W pass would leave the slots at another phase after an
+idle stretch, and the next miss would be taken one cycle off C-LP's. W's
+root gate therefore keeps C-LP's enable. The unit keeps C-LP's four bank
+scrubbers as counters (row pointer and pass start, stepped on C-LP's read
+slots, with no macro access) and the bank operations in flight, 51 flops in
+all, and the gate reads these in place of the macro scrubbers. A macro
+scrubber that still has rows left when the gate closes stops with the rest
+of the unit. The epoch does not advance while the gate is closed, so no
+stamp ages meanwhile.
+
 A W scrubber shares its macro's read slots with lookups to two of C-LP's
 banks. With set[1] = page[1] ^ page[11], streams of consecutive pages and of
 every other page alternate between the macros, and a stride of four pages
