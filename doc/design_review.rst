@@ -490,3 +490,79 @@ derivative C-LP" under ``runs/``.
      - The power correction says so wherever both appear.
      - Samoa-HPF specification, sections 3 and 6; Samoa-HPF integration,
        section 7; the README
+
+7. Review of the release 1.6 plan
+=================================
+
+The plan for derivative W, derivative C-LP with its hotness and successor
+tables in three 256x256 macros in C-LP's slot (architecture plan, section
+14), was reviewed with the same method, and W-1 to W-4 are the faults found.
+W-4 was found by W's own unit tests after the first patch. W is built with
+each fix in place (``layouts/wide/README.rst``). The results are in the run
+records "Derivative W: tier arrangements and layout" and "Release 1.6:
+derivative W" under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W-1
+     - serious
+     - Misses to sets 4 and 5 (two halves of one hotness row) or to sets 8
+       and 9 (two quarters of one successor row) in consecutive read slots.
+       A bypass or forwarding that matches the set, not the row, writes
+       back the stale half or quarter and loses the first update. The
+       locked bench never makes this collision, since its fresh pages step
+       by five, and a port comparison that drops every run in which the
+       hold engages would call a broken W equal.
+     - Bypass and forwarding compare macro and row (specification,
+       sections 2.2 and 2.4). The unit tests compare W's hotness and
+       successor units with C-LP's in the shared-row cases, and the port
+       trace requires equality up to the first cycle at which the hold
+       engages in either design.
+     - ``make wide-unit-test`` (in CI): ``pair_direct``, ``pair_scrub``,
+       ``row_sets`` and the random runs; ``make wide-unit-test-fails`` (in
+       CI) sees a set-matching hotness bypass, a set-matching successor
+       forwarding and a write-back that copies its own half over the other
+       fail them; ``make wide-port-trace`` and ``wide-port-trace-fails``
+       (in CI)
+   * - W-2
+     - serious
+     - With the macro chosen by set[0], a full-rate stream of every other
+       page keeps one macro busy for 512 pages. Its scrubber gets no read
+       slot, the epoch is held after four epochs and no page decays for as
+       long as the stream lasts. C-LP spreads the same stream over two
+       banks.
+     - Set s goes to macro H[s[1]], half s[0]. Strides of one and two pages
+       are spread over both macros. Page pairs every four pages are named
+       as the one pattern that starves a W macro and no C-LP bank
+       (specification, section 2.3).
+     - the ``pairs`` case of ``make wide-unit-test``, equal to C-LP's up to
+       W's hold at cycle 2309, where C-LP never holds; the port trace
+   * - W-3
+     - minor
+     - The plan counted about 200 more flops for the successor's held row
+       and left out the other half of each hotness row carried to its
+       write-back.
+     - The budget counts both, about 330 flops, and W-4 adds 51.
+     - W's area table and the cost table against C-LP in "Release 1.6:
+       derivative W"
+   * - W-4
+     - serious
+     - The hotness unit's read slots alternate only while its root gate is
+       open. A W scrubber finishes its pass later than C-LP's scrubbers of
+       the same two banks, so a gate held open for it leaves the slots at
+       another phase after an idle stretch, and the next miss is taken one
+       cycle off C-LP's before any hold. The plan names the hold as the only
+       difference.
+     - W's root gate keeps C-LP's enable, from counters of C-LP's four bank
+       scrubbers that never reach a macro. A macro scrubber stops with the
+       gate, which closes only while the epoch stands still (specification,
+       section 2.3).
+     - the ``slot_phase`` and ``random`` cases of ``make wide-unit-test``,
+       which failed on the first patch and pass on the second
