@@ -30,3 +30,14 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 start  = "build/lp/flow/final/samoa_hpf.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "derivative W drops into derivative C-LP's slot, so its ports, pin shapes and places, pin order and outline are C-LP's"
+
+# A miss stream through the ports that reaches both hotness macros'
+# refreshing passes, idles after W's passes outlast C-LP's and starves each
+# macro in turn, compared with a golden trace of every output (make
+# wide-golden). It counts for the mutation bars outside a release only.
+[[extra_bench]]
+top       = "hpf_scrub_stream_tb"
+files     = ["$source/rtl/models/fakeram7_256x256.sv", "$source/rtl/models/fakeregfile_128x64.sv",
+             "tests/wide/hpf_scrub_stream_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=scrub_stream"]

@@ -27,6 +27,12 @@ module hpf_hotness_probe;
   int bypass_taken    [2];
   bit hold_seen;
 
+  // Lookups since the last reset, and their count at each edge of the hold
+  longint lookups;
+  bit     hold_now;
+  longint hold_rise [$];
+  longint hold_fall [$];
+
   // Zeroed rows of each macro since the last reset
   bit initializing;
   bit zeroed [2][256];
@@ -34,6 +40,10 @@ module hpf_hotness_probe;
 
   always @(posedge hpf_hotness_wide_tb.dut.gated_clk) begin
     if (!hpf_hotness_wide_tb.dut.rst_n) begin
+      lookups  = 0;
+      hold_now = 1'b0;
+      hold_rise.delete();
+      hold_fall.delete();
       initializing = 1'b1;
       for (int m = 0; m < 2; m++) begin
         for (int r = 0; r < 256; r++) zeroed[m][r] = 1'b0;
@@ -41,6 +51,7 @@ module hpf_hotness_probe;
         last[m][1] = '{IDLE, 0, 0};
       end
     end else if (hpf_hotness_wide_tb.dut.read_slot && !hpf_hotness_wide_tb.dut.init_active) begin
+      if (hpf_hotness_wide_tb.dut.lookup_fire) lookups++;
       if (initializing) check_init();
       for (int m = 0; m < 2; m++) slot_event(m);
     end
@@ -56,6 +67,11 @@ module hpf_hotness_probe;
 
   always @(negedge hpf_hotness_wide_tb.clk) begin
     if (hpf_hotness_wide_tb.rst_n && hpf_hotness_wide_tb.dut.epoch_hold === 1'b1) hold_seen = 1'b1;
+    if (hpf_hotness_wide_tb.rst_n && hpf_hotness_wide_tb.dut.epoch_hold !== hold_now) begin
+      hold_now = hpf_hotness_wide_tb.dut.epoch_hold;
+      if (hold_now) hold_rise.push_back(lookups);
+      else hold_fall.push_back(lookups);
+    end
   end
 
   function automatic void check_init();
@@ -104,6 +120,34 @@ module hpf_hotness_probe;
     if (count == 0) $error("case %s: no %s", hpf_hotness_wide_tb.case_name, what);
   endfunction
 
+  // The hold of pairs_turn. It engages at the lookup that ends the fourth
+  // epoch, counted from the reset for the first macro and from the release
+  // for the second, because the epoch moves at the release itself (its count
+  // stood at EPOCH_LENGTH) and the second macro's pass begins in that epoch.
+  // The first release comes with the first lookup after the turn, whose
+  // read slot leaves the first macro free, and the second only after the
+  // last lookup.
+  function automatic void hold_counts(string name);
+    longint epochs = 4 * hpf_hotness_wide_tb.EPOCH;
+    longint turn = hpf_hotness_wide_tb.TURN;
+    foreach (hold_rise[i]) $display("INFO hold engaged after %0d lookups", hold_rise[i]);
+    foreach (hold_fall[i]) $display("INFO hold released after %0d lookups", hold_fall[i]);
+    if (hold_rise.size() != 2 || hold_fall.size() != 2) begin
+      $error("case %s: hold engaged %0d times and released %0d times, expected twice each", name,
+             hold_rise.size(), hold_fall.size());
+      return;
+    end
+    if (hold_rise[0] != epochs)
+      $error("case %s: hold engaged after %0d lookups, expected %0d (four epochs)", name, hold_rise[0], epochs);
+    if (hold_fall[0] != turn + 1)
+      $error("case %s: hold released after %0d lookups, expected %0d", name, hold_fall[0], turn + 1);
+    if (hold_rise[1] - hold_fall[0] != epochs)
+      $error("case %s: hold engaged again %0d lookups after its release, expected %0d (four epochs)", name,
+             hold_rise[1] - hold_fall[0], epochs);
+    if (hold_fall[1] != lookups)
+      $error("case %s: hold released again after %0d of %0d lookups", name, hold_fall[1], lookups);
+  endfunction
+
   // The events that each case is written to reach
   function automatic void check(string name);
     for (int m = 0; m < 2; m++) begin
@@ -141,6 +185,9 @@ module hpf_hotness_probe;
         need("epoch hold", int'(hold_seen));
         need("lookup pair of halves 0 then 1", lookup_pairs[0][0]);
         need("lookup pair of halves 1 then 0", lookup_pairs[0][1]);
+      end
+      "pairs_turn": begin
+        hold_counts(name);
       end
       "random", "random_open": begin
         need("lookup pair", lookup_pairs[0][0] + lookup_pairs[0][1] + lookup_pairs[1][0] + lookup_pairs[1][1]);

@@ -11,6 +11,8 @@ module hpf_hotness_wide_tb;
   localparam int LONG     = 16'hffff;
   localparam int EPOCH    = 256;
   localparam int WATCHDOG = 400_000;
+  // Lookups before the turn in pairs_turn
+  localparam int TURN     = 8 * EPOCH + 100;
 
   // ==========================================================================
   // Unit
@@ -410,6 +412,40 @@ module hpf_hotness_wide_tb;
     pause(2000);
   endtask
 
+  // Page pairs on the first macro from reset, then on the second with one
+  // miss of the first every 64. The first macro's scrubber gets no slot, so
+  // the hold engages once four epochs of lookups have passed. At the turn
+  // the first macro's pass goes on, which releases the hold, and the second
+  // macro's scrubber, idle since its last pass, begins a pass in the epoch
+  // that then starts. That pass gets a slot every 64 lookups, so the hold
+  // engages again four epochs after the release. The probe of W checks both
+  // counts. The turn comes 100 lookups past a whole number of epochs, so a
+  // scrubber that wrongly kept cycling would be in mid-pass there.
+  task automatic pairs_turn();
+    logic [PAGE_WIDTH-1:0] first [3]  = '{28'h000_1000, 28'h000_2000, 28'h004_5000};
+    logic [PAGE_WIDTH-1:0] second [3] = '{28'h000_0800, 28'h000_1800, 28'h004_5800};
+
+    start("pairs_turn");
+    threshold    = 8'd6;
+    epoch_length = 16'(EPOCH);
+    phase = "first";
+    for (int i = 0; i < TURN; i++) begin
+      int pair = (i / 2) % 8;
+      miss(first[below(3)] + 28'(4 * pair + i % 2));
+    end
+    phase = "second";
+    for (int i = 0; i < 12 * EPOCH; i++) begin
+      int pair = (i / 2) % 8;
+      if (i % 64 == 63) begin
+        miss(first[0] + 28'(64 + 4 * pair));
+      end else begin
+        miss(second[below(3)] + 28'(4 * pair + i % 2));
+      end
+    end
+    phase = "after";
+    pause(2000);
+  endtask
+
   // Mixed traffic over a few rows of each macro, so that halves of a row
   // often meet in consecutive slots and lookups fall next to scrubs of their
   // row, with idle gaps, short one-macro bursts, queue full and threshold
@@ -487,6 +523,7 @@ module hpf_hotness_wide_tb;
           "pair_scrub":  pair_scrub();
           "slot_phase":  slot_phase();
           "pairs":       pairs();
+          "pairs_turn":  pairs_turn();
           "random":      random_run(1'b0);
           "random_open": random_run(1'b1);
           default:       $fatal(1, "unknown case %s", name);
