@@ -42,10 +42,15 @@ foreach vt {RVT LVT} {
 read_liberty $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 
-# Macros last: their views are in ns and pF.
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+# Macros last: their views are in ns and pF. A layout with other macros
+# names them in MACRO_NAMES.
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+if {[info exists ::env(MACRO_NAMES)] && $::env(MACRO_NAMES) ne ""} {
+    set macros $::env(MACRO_NAMES)
+}
+foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
