@@ -29,11 +29,16 @@ PLACED_DEF    = $(FLOW_RESULTS)/3_3_place_gp.def
 PLACED_NET    = $(FLOW_RESULTS)/3_3_place_gp.v
 EQUIV_DIR     = $(FLOW_BUILD)/equiv
 
+# Macro masters of the layout. A layout with other macros gives its list on
+# make's command line, which also puts it into the environment of the
+# synthesis and layout scripts.
+MACRO_NAMES   = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+
 CELL_LIBS     = $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
-MACRO_LIBS    = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_LIBS    = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQUIV_LIBS    = $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
 LAYOUT_LEFS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+                $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # The platform's own list, with the flops that have no scan twin
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -357,7 +362,6 @@ CHECK_THREADS = 3
 LAYOUT_TCL    = $(PNR) -exit -no_init -threads $(CHECK_THREADS)
 MODES         = func shift
 CHECK_CORNERS = slow typical fast
-MACRO_NAMES   = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 MACRO_MODELS  = $(foreach macro,$(MACRO_NAMES),rtl/models/$(macro).sv)
 CELL_MODELS   = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -2188,7 +2192,7 @@ lp-release:
 
 # C-LP's sources with one more patch, applied to a copy as for C-LP. Its flow
 # settings, floorplan and rules are in layouts/wide.
-.PHONY: wide-source wide-model wide-model-check wide-model-check-fails wide-mutants
+.PHONY: wide-source wide-model wide-model-check wide-model-check-fails wide-mutants wide-reference wide-cost-table
 
 WIDE_LAYOUT  = layouts/wide
 WIDE_DIR    ?= build/wide
@@ -2237,6 +2241,28 @@ wide-model-check-fails:
 # on W's sources before its layout
 wide-mutants: $(WIDE_DESIGN)
 	$(SIGNOFF) run signoff/samoa_hpf_wide.toml --only lock,design,bench,mutants -j $(THREADS) --out $(WIDE_DIR)/mutants
+
+# C-LP's released layout, judged again by the checks that give the cost
+# table's figures, and its own target checks. C-LP was signed off whole in
+# release 1.5.
+WIDE_REFERENCE_CHECKS = design,bench,size,placement,routing,slack,power,ir,goals
+
+wide-reference:
+	@test -s $(LP_FINAL)/samoa_hpf.def || { echo "missing $(LP_FINAL)/samoa_hpf.def: run make lp-layout first"; exit 1; }
+	@mkdir -p $(WIDE_DIR)
+	$(SIGNOFF) run signoff/samoa_hpf_lp.toml --only $(WIDE_REFERENCE_CHECKS) -j $(THREADS) \
+	    --out $(WIDE_DIR)/signoff_lp > $(WIDE_DIR)/reference.log 2>&1 || { tail -20 $(WIDE_DIR)/reference.log; exit 1; }
+	tail -3 $(WIDE_DIR)/reference.log
+	$(MAKE) --no-print-directory lp-targets
+
+# W against C-LP: slack, macros, areas, cells, flops, Liberty power by kind
+# and unit, IR drop and trees, from W's whole sign-off and the reference run
+wide-cost-table:
+	$(PYTHON) scripts/cost_table.py --power \
+	    "C-LP:$(WIDE_DIR)/signoff_lp/report.json:$(LP_DIR)/checks:$(LP_FINAL)/samoa_hpf.def" \
+	    "W:build/signoff/samoa_hpf_wide/report.json:$(WIDE_DIR)/checks:$(WIDE_FINAL)/samoa_hpf.def" \
+	    > $(WIDE_DIR)/cost_table.rst
+	cat $(WIDE_DIR)/cost_table.rst
 
 include $(WIDE_LAYOUT)/tests.mk
 include $(WIDE_LAYOUT)/flow.mk

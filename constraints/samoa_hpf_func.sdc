@@ -40,13 +40,16 @@ set_case_analysis 0 [get_ports scan_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The macro views are typical only, so their arcs carry 10%.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+# The macro views are typical only, so their arcs carry 10%. A layout loads
+# the views of its own macros alone, so a master without a view is passed
+# over quietly, as an empty query would otherwise fail the flow's log check.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x256} {
+    set macro_cells [get_lib_cells -quiet */$macro]
+    if {[llength $macro_cells]} {
+        set_timing_derate -cell_delay -early 0.90 $macro_cells
+        set_timing_derate -cell_delay -late  1.10 $macro_cells
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

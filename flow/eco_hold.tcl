@@ -38,6 +38,12 @@ if {[info exists ::env(ECO_CORNER)] && $::env(ECO_CORNER) ne ""} {
 array set process {slow SS fast FF}
 set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 
+# Macro masters: release 1.0's, or the layout's own list from make
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+if {[info exists ::env(MACRO_NAMES)] && $::env(MACRO_NAMES) ne ""} {
+    set macros $::env(MACRO_NAMES)
+}
+
 define_corners {*}$corners
 foreach corner $corners {
     foreach vt {RVT LVT SLVT} {
@@ -49,7 +55,7 @@ foreach corner $corners {
             read_liberty -corner $corner [lindex $found 0]
         }
     }
-    foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+    foreach macro $macros {
         read_liberty -corner $corner $lib_dir/$macro.lib
     }
 }

@@ -25,7 +25,12 @@ foreach vt {RVT LVT SLVT} {
         read_liberty [lindex $found 0]
     }
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+# Macro masters: release 1.0's, or the layout's own list from make
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+if {[info exists ::env(MACRO_NAMES)] && $::env(MACRO_NAMES) ne ""} {
+    set macros $::env(MACRO_NAMES)
+}
+foreach macro $macros {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 

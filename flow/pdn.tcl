@@ -34,8 +34,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # The macros' M4 supply pins are joined to the M5 straps that cross them.
+# A layout with other macros names them in MACRO_NAMES.
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+if {[info exists ::env(MACRO_NAMES)] && $::env(MACRO_NAMES) ne ""} {
+    set macros $::env(MACRO_NAMES)
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} \
+    -cells $macros \
     -halo {1.0 1.0 1.0 1.0}
 
 add_pdn_connect -grid macros -layers {M4 M5}
