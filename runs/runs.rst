@@ -157,3 +157,27 @@ t01      14    GDS       +41.4          +147.4       +442.8 0     +41.5  1 edge 
 t02      14    GDS       +104.4         +242.3       +562.0 0     +43.0  1 edge          0       8,009
 t03      14    GDS       +53.8          +231.9       +454.3 0     +42.8  none            0       8,017
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+
+Derivative W
+============
+
+Derivative W's layouts (``layouts/wide``, C-LP's outline and pins with the
+tables in three 256x256 macros) are listed below with the same figures,
+from the flow's own timing after global routing at the slow corner alone.
+They are recorded in "Derivative W: trials of the tier", and w04 is W's
+layout. w01 and w02 were built in folders of their own with four threads and
+stopped at global routing, so they have no router faults or final area. w03
+and w04 have w02's floorplan, and w04 has other spare sites and the changed
+RTL patch (commit 7a350f5), which the others predate. Area is the
+standard-cell area without taps, from ``scripts/area_table`` on the final
+DEF (w03's from the spare inventory check, on the same cells).
+
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflow        DRC     Area (um2)
+                                        (ps)         fclk
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+w01      14    glob. rt. +43.2          +238.4       +465.1 0     +35.4  none            --      --
+w02      14    glob. rt. +56.3          +210.2       +422.9 0     +33.9  none            --      --
+w03      14    GDS       +56.3          +210.2       +422.9 0     +33.9  none            0       8,169
+w04      14    GDS       +116.4         +201.3       +481.1 0     +38.9  none            0       8,160
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
