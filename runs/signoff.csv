@@ -104,3 +104,18 @@ samoa_hpf_thr_off,setup_slack_ns,0.08073
 samoa_hpf_thr_off,synth_cells,43343
 samoa_hpf_thr_off,timed_endpoints,43770
 samoa_hpf_thr_off,wire_length_um,531075
+samoa_hpf_wide,bench_fclk_cycles_per_page,64
+samoa_hpf_wide,bench_verdict_latency_mclk,8
+samoa_hpf_wide,cell_area_um2,8159.74
+samoa_hpf_wide,core_area_um2,28490.7
+samoa_hpf_wide,die_area_um2,29980.9
+samoa_hpf_wide,excepted_endpoints,654
+samoa_hpf_wide,exceptions,32
+samoa_hpf_wide,hold_slack_ns,0.009907
+samoa_hpf_wide,max_delays_ns,14.611
+samoa_hpf_wide,period_ns,1.111
+samoa_hpf_wide,power_mw,84.4618
+samoa_hpf_wide,setup_slack_ns,0.136016
+samoa_hpf_wide,synth_cells,44315
+samoa_hpf_wide,timed_endpoints,44890
+samoa_hpf_wide,wire_length_um,497840
