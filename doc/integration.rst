@@ -756,3 +756,93 @@ them: mclk (13.8 ps earlier at SS), fclk (12.1 ps later at SS) and scan_clk
 (up to 16.9 ps later). hclk and pclk move by 2.1 ps at most. Every tree
 stays inside the limits of 350 ps and 80 ps, with 3.5 ps of skew margin on
 mclk and 2.7 ps on scan_clk at SS.
+
+16. Release 1.6: derivative W
+=============================
+
+Derivative W is derivative C-LP with the hotness and successor tables in
+three 256x256 macros, in C-LP's slot: the same function, clocks, outline,
+ports, pins, pin order and power pins, with 11 SRAM instances in place of 16.
+Its sources and settings are described in ``layouts/wide/README.rst``.
+Every figure of this section is from the release run of release 1.6,
+recorded in "Release 1.6: derivative W" under ``runs/``, and C-LP's from its
+layout rebuilt in that run to its released DEF.
+
+==========================  ==================================================
+Item                        Derivative W against C-LP
+==========================  ==================================================
+Outline, pins, power pins   C-LP's: sign-off's ``frozen`` keeps ports, pins,
+                            pin order and outline against C-LP's final DEF,
+                            and the pin table of section 14 holds
+Function, clocks, budgets   C-LP's function at the ports, cycle for cycle in
+                            every bench run up to the first epoch hold;
+                            release 1.0's constraints and port budgets
+Macros                      11 (three ``fakeram7_256x256`` and eight
+                            ``fakeregfile_128x64``), listed below
+Scan                        16 chains on the same ports, 10,104 scan flops
+Power                       ``power_mw`` 84.46 mW on the workload run at TT,
+                            28.46 mW of Liberty power and the 56 mW of
+                            ``macro_mw``, against C-LP's 80.90 mW (28.90 mW
+                            and 52 mW); idle standard-cell power 14.1% of
+                            full load in the own check
+Views                       written by ``make wide-handoff`` into
+                            ``build/wide/handoff`` and checked by ``make
+                            wide-check-handoff``; new timing models and a new
+                            abstract, whose obstructions follow W's macros
+==========================  ==================================================
+
+The chip's memory test plan takes the macro instances below. Every macro
+sits behind its own clock gate (``hpf_clock_gate``, an ASAP7 ICG whose test
+enable is ``test_mode``), enabled by the macro's access, so each collar sees
+one gated clock per port.
+
+==================================================  ==================  =================================  ======================================
+Instance                                            Master              Table                              Clock and gate
+==================================================  ==================  =================================  ======================================
+``u_hotness.gen_macro[0].u_ram.u_macro``            fakeram7_256x256    hotness H0, sets with s[1] = 0     mclk, ``u_hotness.gen_macro[0].u_ram.
+                                                                                                           u_clock_gate`` after the unit's root
+                                                                                                           gate
+``u_hotness.gen_macro[1].u_ram.u_macro``            fakeram7_256x256    hotness H1, sets with s[1] = 1     mclk, ``u_hotness.gen_macro[1].u_ram.
+                                                                                                           u_clock_gate`` after the root gate
+``u_successor.u_ram.u_macro``                       fakeram7_256x256    successor S0, all 1,024 entries    mclk, ``u_successor.u_ram.u_clock_gate``
+                                                                                                           after the unit's root gate
+``u_staging.gen_slice[0..7].u_ram.u_macro``         fakeregfile_128x64  staging ring slices 0 to 7         write fclk (inverted) through
+                                                                                                           ``u_write_gate``, read mclk through
+                                                                                                           ``u_read_gate``, both in
+                                                                                                           ``u_staging.gen_slice[k].u_ram``
+==================================================  ==================  =================================  ======================================
+
+The insertion delay (latest clock pin) and skew of each tree, from the
+project's clock tree check on its own extraction, without derates, as in
+section 3. W is a new layout with other macros, and its trees differ from
+C-LP's.
+
+========  ======  ====================  ====================  ===========
+Clock     Corner  C-LP (ps)             W (ps)                Moved (ps)
+========  ======  ====================  ====================  ===========
+mclk      SS      302.6, skew 76.5      301.4, skew 72.1      -1.2
+mclk      TT      236.1, skew 65.0      232.4, skew 58.2      -3.7
+mclk      FF      201.8, skew 63.0      197.6, skew 51.8      -4.2
+hclk      SS      214.3, skew 40.7      268.2, skew 58.4      +53.9
+hclk      TT      156.6, skew 29.2      198.7, skew 39.4      +42.1
+hclk      FF      130.6, skew 23.5      164.4, skew 32.5      +33.8
+fclk      SS      272.9, skew 46.3      272.8, skew 55.1      -0.1
+fclk      TT      203.4, skew 31.1      202.5, skew 37.5      -0.9
+fclk      FF      169.4, skew 27.0      169.5, skew 30.9      +0.1
+pclk      SS      156.2, skew 28.4      190.4, skew 28.6      +34.2
+pclk      TT      115.4, skew 20.9      142.1, skew 20.3      +26.7
+pclk      FF      97.6, skew 17.0       119.7, skew 17.9      +22.1
+scan_clk  SS      301.3, skew 77.3      301.1, skew 77.1      -0.2
+scan_clk  TT      231.9, skew 60.6      228.5, skew 60.4      -3.4
+scan_clk  FF      195.9, skew 57.0      191.0, skew 52.5      -4.9
+========  ======  ====================  ====================  ===========
+
+Two clocks move by more than the 10 ps of hold uncertainty, so the chip must
+re-balance its tree to W's timing models for them: hclk (53.9 ps later at
+SS, 33.8 ps at FF) and pclk (34.2 ps later at SS, 22.1 ps at FF). Their pins
+are on the north edge above S0. hclk's root buffer stands below the tier, at
+(93.5, 118.1) um, 33.7 ps of wire from the pin, and four buffers of fanout
+one follow it before the branches divide (``make wide-trace-clock-tree``). mclk, fclk and
+scan_clk move by 4.9 ps at most. Every tree stays inside the limits of
+350 ps and 80 ps, with 2.9 ps of skew margin on scan_clk and 7.9 ps on mclk
+at SS.
