@@ -548,3 +548,81 @@ derivative C is in the run record "Release 1.5: derivative C-LP", section 4.
   the macros' own Liberty power rests on typical-only views, so the power
   figures are estimates, as in every release.
 
+
+7. Release 1.6: derivative W
+============================
+
+7.1 Release run
+---------------
+
+Release 1.6 is commit RELEASE_COMMIT: releases 1.0 to 1.5 and derivative W.
+This is derivative C-LP with its hotness and successor tables in three
+256x256 macros, 11 SRAM instances in place of 16, in C-LP's slot: the same
+function at the ports, 900 MHz, outline, ports, pins and pin order
+("Derivative W: the tables in 256x256 macros", and Samoa-HPF integration,
+section 16). One RTL patch after C-LP's two maps each pair of hotness sets
+and each four successor entries onto one wide row, with the bypass and
+forwarding by row. The macros stand in one tier along the north edge.
+
+Its release run, from a fresh clone with ``build/`` empty, rebuilt the
+seven released layouts (releases 1.0 and 1.1, M1100, revision B, the
+hot-offers-off change, derivative C and C-LP) to their released DEF
+checksums, without repeating their sign-offs. It then laid out W, whose
+whole ``signoff run`` (configuration ``samoa_hpf_wide``) under
+``--release`` passed every check but the mutation check, its power,
+die-area and bench goals, ``[frozen]`` ports, pins, pin order and outline
+against C-LP's final DEF, and record included. The locked bench alone
+catches 24 of 30 mutants, under the bar of 26, and a release counts nothing
+else. W's own target checks, spare inventory and chain checks, hand-off
+views and checks passed, with each fail case failing, and the mutation
+check with the scrub-stream bench passed with 27 of 30 and 20 of 20. The run
+is recorded in "Release 1.6: derivative W" under ``runs/``, with the eight
+DEF checksums, the cost table against C-LP and the worst paths. The tier
+trials are in "Derivative W: trials of the tier".
+
+Configurations signed off under ``--release``: ``samoa_hpf_lp``,
+``samoa_hpf_compact``, ``samoa_hpf_revb`` and ``samoa_hpf_thr_off``.
+Derivative W is signed off with ``--record`` (its trial run w04, with the
+scrub-stream bench), as are releases 1.0 and 1.1 and the grade M1100, which
+also misses the release's mutation bar with the locked bench alone
+(section 3.1).
+
+In CI, W's model comparison, bench, unit and port traces, survivor tests,
+the scrub-stream bench's golden trace and their fail cases run in the
+foreground, and W is taken through global placement with its floorplan
+check, its fail case and early sign-off (``make wide-layout-ci``) after
+C-LP's, beside the benches. CI_FIGURES
+
+7.2 Targets and results
+-----------------------
+
+The targets of W were measured in the release run of release 1.6 (commit
+RELEASE_COMMIT) in the same way, and are listed in the README. Every target
+that the README's table does not list is met as in release 1.0. The cost
+against C-LP is in the run record "Release 1.6: derivative W", section 4.
+
+.. figure:: ../runs/wide_layout.png
+
+   ``samoa_hpf`` derivative W, routed (run w04, release 1.6).
+
+7.3 Open items
+--------------
+
+- W's mutation score with the locked bench alone is 24 of 30, under the bar
+  of 26 (19 of 20 in control logic). Of the six survivors, 3, 9 and 10 are
+  C-LP's and derivative C's. 0 and 105 corrupt a refreshing scrub's write
+  data, which no run of the locked bench reaches, since C-LP's skip rule
+  defers the first refreshing pass to epoch four. 23 and 26 move the
+  read-slot phase and the epoch hold, which the locked bench does not time.
+  Each has a directed test (``make wide-survivor-tests``), and the
+  scrub-stream bench catches all four.
+- scan_clk's skew at SS is 77.1 ps, 2.9 ps inside the limit, and mclk's
+  72.1 ps, 1.8 ps over derivative C's margin, which the issue aimed at. The
+  worst branch is the slot table's line group 3 behind its register gate,
+  whose last leaf drives 37 sinks over about 60 um.
+- W's idle share is 14.1% against the 15% limit, and its FF hold slack
+  +9.9 ps in both modes.
+- hclk and pclk moved by 53.9 and 34.2 ps at SS, and the chip must
+  re-balance them to W's timing models.
+- The tier arrangements were compared on the first form of the RTL patch,
+  before W-4's gate.

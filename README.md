@@ -6,8 +6,9 @@ programmed threshold, and copies each one from the far tier (DDR4 controller,
 fclk 400 MHz) to the near tier (DDR5 DRAM cache, mclk 900 MHz) through a
 two-clock staging ring. Host writes (hclk 1.0 GHz) are checked against every
 page in flight, and a line written during its copy is copied again. It is one
-flat block, `samoa_hpf`, in ASAP7 with 16 SRAM macros, 14 migration slots and
-APB4 configuration (pclk 100 MHz), in a functional and a scan-shift mode.
+flat block, `samoa_hpf`, in ASAP7 with 16 SRAM macros (11 in derivative W),
+14 migration slots and APB4 configuration (pclk 100 MHz), in a functional and
+a scan-shift mode.
 
 ![samoa_hpf, routed (run r33, release 1.0)](runs/layout.png)
 
@@ -17,13 +18,18 @@ north-west, and the slot table and ordering logic in the middle.
 
 ## Releases
 
-Release 1.5 (commit e8d52eb) is the newest. It holds releases 1.0 to
-1.4 and derivative C-LP, derivative C with its workload power cut from
-86.28 to 80.90 mW (`power_mw`) in derivative C's slot: the same function,
-900 MHz, outline, ports, pins and floorplan, with register clock gates and
-scrub passes that skip the hotness banks when no stamp needs them
-([layouts/lp](layouts/lp/README.rst)). Each release's run, targets and open
-items are described in [doc/release_history.rst](doc/release_history.rst).
+Release 1.6 (commit RELEASE_COMMIT) is the newest. It holds releases 1.0 to
+1.5 and derivative W, derivative C-LP with its hotness and successor tables
+in three 256x256 macros, 11 SRAM instances in place of 16, in C-LP's slot:
+the same function, 900 MHz, outline, ports, pins and pin order
+([layouts/wide](layouts/wide/README.rst)). W meets every target, and its
+whole sign-off passes with `--record`. Under `--release` it fails on the
+mutation bar alone, because the locked bench by itself catches 24 of 30
+mutants, against the bar of 26 (see Open items). Release 1.5 (commit
+e8d52eb) added derivative C-LP, derivative C at 80.90 mW in place of
+86.28 mW ([layouts/lp](layouts/lp/README.rst)). Each release's run, targets
+and open items are described in
+[doc/release_history.rst](doc/release_history.rst).
 
 The released configurations are listed below. Each row is from the whole
 sign-off run of the release run that released it, with setup slack at SS and
@@ -38,14 +44,16 @@ hold slack at FF.
 | 1.3, hot-offers-off change | 624a199 | `samoa_hpf_thr_off` | SIGNOFF PASS, `--release` | +80.7 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
 | 1.4, derivative C (c03) | 6cd6f6e | `samoa_hpf_compact` | SIGNOFF PASS, `--release` | +148.1 ps | +9.3 / +9.3 ps | 29,981 um2 | 86.28 mW (34.28 mW) |
 | 1.5, derivative C-LP (t03) | e8d52eb | `samoa_hpf_lp` | SIGNOFF PASS, `--release` | +111.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 80.90 mW (28.90 mW) |
+| 1.6, derivative W (w04) | RELEASE_COMMIT | `samoa_hpf_wide` | SIGNOFF PASS, `--record`; `--release` fails on mutants alone (24 of 30) | +136.0 ps | +9.9 / +9.9 ps | 29,981 um2 | 84.46 mW (28.46 mW) |
 
 Workload power is sign-off's `power_mw`, the block's power on the
 testbench's workload run at TT, averaged over the whole run. It is not the
 Liberty power alone. Every sign-off limits file carries the statement of
 work's macro power for the IR-drop target as `[power] macro_mw`, 52 mW for
-the 16 macros, and sign-off adds it to each macro's own Liberty power, in
-`power_mw` as in the IR-drop analysis. The figure in parentheses is the
-Liberty power, `power_mw` less 52 mW. In release 1.0's run sign-off's macro
+the 16 macros (56 mW for derivative W's 11), and sign-off adds it to each
+macro's own Liberty power, in `power_mw` as in the IR-drop analysis. The
+figure in parentheses is the Liberty power, `power_mw` less 52 mW (less
+56 mW for W). In release 1.0's run sign-off's macro
 power is 71.9 mW, the 52 mW of `macro_mw` and about 19.9 mW of the macros'
 Liberty power (Samoa-HPF integration, section 7). The project's own power
 check measures the steady window of the run instead (19.72 mW of
@@ -54,32 +62,35 @@ run), so its figures are not parts of `power_mw`.
 
 ## Targets and results
 
-The targets of derivative C-LP, the newest release, were measured in the
-release run of release 1.5 (commit e8d52eb) and are listed below.
+The targets of derivative W, the newest release, were measured in the
+release run of release 1.6 (commit RELEASE_COMMIT) and are listed below.
 "Sign-off" figures are from its whole `signoff run`, "own check" figures
-from `make lp-targets` on the same build, and "bench" figures from the
+from `make wide-targets` on the same build, and "bench" figures from the
 workload run of the testbench. Every target that the table does not list is
-met as in release 1.0, and the cost against derivative C is in the run
-record "Release 1.5: derivative C-LP", section 4.
+met as in release 1.0, and the cost against C-LP is in the run record
+"Release 1.6: derivative W", section 4.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Workload power | `power_mw` ≤ 82.8 mW (derivative C's Liberty power less 10%, plus 52 mW of `macro_mw`) | 80.90 mW, 28.90 mW of Liberty power (derivative C 86.28 and 34.28) | sign-off (goals) | yes |
-| Ports, pins, pin order, outline | derivative C's | 0 changes against derivative C's final DEF | sign-off (frozen) | yes |
-| Die area | ≤ 30,000 um2 | 29,980.9 um2, derivative C's outline | sign-off (goals) | yes |
-| Setup, SS, 5% OCV, 3% uncertainty | ≥ 0 | +111.2 ps (mclk, func) | sign-off | yes |
-| Hold, SS / TT / FF, functional mode | ≥ 0 | +42.1 / +24.6 / +9.0 ps | sign-off | yes |
-| Hold, SS / TT / FF, shift mode | ≥ 0 | +42.1 / +24.6 / +9.0 ps | sign-off | yes |
-| Skew per domain | ≤ 80 ps | 77.3 ps worst (scan_clk, SS); mclk 76.5 ps | own check | yes |
-| Insertion delay | ≤ 350 ps | mclk 302.6, fclk 272.9, hclk 214.3, pclk 156.2, scan_clk 301.3 ps, at SS | own check | yes |
-| Hold buffers | < 10% of cell area | 6.56% (6,572 cells) | own check | yes |
-| Idle standard-cell power | ≤ 15% of full load | 12.8% (1.81 of 14.12 mW) | own check | yes |
-| SLVT share | ≤ 35% of cells | 4.1% (LVT 4.0%) | own check | yes |
-| Spare cells | revision B's mix, every row within 15 um of a group | 1,105 (1.97% of cells, 1.80% of area), 13.9 um at worst | own check | yes |
-| Scan | 16 chains, every flop but the spares | 9,849 flops in 16 chains | own check | yes |
-| Static IR drop | ≤ 3% per rail | 0.458% (3.21 mV) | sign-off | yes |
+| SRAM instances | 11 | 11: three `fakeram7_256x256`, eight `fakeregfile_128x64` | sign-off (design, macros) | yes |
+| Workload power | `power_mw` ≤ 86.8 mW (56 mW of `macro_mw` plus C-LP's Liberty budget of 30.8 mW) | 84.46 mW, 28.46 mW of Liberty power (C-LP 28.90) | sign-off (goals) | yes |
+| Ports, pins, pin order, outline | C-LP's | 0 changes against C-LP's final DEF | sign-off (frozen) | yes |
+| Die area | ≤ 30,000 um2 | 29,980.9 um2, C-LP's outline | sign-off (goals) | yes |
+| Setup, SS, 5% OCV, 3% uncertainty | ≥ 0 | +136.0 ps (mclk, func) | sign-off | yes |
+| Hold, SS / TT / FF, functional mode | ≥ 0 | +37.6 / +24.3 / +9.9 ps | sign-off | yes |
+| Hold, SS / TT / FF, shift mode | ≥ 0 | +37.6 / +24.3 / +9.9 ps | sign-off | yes |
+| Skew per domain | ≤ 80 ps | 77.1 ps worst (scan_clk, SS); mclk 72.1 ps | own check | yes |
+| Insertion delay | ≤ 350 ps | mclk 301.4, fclk 272.8, hclk 268.2, pclk 190.4, scan_clk 301.1 ps, at SS | own check | yes |
+| Hold buffers | < 10% of cell area | 6.06% (6,039 cells) | own check | yes |
+| Idle standard-cell power | ≤ 15% of full load | 14.1% (2.10 of 14.89 mW) | own check | yes |
+| SLVT share | ≤ 35% of cells | 3.7% (LVT 3.3%) | own check | yes |
+| Spare cells | revision B's mix, every row within 15 um of a group | 1,143 (2.02% of cells, 1.82% of area), 13.5 um at worst | own check | yes |
+| Scan | 16 chains, every flop but the spares | 10,096 flops in 16 chains | own check | yes |
+| Static IR drop | ≤ 3% per rail | 0.458% (3.20 mV) | sign-off | yes |
 | Line throughput, verdict latency | ≤ 65.0 fclk cycles per page, ≤ 10 mclk cycles | 64, 8 | bench, workload | yes |
-| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 of 12 runs; 100% lines, 98.1% branches; 27/30 and 19/20 | sign-off | yes |
+| Bench, coverage | pass, 90% | 12 of 12 runs; 100% lines, 98.1% branches | sign-off | yes |
+| Mutants, locked bench alone (as a release counts) | 26/30 and 14/20 | 24/30 and 19/20 | sign-off, `--release` | no |
+| Mutants, with the scrub-stream bench | 26/30 and 14/20 | 27/30 and 20/20 | sign-off, `--record` | yes |
 
 ## Building and checking
 
@@ -115,6 +126,11 @@ gigabytes there. The commands are listed below.
 | `make lp-release` | after `make compact-layout`: derivative C-LP into `build/lp`, by `make lp-source`, `lp-layout`, `lp-signoff`, `lp-spares`, `lp-spares-fails`, `lp-chains`, `lp-chains-fails`, `lp-handoff`, `lp-check-handoff` and `lp-check-handoff-fails` |
 | `make lp-baseline` | derivative C's layout under C-LP's limits, which must miss the power goal alone; `make lp-baseline-power` and `make lp-power-breakdown` split the power by kind, unit, register and macro access, and `make lp-cost-table` sets C-LP against derivative C |
 | `make lp-mutants` | the mutation bars with the locked bench alone on the sources with the patches in `LP_MUTANT_PATCHES` |
+| `make wide-release` | after `make lp-layout`: derivative W into `build/wide`, by `make wide-source`, `wide-layout`, `wide-signoff`, `wide-spares`, `wide-spares-fails`, `wide-chains`, `wide-chains-fails`, `wide-handoff`, `wide-check-handoff` and `wide-check-handoff-fails`; `scripts/release_run` is the whole release run |
+| `make wide-global-route` | W to global routing, to judge a tier arrangement (`TIER_ORDER`); then `make wide-band-crossing`, `wide-congestion-map` and `wide-area-table` |
+| `make wide-reference` | C-LP's layout judged again for the cost table's figures, with its own checks; `make wide-cost-table` sets W against C-LP |
+| `make wide-mutants` | the mutation bars on W's sources, with the scrub-stream bench (`--release` counts the locked bench alone) |
+| `make wide-bench` | lock, design and bench of W on its copy; in CI with `make wide-model-check wide-model-check-fails wide-unit-test wide-unit-test-fails wide-port-trace wide-port-trace-fails wide-survivor-tests wide-golden-check wide-golden-fails` (the macro model against its generator, W's units and every bench run's outputs against C-LP's RTL, the survivors' tests, the scrub-stream bench's golden trace, and the fail cases) and `make wide-layout-ci` |
 | `make lp-bench` | lock, design and bench of C-LP on its copy; in CI with `make lp-scrub-test lp-scrub-test-fails lp-port-trace lp-port-trace-fails power-breakdown-fails` (the hotness unit's trace and every bench run's outputs against derivative C's RTL, and the fail cases) and `make lp-layout-ci` (through global placement with the floorplan check and early sign-off) |
 | `make revb-bench thr-off-bench` | lock, design and bench of revision B and of the change on their copies; in CI with `make thr-off-bench-fails spares-fails-ci` (the inventory check on a small generated DEF) |
 
@@ -136,12 +152,25 @@ gigabytes there. The commands are listed below.
 | [eco/thr_off/README.rst](eco/thr_off/README.rst) | the release 1.3 change (a THRESHOLD of zero turns hot offers off): its patches, bench sequence, the metal-only draw on revision B's spares and its sign-off |
 | [layouts/compact/README.rst](layouts/compact/README.rst) | derivative C: the request, the outline and its bands, the floorplan, the pin file, the spares, the flow's changes, the checks and the sign-off |
 | [layouts/lp/README.rst](layouts/lp/README.rst) | derivative C-LP: the request, the power figure and baseline, the levers with their estimates and measures, the tests, the checks and the sign-off |
+| [layouts/wide/README.rst](layouts/wide/README.rst) | derivative W: the request, the memories and the RTL patch, the tests, the tier and flow, the checks and the sign-off |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs, with a record of each run that decided something |
 
 ## Open items
 
-The following stay open after release 1.5, and are described with their
+The following stay open after release 1.6, and are described with their
 releases in the release history.
+
+- Derivative W's mutation score with the locked bench alone is 24 of 30,
+  under the bar of 26, so its sign-off fails under `--release` on that
+  check alone. The four new survivors change only refreshing scrub passes,
+  which no run of the locked bench reaches, or the read-slot phase and the
+  epoch hold, which it does not time. Each has a directed test, and with the
+  scrub-stream bench the score is 27 of 30 (release 1.6's run).
+- W's scan_clk skew at SS is 77.1 ps, 2.9 ps inside the limit, mclk's is
+  72.1 ps against derivative C's 70.3 ps, its idle share is 14.1% against
+  the 15% limit, and its FF hold slack is +9.9 ps.
+- W's hclk and pclk trees reach the host and APB logic past the macro tier,
+  and moved by 53.9 and 34.2 ps at SS, so the chip must re-balance them.
 
 - C-LP's mclk and scan_clk skew at SS are 76.5 and 77.3 ps, within 3.5 ps
   of the 80 ps limit, and its FF hold slack is +9.0 ps (release 1.5's run).
