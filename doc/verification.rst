@@ -1064,3 +1064,39 @@ Place                             Reason
 The scrub patch is also checked by ``make lp-scrub-test`` against derivative
 C's hotness unit, cycle for cycle, with its three fail cases (design review,
 LP-2 and LP-6).
+
+8.9 Derivative W
+----------------
+
+W's bench is C-LP's, unchanged, and its RTL is C-LP's with one more patch
+(``layouts/wide/README.rst``). The mutation check was run on W's sources
+before the layout and in the whole sign-off of run w04, whose configuration
+names the scrub-stream bench as an extra bench. The scores are listed below.
+"Locked bench" counts that bench alone, as a release does.
+
+=================================  ============  ============  ================================
+Sources and benches                All           Control       Survivors
+=================================  ============  ============  ================================
+first patch, locked bench          25 of 30      19 of 20      0, 3, 9, 10, 25 and control 105
+patch with W-4's gate, locked      24 of 30      19 of 20      0, 3, 9, 10, 23, 26 and control
+bench                                                          105
+the same, with the scrub-stream    27 of 30      20 of 20      3, 9 and 10
+bench (w04's sign-off)
+=================================  ============  ============  ================================
+
+Survivors 3, 9 and 10 are derivative C's (section 8.8). The others are new
+and lie in the hotness unit. Mutants 0 and 105 change the write data of a
+refreshing scrub pass, and no run of the locked bench reaches one, because
+C-LP's skip rule defers the first refreshing pass to epoch four. Mutant 23
+stops a bank scrubber counter of the root gate (W-4), which moves only the
+read-slot phase after an idle stretch, and mutant 26 keeps a macro scrubber
+asking for slots, which moves only the epoch hold. The locked bench times
+neither. Each has a directed test in ``make wide-survivor-tests``, and the
+scrub-stream bench (``tests/wide/hpf_scrub_stream_tb.sv``) catches all four
+through the ports. Mutant 26 is caught only after W's first hold, where the
+golden trace rests on W's RTL alone. The survivors of the first patch's draw
+(0 and 25) are the second draw's 0 and 26.
+
+Coverage in w04's sign-off is 100% of 1,074 lines and 98.1% of 429
+branches. The branches that no run reaches are C-LP's, listed in section
+8.8.
