@@ -555,7 +555,7 @@ derivative C is in the run record "Release 1.5: derivative C-LP", section 4.
 7.1 Release run
 ---------------
 
-Release 1.6 is commit RELEASE_COMMIT: releases 1.0 to 1.5 and derivative W.
+Release 1.6 is commit 3906355: releases 1.0 to 1.5 and derivative W.
 This is derivative C-LP with its hotness and successor tables in three
 256x256 macros, 11 SRAM instances in place of 16, in C-LP's slot: the same
 function at the ports, 900 MHz, outline, ports, pins and pin order
@@ -573,7 +573,9 @@ whole ``signoff run`` (configuration ``samoa_hpf_wide``) under
 die-area and bench goals, ``[frozen]`` ports, pins, pin order and outline
 against C-LP's final DEF, and record included. The locked bench alone
 catches 24 of 30 mutants, under the bar of 26, and a release counts nothing
-else. W's own target checks, spare inventory and chain checks, hand-off
+else. The lock check was not applicable there, because the clone stood
+outside the folder that holds the locked files, and it passes in the
+project's own checkout. The run took 67 min 41 s. W's own target checks, spare inventory and chain checks, hand-off
 views and checks passed, with each fail case failing, and the mutation
 check with the scrub-stream bench passed with 27 of 30 and 20 of 20. The run
 is recorded in "Release 1.6: derivative W" under ``runs/``, with the eight
@@ -591,13 +593,17 @@ In CI, W's model comparison, bench, unit and port traces, survivor tests,
 the scrub-stream bench's golden trace and their fail cases run in the
 foreground, and W is taken through global placement with its floorplan
 check, its fail case and early sign-off (``make wide-layout-ci``) after
-C-LP's, beside the benches. CI_FIGURES
+C-LP's, beside the benches. On commit be62253 CI passed 8 of 8 in 17 min
+29 s, of which W's part took 197 s in the foreground and 303 s in the
+background. The background layouts (derivatives C, C-LP and W, 808 s after
+release 1.0's) now end last, so a further layout there would pass the
+20-minute budget.
 
 7.2 Targets and results
 -----------------------
 
 The targets of W were measured in the release run of release 1.6 (commit
-RELEASE_COMMIT) in the same way, and are listed in the README. Every target
+3906355) in the same way, and are listed in the README. Every target
 that the README's table does not list is met as in release 1.0. The cost
 against C-LP is in the run record "Release 1.6: derivative W", section 4.
 

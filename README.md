@@ -18,7 +18,7 @@ north-west, and the slot table and ordering logic in the middle.
 
 ## Releases
 
-Release 1.6 (commit RELEASE_COMMIT) is the newest. It holds releases 1.0 to
+Release 1.6 (commit 3906355) is the newest. It holds releases 1.0 to
 1.5 and derivative W, derivative C-LP with its hotness and successor tables
 in three 256x256 macros, 11 SRAM instances in place of 16, in C-LP's slot:
 the same function, 900 MHz, outline, ports, pins and pin order
@@ -33,7 +33,8 @@ and open items are described in
 
 The released configurations are listed below. Each row is from the whole
 sign-off run of the release run that released it, with setup slack at SS and
-hold slack at FF.
+hold slack at FF. Derivative W's figures are the same in its trial run w04
+and in the release run, which built the same layout.
 
 | Release | Commit | Configuration | Verdict | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
 |---|---|---|---|---|---|---|---|
@@ -44,7 +45,7 @@ hold slack at FF.
 | 1.3, hot-offers-off change | 624a199 | `samoa_hpf_thr_off` | SIGNOFF PASS, `--release` | +80.7 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
 | 1.4, derivative C (c03) | 6cd6f6e | `samoa_hpf_compact` | SIGNOFF PASS, `--release` | +148.1 ps | +9.3 / +9.3 ps | 29,981 um2 | 86.28 mW (34.28 mW) |
 | 1.5, derivative C-LP (t03) | e8d52eb | `samoa_hpf_lp` | SIGNOFF PASS, `--release` | +111.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 80.90 mW (28.90 mW) |
-| 1.6, derivative W (w04) | RELEASE_COMMIT | `samoa_hpf_wide` | SIGNOFF PASS, `--record`; `--release` fails on mutants alone (24 of 30) | +136.0 ps | +9.9 / +9.9 ps | 29,981 um2 | 84.46 mW (28.46 mW) |
+| 1.6, derivative W (w04) | 3906355 | `samoa_hpf_wide` | SIGNOFF PASS, `--record` (run w04); under `--release` in the release run, FAIL on mutants alone (24 of 30) | +136.0 ps | +9.9 / +9.9 ps | 29,981 um2 | 84.46 mW (28.46 mW) |
 
 Workload power is sign-off's `power_mw`, the block's power on the
 testbench's workload run at TT, averaged over the whole run. It is not the
@@ -63,7 +64,7 @@ run), so its figures are not parts of `power_mw`.
 ## Targets and results
 
 The targets of derivative W, the newest release, were measured in the
-release run of release 1.6 (commit RELEASE_COMMIT) and are listed below.
+release run of release 1.6 (commit 3906355) and are listed below.
 "Sign-off" figures are from its whole `signoff run`, "own check" figures
 from `make wide-targets` on the same build, and "bench" figures from the
 workload run of the testbench. Every target that the table does not list is
