@@ -106,7 +106,7 @@ gigabytes there. The commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: the bench with coverage and mutants, the bound checks, the proof of mutant 2, the mutants' port signatures and the bench checks that must fail, beside synthesis through global placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL and `signoff run --early`; then the bench and fail cases of each released configuration, the fail cases of the bands, the staging-band crossing and the congestion map, and derivative C through global placement with its floorplan check and early sign-off (`make compact-layout-ci`) |
+| `bash .ci/run` | CI: the bench with coverage and mutants, the bound checks, the proof of mutant 2, the mutants' port signatures and the bench checks that must fail, beside synthesis through global placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL and `signoff run --early`; then the bench and fail cases of each released configuration, the fail cases of the bands, the staging-band crossing and the congestion map, and derivatives C, C-LP and W through global placement, each with its floorplan check and early sign-off (`make compact-layout-ci`, `lp-layout-ci`, `wide-layout-ci`), beside the benches of C-LP and W |
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number and staging checks bound in (`make bound-checks`), the proof of mutant 2 (`make mutant-2-proof`), the port signatures of mutants 2 and 11 (`make mutant-ports`) and the bench checks that must fail (`make bench-fails`) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
