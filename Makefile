@@ -667,7 +667,7 @@ mutant-1-fails:
 	rm -rf $(MUTANT_DIR)
 	mkdir -p $(MUTANT_DIR)
 	cp -r rtl $(MUTANT_DIR)/rtl
-	patch -s -d $(MUTANT_DIR) -p1 < tests/mutants/mutant_1.patch
+	patch -s --fuzz=0 -d $(MUTANT_DIR) -p1 < tests/mutants/mutant_1.patch
 	$(call sim_file_list,$(MUTANT_DIR)/files.f,$(addprefix $(MUTANT_DIR)/,$(RTL_FILES)) $(BENCH_SOURCES))
 	$(call expect_miss,$(call SIM_RUN,$(MUTANT_DIR)/files.f,samoa_hpf_tb,1) +test=reset_hclk,\
 	    $(MUTANT_DIR)/sim.log,verdict for id [0-9]+. which no waiting event has)
@@ -687,7 +687,7 @@ mutant-ports:
 	$(call sim_file_list,$(PORTS_DIR)/rtl.f,$(RTL_FILES) $(PORTS_SOURCES))
 	@for number in $(PORTS_MUTANTS); do \
 	    mkdir -p $(PORTS_DIR)/mutant_$$number && cp -r rtl $(PORTS_DIR)/mutant_$$number/rtl && \
-	    patch -s -d $(PORTS_DIR)/mutant_$$number -p1 < tests/mutants/mutant_$$number.patch || exit 1; \
+	    patch -s --fuzz=0 -d $(PORTS_DIR)/mutant_$$number -p1 < tests/mutants/mutant_$$number.patch || exit 1; \
 	    sed -E "s#^rtl/(hpf_|samoa_hpf)#$(PORTS_DIR)/mutant_$$number/rtl/\1#" $(PORTS_DIR)/rtl.f > $(PORTS_DIR)/mutant_$$number.f; \
 	done
 	@if [ -n "$(PORTS_RUNS)" ]; then echo "$(PORTS_RUNS)"; else $(PYTHON) scripts/design_files.py $(DESIGN_JSON) bench.plusargs; fi \
@@ -739,7 +739,7 @@ define mutant_2_job
 	rm -rf $(1)
 	mkdir -p $(1)/job
 	cp -r rtl $(1)/rtl
-	patch -s -d $(1) -p1 < tests/mutants/mutant_2.patch
+	patch -s --fuzz=0 -d $(1) -p1 < tests/mutants/mutant_2.patch
 	sed -e 's/^module hpf_staging$$/module hpf_staging_mutant/' $(2) $(1)/rtl/hpf_staging.sv > $(1)/job/hpf_staging_mutant.sv
 	cp $(addprefix rtl/,$(PROOF_RTL)) $(addprefix tests/formal/,$(PROOF_FORMAL)) $(1)/job/
 endef
@@ -967,7 +967,7 @@ $(SUCC_OFF_DESIGN): $(SUCC_OFF_STAMPS)/source.sha256
 	rm -rf $(SUCC_OFF_SOURCE)
 	mkdir -p $(SUCC_OFF_SOURCE)
 	cp -r rtl tb design.json $(SUCC_OFF_SOURCE)/
-	for patch in $(SUCC_OFF_PATCHES); do patch -s -d $(SUCC_OFF_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(SUCC_OFF_PATCHES); do patch -s --fuzz=0 -d $(SUCC_OFF_SOURCE) -p1 < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb)/#"$(SUCC_OFF_SOURCE)/\1/#' $@
 
 succ-off-synth: $(SUCC_OFF_DESIGN)
@@ -1043,7 +1043,7 @@ succ-off-bench-fails:
 	mkdir -p $(SUCC_OFF_UNPATCHED)
 	cp -r rtl tb $(SUCC_OFF_UNPATCHED)/
 	for patch in $(filter-out eco/succ_off/rtl.patch,$(SUCC_OFF_PATCHES)); do \
-	    patch -s -d $(SUCC_OFF_UNPATCHED) -p1 < $$patch || exit 1; \
+	    patch -s --fuzz=0 -d $(SUCC_OFF_UNPATCHED) -p1 < $$patch || exit 1; \
 	done
 	$(call sim_file_list,$(SUCC_OFF_UNPATCHED)/files.f,$(addprefix $(SUCC_OFF_UNPATCHED)/,$(RTL_FILES) $(BENCH_FILES)))
 	$(call expect_miss,$(call SIM_RUN,$(SUCC_OFF_UNPATCHED)/files.f,samoa_hpf_tb,1) +test=promotion,\
@@ -1098,7 +1098,7 @@ $(M1100_DESIGN): $(M1100_STAMPS)/source.sha256
 	rm -rf $(M1100_SOURCE)
 	mkdir -p $(M1100_SDC_DIR)
 	cp -r rtl tb $(M1100_SOURCE)/
-	for patch in $(SUCC_OFF_PATCHES) $(M1100_PATCHES); do patch -s -d $(M1100_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(SUCC_OFF_PATCHES) $(M1100_PATCHES); do patch -s --fuzz=0 -d $(M1100_SOURCE) -p1 < $$patch || exit 1; done
 	cp $(M1100_GRADE)/samoa_hpf_func.sdc constraints/samoa_hpf_shift.sdc $(M1100_SDC_DIR)/
 	sed -E 's#"(rtl|tb|constraints)/#"$(M1100_SOURCE)/\1/#' $(M1100_GRADE)/design.json > $@
 
@@ -1257,7 +1257,7 @@ $(REVB_DESIGN): $(REVB_STAMPS)/source.sha256
 	rm -rf $(REVB_SOURCE)
 	mkdir -p $(REVB_SOURCE)
 	cp -r rtl tb $(REVB_SOURCE)/
-	for patch in $(SUCC_OFF_PATCHES); do patch -s -d $(REVB_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(SUCC_OFF_PATCHES); do patch -s --fuzz=0 -d $(REVB_SOURCE) -p1 < $$patch || exit 1; done
 	sed -E -e 's#"(rtl|tb)/#"$(REVB_SOURCE)/\1/#' -e 's#"flow/config.mk"#"$(REVB_LAYOUT)/config.mk"#' design.json > $@
 
 revb-synth: $(REVB_DESIGN)
@@ -1444,7 +1444,7 @@ $(THR_OFF_DESIGN): $(THR_OFF_STAMPS)/source.sha256
 	rm -rf $(THR_OFF_SOURCE)
 	mkdir -p $(THR_OFF_SOURCE)
 	cp -r rtl tb design.json $(THR_OFF_SOURCE)/
-	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES); do patch -s -d $(THR_OFF_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES); do patch -s --fuzz=0 -d $(THR_OFF_SOURCE) -p1 < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb)/#"$(THR_OFF_SOURCE)/\1/#' $@
 
 thr-off-synth: $(THR_OFF_DESIGN)
@@ -1468,7 +1468,7 @@ define thr_off_copy
 	mkdir -p $(1)
 	cp -r rtl tb $(1)/
 	for patch in $(SUCC_OFF_PATCHES) $(2) $(filter-out eco/thr_off/rtl.patch,$(THR_OFF_PATCHES)); do \
-	    patch -s -d $(1) -p1 < $$patch || exit 1; \
+	    patch -s --fuzz=0 -d $(1) -p1 < $$patch || exit 1; \
 	done
 	$(call sim_file_list,$(1)/files.f,$(addprefix $(1)/,$(RTL_FILES) $(BENCH_FILES)))
 endef
@@ -1609,7 +1609,7 @@ $(COMPACT_DESIGN): $(COMPACT_STAMPS)/source.sha256
 	rm -rf $(COMPACT_SOURCE)
 	mkdir -p $(COMPACT_SOURCE)
 	cp -r rtl tb design.json $(COMPACT_SOURCE)/
-	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES); do patch -s -d $(COMPACT_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES); do patch -s --fuzz=0 -d $(COMPACT_SOURCE) -p1 < $$patch || exit 1; done
 	sed -i -E -e 's#"(rtl|tb)/#"$(COMPACT_SOURCE)/\1/#' -e 's#"flow/config.mk"#"$(COMPACT_LAYOUT)/config.mk"#' $@
 
 compact-synth: $(COMPACT_DESIGN)
@@ -1869,7 +1869,7 @@ $(LP_DESIGN): $(LP_STAMPS)/source.sha256
 	rm -rf $(LP_SOURCE)
 	mkdir -p $(LP_SOURCE)
 	cp -r rtl tb design.json $(LP_SOURCE)/
-	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(LP_PATCHES); do patch -s -d $(LP_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(LP_PATCHES); do patch -s --fuzz=0 -d $(LP_SOURCE) -p1 < $$patch || exit 1; done
 	sed -i -E -e 's#"(rtl|tb)/#"$(LP_SOURCE)/\1/#' -e 's#"flow/config.mk"#"$(LP_LAYOUT)/config.mk"#' $@
 
 lp-synth: $(LP_DESIGN)
@@ -1923,7 +1923,7 @@ lp-mutants:
 	mkdir -p $(LP_MUTANT_DIR)/source
 	cp -r rtl tb design.json $(LP_MUTANT_DIR)/source/
 	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(LP_MUTANT_PATCHES); do \
-	    patch -s -d $(LP_MUTANT_DIR)/source -p1 < $$patch || exit 1; done
+	    patch -s --fuzz=0 -d $(LP_MUTANT_DIR)/source -p1 < $$patch || exit 1; done
 	sed -i -E -e 's#"(rtl|tb)/#"$(LP_MUTANT_DIR)/source/\1/#' $(LP_MUTANT_DIR)/source/design.json
 	$(SIGNOFF) run signoff/samoa_hpf_lp.toml -D source=$(LP_MUTANT_DIR)/source --only lock,design,bench,mutants \
 	    -j $(THREADS) --out $(LP_MUTANT_DIR)/signoff
@@ -1972,7 +1972,7 @@ $(LP_SCRUB_DESIGN): $(LP_SCRUB_STAMPS)/source.sha256
 	rm -rf $(LP_SCRUB_SOURCE)
 	mkdir -p $(LP_SCRUB_SOURCE)
 	cp -r rtl tb design.json $(LP_SCRUB_SOURCE)/
-	for patch in $(LP_SCRUB_PATCHES); do patch -s -d $(LP_SCRUB_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(LP_SCRUB_PATCHES); do patch -s --fuzz=0 -d $(LP_SCRUB_SOURCE) -p1 < $$patch || exit 1; done
 	sed -i -E -e 's#"(rtl|tb)/#"$(LP_SCRUB_SOURCE)/\1/#' $@
 
 # $(call lp_scrub_lists,FOLDER,RTL): file lists of derivative C's unit and of
@@ -2006,7 +2006,7 @@ lp-scrub-test-fails: $(COMPACT_DESIGN) $(LP_SCRUB_DESIGN)
 	rm -rf $(LP_SCRUB_CASES_DIR)
 	for name in $(LP_SCRUB_BAD); do \
 	    mkdir -p $(LP_SCRUB_CASES_DIR)/$$name && cp -r $(LP_SCRUB_SOURCE)/rtl $(LP_SCRUB_CASES_DIR)/$$name/rtl && \
-	    patch -s -d $(LP_SCRUB_CASES_DIR)/$$name -p1 < tests/cases/lp_scrub_$${name}_bad.patch || exit 1; \
+	    patch -s --fuzz=0 -d $(LP_SCRUB_CASES_DIR)/$$name -p1 < tests/cases/lp_scrub_$${name}_bad.patch || exit 1; \
 	done
 	$(call lp_scrub_lists,$(LP_SCRUB_CASES_DIR)/hold,$(LP_SCRUB_CASES_DIR)/hold/rtl)
 	$(call lp_scrub_lists,$(LP_SCRUB_CASES_DIR)/bypass,$(LP_SCRUB_CASES_DIR)/bypass/rtl)
@@ -2063,7 +2063,7 @@ lp-port-trace-fails: $(COMPACT_DESIGN) $(LP_DESIGN)
 	rm -rf $(LP_TRACE_DIR)_bad
 	mkdir -p $(LP_TRACE_DIR)_bad
 	cp -r $(LP_SOURCE)/rtl $(LP_TRACE_DIR)_bad/rtl
-	patch -s -d $(LP_TRACE_DIR)_bad -p1 < tests/cases/lp_line_gate_bad.patch
+	patch -s --fuzz=0 -d $(LP_TRACE_DIR)_bad -p1 < tests/cases/lp_line_gate_bad.patch
 	$(call expect_miss,$(MAKE) --no-print-directory lp-port-trace-run LP_TRACE_RUN_DIR=$(LP_TRACE_DIR)_bad/traces \
 	    LP_TRACE_RUN_RTL=$(LP_TRACE_DIR)_bad/rtl,$(LP_TRACE_DIR)_bad/traces.log,^PORT TRACES DIFFER: .*test=backpressure)
 
@@ -2213,7 +2213,7 @@ $(WIDE_DESIGN): $(WIDE_STAMPS)/source.sha256
 	rm -rf $(WIDE_SOURCE)
 	mkdir -p $(WIDE_SOURCE)
 	cp -r rtl tb design.json $(WIDE_SOURCE)/
-	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(WIDE_PATCHES); do patch -s -d $(WIDE_SOURCE) -p1 < $$patch || exit 1; done
+	for patch in $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) $(WIDE_PATCHES); do patch -s --fuzz=0 -d $(WIDE_SOURCE) -p1 < $$patch || exit 1; done
 	sed -i -E -e 's#"(rtl|tb)/#"$(WIDE_SOURCE)/\1/#' -e 's#"flow/config.mk"#"$(WIDE_LAYOUT)/config.mk"#' $@
 
 # The wide macro's model is the 256x128 model with its name and width changed

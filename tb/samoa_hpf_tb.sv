@@ -1968,6 +1968,162 @@ module samoa_hpf_tb;
     check_statistics();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scrub refresh and epoch hold
+  // --------------------------------------------------------------------------
+
+  // Stimulus only: pages placed by the set hash of the specification. Tags
+  // come from a serial number in a region that no other stimulus uses.
+  int scrub_serial;
+
+  function automatic page_t page_of_set(bit [9:0] set);
+    bit [17:0] tag = {4'h7, 14'(scrub_serial)};
+    scrub_serial++;
+    return {tag, set ^ tag[9:0] ^ {tag[17:10], 2'b00}};
+  endfunction
+
+  // Rows 0 to 7 are kept for the probes
+  function automatic void push_spread(int count);
+    repeat (count) push_misses(page_of_set(10'(32 + (scrub_serial * 397) % 992)), 1);
+  endfunction
+
+  // Page pairs on the banks of one set[1], every read slot to one W macro
+  function automatic void push_pairs(bit half, int count);
+    for (int i = 0; i < count; i++)
+      push_misses(page_of_set({8'(8 + (i / 2) % 248), half, 1'(i)}), 1);
+  endfunction
+
+  // Every read slot to one bank, in every configuration
+  function automatic void push_one_bank(bit [1:0] bank, int count);
+    for (int i = 0; i < count; i++)
+      push_misses(page_of_set({8'(8 + i % 248), bank}), 1);
+  endfunction
+
+  task automatic settle_misses();
+    while (miss_script.size() > 0 || miss_valid) @(negedge mclk);
+    wait_mclk(40);
+  endtask
+
+  function automatic bit requested_since(page_t page, longint since);
+    return pages.exists(page) && pages[page].state != PAGE_IDLE && pages[page].state != PAGE_CLEARED &&
+           pages[page].request_ps >= since;
+  endfunction
+
+  // Misses are counted from an mclk reset with EPOCH_LENGTH at 256, so the
+  // epoch of each miss is known while no scrubber is starved. Probe misses
+  // keep 16 misses clear of every epoch boundary.
+  localparam int SCRUB_EPOCH = 256;
+
+  task automatic scrub_epochs_start();
+    drain();
+    mclk_reset_assert();
+    wait_ns(40);
+    mclk_reset_release();
+    wait_links_up();
+    configure(1, 64, 64, 16, 15, SCRUB_EPOCH);
+    wait_mclk(400);
+    scrub_serial = 0;
+    miss_spacing = 3;
+  endtask
+
+  // Two probes in epoch 5, then spaced misses into epoch 6, so that every
+  // scrubber starts a pass at 6, and a stream with no gap that starves one
+  // scrubber from there. The epoch may then be held at 10, no sooner.
+  task automatic epoch_hold_probes(bit one_bank);
+    string  stream = one_bank ? "one-bank stream" : "page pairs";
+    page_t  aged, recent;
+    longint since;
+
+    reg_write(REG_THRESHOLD, 64);
+    wait_mclk(200);
+    if (stat_misses < 5 * SCRUB_EPOCH + 16)
+      push_spread(5 * SCRUB_EPOCH + 16 - stat_misses);
+    aged   = page_of_set(10'd8);
+    recent = page_of_set(10'd13);
+    push_misses(aged, 24);
+    push_misses(recent, 48);
+    settle_misses();
+    reg_write(REG_THRESHOLD, 2);
+    wait_mclk(200);
+    if (stat_misses < 5 * SCRUB_EPOCH + 16 || stat_misses > 6 * SCRUB_EPOCH - 32)
+      fail($sformatf("epoch hold, %s: probes end at miss %0d, outside epoch 5", stream, stat_misses));
+
+    push_spread(6 * SCRUB_EPOCH + 16 - stat_misses);
+    if (one_bank)
+      push_one_bank(2'd2, 4 * SCRUB_EPOCH + 112);
+    else
+      push_pairs(1'b1, 4 * SCRUB_EPOCH + 112);
+    push_misses(aged, 1);
+    push_misses(recent, 1);
+    since = now_ps();
+    while (stat_misses < 6 * SCRUB_EPOCH + 16) @(negedge mclk);
+    miss_spacing = 0;
+    settle_misses();
+    wait_mclk(260);
+    if (stat_misses != 10 * SCRUB_EPOCH + 130)
+      fail($sformatf("epoch hold, %s: %0d misses counted, expected %0d", stream, stat_misses,
+                     10 * SCRUB_EPOCH + 130));
+
+    // Five epochs or more leave 24 >> 5 = 0 and 48 >> 5 = 1
+    if (requested_since(aged, since))
+      fail($sformatf("epoch hold, %s: page %07h offered at a count of 2, 24 misses five epochs before; the epoch was held before a starved pass had lasted four epochs",
+                     stream, aged));
+    if (!requested_since(recent, since))
+      fail($sformatf("epoch hold, %s: page %07h not offered at a count of 2, 48 misses five epochs before",
+                     stream, recent));
+    miss_spacing = 3;
+  endtask
+
+  // A count through a refreshing pass of every bank, with spaced misses that
+  // leave every scrubber free slots. C-LP's skip rule refreshes at epoch 4 at
+  // the latest, release 1.0 at every epoch. Then the page-pair hold.
+  task automatic run_scrub_epochs();
+    page_t  probe [4];
+    longint since;
+
+    scrub_epochs_start();
+    foreach (probe[bank]) begin
+      probe[bank] = page_of_set(10'(4 + bank));
+      push_misses(probe[bank], 32);
+    end
+    settle_misses();
+    push_spread(5 * SCRUB_EPOCH + 120 - stat_misses);
+    settle_misses();
+    if (stat_misses != 5 * SCRUB_EPOCH + 120)
+      fail($sformatf("scrub refresh: %0d misses counted, expected %0d", stat_misses, 5 * SCRUB_EPOCH + 120));
+
+    // Five epochs leave 32 >> 5 = 1, so the second miss reaches 3
+    reg_write(REG_THRESHOLD, 3);
+    wait_mclk(200);
+    since = now_ps();
+    foreach (probe[bank]) push_misses(probe[bank], 1);
+    settle_misses();
+    wait_mclk(500);
+    foreach (probe[bank])
+      if (requested_since(probe[bank], since))
+        fail($sformatf("scrub refresh, bank %0d: page %07h offered at a count of 2, 32 misses five epochs before",
+                       bank, probe[bank]));
+    foreach (probe[bank]) push_misses(probe[bank], 1);
+    settle_misses();
+    wait_mclk(500);
+    foreach (probe[bank])
+      if (!requested_since(probe[bank], since))
+        fail($sformatf("scrub refresh, bank %0d: page %07h not offered at a count of 3, 32 misses five epochs before",
+                       bank, probe[bank]));
+
+    epoch_hold_probes(1'b0);
+    drain();
+    check_statistics();
+  endtask
+
+  // The hold's lower bound with one bank starved, in every configuration
+  task automatic run_starved_hold();
+    scrub_epochs_start();
+    epoch_hold_probes(1'b1);
+    drain();
+    check_statistics();
+  endtask
+
   task automatic run_promotion();
     page_t         page, other, pages_full [8];
     hotness_model  model;
@@ -2336,6 +2492,7 @@ module samoa_hpf_tb;
     wait (bench_started);
     if (test_name == "reset_mclk") begin
       run_reset_mclk();
+      run_starved_hold();
       finish_bench();
     end
   end
@@ -2392,6 +2549,7 @@ module samoa_hpf_tb;
     wait (bench_started);
     if (test_name == "idle") begin
       run_idle();
+      run_scrub_epochs();
       finish_bench();
     end
   end

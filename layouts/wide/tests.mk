@@ -75,7 +75,7 @@ wide-unit-test-fails: $(LP_DESIGN) $(WIDE_DESIGN)
 	rm -rf $(WIDE_UNIT_CASES)
 	for name in $(WIDE_UNIT_BAD); do \
 	    mkdir -p $(WIDE_UNIT_CASES)/$$name && cp -r $(WIDE_SOURCE)/rtl $(WIDE_UNIT_CASES)/$$name/rtl && \
-	    patch -s -d $(WIDE_UNIT_CASES)/$$name -p1 < tests/cases/wide_$${name}_bad.patch || exit 1; \
+	    patch -s --fuzz=0 -d $(WIDE_UNIT_CASES)/$$name -p1 < tests/cases/wide_$${name}_bad.patch || exit 1; \
 	done
 	$(call wide_unit_lists,$(WIDE_UNIT_CASES)/hotness_bypass,$(call wide_copy_files,$(WIDE_UNIT_CASES)/hotness_bypass))
 	$(call wide_unit_lists,$(WIDE_UNIT_CASES)/successor_forward,$(call wide_copy_files,$(WIDE_UNIT_CASES)/successor_forward))
@@ -126,7 +126,7 @@ wide-port-trace-fails: $(LP_DESIGN) $(WIDE_DESIGN)
 	rm -rf $(WIDE_TRACE_DIR)/bad
 	mkdir -p $(WIDE_TRACE_DIR)/bad
 	cp -r $(WIDE_SOURCE)/rtl $(WIDE_TRACE_DIR)/bad/rtl
-	patch -s -d $(WIDE_TRACE_DIR)/bad -p1 < tests/cases/wide_quarter_select_bad.patch
+	patch -s --fuzz=0 -d $(WIDE_TRACE_DIR)/bad -p1 < tests/cases/wide_quarter_select_bad.patch
 	$(call expect_miss,$(MAKE) --no-print-directory wide-port-trace-run WIDE_TRACE_RUN_DIR=$(WIDE_TRACE_DIR)/bad/traces \
 	    WIDE_TRACE_RUN_RTL=$(WIDE_TRACE_DIR)/bad,$(WIDE_TRACE_DIR)/bad/traces.log,^TRACES DIFFER: .*test=workload)
 	grep -E '^test=workload: traces differ at line [0-9]+ .hold in C-LP never' $(WIDE_TRACE_DIR)/bad/traces.log
@@ -156,7 +156,7 @@ WIDE_SURVIVOR_CASES = pair_scrub random slot_phase reset_init pairs_turn
 define wide_survivor_copy
 	mkdir -p $(1)
 	cp -r $(WIDE_SOURCE)/rtl $(1)/rtl
-	patch -s -d $(1) -p1 < tests/cases/wide_survivor_$(2).patch
+	patch -s --fuzz=0 -d $(1) -p1 < tests/cases/wide_survivor_$(2).patch
 endef
 
 # $(call wide_survivor,N,CASES,PATTERN): the cases fail on survivor N
