@@ -2266,3 +2266,4 @@ wide-cost-table:
 
 include $(WIDE_LAYOUT)/tests.mk
 include $(WIDE_LAYOUT)/flow.mk
+include tests/scrub_epochs/checks.mk
