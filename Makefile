@@ -2267,3 +2267,4 @@ wide-cost-table:
 include $(WIDE_LAYOUT)/tests.mk
 include $(WIDE_LAYOUT)/flow.mk
 include tests/scrub_epochs/checks.mk
+include tests/bench_trace/trace.mk
