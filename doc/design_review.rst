@@ -566,3 +566,76 @@ derivative W" under ``runs/``.
        section 2.3).
      - the ``slot_phase`` and ``random`` cases of ``make wide-unit-test``,
        which failed on the first patch and pass on the second
+
+8. Review of the release 1.7 plan
+=================================
+
+The plan for the testbench's second revision, by which derivative W and
+release 1.0 are to pass their whole sign-off under the release bars
+(architecture plan, section 15), was reviewed with the same method, and
+BR-1 to BR-5 are the faults found. Each fix is in the release 1.7 run
+(``scripts/release_run``) or in the revised bench. The results are in the
+run record "Release 1.7: the testbench's second revision" under ``runs/``
+and in Samoa-HPF verification, section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - BR-1
+     - serious
+     - The plan ran the function checks of six configurations with
+       ``--release --only``. The sign-off command refuses that pair before
+       any check starts, so those runs could not be made.
+     - The six are judged with ``--only lock,design,bench,gatesim,coverage,mutants``
+       and without ``--release`` (SIGNOFF PARTIAL), and their scores by the
+       design's own bench alone are read from the mutation check's note.
+       Release 1.0 and W get whole ``--release`` runs. The README says which
+       configuration was judged which way.
+     - the release 1.7 run's steps ``signoff``, ``wide-release`` and the six
+       ``*-function`` steps
+   * - BR-2
+     - serious
+     - W's locked-bench survivors are 0, 3, 9, 10, 23 and 26. Only 0 and 26
+       can be reached through the ports without a golden trace of W's RTL,
+       so both must be caught, and 26 needs a bound on the hold that holds in
+       every configuration.
+     - The idle run counts through a refreshing pass of every bank and macro
+       with spaced misses, and judges a lower bound on the hold across a
+       page-pair turn. The mclk reset run judges the same bound with one bank
+       starved, which every configuration holds on. Mutant 23 stays a
+       survivor.
+     - ``make bench-revision-fails`` (in CI): W with the survivor patches of
+       mutants 0, 105 and 26, and release 1.0 with a refreshing scrub that
+       writes the lookup's data and with a hold after three epochs of a pass;
+       W's sign-off under ``--release`` in the release 1.7 run
+   * - BR-3
+     - serious
+     - The locked patches of releases 1.1 and 1.3 fix the end of the
+       promotion run and its watchdogs. New stimulus there would run before
+       their sequences on seven configurations, from a state that the
+       released bench never made.
+     - The new stimulus follows the released stimulus of the idle and mclk
+       reset runs, whose endings no patch touches. No watchdog had to grow.
+       Every patch applies with no fuzz. The port trace against the released
+       bench runs on each configuration with its own patches.
+     - ``make bench-trace-all`` (release 1.0's and W's in CI) and ``make
+       bench-trace-fails`` (in CI)
+   * - BR-4
+     - minor
+     - The checksum file lists seven released layouts, not W's.
+     - W's DEF checksum (16acafb1…) joins ``runs/released_defs.sha256``.
+     - the release 1.7 run's ``checksums`` step
+   * - BR-5
+     - minor
+     - M1100's released score counted its extra bench at 1.111 ns, so "no
+       mutant that the released bench caught survives" could never hold for
+       M1100 under the release bars.
+     - The before-and-after comparison is between the design's own benches,
+       with the extra benches' scores beside them.
+     - the score table of the release 1.7 run record, section 3

@@ -32,6 +32,10 @@ Release  Commit   Contents                                  Run record
                   (c03)
 1.5      e8d52eb  releases 1.0 to 1.4 and derivative C-LP   "Release 1.5: derivative C-LP"
                   (t03)
+1.6      3906355  releases 1.0 to 1.5 and derivative W      "Release 1.6: derivative W"
+                  (w04)
+1.7      ea4d51d  releases 1.0 to 1.6 with the testbench's  "Release 1.7: the testbench's second
+                  second revision                           revision"
 =======  =======  ========================================  ========================================
 
 1. Release 1.0
@@ -632,3 +636,69 @@ against C-LP is in the run record "Release 1.6: derivative W", section 4.
   re-balance them to W's timing models.
 - The tier arrangements were compared on the first form of the RTL patch,
   before W-4's gate.
+
+8. Release 1.7: the testbench's second revision
+===============================================
+
+8.1 Release run
+---------------
+
+Release 1.7 is commit ea4d51d: releases 1.0 to 1.6 with the testbench's
+second revision (Samoa-HPF verification, section 9). No RTL, layout,
+constraint or limit changed. The idle run now counts through a refreshing
+scrub pass of every bank and macro, and it and the mclk reset run bound from
+below how soon the epoch is held, across a page-pair turn and with one bank
+starved. Every released run's stimulus comes first and unchanged, which the
+port traces against the released bench show on all eight configurations.
+
+Its release run, from a fresh clone placed beside the locked files with
+``build/`` empty, rebuilt the eight released layouts to their DEF checksums,
+W's included (design review, BR-4). The whole ``signoff run`` of release 1.0
+(r33, DEF d2e4e88b…) and of derivative W (DEF 16acafb1…) under
+``--release`` ended with SIGNOFF PASS, the lock check applied. This is
+release 1.0's first sign-off under the release bars. By the design's own
+bench alone, release 1.0 catches 27 of 30 mutants and 19 of 20, and W 26 of
+30 and 20 of 20, where release 1.6's bench caught 24 of 30 and 19 of 20.
+The other six configurations were judged again on their function checks
+alone (lock, design, bench, gatesim, coverage, mutants), which ends with
+SIGNOFF PARTIAL, because the sign-off command refuses ``--release`` with
+``--only`` (BR-1). Each passed them, and none lost a mutant that its
+released bench caught. The port traces of all eight and the own checks
+that read bench runs passed, each fail case failing. The run took 98 min
+7 s and is recorded in "Release 1.7: the testbench's second revision" under
+``runs/``.
+
+Configurations signed off under ``--release``: ``samoa_hpf`` (release
+1.0) and ``samoa_hpf_wide`` (W) in this release's run, and
+``samoa_hpf_lp``, ``samoa_hpf_compact``, ``samoa_hpf_revb`` and
+``samoa_hpf_thr_off`` in their own releases' runs, whose function checks
+were judged again here. Release 1.1 is signed off with ``--record`` and was
+judged again here on its function checks. The grade M1100 stays signed off
+with ``--record``, because its own bench still catches 25 of 30 (section
+3.1).
+
+CI now runs the port traces of release 1.0 and W after the mutation check,
+derivative C's bench and the revised bench's fault cases. The release run
+traces all eight configurations.
+
+8.2 Targets and results
+-----------------------
+
+Every target is met as in the release that released each layout. The
+scores by each configuration's own bench, before and after the revision,
+are in Samoa-HPF verification, section 9.4.
+
+8.3 Open items
+--------------
+
+- W's mutant 23 survives its own bench, because it moves only the read-slot
+  phase, which the specification leaves open. The scrub-stream bench
+  catches it.
+- On release 1.0 the page-pair hold check catches a hold after one epoch of
+  a pass, but not after two or three. The one-bank check catches all three.
+- The bench is traced against the released one with seed 1 alone. Its
+  simulation time on the slowest configuration, 35.8 s of sign-off's 40 s,
+  was measured on a shared machine.
+- The own target checks of the six configurations judged on their function
+  checks were not repeated in the run.
+- Every open item of release 1.6 but W's mutation score stays open.

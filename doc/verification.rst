@@ -267,10 +267,10 @@ workload     hot-page misses at one per two mclk cycles, one credit per fclk   t
              cycle, host events every hclk cycle (4% to pages in flight);      latency,
              throughput over a 6 us window; drain, 1,400 mclk cycles of idle,  DR-9
              statistics
-reset_mclk   mclk reset in mid-traffic, statistics read during it ends with    DR-12
-             PSLVERR, miss presented through the reset; a page at the
-             programmed threshold of 6 migrates afterwards with no register
-             write
+reset_mclk   mclk reset in mid-traffic, statistics read during it ends with    DR-12,
+             PSLVERR, miss presented through the reset; a page at the          epoch hold
+             programmed threshold of 6 migrates afterwards with no register    (section 9)
+             write; then the epoch hold's lower bound with one bank starved
 reset_hclk   ten hclk resets, each two hclk edges after lane 1 took its first  DR-6,
              event into entry 0, with events every cycle, the start moved by   mutant 1
              one hclk cycle each time to step the hclk to mclk phase through
@@ -296,9 +296,11 @@ tag_error    duplicated response; duplicate with the rest 200 cycles late;     D
 registers    reset values, unmapped and read-only addresses, masks, EPOCH      register map
              clamp, byte strobes; write and statistics read during an mclk
              reset; write while the configuration is sent again
-idle         nothing moves with the block enabled and credits available; each  case 4
-             domain reset while idle, then a migration and host events (after
-             ``presetn``, only once CTRL.ENABLE is written again)
+idle         nothing moves with the block enabled and credits available; each  case 4,
+             domain reset while idle, then a migration and host events (after  scrub refresh,
+             ``presetn``, only once CTRL.ENABLE is written again); then a      epoch hold
+             count kept through a refreshing scrub pass of every bank, and     (section 9)
+             the epoch hold's lower bound across a page-pair turn
 promotion    counting to THRESHOLD; completed page offered again is dropped;   DR-3, DR-4,
              queue filled by hot pages takes seven, the eighth and ninth are   DR-10, case 6
              refused and promoted on their next miss; four pages sharing a
@@ -1097,6 +1099,182 @@ through the ports. Mutant 26 is caught only after W's first hold, where the
 golden trace rests on W's RTL alone. The survivors of the first patch's draw
 (0 and 25) are the second draw's 0 and 26.
 
+The revised bench of release 1.7 (section 9) catches mutants 0, 26 and
+control 105 through the ports with W's own bench, so W's score by that bench
+alone is 26 of 30 and 20 of 20 in the release 1.7 run. Mutant 23 stays a
+survivor of it.
+
 Coverage in w04's sign-off is 100% of 1,074 lines and 98.1% of 429
 branches. The branches that no run reaches are C-LP's, listed in section
 8.8.
+
+9. The testbench's second revision
+==================================
+
+The released bench (commit 3906355, release 1.6) reaches no refreshing scrub
+pass whose effect on a count it can judge, because C-LP's skip rule defers
+the first refreshing pass to epoch four, and it notes how soon the epoch is
+held without judging it. Release 1.7 adds two sequences to it. Each follows
+the released stimulus of its run, which is unchanged and comes first. The
+other ten runs are as released, so ``power_mw``, the own power and idle
+checks and the bench figures, all of which come from the workload run, are
+unchanged.
+
+9.1 Sequences
+-------------
+
+Both sequences start with an mclk reset and EPOCH_LENGTH at 256. The tables
+are then clear and the epoch is zero, so the bench knows the epoch of every
+miss from its count of accepted misses for as long as no scrubber is
+starved, in every configuration. Pages are placed with the set hash of the
+specification (section 2.2). The probes stand in rows 1 to 3, and every
+other page in rows 8 to 255, so no other page shares a probe's set.
+Spaced misses come one every four mclk cycles, which leaves every scrubber
+free read slots. The sequences are listed below.
+
+============ ================================================================ ======
+Run          Sequence after the released stimulus                             Misses
+============ ================================================================ ======
+idle         32 misses to one page of each bank in epoch 0, spaced misses to  2,690
+             miss 1,400 (epoch 5), one miss to each probe and then a second
+             at THRESHOLD 3; 24 misses to a page of bank 0 and 48 to a page of
+             bank 1, still in epoch 5; spaced misses to miss 1,552 (epoch 6);
+             1,136 misses with no gap in page pairs on set[1] = 1; one miss to
+             each of the two pages at THRESHOLD 2
+reset_mclk   spaced misses to miss 1,296 (epoch 5); the same two pages of     2,690
+             24 and 48 misses; spaced misses to miss 1,552; 1,136 misses with
+             no gap to bank 2; one miss to each of the two pages at
+             THRESHOLD 2
+============ ================================================================ ======
+
+The idle run now ends at 27.6 us of simulated time (11.6 us before) and the
+mclk reset run at 26.9 us (12.3 us before), on release 1.0's RTL, against
+their watchdog of 40 us. No watchdog was changed. A probe's miss is never
+closer than 16 misses to an epoch boundary, and the bench checks the count
+of accepted misses before each probe.
+
+9.2 Checks
+----------
+
+The checks judge offers through the grant requests at the ports, and each
+rule follows from the specification, sections 2.2 and 2.3. What the
+specification leaves to the implementation, the cycle at which a scrubber
+takes a slot and the read-slot phase, is not asserted. The checks are listed
+below.
+
+============================ ================================================= ==============================
+Check                        Rule                                              Reason
+============================ ================================================= ==============================
+Scrub refresh, banks 0 to 3  the page with 32 misses in epoch 0 is not         decay is a shift, and a shift
+                             offered by its first miss in epoch 5 and is       by a and then by b equals one
+                             offered by its second, at THRESHOLD 3             by a + b, so a refreshing pass
+                                                                               keeps 32 >> 5 = 1 whenever it
+                                                                               ran; C-LP and W refresh at
+                                                                               epoch 4, release 1.0 at every
+                                                                               epoch
+Epoch hold, page pairs       after the stream, the page with 24 misses in      every scrubber starts a pass
+                             epoch 5 is not offered by one more miss, at       at epoch 6, and the stream
+                             THRESHOLD 2                                       starves at most one, so no
+                                                                               hold comes before epoch 10 and
+                                                                               24 >> 5 = 0
+Epoch hold, page pairs       after the stream, the page with 48 misses in      with no hold the epoch is 10 at
+                             epoch 5 is offered by one more miss               miss 2,689, and a W hold comes
+                                                                               at 10 exactly, so 48 >> 5 = 1
+Epoch hold, one-bank stream  the same two rules after a stream to one bank     as above
+============================ ================================================= ==============================
+
+The page-pair stream keeps one W macro busy in every read slot and no bank
+of release 1.0 or C-LP, which alternate two banks under it and hold nothing
+(specification, section 2.3). The one-bank stream starves a bank in every
+configuration, so the lower bound is also judged where release 1.0 and C-LP
+hold. A refreshing pass that writes wrong data loses the page from its row,
+and the page then needs three misses. A hold that engages before a pass has
+lasted four epochs leaves the 24-miss page at a count of 1, and one more miss
+offers it.
+
+The faults below were each seen to fail the design's own bench, with the
+message of the check named (``make bench-revision-fails``, in CI). Survivor
+patches are those of W's mutation draw (section 8.9).
+
+================================== =============================================== ============ ===========================
+Sources                            Fault                                           Run          Check that fails
+================================== =============================================== ============ ===========================
+W, survivor 0                      macro 0's scrub write takes the lookup's data   idle         scrub refresh, banks 0, 1
+W, survivor 105                    macro 1's scrub write data load inverted        idle         scrub refresh, banks 2, 3
+W, survivor 26                     macro 1's scrubber always wants a slot          idle         epoch hold, page pairs
+W, survivor 26                     (the same)                                      reset_mclk   epoch hold, one-bank stream
+release 1.0, planted               bank 2's scrub write takes the lookup's data    idle         scrub refresh, bank 2
+release 1.0, planted               hold after three epochs of a pass               reset_mclk   epoch hold, one-bank stream
+================================== =============================================== ============ ===========================
+
+On release 1.0 the page-pair check does not catch a hold after three epochs
+or after two, because no pass of release 1.0 lasts more than about two
+epochs under page pairs. It catches a hold after one epoch. The one-bank
+check catches all three.
+
+9.3 Port traces against the released bench
+------------------------------------------
+
+``make bench-trace-all`` runs every run of both benches on each
+configuration's RTL, each bench with the configuration's own bench and model
+patches, and compares every output change, with its time, up to the last
+cycle of the released run (``tests/bench_trace/README.rst``). The released
+pair is kept as a generated reverse patch and checked against its sums. The
+patches of releases 1.1 and 1.3 apply to the revised bench with offsets and
+no fuzz, as every source rule now requires. A changed released stimulus
+(``tests/cases/bench_trace_stimulus_bad.patch``) must fail the comparison
+(``make bench-trace-fails``). CI traces release 1.0 and W, and the release
+run traces all eight. On release 1.0 the comparison covers between 719
+changes (registers) and 59,594 (tag_error) a run, and the revised idle and
+mclk reset runs go on for 6,392 and 5,615 more changes after the released
+end.
+
+The trace of W against C-LP's RTL (``make wide-port-trace``, section 8.9)
+still passes with the revised bench. Both designs hold at mclk cycle 22,690
+of the mclk reset run and are equal to the end. In the idle run W holds at
+cycle 23,300 and C-LP never does, and the outputs are still equal to the end.
+
+9.4 Scores
+----------
+
+The scores below are by each configuration's own bench alone, with the
+released bench (from the release that released the configuration) and with
+the revised bench, from the release 1.7 run (run record "Release 1.7: the
+testbench's second revision", section 3). Release 1.0 and W were signed off
+whole under ``--release``, and the other six were judged on their function
+checks, their scores read from the mutation check's note and
+``mutants.csv``. Each configuration's draw is unchanged.
+
+==================  ============  ============  ===============================  ================
+Configuration       Released      Revised       Survivors, revised               Newly caught
+==================  ============  ============  ===============================  ================
+1.0, 1.1, revision  27/30, 19/20  27/30, 19/20  2, 10, 11; control 98            none
+B, hot offers off,
+C
+M1100               25/30, 19/20  25/30, 19/20  2, 5, 10, 11, 25; control 98     none
+C-LP                27/30, 19/20  27/30, 19/20  3, 9, 10; control 97             none
+W                   24/30, 19/20  26/30, 20/20  3, 9, 10, 23                     0, 26; control
+                                                                                 105
+==================  ============  ============  ===============================  ================
+
+No mutant that a released bench caught survives the revised one. W now
+meets both bars with its own bench. M1100's extra bench, the workload run at
+1.111 ns, still catches its mutants 5 and 25 (27 of 30 with it), and W's
+scrub-stream bench catches mutant 23 (27 of 30 with it, section 8.9). The
+survivors of the other configurations lie in the staging write gate's reset
+term, a reset constant of the dropped-event synchronizer, a slice's write
+clock and the successor's bank select (sections 8.2 and 8.8), which the new
+sequences do not reach.
+
+9.5 Limits
+----------
+
+Mutant 23 of W's draw stops a bank scrubber counter of the root gate, which
+moves only the read-slot phase after an idle stretch. The specification
+leaves that phase open, so the bench does not time it, and 23 stays a
+survivor of the design's own bench. The scrub-stream bench catches it
+against W's golden trace. M1100's mutants 5 and 25 need two host events
+popped in one mclk cycle, which the specification's clocks never give in
+zero-delay simulation, so they stay survivors of M1100's own bench. The
+hold checks bound the hold from below in both streams, and from above only
+through the 48-miss page. Only seed 1 is traced against the released bench.

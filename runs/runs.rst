@@ -181,3 +181,12 @@ w02      14    glob. rt. +56.3          +210.2       +422.9 0     +33.9  none   
 w03      14    GDS       +56.3          +210.2       +422.9 0     +33.9  none            0       8,169
 w04      14    GDS       +116.4         +201.3       +481.1 0     +38.9  none            0       8,160
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+
+Release 1.7
+===========
+
+Release 1.7 made no new layout. Its release run rebuilt the eight released
+layouts, r33, the ECOs of releases 1.1 and 1.3, m03, b01, c03, t03 and w04,
+to their DEF checksums, and signed off r33 and w04 whole under
+``--release`` with the revised testbench. It is recorded in "Release 1.7:
+the testbench's second revision".

@@ -18,34 +18,44 @@ north-west, and the slot table and ordering logic in the middle.
 
 ## Releases
 
-Release 1.6 (commit 3906355) is the newest. It holds releases 1.0 to
-1.5 and derivative W, derivative C-LP with its hotness and successor tables
-in three 256x256 macros, 11 SRAM instances in place of 16, in C-LP's slot:
-the same function, 900 MHz, outline, ports, pins and pin order
-([layouts/wide](layouts/wide/README.rst)). W meets every target, and its
-whole sign-off passes with `--record`. Under `--release` it fails on the
-mutation bar alone, because the locked bench by itself catches 24 of 30
-mutants, against the bar of 26 (see Open items). Release 1.5 (commit
-e8d52eb) added derivative C-LP, derivative C at 80.90 mW in place of
-86.28 mW ([layouts/lp](layouts/lp/README.rst)). Each release's run, targets
-and open items are described in
-[doc/release_history.rst](doc/release_history.rst).
+Release 1.7 (commit ea4d51d) is the newest. It holds releases 1.0 to 1.6
+with the testbench's second revision, which reaches refreshing scrub passes
+and judges how soon the epoch is held, and changes no RTL, layout,
+constraint or limit (Samoa-HPF verification, section 9). With it, derivative
+W and release 1.0 pass their whole sign-off under `--release`, and W's own
+bench catches 26 of 30 mutants. Release 1.6 (commit 3906355) added
+derivative W, derivative C-LP with its hotness and successor tables in three
+256x256 macros, 11 SRAM instances in place of 16, in C-LP's slot: the same
+function, 900 MHz, outline, ports, pins and pin order
+([layouts/wide](layouts/wide/README.rst)). Release 1.5 (commit e8d52eb)
+added derivative C-LP, derivative C at 80.90 mW in place of 86.28 mW
+([layouts/lp](layouts/lp/README.rst)). Each release's run, targets and open
+items are described in [doc/release_history.rst](doc/release_history.rst).
 
-The released configurations are listed below. Each row is from the whole
-sign-off run of the release run that released it, with setup slack at SS and
-hold slack at FF. Derivative W's figures are the same in its trial run w04
-and in the release run, which built the same layout.
+The released configurations are listed below. "Released" is the verdict of
+the whole sign-off run of the release run that released it, with setup
+slack at SS and hold slack at FF. "Release 1.7" is the verdict in release
+1.7's run with the revised bench: release 1.0 and W were signed off whole
+under `--release`, and the other six were judged again on their function
+checks alone (lock, design, bench, gatesim, coverage, mutants), which the
+sign-off command reports as SIGNOFF PARTIAL, because it refuses `--release`
+with `--only`. Their layouts were rebuilt to their released DEFs, so their
+other checks stand as released.
 
-| Release | Commit | Configuration | Verdict | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
-|---|---|---|---|---|---|---|---|
-| 1.0 (r33) | 4965534 | `samoa_hpf` | SIGNOFF PASS, `--record` | +155.0 ps | +14.7 / +9.5 ps | 36,877 um2 | 86.25 mW (34.25 mW) |
-| 1.1 | 4cee38a | `samoa_hpf_succ_off` | SIGNOFF PASS, `--record` | +155.0 ps | +14.7 / +9.5 ps | 36,877 um2 | 86.25 mW (34.25 mW) |
-| 1.2, speed grade M1100 (m03) | 44c24f9 | `samoa_hpf_m1100` | SIGNOFF PASS, `--record` | +48.9 ps | +9.1 / +9.1 ps | 36,877 um2 | 90.58 mW (38.58 mW) |
-| 1.3, revision B (b01) | 624a199 | `samoa_hpf_revb` | SIGNOFF PASS, `--release` | +120.5 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
-| 1.3, hot-offers-off change | 624a199 | `samoa_hpf_thr_off` | SIGNOFF PASS, `--release` | +80.7 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
-| 1.4, derivative C (c03) | 6cd6f6e | `samoa_hpf_compact` | SIGNOFF PASS, `--release` | +148.1 ps | +9.3 / +9.3 ps | 29,981 um2 | 86.28 mW (34.28 mW) |
-| 1.5, derivative C-LP (t03) | e8d52eb | `samoa_hpf_lp` | SIGNOFF PASS, `--release` | +111.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 80.90 mW (28.90 mW) |
-| 1.6, derivative W (w04) | 3906355 | `samoa_hpf_wide` | SIGNOFF PASS, `--record` (run w04); under `--release` in the release run, FAIL on mutants alone (24 of 30) | +136.0 ps | +9.9 / +9.9 ps | 29,981 um2 | 84.46 mW (28.46 mW) |
+| Release | Commit | Configuration | Released | Release 1.7 | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 (r33) | 4965534 | `samoa_hpf` | SIGNOFF PASS, `--record` | SIGNOFF PASS, `--release`, 27/30 and 19/20 | +155.0 ps | +14.7 / +9.5 ps | 36,877 um2 | 86.25 mW (34.25 mW) |
+| 1.1 | 4cee38a | `samoa_hpf_succ_off` | SIGNOFF PASS, `--record` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +155.0 ps | +14.7 / +9.5 ps | 36,877 um2 | 86.25 mW (34.25 mW) |
+| 1.2, speed grade M1100 (m03) | 44c24f9 | `samoa_hpf_m1100` | SIGNOFF PASS, `--record` | SIGNOFF PARTIAL, function checks passed, 25/30 (27/30 with its extra bench) and 19/20 | +48.9 ps | +9.1 / +9.1 ps | 36,877 um2 | 90.58 mW (38.58 mW) |
+| 1.3, revision B (b01) | 624a199 | `samoa_hpf_revb` | SIGNOFF PASS, `--release` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +120.5 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
+| 1.3, hot-offers-off change | 624a199 | `samoa_hpf_thr_off` | SIGNOFF PASS, `--release` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +80.7 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
+| 1.4, derivative C (c03) | 6cd6f6e | `samoa_hpf_compact` | SIGNOFF PASS, `--release` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +148.1 ps | +9.3 / +9.3 ps | 29,981 um2 | 86.28 mW (34.28 mW) |
+| 1.5, derivative C-LP (t03) | e8d52eb | `samoa_hpf_lp` | SIGNOFF PASS, `--release` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +111.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 80.90 mW (28.90 mW) |
+| 1.6, derivative W (w04) | 3906355 | `samoa_hpf_wide` | SIGNOFF PASS, `--record` (run w04); FAIL under `--release` on mutants alone (24/30) | SIGNOFF PASS, `--release`, 26/30 and 20/20 | +136.0 ps | +9.9 / +9.9 ps | 29,981 um2 | 84.46 mW (28.46 mW) |
+
+The mutation scores in the "Release 1.7" column are by each configuration's
+own bench alone. M1100 stays signed off with `--record`, because its own
+bench reaches 25 of 30 (see Open items).
 
 Workload power is sign-off's `power_mw`, the block's power on the
 testbench's workload run at TT, averaged over the whole run. It is not the
@@ -63,8 +73,10 @@ run), so its figures are not parts of `power_mw`.
 
 ## Targets and results
 
-The targets of derivative W, the newest release, were measured in the
-release run of release 1.6 (commit 3906355) and are listed below.
+The targets of derivative W, the newest layout, were measured in the
+release run of release 1.6 (commit 3906355) and are listed below. Release
+1.7's run rebuilt the same layout and passed its whole sign-off under
+`--release` with the same figures.
 "Sign-off" figures are from its whole `signoff run`, "own check" figures
 from `make wide-targets` on the same build, and "bench" figures from the
 workload run of the testbench. Every target that the table does not list is
@@ -90,7 +102,7 @@ met as in release 1.0, and the cost against C-LP is in the run record
 | Static IR drop | ≤ 3% per rail | 0.458% (3.20 mV) | sign-off | yes |
 | Line throughput, verdict latency | ≤ 65.0 fclk cycles per page, ≤ 10 mclk cycles | 64, 8 | bench, workload | yes |
 | Bench, coverage | pass, 90% | 12 of 12 runs; 100% lines, 98.1% branches | sign-off | yes |
-| Mutants, locked bench alone (as a release counts) | 26/30 and 14/20 | 24/30 and 19/20 | sign-off, `--release` | no |
+| Mutants, the design's own bench alone (as a release counts) | 26/30 and 14/20 | 26/30 and 20/20 with the revised bench (release 1.7's run); 24/30 and 19/20 with release 1.6's | sign-off, `--release` | yes |
 | Mutants, with the scrub-stream bench | 26/30 and 14/20 | 27/30 and 20/20 | sign-off, `--record` | yes |
 
 ## Building and checking
@@ -106,8 +118,11 @@ gigabytes there. The commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: the bench with coverage and mutants, the bound checks, the proof of mutant 2, the mutants' port signatures and the bench checks that must fail, beside synthesis through global placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL and `signoff run --early`; then the bench and fail cases of each released configuration, the fail cases of the bands, the staging-band crossing and the congestion map, and derivatives C, C-LP and W through global placement, each with its floorplan check and early sign-off (`make compact-layout-ci`, `lp-layout-ci`, `wide-layout-ci`), beside the benches of C-LP and W |
+| `bash .ci/run` | CI: the bench with coverage and mutants, the bound checks, the proof of mutant 2, the mutants' port signatures and the bench checks that must fail, beside synthesis through global placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL and `signoff run --early`; then the bench and fail cases of each released configuration, the fail cases of the bands, the staging-band crossing and the congestion map, and derivatives C, C-LP and W through global placement, each with its floorplan check and early sign-off (`make compact-layout-ci`, `lp-layout-ci`, `wide-layout-ci`), beside the benches of C-LP and W; after the mutants, the port traces of release 1.0 and W against the released bench (`make bench-trace-samoa_hpf bench-trace-samoa_hpf_wide bench-trace-fails`); derivative C's bench (`make compact-bench`) and the revised bench's fault cases (`make bench-revision-fails`) |
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number and staging checks bound in (`make bound-checks`), the proof of mutant 2 (`make mutant-2-proof`), the port signatures of mutants 2 and 11 (`make mutant-ports`) and the bench checks that must fail (`make bench-fails`) |
+| `make bench-trace-all` | every run of the revised bench against the released bench of commit 3906355, on the RTL of each of the eight configurations with its own patches on both, equal at every output up to the released run's last cycle; `make bench-trace-CONFIGURATION` for one, `make bench-trace-fails` for the fail cases and `make bench-trace-patch` to regenerate the released bench's reverse patch ([tests/bench_trace](tests/bench_trace/README.rst)) |
+| `make bench-revision-fails` | W with the survivor patches of mutants 0, 105 and 26 and release 1.0 with two planted faults, each failing the design's own bench with the message of the scrub refresh or epoch-hold check |
+| `scripts/release_run --release` | the release 1.7 run from a clean `build/`: the eight layouts and their DEF checksums, release 1.0 and W signed off whole, the function checks of the other six, the port traces and the own checks that read bench runs |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`); it exits with an error if the sign-off run or any own target check fails |
@@ -127,10 +142,10 @@ gigabytes there. The commands are listed below.
 | `make lp-release` | after `make compact-layout`: derivative C-LP into `build/lp`, by `make lp-source`, `lp-layout`, `lp-signoff`, `lp-spares`, `lp-spares-fails`, `lp-chains`, `lp-chains-fails`, `lp-handoff`, `lp-check-handoff` and `lp-check-handoff-fails` |
 | `make lp-baseline` | derivative C's layout under C-LP's limits, which must miss the power goal alone; `make lp-baseline-power` and `make lp-power-breakdown` split the power by kind, unit, register and macro access, and `make lp-cost-table` sets C-LP against derivative C |
 | `make lp-mutants` | the mutation bars with the locked bench alone on the sources with the patches in `LP_MUTANT_PATCHES` |
-| `make wide-release` | after `make lp-layout`: derivative W into `build/wide`, by `make wide-source`, `wide-layout`, `wide-signoff`, `wide-spares`, `wide-spares-fails`, `wide-chains`, `wide-chains-fails`, `wide-handoff`, `wide-check-handoff` and `wide-check-handoff-fails`; `scripts/release_run` is the whole release run |
+| `make wide-release` | after `make lp-layout`: derivative W into `build/wide`, by `make wide-source`, `wide-layout`, `wide-signoff`, `wide-spares`, `wide-spares-fails`, `wide-chains`, `wide-chains-fails`, `wide-handoff`, `wide-check-handoff` and `wide-check-handoff-fails` |
 | `make wide-global-route` | W to global routing, to judge a tier arrangement (`TIER_ORDER`); then `make wide-band-crossing`, `wide-congestion-map` and `wide-area-table` |
 | `make wide-reference` | C-LP's layout judged again for the cost table's figures, with its own checks; `make wide-cost-table` sets W against C-LP |
-| `make wide-mutants` | the mutation bars on W's sources, with the scrub-stream bench (`--release` counts the locked bench alone) |
+| `make wide-mutants` | the mutation bars on W's sources, with the scrub-stream bench (`--release` counts the design's own bench alone) |
 | `make wide-bench` | lock, design and bench of W on its copy; in CI with `make wide-model-check wide-model-check-fails wide-unit-test wide-unit-test-fails wide-port-trace wide-port-trace-fails wide-survivor-tests wide-golden-check wide-golden-fails` (the macro model against its generator, W's units and every bench run's outputs against C-LP's RTL, the survivors' tests, the scrub-stream bench's golden trace, and the fail cases) and `make wide-layout-ci` |
 | `make lp-bench` | lock, design and bench of C-LP on its copy; in CI with `make lp-scrub-test lp-scrub-test-fails lp-port-trace lp-port-trace-fails power-breakdown-fails` (the hotness unit's trace and every bench run's outputs against derivative C's RTL, and the fail cases) and `make lp-layout-ci` (through global placement with the floorplan check and early sign-off) |
 | `make revb-bench thr-off-bench` | lock, design and bench of revision B and of the change on their copies; in CI with `make thr-off-bench-fails spares-fails-ci` (the inventory check on a small generated DEF) |
@@ -158,15 +173,24 @@ gigabytes there. The commands are listed below.
 
 ## Open items
 
-The following stay open after release 1.6, and are described with their
+The following stay open after release 1.7, and are described with their
 releases in the release history.
 
-- Derivative W's mutation score with the locked bench alone is 24 of 30,
-  under the bar of 26, so its sign-off fails under `--release` on that
-  check alone. The four new survivors change only refreshing scrub passes,
-  which no run of the locked bench reaches, or the read-slot phase and the
-  epoch hold, which it does not time. Each has a directed test, and with the
-  scrub-stream bench the score is 27 of 30 (release 1.6's run).
+- W's mutant 23 survives the design's own bench. It moves only the read-slot
+  phase after an idle stretch, which the specification leaves open, so the
+  bench does not time it. The scrub-stream bench catches it against W's
+  golden trace, which a release does not count.
+- On release 1.0 the page-pair hold check catches a hold that engages after
+  one epoch of a pass but not after two or three, because no pass of
+  release 1.0 lasts more than about two epochs under page pairs. The
+  one-bank hold check in the mclk reset run catches all three.
+- The revised bench is traced against the released one with seed 1 alone,
+  and its simulation time on the slowest configuration (derivative C, 35.8 s
+  of the 40 s budget) was measured on a machine running three other
+  sign-offs (release 1.7's run).
+- The own target checks of the six configurations judged on their function
+  checks in release 1.7's run were not repeated there. Their layouts and
+  workload run are unchanged.
 - W's scan_clk skew at SS is 77.1 ps, 2.9 ps inside the limit, mclk's is
   72.1 ps against derivative C's 70.3 ps, its idle share is 14.1% against
   the 15% limit, and its FF hold slack is +9.9 ps.
@@ -185,8 +209,10 @@ releases in the release history.
   reset. Mutant 11's formal proof (`make ring-read-proof`, outside CI) ends
   undecided.
 - Speed grade M1100 is signed off with `--record`, because its mutation score
-  with the locked bench alone is 25 of 30, under the bar of 26 (release 1.2's
-  run).
+  with its own bench alone is 25 of 30, under the bar of 26 (release 1.2's
+  run, and again with the revised bench in release 1.7's). Its mutants 5 and
+  25 need two host events popped in one mclk cycle, which the
+  specification's clocks never give in zero-delay simulation.
 - Release 1.0's layout still times two corners in one session in the flow's
   own stages, where the fast corner loses the unconditional XOR and XNOR arcs
   of its SIMPLE RVT file. It is left so, so that release 1.0 builds as
