@@ -664,8 +664,9 @@ alone (lock, design, bench, gatesim, coverage, mutants), which ends with
 SIGNOFF PARTIAL, because the sign-off command refuses ``--release`` with
 ``--only`` (BR-1). Each passed them, and none lost a mutant that its
 released bench caught. The port traces of all eight and the own checks
-that read bench runs passed, each fail case failing. The run took 98 min
-7 s and is recorded in "Release 1.7: the testbench's second revision" under
+that read bench runs passed, each fail case failing, and the own target
+checks of the six, run in the same clone right after the script, passed.
+The run took 98 min 7 s and is recorded in "Release 1.7: the testbench's second revision" under
 ``runs/``.
 
 Configurations signed off under ``--release``: ``samoa_hpf`` (release
@@ -679,7 +680,8 @@ with ``--record``, because its own bench still catches 25 of 30 (section
 
 CI now runs the port traces of release 1.0 and W after the mutation check,
 derivative C's bench and the revised bench's fault cases. The release run
-traces all eight configurations.
+traces all eight configurations. On commit ea4d51d CI passed 9 of 9 in
+18 min 40 s.
 
 8.2 Targets and results
 -----------------------
@@ -697,8 +699,6 @@ are in Samoa-HPF verification, section 9.4.
 - On release 1.0 the page-pair hold check catches a hold after one epoch of
   a pass, but not after two or three. The one-bank check catches all three.
 - The bench is traced against the released one with seed 1 alone. Its
-  simulation time on the slowest configuration, 35.8 s of sign-off's 40 s,
-  was measured on a shared machine.
-- The own target checks of the six configurations judged on their function
-  checks were not repeated in the run.
+  twelve runs take 29.8 s of sign-off's 40 s on the slowest configuration,
+  measured on the idle machine after the run.
 - Every open item of release 1.6 but W's mutation score stays open.

@@ -1278,3 +1278,6 @@ popped in one mclk cycle, which the specification's clocks never give in
 zero-delay simulation, so they stay survivors of M1100's own bench. The
 hold checks bound the hold from below in both streams, and from above only
 through the 48-miss page. Only seed 1 is traced against the released bench.
+On an idle machine the twelve runs of the sign-off bench take 23.1 s on W,
+23.6 s on release 1.0 and 29.8 s on the slowest configuration, the
+hot-offers-off change (release 1.7's run, section 5 of its record).

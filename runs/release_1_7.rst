@@ -258,12 +258,54 @@ trace. W's port trace now holds in the mclk reset run in both designs at
 mclk cycle 22,690, and in the idle run in W alone at cycle 23,300, and
 both runs are equal to their end.
 
-5. Not done
+5. Steps after the run
+======================
+
+The own target checks of the six configurations judged on their function
+checks are not in the script. They were run right after it in the same
+clone, on the same build, three at a time, with ``make succ-off-targets
+m1100-targets revb-targets`` and then ``make thr-off-targets
+compact-targets lp-targets`` (``THREADS=4``). Each took 154 to 166 s and
+printed ``TARGET CHECKS PASSED``: clock tree, hold buffers, idle power, VT
+mix, outline, X checks and scan flush. The idle-power check simulates the
+workload run, and gave the released idle shares again.
+
+==================  ==========
+Configuration       Idle share
+==================  ==========
+1.1                 7.7%
+M1100               8.3%
+revision B          7.6%
+hot offers off      7.6%
+C                   7.8%
+C-LP                12.8%
+==================  ==========
+
+Sign-off's bench simulation times in section 3.1 were taken under load.
+On the idle machine afterwards, each sign-off bench binary of the run ran
+its twelve runs one after another, all passing, in the times below. The
+slowest configuration needs 29.8 s of the 40 s.
+
+==================  ===========
+Configuration       Twelve runs
+==================  ===========
+1.0                 23.6 s
+1.1                 26.4 s
+M1100               20.9 s
+revision B          26.9 s
+hot offers off      29.8 s
+C                   29.1 s
+C-LP                25.5 s
+W                   23.1 s
+==================  ===========
+
+CI (``.ci/run``) passed 9 of 9 on commit ea4d51d in 18 min 40 s, from a
+fresh clone with an empty ``build/`` and ``HOME``. The port traces of
+release 1.0 and W took 60 s after the mutation check, which ended 1,048 s
+after the start, and the revised bench's fault cases took 10 s. The
+background layouts of derivatives C, C-LP and W ended last.
+
+6. Not done
 ===========
 
-- The own target checks of the six configurations judged on their function
-  checks (clock tree, hold buffers, idle power, VT mix, outline, X checks,
-  scan flush) were not repeated. Their layouts are the released ones, and
-  the workload run that the idle-power check simulates is unchanged.
 - The bench is traced against the released one with seed 1 alone.
-- The bench simulation times were taken on a loaded machine (section 3.1).
