@@ -1135,12 +1135,12 @@ free read slots. The sequences are listed below.
 ============ ================================================================ ======
 Run          Sequence after the released stimulus                             Misses
 ============ ================================================================ ======
-idle         32 misses to one page of each bank in epoch 0, spaced misses to  2,690
-             miss 1,400 (epoch 5), one miss to each probe and then a second
-             at THRESHOLD 3; 24 misses to a page of bank 0 and 48 to a page of
-             bank 1, still in epoch 5; spaced misses to miss 1,552 (epoch 6);
-             1,136 misses with no gap in page pairs on set[1] = 1; one miss to
-             each of the two pages at THRESHOLD 2
+idle         32 misses to one page of each bank in epoch 0; spaced misses to  2,690
+             miss 1,400 (epoch 5); one miss to each probe and then a second
+             at THRESHOLD 3; 24 misses to a page of bank 0 and 48 to a page
+             of bank 1, still in epoch 5; spaced misses to miss 1,552 (epoch
+             6); 1,136 misses with no gap in page pairs on set[1] = 1; one
+             miss to each of the two pages at THRESHOLD 2
 reset_mclk   spaced misses to miss 1,296 (epoch 5); the same two pages of     2,690
              24 and 48 misses; spaced misses to miss 1,552; 1,136 misses with
              no gap to bank 2; one miss to each of the two pages at

@@ -57,36 +57,36 @@ rebuilt to its released DEF.
 The run started at 21:39:01 and ended at 23:17:08 (98 min 7 s). Each step
 and its result are listed below.
 
-====================================  ===========  ==============================================
-Step                                  Time         Result
-====================================  ===========  ==============================================
-``make gds`` (release 1.0)            3 min 52 s   exit 0
-``make revb-layout``                  3 min 50 s   exit 0
-``make compact-layout``               5 min 1 s    exit 0
-``make lp-layout``                    5 min 5 s    exit 0
-``make wide-layout``                  5 min 4 s    exit 0
-``make succ-off-layout``              1 min 5 s    exit 0
-``make thr-off-layout``               51 s         exit 0
-``make m1100-layout``                 6 min 13 s   exit 0
-``sha256sum -c``                      2 s          exit 0, eight layouts OK
-``make succ-off-synth thr-off-synth`` 54 s         exit 0
-``make signoff``, ``--release``       75 min 36 s  exit 0: SIGNOFF PASS, 29 passed; own target
-(release 1.0)                                      checks passed
-``make wide-release``, ``--release``  79 min 38 s  exit 0: SIGNOFF PASS, 30 passed; own target,
-                                                   spare, chain and hand-off checks passed, and
-                                                   each fail case failed
-``samoa_hpf_succ_off`` functions      27 min 48 s  SIGNOFF PARTIAL, 6 passed
-``samoa_hpf_m1100`` functions         28 min 45 s  SIGNOFF PARTIAL, 6 passed
-``samoa_hpf_revb`` functions          21 min 11 s  SIGNOFF PARTIAL, 6 passed
-``samoa_hpf_thr_off`` functions       22 min 24 s  SIGNOFF PARTIAL, 6 passed
-``samoa_hpf_compact`` functions       21 min 7 s   SIGNOFF PARTIAL, 6 passed
-``samoa_hpf_lp`` functions            23 min 46 s  SIGNOFF PARTIAL, 6 passed
-``make bench-trace-all                3 min 59 s   exit 0: BENCH TRACES EQUAL on all eight; the
-bench-trace-fails``                                changed stimulus and the four input cases
-                                                   failed
-own checks that read bench runs       6 min 3 s    exit 0, every check and fail case as below
-``make wide-picture``                 11 s         exit 0, equal to the committed picture
-====================================  ===========  ==============================================
+==================================  ===========  ==============================================
+Step                                Time         Result
+==================================  ===========  ==============================================
+``make gds`` (release 1.0)          3 min 52 s   exit 0
+``make revb-layout``                3 min 50 s   exit 0
+``make compact-layout``             5 min 1 s    exit 0
+``make lp-layout``                  5 min 5 s    exit 0
+``make wide-layout``                5 min 4 s    exit 0
+``make succ-off-layout``            1 min 5 s    exit 0
+``make thr-off-layout``             51 s         exit 0
+``make m1100-layout``               6 min 13 s   exit 0
+``sha256sum -c``                    2 s          exit 0, eight layouts OK
+ECO syntheses (1.1 and 1.3)         54 s         exit 0
+``make signoff`` (1.0)              75 min 36 s  exit 0: SIGNOFF PASS under ``--release``, 29
+                                                 passed; own target checks passed
+``make wide-release`` (W)           79 min 38 s  exit 0: SIGNOFF PASS under ``--release``, 30
+                                                 passed; own target, spare, chain and hand-off
+                                                 checks passed, and each fail case failed
+``samoa_hpf_succ_off`` functions    27 min 48 s  SIGNOFF PARTIAL, 6 passed
+``samoa_hpf_m1100`` functions       28 min 45 s  SIGNOFF PARTIAL, 6 passed
+``samoa_hpf_revb`` functions        21 min 11 s  SIGNOFF PARTIAL, 6 passed
+``samoa_hpf_thr_off`` functions     22 min 24 s  SIGNOFF PARTIAL, 6 passed
+``samoa_hpf_compact`` functions     21 min 7 s   SIGNOFF PARTIAL, 6 passed
+``samoa_hpf_lp`` functions          23 min 46 s  SIGNOFF PARTIAL, 6 passed
+port traces                         3 min 59 s   exit 0: BENCH TRACES EQUAL on all eight; the
+                                                 changed stimulus and the four input cases
+                                                 failed
+own checks that read bench runs     6 min 3 s    exit 0, every check and fail case as below
+``make wide-picture``               11 s         exit 0, equal to the committed picture
+==================================  ===========  ==============================================
 
 2. Layout checksums
 ===================
@@ -140,19 +140,19 @@ W's are below.
 The figures are those of the layouts' own releases, and ``record`` compared
 them with the rows of ``runs/signoff.csv``.
 
-======================================  =======================  =======================
-Figure                                  Release 1.0 (r33)        W (w04)
-======================================  =======================  =======================
-``power_mw``                            86.25 mW                 84.46 mW
-Setup slack, SS                         +155.0 ps                +136.0 ps
-Hold slack, FF, functional / shift      +14.7 / +9.5 ps          +9.9 / +9.9 ps
-Die area                                36,877 um2               29,981 um2
-Lines, branches                         100%, 99.5% (413 of 415) 100%, 98.1% (421 of 429)
-Mutants, all modules                    27 of 30                 26 of 30
-Mutants, control logic                  19 of 20                 20 of 20
-Bench simulation (12 runs)              26.1 s                   32.1 s
-DRC windows                             75 of 374                64 of 320
-======================================  =======================  =======================
+======================================  ==========================  ==========================
+Figure                                  Release 1.0 (r33)           W (w04)
+======================================  ==========================  ==========================
+``power_mw``                            86.25 mW                    84.46 mW
+Setup slack, SS                         +155.0 ps                   +136.0 ps
+Hold slack, FF, functional / shift      +14.7 / +9.5 ps             +9.9 / +9.9 ps
+Die area                                36,877 um2                  29,981 um2
+Lines, branches                         100%, 99.5% (413 of 415)    100%, 98.1% (421 of 429)
+Mutants, all modules                    27 of 30                    26 of 30
+Mutants, control logic                  19 of 20                    20 of 20
+Bench simulation (12 runs)              26.1 s                      32.1 s
+DRC windows                             75 of 374                   64 of 320
+======================================  ==========================  ==========================
 
 Release 1.0's branch coverage rose from 412 to 413 of 415, because the
 mclk reset sequence reaches a branch that no released run did. The bench
@@ -196,7 +196,29 @@ two host events popped in one mclk cycle, which the specification's clocks
 never give in zero-delay simulation. M1100 therefore stays under the
 release bar and is signed off with ``--record``, as released.
 
-3.3 The six judged on their function checks
+3.3 The new checks and what they catch
+---------------------------------------
+
+The revised bench's checks are described in Samoa-HPF verification, section
+9.2. In W's mutation check of this run, the idle run caught mutants 0, 26
+and control 105 (``mutants.csv``, column ``run``). ``make
+bench-revision-fails`` (in the run's own checks and in CI) showed each check
+failing on the faults below, with the design's own bench alone.
+
+==============================  =============  ===========================================
+Check                           Run            Caught
+==============================  =============  ===========================================
+Scrub refresh, banks 0 to 3     idle           W's mutants 0 (banks 0 and 1) and 105
+                                               (banks 2 and 3); release 1.0 with bank 2's
+                                               refreshing scrub writing the lookup's data
+Epoch hold, page pairs          idle           W's mutant 26
+Epoch hold, one-bank stream     reset_mclk     W's mutant 26; release 1.0 with the hold
+                                               after three epochs of a pass
+==============================  =============  ===========================================
+
+No other mutant of any configuration's draw was newly caught.
+
+3.4 The six judged on their function checks
 -------------------------------------------
 
 Each of the six ended with, for example:
