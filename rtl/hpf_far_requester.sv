@@ -42,15 +42,17 @@ module hpf_far_requester
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_in   <= 1'b0;
       response_in <= 1'b0;
     end else begin
-      credit_in   <= far_credit;
       response_in <= far_rsp_valid;
     end
   end
 
+  // The credit flop has no reset. A pulse sampled at the two edges that the
+  // synchronized reset still holds is loaded into the count below, because
+  // far_credit has no handshake and the far tier may return credits at once.
   always_ff @(posedge clk) begin
+    credit_in       <= far_credit;
     response_tag_in <= far_rsp_tag;
   end
 
@@ -109,6 +111,13 @@ module hpf_far_requester
   assign link_lost      = running && !link_active && any_outstanding;
   assign enter_flush    = response_error || link_lost;
 
+  // Responses return in request order, so the one that carries the last tag
+  // sent is the last that can arrive. An extra response would bring a count
+  // to zero early, so only this one ends the wait of a flush.
+  logic last_returned;
+
+  assign last_returned = response_in && response_tag_in == far_req_tag;
+
   // ==========================================================================
   // Requests
   // ==========================================================================
@@ -149,16 +158,25 @@ module hpf_far_requester
   // ==========================================================================
 
   logic response_counted;
+  logic drained;
 
-  assign response_counted = response_in && any_outstanding;
+  // A response in a flush other than the last one counts down to one at most
+  assign response_counted = ring_write || (flushing && response_in && outstanding > COUNT_WIDTH'(1));
+  assign drained          = flushing && any_outstanding && last_returned;
 
   // Credits survive a flush and return to zero only with the domain reset
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      credits     <= '0;
+      credits <= COUNT_WIDTH'(credit_in);
+    end else begin
+      credits <= credits + COUNT_WIDTH'(credit_in) - COUNT_WIDTH'(issue);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || drained) begin
       outstanding <= '0;
     end else begin
-      credits     <= credits + COUNT_WIDTH'(credit_in) - COUNT_WIDTH'(issue);
       outstanding <= outstanding + COUNT_WIDTH'(issue) - COUNT_WIDTH'(response_counted);
     end
   end
@@ -178,12 +196,10 @@ module hpf_far_requester
   // ==========================================================================
 
   logic [TIMER_WIDTH-1:0] flush_timer;
-  logic                   drained;
   logic                   timed_out;
 
   // The timer first bounds the wait for outstanding reads, then counts the
   // quiet cycles after the last one returns.
-  assign drained    = response_in && outstanding == COUNT_WIDTH'(1);
   assign flush_done = flushing && !any_outstanding && !response_in && flush_timer == QUIET_LAST;
   assign timed_out  = flushing && any_outstanding && !drained && flush_timer == TIMEOUT_LAST;
 

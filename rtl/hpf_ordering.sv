@@ -159,6 +159,8 @@ module hpf_ordering
 
   // Dropped count into mclk
   logic [15:0] dropped_gray_m;
+  logic [15:0] dropped_gray_late;
+  logic [15:0] dropped_gray_held;
 
   hpf_sync #(
     .WIDTH (16)
@@ -169,9 +171,24 @@ module hpf_ordering
     .q     (dropped_gray_m)
   );
 
+  // hrst_n clears the count in several bits at once. One stage more than the
+  // host link's, and a copy taken only while the link is up, keep that jump
+  // out of the copy, which holds the count from before the link went down.
+  always_ff @(posedge mclk) begin
+    if (!mrst_n) begin
+      dropped_gray_late <= '0;
+      dropped_gray_held <= '0;
+    end else begin
+      dropped_gray_late <= dropped_gray_m;
+      if (host_active) begin
+        dropped_gray_held <= dropped_gray_late;
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      host_dropped[i] = ^(dropped_gray_m >> i);
+      host_dropped[i] = ^(dropped_gray_held >> i);
     end
   end
 

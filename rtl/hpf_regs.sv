@@ -211,6 +211,7 @@ module hpf_regs
   logic        config_request;
   logic        statistic_request_toggle;
   logic [1:0]  acknowledge_sync;
+  logic        statistic_acknowledge_p;
   logic        config_dirty;
   logic [31:0] statistic_word_m;
 
@@ -228,7 +229,7 @@ module hpf_regs
   assign config_done   = config_access && !copy_busy && (write_applied || !(config_changed && link_up));
 
   assign statistic_request = start && !write_in && is_statistic && link_up;
-  assign statistic_answer  = statistic_wait && link_up && statistic_request_toggle == acknowledge_sync[1];
+  assign statistic_answer  = statistic_wait && link_up && statistic_request_toggle == statistic_acknowledge_p;
   assign statistic_fail    = (start && !write_in && is_statistic && !link_up) || (statistic_wait && !link_up);
   assign local_access      = start && !(write_in && is_config) && !(!write_in && is_statistic);
 
@@ -310,6 +311,17 @@ module hpf_regs
     .d     ({statistic_acknowledge, config_acknowledge}),
     .q     (acknowledge_sync)
   );
+
+  // An mclk reset moves the statistics acknowledge while the previous word
+  // still waits on mclk. One stage more than the link state keeps that move
+  // from arriving before the link is seen down, as for the ring pointers.
+  always_ff @(posedge pclk) begin
+    if (!prst_n || !link_up) begin
+      statistic_acknowledge_p <= 1'b0;
+    end else begin
+      statistic_acknowledge_p <= acknowledge_sync[1];
+    end
+  end
 
   // ==========================================================================
   // mclk: configuration copy and statistic answers
