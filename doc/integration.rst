@@ -127,7 +127,8 @@ summarized below, and given in full in Samoa-HPF interface, section 2.
 ==========  ===============================================================
 Reset       Outcome for the rest of the block
 ==========  ===============================================================
-mrst_n      slots, tables, candidate queue and statistics cleared; the
+mrst_n      slots, tables, candidate queue and statistics other than
+            HOST_DROPPED cleared; the
             configuration is copied from APB again; far-tier reads in
             flight are received and discarded
 hrst_n      every slot that took a page and has not sent its notice is
@@ -144,8 +145,10 @@ aborted when ``mrst_n`` is asserted. The block forgets its slots on that
 reset and sends no notice for them. An answer on ``nt_gnt_valid`` that
 arrives while no request is outstanding is ignored.
 
-In the shift mode the reset synchronizers pass the reset pins straight
-through, so the tester controls the resets directly.
+With ``test_mode`` high every synchronized reset is held released, so the
+reset pins reset nothing past their synchronizers in the shift mode. Scan
+capture therefore cannot detect a fault that holds a synchronous reset
+inactive.
 
 5. Obligations of the surrounding logic
 =======================================
@@ -184,9 +187,11 @@ The far tier must meet the following rules:
   cycles needs one credit per fclk cycle, and the staging ring covers a read
   latency of up to about 110 fclk cycles at that rate.
 
-A lost or extra response is a tag error. After one, the block may stop
-issuing until ``frst_n`` and set STATUS.FAR_STOPPED. The far side must then
-be reset with ``frst_n`` to recover.
+A lost or extra response is a tag error. After one, the block waits for the
+response to the last read that it issued and restarts (Samoa-HPF interface,
+section 3.7). If that response does not arrive, the block stops issuing until
+``frst_n`` and sets STATUS.FAR_STOPPED, and the far side must then be reset
+with ``frst_n`` to recover.
 
 5.3 Host link and APB
 ---------------------

@@ -44,11 +44,14 @@ scan_clk 100 MHz   none       scan shift only (test_mode high)
 
 Resets are active low. Assertion is asynchronous and release is
 synchronized in each domain. A reset must be held low for at least four
-cycles of its own clock. A port never accepts a transfer while the logic
-behind it is in reset: from the first clock edge after assertion until release,
-``miss_ready``, ``nt_wr_valid``, ``nt_req_valid``, ``nt_done_valid``,
-``vd_valid``, ``far_req_valid`` and ``apb_pready`` are low and host events are
-ignored.
+cycles of its own clock. Release takes effect at the third rising edge of the
+domain's clock after the pin rises. A port never accepts a transfer while the
+logic behind it is in reset: from the first clock edge after assertion until
+release, ``miss_ready``, ``nt_wr_valid``, ``nt_req_valid``, ``nt_done_valid``,
+``vd_valid``, ``far_req_valid`` and ``apb_pready`` are low. Host events
+sampled before release takes effect are ignored and not counted. An APB
+transfer whose setup phase falls before then is answered as if its setup
+phase were at that edge. ``far_credit`` is the exception (section 3.7).
 
 A reset of one domain alone affects the other domains as follows.
 
@@ -56,7 +59,8 @@ A reset of one domain alone affects the other domains as follows.
 Reset      Effect on the rest of the block
 ========== ==================================================================
 mrst_n     Every slot, the tables, the candidate queue, the configuration copy
-           and the statistics are cleared. The configuration copy returns to
+           and the statistics are cleared, except HOST_DROPPED, which is
+           counted on hclk and kept. The configuration copy returns to
            the register defaults until the APB side sends the whole
            configuration again, which it does by itself once both sides are
            out of reset. Far-tier reads in flight are received and discarded.
@@ -93,8 +97,8 @@ A miss is transferred at a rising mclk edge where ``miss_valid`` and
 ``miss_ready`` are both high. ``miss_valid`` must stay high with a stable
 address until transferred. The block accepts one miss per two mclk cycles
 sustained, and short bursts faster. After ``mrst_n`` is released,
-``miss_ready`` stays low until the tables have been cleared, for about 260
-mclk cycles.
+``miss_ready`` stays low until the tables have been cleared. It rises at the
+261st rising mclk edge after ``mrst_n`` is released.
 
 =============== === ====== =================================================
 Port            Dir Width  Description
@@ -212,15 +216,21 @@ vd_buffered     out 2      with a hit, the line's first read had already been is
 
 The block sends a read request, one cycle of ``far_req_valid``, for each
 credit that it holds. Credits start at zero after ``frst_n``, and the far tier
-returns credits as one-cycle ``far_credit`` pulses. The far tier returns read
-data in request order, one cycle of ``far_rsp_valid`` per request, with the
-request's tag. Read data must be current for every host write whose data
-reached the far tier before the read did. A response whose tag differs from
-the expected one is a tag error: the block aborts the pages with lines
-outstanding, discards every response until none is outstanding and 64 fclk
-cycles pass without a response, and then restarts its tags at zero. If
-responses are still outstanding 4096 fclk cycles after the error, the block
-stops issuing until ``frst_n`` and sets STATUS.FAR_STOPPED.
+returns credits as one-cycle ``far_credit`` pulses. Every pulse sampled from
+the first rising fclk edge after ``frst_n`` rises is counted. The far tier
+must not have more than 255 credits unused at the block. The far tier returns
+read data in request order, one cycle of ``far_rsp_valid`` per request, with
+the request's tag. Read data must be current for every host write whose data
+reached the far tier before the read did.
+
+A response whose tag differs from the expected one, or that arrives with no
+read outstanding, is a tag error. The block then aborts the pages with lines
+outstanding and discards every response. It waits for the response that
+carries the tag of the last read it issued, which in request order is the
+last that can arrive, and then for 64 fclk cycles without a response. Only
+then does it restart its tags at zero. If that response has not arrived 4096
+fclk cycles after the error, the block stops issuing until ``frst_n`` and
+sets STATUS.FAR_STOPPED.
 
 =============== === ====== =================================================
 Port            Dir Width  Description
@@ -282,7 +292,7 @@ Offset Name           Type Reset   Fields
 0x000  CTRL           RW   0x0     [0] ENABLE: allocate new slots
 0x004  THRESHOLD      RW   0x10    [7:0] promotion count, 0 turns hot offers off (release 1.3)
 0x008  SUCC_THRESHOLD RW   0x8     [3:0] successor confidence for promotion, 0 turns successor offers off (release 1.1)
-0x00C  EPOCH_LENGTH   RW   0x400   [15:0] accepted misses per epoch, stored as 256 when written lower
+0x00C  EPOCH_LENGTH   RW   0x400   [15:0] accepted misses per epoch, stored as 256 when lower after the byte strobes are merged
 0x010  GUARD          RW   0x40    [11:0] guard time in mclk cycles
 0x014  MARK_LIMIT     RW   0x10    [7:0] marks after which a page is aborted
 0x018  STATUS         RO   --      [0] MCLK_UP, [1] HOST_UP, [2] FAR_UP, [3] FAR_STOPPED
@@ -294,13 +304,13 @@ Offset Name           Type Reset   Fields
 0x114  DENIED         RO   0       refusals
 0x118  COMPLETED      RO   0       completion notices
 0x11C  ABORTED        RO   0       abort notices
-0x120  LINES_READ     RO   0       far-tier reads issued, re-copies included
-0x124  RECOPIES       RO   0       re-copy reads issued
+0x120  LINES_READ     RO   0       reads issued by the line scheduler, re-copies included, and those that a far link flush discards before they reach ``far_req``
+0x124  RECOPIES       RO   0       re-copy reads issued by the line scheduler, including those that a far link flush discards before they reach ``far_req``
 0x128  LINES_WRITTEN  RO   0       lines taken on nt_wr
 0x12C  HOST_EVENTS    RO   0       host events checked
 0x130  HOST_HITS      RO   0       host events with a hit verdict
 0x134  FAR_FLUSHES    RO   0       times the far link went down (fclk reset or tag error while it was up)
-0x138  HOST_DROPPED   RO   0       [15:0] host events dropped while the host link was down, or on a full lane
+0x138  HOST_DROPPED   RO   0       [15:0] host events dropped while the host link was down, or on a full lane, counted on hclk and cleared by ``hrst_n`` only
 ====== ============== ==== ======= =========================================
 
 The configuration registers live on pclk, and the block uses a copy of them
@@ -310,10 +320,12 @@ while a copy is in flight waits for it. A write while mclk is in reset ends at
 once, and the configuration is sent when mclk rejoins. Reads of configuration
 registers and STATUS end after one wait state.
 
-The statistics counters live on mclk and count from ``mrst_n``. They are
-32-bit and wrap. A read waits until mclk has answered. If mclk is in reset
-when the read starts, or enters reset while it waits, the read ends with
-``apb_pslverr`` high and zero data.
+The statistics counters other than HOST_DROPPED live on mclk and count from
+``mrst_n``. They are 32-bit and wrap. While an ``hrst_n`` holds the host link
+down, a HOST_DROPPED read returns the count from before the reset. A read
+waits until mclk has answered. If mclk is in reset when the read starts, or
+enters reset while it waits, the read ends with ``apb_pslverr`` high and zero
+data.
 
 5. Operation
 ============
@@ -323,10 +335,13 @@ when the read starts, or enters reset while it waits, the read ends with
 
 Each accepted miss is looked up in a table of 1,024 sets of four ways. A page
 found in the table has its count raised by one, saturating at 255. A page not
-found replaces an invalid way, or else the way with the lowest count, with a
-count of one. Every count decays by halving once per epoch. An epoch is
-EPOCH_LENGTH accepted misses, and it can stretch while the table is being
-brought up to date. A miss that leaves its page's count at THRESHOLD or above
+found replaces the lowest-numbered invalid way, or else the way with the
+lowest count, with a count of one. Every count decays by halving once per
+epoch. An epoch is EPOCH_LENGTH accepted misses, and it can stretch while the
+table is being brought up to date. The epoch advances at edge 1 of the lookup
+of the miss that completes EPOCH_LENGTH counted misses, so that miss is
+decayed and stamped with the new epoch. Misses looked up while the epoch is
+held are not counted. A miss that leaves its page's count at THRESHOLD or above
 offers the page to the candidate queue. If the queue cannot be sure of an
 entry for the page and for a successor behind it, the offer is refused and the
 page's count is set to THRESHOLD minus one, so its next miss offers it again.
@@ -367,11 +382,15 @@ were refused a grant.
 5.2 Migration
 -------------
 
-While CTRL.ENABLE is set and the host link is up, a free slot takes the head
-of the candidate queue and asks for a grant. From that cycle on, host events
-are checked against the slot's page. The first read waits for the grant and
-for one guard time (GUARD) from allocation. The block then reads lines 0 to 63
-in order, at most one read per mclk cycle over all slots, taking turns between
+While CTRL.ENABLE is set, the host link is up and no allocated slot is still
+waiting to send its request, a free slot takes the head of the candidate queue
+and asks for a grant. At most two slots are therefore in REQUEST, one whose
+request is outstanding and one waiting to send. From the cycle of allocation
+on, host events are checked against the slot's page. The first read waits for
+the grant and for one guard time (GUARD) with no mark. The guard time starts
+at allocation, and a mark before it has run out starts it again. Once it has
+run out, marks hold back only the re-copies. The block then reads lines 0 to
+63 in order, at most one read per mclk cycle over all slots, taking turns between
 slots. Once all 64 have been issued, it reads again every line that was marked
 by a host event, but only after one guard time since the page's last mark.
 The guard time must cover the controller's forwarding of a host write to the

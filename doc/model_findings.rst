@@ -232,8 +232,10 @@ The rules of the ordering pipeline that the models fixed are listed below.
         aborts at that edge, and is drained later.
    7    There is one notice port, so when two slots decide a notice in one
         cycle the lower slot goes first and the other waits a cycle.
-   8    A hit marks a line that has not been read yet, because the first pass
-        does not wait for a restarted guard.
+   8    A hit marks a line that has not been read yet. A mark before the guard
+        time from allocation has run out restarts the wait for the first read.
+        Once it has run out, the first pass does not wait for a restarted
+        guard.
    ===  =======================================================================
 
 5.4 Abort before the grant

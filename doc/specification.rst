@@ -99,7 +99,7 @@ Addresses in the block are 34-bit line addresses. The page is bits
 ---------------
 
 The miss port registers ``miss_valid`` and ``miss_addr`` directly at the
-edge. Accepted misses wait in a four-entry intake queue ahead of the lookup.
+edge. Accepted misses wait in a two-entry intake queue ahead of the lookup.
 ``miss_ready`` is driven from a flop, and the block learns of a transfer one
 cycle after it happens. The flop is therefore set only while the queue has
 room for every transfer that can still be in flight behind it. The lookup
@@ -135,9 +135,12 @@ Bits   Field   Meaning
 ====== ======= =================================================
 
 Decay is lazy. A global 4-bit epoch advances every EPOCH_LENGTH accepted
-misses, and EPOCH_LENGTH is at least 256. Before a way is used, its count is
-shifted right by the number of epochs since its stamp, (epoch - stamp)
-modulo 16, limited to 8 so that a count older than eight epochs clears.
+misses, and EPOCH_LENGTH is at least 256. The epoch advances at edge 1 of the
+lookup of the miss that completes EPOCH_LENGTH counted misses, so that miss is
+decayed and stamped with the new epoch. Misses looked up while the epoch is
+held are not counted. Before a way is used, its count is shifted right by the
+number of epochs since its stamp, (epoch - stamp) modulo 16, limited to 8 so
+that a count older than eight epochs clears.
 
 After a reset both tables are cleared, one row of each bank per cycle, and
 the lookup takes no miss for the 256 cycles that this takes. Every macro
@@ -166,8 +169,9 @@ second takes the row from the write data register in place of the stale row
 from the bank.
 
 A page found in the row has its decayed count raised by one, saturating at
-255. A page not found replaces an invalid way, or else the way with the
-lowest decayed count (the lowest way number on a tie), with a count of one.
+255. A page not found replaces the lowest-numbered invalid way, or else the
+way with the lowest decayed count (the lowest way number on a tie), with a
+count of one.
 
 A miss that leaves its page's count at or above THRESHOLD offers the page to
 the candidate queue. This happens on every such miss, not only on the
@@ -357,7 +361,7 @@ guard timer. A slot is in one of four states, which are listed below.
 ======= ======================================= ==================================================
 State   Entered                                 Left
 ======= ======================================= ==================================================
-FREE    reset, notice sent, or refusal          CTRL.ENABLE set, host link up, queue not empty
+FREE    reset, notice sent, or refusal          CTRL.ENABLE set, host link up, queue not empty, and no allocated slot still waiting to send its request
 REQUEST allocation from the queue head          grant (COPY), refusal (FREE), abort cause (ABORT)
 COPY    grant                                   completion (FREE), abort cause (ABORT)
 ABORT   abort cause in REQUEST or COPY          notice, or release of a page never granted (FREE)
@@ -369,7 +373,9 @@ decision, or until it is freed without a notice. Slots in REQUEST, COPY and
 ABORT are all checked.
 
 **Grant.** The block has a single grant channel with at most one request
-outstanding. Slots in REQUEST take their turn in allocation order.
+outstanding. Slots in REQUEST take their turn in allocation order, and a slot
+is allocated only while no other allocated slot is still waiting to send its
+request, so at most two slots are in REQUEST.
 ``nt_req_valid`` is high for one cycle with the page, and the slot waits for
 ``nt_gnt_valid``. A grant moves the slot to COPY. A refusal frees the slot
 without a notice and puts the page in the recent-pages list.
@@ -382,10 +388,11 @@ granted page therefore always ends with one notice.
 
 **Guard.** The guard timer is loaded with GUARD at allocation and again at
 each mark, and counts down by one per mclk cycle. The first read of a page
-waits until the slot is granted and the guard time from allocation has
-passed. A write whose verdict left before allocation has then reached the
-far tier before the page's first read. Re-copy reads wait until the guard
-time since the slot's last mark has passed.
+waits until the slot is granted and the timer has run out once, so a mark
+before then restarts the wait. Once the timer has run out, marks no longer
+hold back the first pass. A write whose verdict left before allocation has
+then reached the far tier before the page's first read. Re-copy reads wait
+until the guard time since the slot's last mark has passed.
 
 **Line scheduler.** The scheduler issues at most one line per mclk cycle,
 taking turns over the eligible slots. A slot in COPY is eligible when its
@@ -482,7 +489,9 @@ request per fclk cycle while it holds a credit and the far link is joined.
 The request carries the line address and a 7-bit tag, which is a sequence
 number. Each ``far_credit`` pulse adds a credit. Credits start at zero after
 ``frst_n``, are kept through a flush, and return to zero only with
-``frst_n``.
+``frst_n``. The port flop of ``far_credit`` has no reset, and the count is
+loaded from it while the synchronized reset still holds, so a pulse sampled at
+the first two rising edges after ``frst_n`` rises is counted.
 
 Responses return in request order. Each response's tag is compared with the
 expected tag. A match writes the line into the staging ring. A mismatch, or a
@@ -492,14 +501,18 @@ the same flush. The flush works as follows:
 
 1. Issue stops and the far link goes down. The mclk side aborts the slots with
    lines outstanding and clears the ring reservations and the issue log.
-2. All responses are discarded. The flush waits until no request is
-   outstanding and then for 64 fclk cycles without a response. A response in
-   those 64 cycles starts the count again.
+2. All responses are discarded. The flush waits for the response that
+   carries the last tag sent, which in request order is the last that can
+   arrive, and then for 64 fclk cycles without a response. A response in
+   those 64 cycles starts the count again. An extra response therefore cannot
+   end the wait early. The response that caused a tag error is not counted,
+   and other responses in the flush count the outstanding reads down to one
+   at most.
 3. Tags, the ring write pointer and the command FIFO pointers restart at zero,
    and the far link rejoins.
 
-If requests are still outstanding 4096 fclk cycles after the error, the far
-requester times out. It then stays stopped, with the far link down, until
+If the last response has not arrived 4096 fclk cycles after the error, the
+far requester times out. It then stays stopped, with the far link down, until
 ``frst_n``, and STATUS.FAR_STOPPED is set. Responses that arrive late after a
 time-out therefore cannot match restarted tags. The far tier must discard
 all reads issued before ``frst_n`` before it returns its first credit after
@@ -555,8 +568,11 @@ configuration again once the configuration link has rejoined.
 The statistics counters live on mclk. A read raises a request that mclk
 answers with the counter's value, and ``apb_pready`` stays low until then.
 The read ends with ``apb_pslverr`` if mclk is in reset when it starts or
-enters reset while it waits. HOST_DROPPED is counted on hclk in Gray code and
-read through a two-flop synchronizer. STATUS bits are synchronized to pclk.
+enters reset while it waits. The statistics acknowledge crosses to pclk
+through one stage more than the configuration link's state (section 4.2).
+HOST_DROPPED is counted on hclk in Gray code and crosses to mclk through
+three stages into a copy that is loaded only while the host link is up on
+mclk. STATUS bits are synchronized to pclk.
 
 3. Memories
 ===========
@@ -663,16 +679,20 @@ Host FIFO lanes                        hclk to mclk   two lanes, Gray write and 
 Command FIFO                           mclk to fclk   Gray write and read pointers
 Staging ring                           fclk to mclk   Gray write pointer, reservation on mclk
 Configuration copy                     pclk to mclk   request and acknowledge, data held
-Statistics read                        pclk to mclk   request and acknowledge, data held
+Statistics read                        pclk to mclk   request and acknowledge, data held, three-flop acknowledge
 Link state of the three links          both ways      two-flop synchronizers, join handshake
 STATUS bits                            to pclk        two-flop synchronizers
-HOST_DROPPED                           hclk to pclk   Gray-coded counter, two-flop synchronizer
+HOST_DROPPED                           hclk to mclk   Gray-coded counter, three flops, copy held while the host link is down, then read as a statistic
 ====================================== ============== ==========================================
 
 Where a FIFO or ring write pointer enters the reading side, a third flop
 follows the two-flop synchronizer. A reset of the writing side moves its
 pointer to zero in several bits at once, and the extra stage keeps that jump
-from reaching the reader before its link has dropped.
+from reaching the reader before its link has dropped. HOST_DROPPED's Gray
+count has the same third flop, and its mclk copy is loaded only while the
+host link is up. The statistics acknowledge also has a third flop on pclk,
+because an mclk reset moves it while the previous read's word still waits on
+mclk.
 
 In the constraints, each pair of clocks is bounded by one period of the
 faster clock, so that the bits of a Gray pointer arrive within one cycle of
@@ -709,7 +729,7 @@ in Samoa-HPF interface, section 2. Inside the block they come about as
 follows.
 
 * ``mrst_n`` clears all slots, both tables, the candidate queue, the
-  configuration copy and the statistics. All three links go down. With reads
+  configuration copy and the statistics other than HOST_DROPPED. All three links go down. With reads
   outstanding, the fclk side starts a far flush (section 2.8) and rejoins
   only after the responses have drained, so that no old response enters the
   new ring. The pclk side sends the configuration again once the
@@ -721,7 +741,8 @@ follows.
   issued line not yet taken, clears the ring reservations and the issue log,
   and drops the lines held by the near-tier writer. Credits restart at zero.
 * ``presetn`` returns the APB registers to their defaults and takes the
-  configuration link down. The mclk copy keeps its value until the next write.
+  configuration link down. The defaults are copied to mclk once the
+  configuration link rejoins.
 
 4.4 Clock gating
 ----------------
