@@ -159,8 +159,6 @@ module hpf_ordering
 
   // Dropped count into mclk
   logic [15:0] dropped_gray_m;
-  logic [15:0] dropped_gray_late;
-  logic [15:0] dropped_gray_held;
 
   hpf_sync #(
     .WIDTH (16)
@@ -174,6 +172,9 @@ module hpf_ordering
   // hrst_n clears the count in several bits at once. One stage more than the
   // host link's, and a copy taken only while the link is up, keep that jump
   // out of the copy, which holds the count from before the link went down.
+  logic [15:0] dropped_gray_late;
+  logic [15:0] dropped_gray_held;
+
   always_ff @(posedge mclk) begin
     if (!mrst_n) begin
       dropped_gray_late <= '0;
