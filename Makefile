@@ -1337,16 +1337,15 @@ revb-release:
 	$(MAKE) --no-print-directory revb-check-handoff-fails || status=1; \
 	exit $$status
 
-# Spare cell groups and scan chains of revision B's final layout, and the
-# spares that the metal-only change connects. Point REVB_FINAL_DEF and
-# THR_OFF_FINAL_DEF at another build to check its layout.
+# Spare cell groups and scan chains of revision B's final layout and of the
+# hot-offers-off change's. Point REVB_FINAL_DEF and THR_OFF_FINAL_DEF at
+# another build to check its layout.
 .PHONY: revb-spares revb-spares-fails revb-chains revb-chains-fails thr-off-spares thr-off-spares-fails spares-fails-ci
 
 REVB_FINAL_DEF    ?= $(REVB_FLOW)/final/samoa_hpf.def
 REVB_CASES         = $(REVB_DIR)/checks/cases
 THR_OFF_FINAL_DEF ?= $(THR_OFF_DIR)/flow/final/samoa_hpf.def
 THR_OFF_CASES      = $(THR_OFF_DIR)/checks/cases
-SPARES_USED        = eco/thr_off/spares_used.txt
 SPARE_CHECK        = $(PYTHON) scripts/check_spares $(addprefix --lef ,$(LAYOUT_LEFS))
 CHAIN_CHECK        = $(PYTHON) scripts/check_floorplan --chains-only --def
 
@@ -1383,16 +1382,11 @@ revb-chains-fails:
 	! grep -E '^MISS  chain' $(REVB_CASES)/scan_chain.log
 
 thr-off-spares:
-	$(call logged_check,$(SPARE_CHECK) --used $(SPARES_USED) $(THR_OFF_FINAL_DEF),$(THR_OFF_DIR)/checks/spares.log)
+	$(call logged_check,$(SPARE_CHECK) $(THR_OFF_FINAL_DEF),$(THR_OFF_DIR)/checks/spares.log)
 
-# Revision B's layout with one of its spare NAND2s, still tied, listed as used
+# Revision B's cases on the change's own layout
 thr-off-spares-fails:
-	@mkdir -p $(THR_OFF_CASES)
-	{ echo "# a spare of revision B that is still tied"; grep -m 1 -o -E 'spare_[gc][0-9]{3}_nand2' $(REVB_FINAL_DEF); } \
-	    > $(THR_OFF_CASES)/spares_used_bad.txt
-	grep -q '^spare_' $(THR_OFF_CASES)/spares_used_bad.txt
-	$(call expect_miss,$(SPARE_CHECK) --used $(THR_OFF_CASES)/spares_used_bad.txt $(REVB_FINAL_DEF),\
-	    $(THR_OFF_CASES)/spares_used.log,MISS  spare_[gc][0-9]{3}_nand2 is listed as used but every input is still tied)
+	$(MAKE) --no-print-directory revb-spares-fails REVB_FINAL_DEF=$(THR_OFF_FINAL_DEF) REVB_CASES=$(THR_OFF_CASES)
 
 # The same cases on a small DEF written by tests/cases/spares_small.py, for
 # CI, which lays out no revision B: it passes as written and fails with the
@@ -1415,7 +1409,7 @@ spares-fails-ci:
 	    $(SPARES_CI)/used.log,MISS  spare_c001_nand2 is listed as used but every input is still tied)
 
 # ----------------------------------------------------------------------------
-# Release 1.3: hot offers off, a metal-only change on revision B
+# Release 1.3: hot offers off, on revision B
 # ----------------------------------------------------------------------------
 
 # The change is kept as patches under eco/thr_off, applied after release
@@ -1433,7 +1427,10 @@ THR_OFF_PATCHES = $(addprefix eco/thr_off/,rtl.patch model.patch bench.patch)
 THR_OFF_STAMPS  = $(THR_OFF_DIR)/stamps
 
 THR_OFF_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(THR_OFF_DESIGN) FLOW_BUILD=$(THR_OFF_FLOW) \
-                  CHECKS_DIR=$(THR_OFF_DIR)/checks HANDOFF_DIR=$(THR_OFF_DIR)/handoff
+                  CHECKS_DIR=$(THR_OFF_DIR)/checks HANDOFF_DIR=$(THR_OFF_DIR)/handoff \
+                  FLOW_CONFIG=$(REVB_LAYOUT)/config.mk FLOW_INPUTS="$(REVB_LAYOUT)/pins.tcl $(REVB_LAYOUT)/spare_sites.tcl flow/spares.tcl" \
+                  CTS_INPUTS=flow/spares_fix.tcl HOLD_FAST=1 ECO_CORNER=fast \
+                  ECO_SDCS="$(THR_OFF_FLOW)/samoa_hpf_flow.sdc constraints/samoa_hpf_shift.sdc"
 
 $(THR_OFF_STAMPS)/source.sha256: $(SUCC_OFF_PATCHES) $(THR_OFF_PATCHES) design.json $(M1100_INPUTS) FORCE
 	$(content_stamp)
@@ -1481,74 +1478,41 @@ thr-off-bench-fails:
 	$(call expect_miss,$(call SIM_RUN,$(THR_OFF_OFFER_ONLY)/files.f,samoa_hpf_tb,1) +test=promotion,\
 	    $(THR_OFF_OFFER_ONLY)/sim.log,count not kept at THRESHOLD zero)
 
-# The change drawn on revision B's final layout from its spare cells, then
-# the flow's fill, final report and GDS merge in a flow variant of its own,
-# with revision B's settings. The final database is counted into the stamp
-# beside the GDS that it comes with.
+# From release 1.8 the change is laid out anew in revision B's floorplan and
+# flow, with spares of its own, because the RTL repair adds registers. The
+# metal-only draw on revision B's spares (eco/thr_off/layout_eco.tcl) runs
+# at commit ea4d51d.
 .PHONY: thr-off-layout thr-off-signoff thr-off-targets thr-off-handoff thr-off-check-handoff \
-        thr-off-check-handoff-fails thr-off-used thr-off-picture thr-off-release
+        thr-off-check-handoff-fails thr-off-picture thr-off-release
 
-THR_OFF_WORK    = $(THR_OFF_DIR)/orfs
-THR_OFF_RESULTS = $(THR_OFF_WORK)/results/asap7/samoa_hpf/thr_off
-THR_OFF_REPORTS = $(THR_OFF_WORK)/reports/asap7/samoa_hpf/thr_off
 THR_OFF_FINAL   = $(THR_OFF_FLOW)/final
-THR_OFF_USED    = $(THR_OFF_DIR)/spares_used.txt
 REVB_FINAL      = $(REVB_FLOW)/final
 
-$(THR_OFF_STAMPS)/layout.sha256: $(REVB_FINAL)/samoa_hpf.gds eco/thr_off/layout_eco.tcl $(ECO_NET_LAYERS_TCL) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(REVB_FINAL)/samoa_hpf.odb > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-thr-off-layout: $(THR_OFF_FINAL)/samoa_hpf.gds
-
-$(THR_OFF_FINAL)/samoa_hpf.gds: $(THR_OFF_STAMPS)/layout.sha256
-	rm -rf $(THR_OFF_RESULTS) $(THR_OFF_REPORTS) $(THR_OFF_FINAL)
-	mkdir -p $(THR_OFF_RESULTS) $(THR_OFF_REPORTS)
-	cp $(REVB_FLOW)/orfs/results/asap7/samoa_hpf/eco/5_1_grt.sdc $(THR_OFF_RESULTS)/5_1_grt.sdc
-	ECO_INPUT=$(REVB_FINAL)/samoa_hpf.odb ECO_OUTPUT=$(THR_OFF_RESULTS)/5_2_route.odb \
-	    ECO_REPORT=$(THR_OFF_REPORTS)/layout_eco.rpt ECO_USED=$(THR_OFF_USED) \
-	    ECO_NET_LAYERS_TCL=$(ECO_NET_LAYERS_TCL) \
-	    $(LAYOUT_SESSION) eco/thr_off/layout_eco.tcl > $(THR_OFF_REPORTS)/layout_eco.log 2>&1 \
-	    || (tail -20 $(THR_OFF_REPORTS)/layout_eco.log; exit 1)
-	grep -E '^(spares used|nets drawn again|nets whose)' $(THR_OFF_REPORTS)/layout_eco.rpt
-	$(LAYOUT_RUN) DESIGN_CONFIG=$(abspath $(REVB_LAYOUT)/config.mk) WORK_HOME=$(abspath $(THR_OFF_WORK)) \
-	    SDC_FILE=$(abspath $(REVB_FLOW)/samoa_hpf_flow.sdc) FLOW_VARIANT=thr_off do-5_3_fillcell do-5_route do-5_route.sdc
-	$(LAYOUT_RUN) DESIGN_CONFIG=$(abspath $(REVB_LAYOUT)/config.mk) WORK_HOME=$(abspath $(THR_OFF_WORK)) \
-	    SDC_FILE=$(abspath $(REVB_FLOW)/samoa_hpf_flow.sdc) FLOW_VARIANT=thr_off do-finish do-gds
-	mkdir -p $(THR_OFF_FINAL)
-	$(foreach view,odb def v,cp $(THR_OFF_RESULTS)/6_final.$(view) $(THR_OFF_FINAL)/samoa_hpf.$(view);)
-	cp $(THR_OFF_RESULTS)/6_final.gds $@
+thr-off-layout: $(THR_OFF_DESIGN)
+	$(THR_OFF_MAKE) gds
 	sha256sum $(THR_OFF_FINAL)/samoa_hpf.def
 
-# The list of used spares as the change wrote it, against the committed copy
-thr-off-used: $(THR_OFF_FINAL)/samoa_hpf.gds
-	cmp $(THR_OFF_USED) eco/thr_off/spares_used.txt && echo "USED SPARES ARE THE COMMITTED LIST"
-
-# The whole sign-off of the change, then the own target checks on its layout.
-# Hold buffers are counted against revision B's placement.
-thr-off-signoff: thr-off-synth $(THR_OFF_FINAL)/samoa_hpf.gds
+# The whole sign-off of the change, then the own target checks on its layout
+thr-off-signoff: $(THR_OFF_DESIGN)
 	@status=0; \
+	$(THR_OFF_MAKE) gds || status=1; \
 	$(SIGNOFF) run signoff/samoa_hpf_thr_off.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory thr-off-targets || status=1; \
 	exit $$status
 
 thr-off-targets: $(THR_OFF_DESIGN)
-	$(THR_OFF_MAKE) PLACED_DEF=$(REVB_FLOW)/orfs/results/asap7/samoa_hpf/base/3_3_place_gp.def check-targets
+	$(THR_OFF_MAKE) check-targets
 
-thr-off-handoff: $(THR_OFF_FINAL)/samoa_hpf.gds
+thr-off-handoff: $(THR_OFF_DESIGN)
 	$(THR_OFF_MAKE) handoff-views
 
-# The change's abstract against revision B's: the same pins and outline,
-# and the same file
+# The change's abstract against revision B's: the same pins and outline
 THR_OFF_FOOTPRINT = $(PYTHON) scripts/check_footprint --def $(REVB_FINAL)/samoa_hpf.def
 
 thr-off-check-handoff: $(THR_OFF_DESIGN)
 	@status=0; \
 	$(THR_OFF_MAKE) check-handoff || status=1; \
 	$(THR_OFF_FOOTPRINT) --lef $(THR_OFF_DIR)/handoff/samoa_hpf.lef || status=1; \
-	cmp $(REVB_DIR)/handoff/samoa_hpf.lef $(THR_OFF_DIR)/handoff/samoa_hpf.lef \
-	    && echo "ABSTRACT EQUALS REVISION B'S" || status=1; \
 	exit $$status
 
 thr-off-check-handoff-fails: $(THR_OFF_DESIGN)
@@ -1558,15 +1522,15 @@ thr-off-check-handoff-fails: $(THR_OFF_DESIGN)
 	$(call expect_miss,$(THR_OFF_FOOTPRINT) --lef $(THR_OFF_DIR)/checks/handoff_cases/footprint_bad.lef,\
 	    $(THR_OFF_DIR)/checks/handoff_cases/footprint.log,MISS  pin mclk)
 
-thr-off-picture: $(THR_OFF_FINAL)/samoa_hpf.gds
+thr-off-picture: $(THR_OFF_DESIGN)
 	$(PYTHON) scripts/spare_map $(THR_OFF_FINAL)/samoa_hpf.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
-	    --used eco/thr_off/spares_used.txt --base $(REVB_FINAL)/samoa_hpf.def --scale 8 -o runs/thr_off_spares.png
+	    --scale 8 -o runs/thr_off_spares.png
 
 # The change's part of the release run, after revision B's
 thr-off-release:
 	@status=0; \
 	$(MAKE) --no-print-directory thr-off-signoff || status=1; \
-	$(MAKE) --no-print-directory thr-off-used thr-off-bench-fails thr-off-spares thr-off-spares-fails || status=1; \
+	$(MAKE) --no-print-directory thr-off-bench-fails thr-off-spares thr-off-spares-fails || status=1; \
 	$(MAKE) --no-print-directory thr-off-handoff || status=1; \
 	$(MAKE) --no-print-directory thr-off-check-handoff || status=1; \
 	$(MAKE) --no-print-directory thr-off-check-handoff-fails || status=1; \
