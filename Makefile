@@ -2232,3 +2232,5 @@ include $(WIDE_LAYOUT)/tests.mk
 include $(WIDE_LAYOUT)/flow.mk
 include tests/scrub_epochs/checks.mk
 include tests/bench_trace/trace.mk
+include tests/crossings/crossings.mk
+include tests/repair/repair.mk
