@@ -137,11 +137,19 @@ offer only   ``tests/cases/thr_off_offer_only.patch``,  ``count not kept at THRE
 3. Layout
 ---------
 
-The change is drawn on the final layout of revision B (``layouts/revb``)
-from its spare cells, in metal and vias alone. ``layout_eco.tcl`` works on
+From release 1.8 the change is laid out anew with the RTL repair, in
+revision B's floorplan and flow and with spares of its own
+(``make thr-off-layout``). The repair adds about 50 registers, which the
+spares cannot give, and the draw below follows revision B's released
+netlist, whose cells a new layout changes.
+
+In releases 1.3 to 1.7 the change was drawn on the final layout of revision B
+(``layouts/revb``) from its spare cells, in metal and vias alone, and the
+rest of this section describes that draw. ``layout_eco.tcl`` works on
 revision B's final database, and the flow's fill, final report and GDS merge
-then run in a flow variant of their own (``make thr-off-layout``). No cell is
-added, removed, resized or moved.
+then run in a flow variant of their own. No cell is added, removed, resized
+or moved. The script and ``spares_used.txt`` stay here and are not part of
+the build. They run at commit ea4d51d with ``make thr-off-layout``.
 
 3.1 Mapping
 ^^^^^^^^^^^
@@ -224,9 +232,10 @@ Target                     Result
                            the patched copy
 ``thr-off-bench-fails``    the promotion run on the two wrong RTLs of
                            section 2.2, each of which must fail
-``thr-off-layout``         the change on revision B's final layout
+``thr-off-layout``         the change laid out in revision B's floorplan
+                           and flow
 ``thr-off-signoff``        the whole sign-off, then the own target checks
-``thr-off-spares``         the spare inventory with the used spares connected
+``thr-off-spares``         the spare inventory, with revision B's fail cases
 ``thr-off-handoff``        hand-off views, with ``thr-off-check-handoff``
                            and its fail cases; the abstract's pins and
                            outline against revision B's
@@ -286,8 +295,10 @@ seen to fail are listed below.
 -----------
 
 The configuration is ``signoff/samoa_hpf_thr_off.toml``. It includes the
-locked limits of release 1.0, and its ``[frozen]`` table and goals are those
-of section 3.2. In the release run of release 1.3 its whole sign-off ended
+locked limits of release 1.0. From release 1.8 its ``[frozen]`` table keeps
+revision B's ports, pins, pin order and outline. Until release 1.7 it held
+the metal-only draw to the goals of section 3.2. In the release run of
+release 1.3 its whole sign-off ended
 with SIGNOFF PASS under ``--release``, and its own target checks, the spare
 inventory with the used spares, the bench's fail cases and the hand-off
 checks passed (run record "Release 1.3: layout revision B and the
