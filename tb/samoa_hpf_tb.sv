@@ -302,6 +302,13 @@ module samoa_hpf_tb;
   bit         far_stop_expected;
   bit         far_link_down;
   bit         far_flush_pending;
+  bit         far_credit_early;
+  bit         far_credit_single;
+  longint     far_extra_due = NEVER;
+  bit [6:0]   far_extra_tag;
+  bit         far_extra_armed;
+  line_addr_t far_extra_behind;
+  int         far_extra_met;
   longint     window_reads;
   longint     window_cycles;
   bit         window_open;
@@ -953,6 +960,13 @@ module samoa_hpf_tb;
     far_queue.push_back(entry);
     if (!far_pending_page.exists(page)) far_pending_page[page] = 0;
     far_pending_page[page]++;
+
+    // Armed extra response, one cycle behind the read
+    if (far_extra_armed) begin
+      far_extra_armed  = 1'b0;
+      far_extra_behind = far_req_addr;
+      far_extra_due    = fclk_count + 1;
+    end
   endfunction
 
   always @(negedge fclk) begin : far_tier
@@ -972,7 +986,15 @@ module samoa_hpf_tb;
     // Responses
     far_rsp_valid = 1'b0;
     if (frst_n) begin
-      if (far_dup_pending) begin
+      if (fclk_count >= far_extra_due) begin
+        far_rsp_valid     = 1'b1;
+        far_rsp_tag       = far_extra_tag;
+        far_rsp_data      = '1;
+        far_extra_due     = NEVER;
+        far_extra_met     = far_queue.size();
+        far_last_response = fclk_count + 1;
+        far_fault_event();
+      end else if (far_dup_pending) begin
         far_rsp_valid   = 1'b1;
         far_rsp_tag     = far_dup_entry.tag;
         far_rsp_data    = far_dup_entry.data;
@@ -1005,7 +1027,10 @@ module samoa_hpf_tb;
 
     // Credits
     credit_driven = 1'b0;
-    if (frst_n && fclk_count >= far_credit_start && far_owed > 0 && rng.chance(far_credit_percent)) begin
+    if (far_credit_single) begin
+      // One at a time, each once the last is used
+      if (frst_n && fclk_count >= far_credit_start && credits_sampled == requests_seen) credit_driven = 1'b1;
+    end else if (frst_n && fclk_count >= far_credit_start && far_owed > 0 && rng.chance(far_credit_percent)) begin
       credit_driven = 1'b1;
       far_owed--;
     end
@@ -1284,6 +1309,13 @@ module samoa_hpf_tb;
     frst_n           = 1'b1;
     far_owed         = far_pool;
     far_credit_start = fclk_count + 1;
+
+    // A credit driven with the release reaches the first rising edge
+    if (far_credit_early && far_owed > 0) begin
+      credit_driven = 1'b1;
+      far_credit    = 1'b1;
+      far_owed--;
+    end
   endtask
 
   task automatic pclk_reset_assert();
@@ -1592,6 +1624,45 @@ module samoa_hpf_tb;
     check_statistics();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Far credits at the first edges after an fclk reset
+  // --------------------------------------------------------------------------
+
+  // Two request buffers return their credits at the first and second rising
+  // edges after release. A read takes 80 fclk cycles, so no credit comes back
+  // before both reads have left.
+  task automatic run_early_credits();
+    page_t page;
+
+    configure(1, 1, 8);
+    far_pool        = 2;
+    far_latency_min = 80;
+    far_latency_max = 80;
+    fclk_reset_assert();
+    repeat (5) @(negedge fclk);
+    far_credit_early = 1'b1;
+    fclk_reset_release();
+    far_credit_early = 1'b0;
+    wait_links_up();
+
+    page = fresh_page();
+    push_misses(page, 1);
+    expect_state(page, PAGE_GRANTED, 2000, "far credits after fclk reset");
+    for (int i = 0; i < 400 && requests_seen < 2 && far_queue.size() == requests_seen; i++)
+      @(negedge mclk);
+    if (requests_seen != 2)
+      fail($sformatf("far credits after fclk reset: %0d of 2 reads sent on the credits sampled at the first two fclk edges after release",
+                     requests_seen));
+
+    // More buffers, so that the page completes whatever was lost
+    far_owed        += 14;
+    far_latency_min  = 16;
+    far_latency_max  = 24;
+    expect_state(page, PAGE_COMPLETED, 4000, "far credits after fclk reset");
+    drain();
+    check_statistics();
+  endtask
+
   task automatic run_reset_pclk();
     page_t probe;
     int    requests;
@@ -1827,6 +1898,86 @@ module samoa_hpf_tb;
     drain();
     check_statistics();
     note($sformatf("%0d tag errors, %0d fclk resets, %0d far link losses", far_faults, far_resets, stat_far_flushes));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stale far response after a restart
+  // --------------------------------------------------------------------------
+
+  // A page waits to copy line 7 again while the first read of a second page,
+  // the only read out, meets an extra response. The second page is allocated
+  // while the first reads, so that the re-copy may leave about 45 fclk cycles
+  // after that read, long before its response. The waiting page may complete
+  // or abort, but never with the data of that read.
+  task automatic stale_response_case(int latency);
+    string      what = $sformatf("stale far response at latency %0d", latency);
+    page_t      held, probe;
+    line_addr_t target;
+
+    far_latency_min = 18;
+    far_latency_max = 20;
+    held   = fresh_page();
+    target = line_of(held, 7);
+    probe  = fresh_page();
+    push_misses(held, 1);
+    expect_state(held, PAGE_GRANTED, 2000, what);
+
+    // A mark holds the first pass too, so the write follows its last read
+    for (int i = 0; i < 2000 && pages[held].reads.size() < 48; i++) @(negedge mclk);
+    push_misses(probe, 1);
+    for (int i = 0; i < 2000 && pages[held].reads.size() < LINES_PER_PAGE; i++) @(negedge mclk);
+    host_push(target);
+    for (int i = 0; i < 2000 && pages[held].state == PAGE_GRANTED &&
+                    ($countones(pages[held].taken) < LINES_PER_PAGE || far_queue.size() > 0); i++)
+      @(negedge mclk);
+    if (pages[held].state != PAGE_GRANTED || $countones(pages[held].taken) < LINES_PER_PAGE || far_queue.size() > 0)
+      fail($sformatf("%s: page %07h is %s with %0d lines taken and %0d reads in the far tier before the extra response",
+                     what, held, pages[held].state.name(), $countones(pages[held].taken), far_queue.size()));
+
+    // Extra response with nothing outstanding, then one behind the next read
+    far_latency_min = latency;
+    far_latency_max = latency;
+    far_extra_tag   = 7'd0;
+    far_extra_due   = fclk_count;
+    wait (far_extra_due == NEVER);
+    far_extra_tag   = 7'd5;
+    far_extra_armed = 1'b1;
+
+    for (int i = 0; i < 4000 && pages[held].state == PAGE_GRANTED; i++) @(negedge mclk);
+    if (far_extra_armed || far_extra_met != 1 || far_extra_behind != line_of(probe, 0))
+      fail($sformatf("%s: the extra response met %0d reads in the far tier, expected the read of %09h alone",
+                     what, far_extra_armed ? 0 : far_extra_met, line_of(probe, 0)));
+    far_extra_armed = 1'b0;
+
+    // Outcome
+    if (pages[held].state == PAGE_COMPLETED && pages[held].data[7] == far_view.data(line_of(probe, 0)))
+      fail($sformatf("stale far response: page %07h completed holding line 0 of page %07h as its line 7 (latency %0d)",
+                     held, probe, latency));
+    else if (pages[held].state == PAGE_COMPLETED || pages[held].state == PAGE_ABORTED)
+      note($sformatf("%s: page %07h %s", what, held, pages[held].state == PAGE_ABORTED ? "aborted" : "completed"));
+    else
+      fail($sformatf("stale far response: page %07h is %s, expected its notice (latency %0d)", held,
+                     pages[held].state.name(), latency));
+    while (far_queue.size() > 0) @(negedge fclk);
+  endtask
+
+  // The fclk reset takes away the credits that the block holds. The first
+  // credit after it is sampled at the third edge, clear of the two that
+  // run_early_credits judges.
+  task automatic run_stale_response();
+    configure(1, 1, 500, 255);
+    fclk_reset_assert();
+    far_credit_single = 1'b1;
+    wait_ns(30);
+    fclk_reset_release();
+    far_credit_start += 1;
+    wait_links_up();
+    stale_response_case(105);
+    stale_response_case(150);
+    wait_mclk(100);
+    reg_expect(REG_FAR_FLUSHES, stat_far_flushes);
+    reg_expect(REG_COMPLETED, stat_completed);
+    reg_expect(REG_ABORTED, stat_aborted);
   endtask
 
   task automatic run_registers();
@@ -2509,6 +2660,7 @@ module samoa_hpf_tb;
     wait (bench_started);
     if (test_name == "reset_fclk") begin
       run_reset_fclk();
+      run_early_credits();
       finish_bench();
     end
   end
@@ -2533,6 +2685,7 @@ module samoa_hpf_tb;
     wait (bench_started);
     if (test_name == "tag_error") begin
       run_tag_error();
+      run_stale_response();
       finish_bench();
     end
   end

@@ -1,8 +1,16 @@
 # ============================================================================
-# repair.mk -- released RTL of the release 1.8 repair, for its fail cases
+# repair.mk -- release 1.8's RTL repair against the bench
 # ============================================================================
 
-.PHONY: repair-rtl-patch
+# A copy of the sources with the released RTL (released_rtl.patch, the
+# reverse of the repair) runs the two bench runs that answer the faults,
+# as the bench revision's fault cases do. Each run must fail with its check.
+#
+#   run         fault                                        check
+#   reset_fclk  credits of the first two edges after frst_n  far credits after fclk reset
+#   tag_error   response from before a restart taken after   stale far response, latencies 105 and 150
+
+.PHONY: repair-bench-fails repair-rtl-patch
 
 REPAIR_RELEASE = ea4d51d
 REPAIR_FILES   = rtl/hpf_far_requester.sv rtl/hpf_ordering.sv rtl/hpf_regs.sv
@@ -15,3 +23,14 @@ repair-rtl-patch:
 	  git diff --no-color --no-ext-diff --src-prefix=a/ --dst-prefix=b/ -R $(REPAIR_RELEASE) -- $(REPAIR_FILES); \
 	} > $(REPAIR_PATCH).new || { rm -f $(REPAIR_PATCH).new; exit 1; }
 	mv $(REPAIR_PATCH).new $(REPAIR_PATCH)
+
+REPAIR_CASES_DIR = build/repair/cases
+REPAIR_RELEASED  = $(REPAIR_CASES_DIR)/released
+
+repair-bench-fails: CHECKS_DIR = $(REPAIR_CASES_DIR)
+repair-bench-fails:
+	$(call revision_copy,$(REPAIR_RELEASED),.,$(REPAIR_PATCH))
+	$(call revision_case,$(REPAIR_RELEASED),reset_fclk,ERROR far credits after fclk reset: 0 of 2 reads sent)
+	$(call revision_case,$(REPAIR_RELEASED),tag_error,ERROR stale far response: .* as its line 7 .latency 105.)
+	grep -m 1 -E 'ERROR stale far response: .* as its line 7 .latency 150.' $(REPAIR_RELEASED)/tag_error.log
+	@echo "REPAIR BENCH FAULTS: 2 of 2 runs failed with their check"
