@@ -277,8 +277,10 @@ reset_hclk   ten hclk resets, each two hclk edges after lane 1 took its first  D
              a whole beat; then an hclk reset in mid-traffic with events every
              cycle through it; HOST_UP low, pages in flight abort,
              HOST_DROPPED counts the events dropped after release
-reset_fclk   fclk reset in mid-traffic under random ``nt_wr_ready``; FAR_UP    reset rule
-             low, tags restart at zero, pages complete afterwards
+reset_fclk   fclk reset in mid-traffic under random ``nt_wr_ready``; FAR_UP    reset rule,
+             low, tags restart at zero, pages complete afterwards; then two    far credits
+             credits returned at the first two rising fclk edges after         (section 10)
+             release
 reset_pclk   APB reset in mid-traffic; registers read their defaults in the    reset rule
              first cycle after release, no grant request once the defaults
              reach mclk, a page needs the default threshold of 16 when only
@@ -289,10 +291,11 @@ races        writes to a queued page around its allocation; one write at each  D
              a guard of 200; abort with reads in flight, then the next page;
              a page in each of the 14 slots with all 64 lines marked before
              the first read, each page read exactly 128 times
-tag_error    duplicated response; duplicate with the rest 200 cycles late;     DR-8, case 3
-             dropped response; stall past the 4,096-cycle time-out with
-             STATUS.FAR_STOPPED and recovery by ``frst_n``; abort notices at
-             once after each flush; FAR_FLUSHES exact
+tag_error    duplicated response; duplicate with the rest 200 cycles late;     DR-8, case 3,
+             dropped response; stall past the 4,096-cycle time-out with        stale response
+             STATUS.FAR_STOPPED and recovery by ``frst_n``; abort notices at   (section 10)
+             once after each flush; FAR_FLUSHES exact; then an extra response
+             behind the only read out, at far latencies of 105 and 150
 registers    reset values, unmapped and read-only addresses, masks, EPOCH      register map
              clamp, byte strobes; write and statistics read during an mclk
              reset; write while the configuration is sent again
@@ -1281,3 +1284,97 @@ through the 48-miss page. Only seed 1 is traced against the released bench.
 On an idle machine the twelve runs of the sign-off bench take 23.1 s on W,
 23.6 s on release 1.0 and 29.8 s on the slowest configuration, the
 hot-offers-off change (release 1.7's run, section 5 of its record).
+
+
+10. Tests of the release 1.8 repair
+===================================
+
+Release 1.8 repairs four faults of the RTL that every configuration shares.
+Each has a test that fails on release 1.7's RTL and passes on the repaired
+one. Release 1.7's RTL is made from the checkout by a generated reverse patch
+of the three repaired files (``tests/repair/released_rtl.patch``, from
+``make repair-rtl-patch``). The tests are listed below.
+
+====================== ======================================= ===========================================
+Fault                  Test                                    Message on release 1.7's RTL
+====================== ======================================= ===========================================
+``far_credit`` pulses  bench, end of ``reset_fclk``            far credits after fclk reset: 0 of 2 reads
+at the first two edges                                         sent on the credits sampled at the first
+after ``frst_n``                                               two fclk edges after release
+Stale far response     bench, end of ``tag_error``, at far     stale far response: page 010406a completed
+after a tag error      latencies of 105 and 150 fclk cycles    holding line 0 of page 010406f as its line 7
+Statistics read in an  ``hpf_crossing_tb``,                    statistics read in mclk reset: pslverr 0,
+mclk reset             ``+test=statistic_reset``               data 37
+HOST_DROPPED after     ``hpf_crossing_tb``,                    HOST_DROPPED after hclk reset: read 23
+``hrst_n``             ``+test=dropped_reset``
+====================== ======================================= ===========================================
+
+``make repair-bench-fails`` runs the two bench runs on release 1.7's RTL,
+and ``make crossing-tests-fails`` the two directed tests. Both are in CI,
+with ``make crossing-tests`` on the checkout's RTL.
+
+10.1 Bench sequences
+--------------------
+
+Both sequences follow the released stimulus of their run and its final
+statistics check, so the port traces against the released bench stay
+equal (section 9.3). The far tier gains three controls, each off in the
+released stimulus: a credit driven together with the release of ``frst_n``,
+one credit at a time with the next only after the block has used it, and
+one extra response with a chosen tag, at a set cycle or one fclk cycle
+behind the next read.
+
+* Far credits (``reset_fclk``). With a far tier of two request buffers,
+  ``frst_n`` is held low for six fclk cycles and released between two edges.
+  The buffers' credits are sampled at the first and second rising edges
+  after the release. Reads take 80 fclk cycles, so no credit can come back
+  before both reads have left, and exactly two must leave before the first
+  response. The far tier then frees more buffers and the page must complete.
+* Stale response (``tag_error``). An fclk reset clears the block's credits,
+  and the far tier then hands out one credit at a time. Page Y reads its 64
+  lines, and a host write to its line 7 makes it wait for the guard (GUARD
+  500). An extra response with nothing outstanding is a first tag error.
+  Page X's first read then leaves alone with tag 0, and an extra response
+  with tag 5 follows it by one fclk cycle. X's read returns after the fixed
+  latency. Y may complete with its own line 7 or abort, and must not
+  complete holding X's line 0. The case runs at latencies of 105 and 150 fclk
+  cycles. A precondition check fails the run if the extra response did not
+  meet X's read alone.
+
+The twelve runs take 316.8 us of simulated time in place of 309.5 us. The
+repaired RTL completes Y in both cases.
+
+10.2 Directed crossing tests
+----------------------------
+
+A late resolution of a synchronizer cannot be shown by the sign-off bench,
+which drives ports alone. ``hpf_crossing_tb`` (``tests/crossings``)
+instantiates the block and holds one first-stage flop at its old value for
+one edge. Each test runs every resolution in turn from a reset of all four
+domains, and judges the APB read's ``apb_pslverr`` and ``apb_prdata`` alone.
+
+* ``statistic_reset``: MISSES is read as 37, then a PROMOTED read flips the
+  request toggle and ``mrst_n`` alone is asserted before mclk has taken it.
+  The read must end with ``apb_pslverr`` high and zero data with the two
+  synchronizers in step, with the configuration link's drop one pclk edge
+  late, and with the acknowledge one pclk edge late.
+* ``dropped_reset``: 1,000 host events are dropped (Gray count 0x21C), a
+  HOST_DROPPED read is started and ``hrst_n`` alone is asserted so that the
+  read's mclk copy falls where the count's jump arrives. The read must return
+  1,000 or the count after the reset, with the synchronizer in step, with
+  bits 4 to 2 one mclk edge late (the mix 0x01C, which decodes to 23), and
+  with that mix and the host link's drop one mclk edge late.
+
+10.3 Limits
+-----------
+
+* The stale-response check accepts an abort of Y, and judges Y's line 7
+  alone. Other wrong data is caught by the bench's end-to-end data check.
+* Every fclk reset of the released stimulus returns its first credit at the
+  second edge after release. On release 1.7's RTL each of them lost that
+  credit unseen, and the new sequence is the only check of a lost credit.
+* Each hold in the crossing tests lasts one edge. A first stage that
+  resolves two edges late, other mixes of the 0x21C jump, and both
+  synchronizers of the statistics path held together are not run.
+* The crossing tests run on RTL alone, in the simulator, not on a netlist.
+
