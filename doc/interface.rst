@@ -324,8 +324,9 @@ The statistics counters other than HOST_DROPPED live on mclk and count from
 ``mrst_n``. They are 32-bit and wrap. While an ``hrst_n`` holds the host link
 down, a HOST_DROPPED read returns the count from before the reset. A read
 waits until mclk has answered. If mclk is in reset when the read starts, or
-enters reset while it waits, the read ends with ``apb_pslverr`` high and zero
-data.
+enters reset while it waits, or if the configuration link is down, as it is
+until it rejoins after a reset of either side, the read ends with
+``apb_pslverr`` high and zero data.
 
 5. Operation
 ============
@@ -399,13 +400,14 @@ mclk cycles after the edge that presents its verdict.
 
 A page completes when all 64 lines have been read, no line is marked, every
 line read has been taken on ``nt_wr``, and one guard time has passed since the
-last mark. A page aborts when it has had more than MARK_LIMIT marks, when the
-far link is flushed while an issued line of the page has not been taken, or
-when the host link goes down. An aborted page stops reading, drops its lines as they return, and sends
-its abort notice only when none of its lines can still reach ``nt_wr``. After a
-far link flush that is at once, because every read from before the flush is
-discarded by the block. Clearing CTRL.ENABLE stops
-new slots and lets active slots finish.
+last mark. A page aborts when it has had more than MARK_LIMIT marks (the limit
+is compared when a mark is counted, so a lower limit aborts a page at its next
+mark), when the far link is flushed while an issued line of the page has not
+been taken, or when the host link goes down. An aborted page stops reading,
+drops its lines as they return, and sends its abort notice only when none of
+its lines can still reach ``nt_wr``. After a far link flush that is at once,
+because every read from before the flush is discarded by the block. Clearing
+CTRL.ENABLE stops new slots and lets active slots finish.
 
 5.3 Ordering
 ------------

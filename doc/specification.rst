@@ -567,8 +567,8 @@ configuration again once the configuration link has rejoined.
 
 The statistics counters live on mclk. A read raises a request that mclk
 answers with the counter's value, and ``apb_pready`` stays low until then.
-The read ends with ``apb_pslverr`` if mclk is in reset when it starts or
-enters reset while it waits. The statistics acknowledge crosses to pclk
+The read ends with ``apb_pslverr`` if the configuration link is down when it
+starts or goes down while it waits, as an mclk reset takes it. The statistics acknowledge crosses to pclk
 through one stage more than the configuration link's state (section 4.2).
 HOST_DROPPED is counted on hclk in Gray code and crosses to mclk through
 three stages into a copy that is loaded only while the host link is up on
