@@ -47,8 +47,8 @@ include tools/tools.mk
 
 RTL_FILES    := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files)
 RTL_INCLUDES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) inc)
-# Files that a speed grade's settings name, such as its pin placement
-FLOW_INPUTS   ?=
+# Files that a layout's settings name, such as its pin placement
+FLOW_INPUTS   ?= flow/pins.tcl
 # The global routing settings are read at the floorplan and kept in the
 # database, so they count as a floorplan input.
 FLOW_SCRIPTS  := flow/floorplan.tcl flow/pdn.tcl flow/global_route.tcl flow/scan_insert.tcl \
@@ -1204,10 +1204,12 @@ m1100-second-pops: $(M1100_DESIGN)
 	echo "SECOND POP COUNTS PASSED"
 
 # The grade's pin placement, written again from release 1.0's final DEF. The
-# committed file must come out the same.
+# place_pin commands must come out as committed; the header names the DEF
+# that the committed file was written from (run r33), so it is left out.
 m1100-pins: $(FINAL_DIR)/samoa_hpf.gds
 	$(PYTHON) scripts/pins_from_def $(FINAL_DIR)/samoa_hpf.def --name "release 1.0" -o $(M1100_DIR)/pins.tcl
-	cmp $(M1100_DIR)/pins.tcl $(M1100_GRADE)/pins.tcl && echo "PIN PLACEMENT IS RELEASE 1.0'S"
+	grep -v '^#' $(M1100_DIR)/pins.tcl > $(M1100_DIR)/pins_body.tcl
+	grep -v '^#' $(M1100_GRADE)/pins.tcl | cmp - $(M1100_DIR)/pins_body.tcl && echo "PIN PLACEMENT IS RELEASE 1.0'S"
 
 m1100-picture: $(M1100_DESIGN)
 	$(M1100_MAKE) picture PICTURE_FILE=runs/m1100_layout.png
@@ -1233,7 +1235,7 @@ m1100-release:
 # take the grade's one-corner sessions.
 
 .PHONY: revb-source revb-synth revb-place revb-layout revb-signoff revb-targets revb-bench revb-handoff \
-        revb-check-handoff revb-check-handoff-fails revb-release revb-pins revb-picture revb-equiv
+        revb-check-handoff revb-check-handoff-fails revb-release revb-pins revb-spare-sites revb-picture revb-equiv
 
 REVB_LAYOUT  = layouts/revb
 REVB_DIR     = build/revb
@@ -1312,13 +1314,23 @@ revb-check-handoff-fails: $(REVB_DESIGN)
 	$(call expect_miss,$(REVB_FOOTPRINT) --lef $(REVB_DIR)/checks/handoff_cases/footprint_bad.lef,\
 	    $(REVB_DIR)/checks/handoff_cases/footprint.log,MISS  pin mclk)
 
-# The pin placement and the spare sites, written again from release 1.0's
-# final DEF. The committed files must come out the same.
+# The pin placement, written again from release 1.0's final DEF. The
+# place_pin commands must come out as committed; the header names the DEF
+# that the committed file was written from (run r33), so it is left out.
 revb-pins:
 	$(REVB_NEEDS_RELEASE_1_0)
 	@mkdir -p $(REVB_DIR)
 	$(PYTHON) scripts/pins_from_def $(FINAL_DIR)/samoa_hpf.def --name "release 1.0" -o $(REVB_DIR)/pins.tcl
-	cmp $(REVB_DIR)/pins.tcl $(REVB_LAYOUT)/pins.tcl && echo "PIN PLACEMENT IS RELEASE 1.0'S"
+	grep -v '^#' $(REVB_DIR)/pins.tcl > $(REVB_DIR)/pins_body.tcl
+	grep -v '^#' $(REVB_LAYOUT)/pins.tcl | cmp - $(REVB_DIR)/pins_body.tcl && echo "PIN PLACEMENT IS RELEASE 1.0'S"
+
+# The spare sites, written again from release 1.0's final DEF of run r33,
+# which the repaired layout of release 1.8 replaces. The sites follow where
+# r33 placed the control units, so this target is outside the build and
+# the release run, and runs at commit ea4d51d, where `make gds` builds r33.
+revb-spare-sites:
+	$(REVB_NEEDS_RELEASE_1_0)
+	@mkdir -p $(REVB_DIR)
 	$(PYTHON) scripts/spare_sites $(FINAL_DIR)/samoa_hpf.def --name "release 1.0" -o $(REVB_DIR)/spare_sites.tcl
 	cmp $(REVB_DIR)/spare_sites.tcl $(REVB_LAYOUT)/spare_sites.tcl && echo "SPARE SITES ARE THE COMMITTED ONES"
 

@@ -50,6 +50,12 @@ export DIE_AREA        = 0 0 169.668 217.35
 export CORE_AREA       = 2.16 2.16 167.508 215.19
 
 export FOOTPRINT_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
+
+# The footprint is release 1.0's as released: every signal pin is placed
+# where release 1.0's final DEF (run r33) has it (pins.tcl, written by
+# scripts/pins_from_def), since the pin placer of the floorplan orders pins
+# by the netlist and would move them with any change of the RTL.
+export FLOORPLAN_PINS_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
 
 export MACRO_ROWS_HALO_X = 1
