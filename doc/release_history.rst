@@ -36,6 +36,8 @@ Release  Commit   Contents                                  Run record
                   (w04)
 1.7      ea4d51d  releases 1.0 to 1.6 with the testbench's  "Release 1.7: the testbench's second
                   second revision                           revision"
+1.8      9cecf75  releases 1.0 to 1.7 with the RTL repair,  "Release 1.8: the RTL repair"
+                  each laid out anew; sign-off incomplete
 =======  =======  ========================================  ========================================
 
 1. Release 1.0
@@ -702,3 +704,54 @@ are in Samoa-HPF verification, section 9.4.
   twelve runs take 29.8 s of sign-off's 40 s on the slowest configuration,
   measured on the idle machine after the run.
 - Every open item of release 1.6 but W's mutation score stays open.
+
+9. Release 1.8: the RTL repair
+==============================
+
+9.1 Release run
+---------------
+
+Release 1.8 repairs four faults of the RTL that every configuration shares:
+a ``far_credit`` pulse at the first two fclk edges after ``frst_n`` was
+lost; after a tag error a stale far response could be taken for the first
+read after the restart; a statistics read that waited while mclk entered
+reset could end OKAY with the previous read's word; and ``hrst_n`` alone
+could give HOST_DROPPED a value it never held. Each has a test that fails on
+release 1.7's RTL (Samoa-HPF verification, section 10). Every configuration
+carries the repair in a new layout: r35 (release 1.0, with r33's pins), the
+1.1 ECO on r35, m04, b02, h01 (the hot-offers-off change, now laid out in
+revision B's floorplan in place of the metal-only draw), c04, t04 and w05.
+Their DEF checksums are in ``runs/released_defs.sha256``.
+
+The release run and the runs after it are recorded in "Release 1.8: the RTL
+repair". Eight sign-off runs side by side ran out of memory, and release
+1.0's first layout moved 818 pins, which was fixed by placing r33's pins
+(commit 9cecf75). In the end:
+
+* W, C-LP and the hot-offers-off change passed their whole sign-off under
+  ``--release``.
+* Release 1.0 (r35) failed one check, ``electrical`` (``port_buffers``:
+  hrst_n and presetn meet logic with no buffer), and passed the other 28.
+* Releases 1.1, M1100, revision B and C were not signed off whole in this
+  release.
+
+CI passed 9 of 9 on commit 9cecf75 in 787 s.
+
+9.2 Targets and results
+-----------------------
+
+The sign-off figures of each configuration signed off are in the README's
+table and in the run record. The own target checks of W, release 1.0 and
+the hot-offers-off change passed. C-LP misses scan_clk's skew at SS (85.8
+ps) and M1100 misses mclk's and scan_clk's (100.2 and 89.0 ps), against the
+80 ps limit.
+
+9.3 Open items
+--------------
+
+- The incomplete sign-off above, release 1.0's ``port_buffers`` failure,
+  and the skew misses of C-LP and M1100.
+- Release 1.0's setup slack at SS is +40.5 ps on r35, against +155.0 ps on
+  r33.
+- The limits of the repair's tests (Samoa-HPF verification, section 10.3).
+- Every open item of release 1.7 stays open.

@@ -190,3 +190,30 @@ layouts, r33, the ECOs of releases 1.1 and 1.3, m03, b01, c03, t03 and w04,
 to their DEF checksums, and signed off r33 and w04 whole under
 ``--release`` with the revised testbench. It is recorded in "Release 1.7:
 the testbench's second revision".
+
+Release 1.8
+===========
+
+Release 1.8 laid out every configuration anew with the RTL repair, in the
+flow and floorplan of each one's release. The figures below come from the
+flow's own timing after global routing at the slow corner (hold at the
+slow corner alone for m04 to w05, the worst of slow and fast for r34 and
+r35), overflow from the global router's final congestion report, DRC from
+the detailed router's report, and area from the detailed placer's movable
+area after the repair at global routing. r34 let the pin placer order the
+pins by the repaired netlist and was replaced by r35, which places r33's
+pins. It is recorded in "Release 1.8: the RTL repair".
+
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflow        DRC     Area (um2)
+                                        (ps)         fclk
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+r34      14    GDS       +113.9         +212.6       +439.0 0     +15.0  1 edge          0       7,870
+r35      14    GDS       +27.5          +190.6       +506.5 0     +15.1  none            0       7,962
+m04      14    GDS       +20.1          +223.5       +460.7 0     +38.6  none            0       7,892
+b02      14    GDS       +106.2         +227.1       +547.6 0     +40.6  none            0       7,794
+h01      14    GDS       +110.6         +206.7       +492.7 0     +36.3  none            0       7,797
+c04      14    GDS       +111.8         +227.6       +541.0 0     +38.5  none            0       7,890
+t04      14    GDS       +101.7         +235.2       +490.9 0     +36.5  none            0       7,907
+w05      14    GDS       +126.7         +175.2       +528.6 0     +31.7  1 edge          0       8,032
+======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========

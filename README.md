@@ -12,50 +12,51 @@ a scan-shift mode.
 
 ![samoa_hpf, routed (run r33, release 1.0)](runs/layout.png)
 
-The picture shows run r33, the layout of release 1.0: the staging ring along
+The picture shows run r33, the layout of release 1.0 up to release 1.7;
+release 1.8's layout r35 keeps its floorplan and pins. The staging ring lies along
 the south edge, the lookup column of hotness and successor banks in the
 north-west, and the slot table and ordering logic in the middle.
 
 ## Releases
 
-Release 1.7 (commit ea4d51d) is the newest. It holds releases 1.0 to 1.6
-with the testbench's second revision, which reaches refreshing scrub passes
-and judges how soon the epoch is held, and changes no RTL, layout,
-constraint or limit (Samoa-HPF verification, section 9). With it, derivative
-W and release 1.0 pass their whole sign-off under `--release`, and W's own
-bench catches 26 of 30 mutants. Release 1.6 (commit 3906355) added
-derivative W, derivative C-LP with its hotness and successor tables in three
-256x256 macros, 11 SRAM instances in place of 16, in C-LP's slot: the same
-function, 900 MHz, outline, ports, pins and pin order
-([layouts/wide](layouts/wide/README.rst)). Release 1.5 (commit e8d52eb)
-added derivative C-LP, derivative C at 80.90 mW in place of 86.28 mW
-([layouts/lp](layouts/lp/README.rst)). Each release's run, targets and open
-items are described in [doc/release_history.rst](doc/release_history.rst).
+Release 1.8 (commit 9cecf75 for its layouts) is the newest. It repairs four
+faults of the RTL that every configuration shares (far credits after
+`frst_n`, a stale far response after a tag error, a statistics read in an
+mclk reset, HOST_DROPPED after `hrst_n`), and every configuration carries
+the repair in a new layout. Release 1.0 keeps its released pins (those of
+run r33). Its sign-off is not complete: of the eight configurations, W,
+C-LP and the hot-offers-off change pass their whole sign-off under
+`--release`; release 1.0's fails one check, and four were not signed off
+whole (see the table and Open items). The run is recorded in "Release
+1.8: the RTL repair" under `runs/`. The hot-offers-off change is now laid
+out anew in revision B's floorplan; its metal-only draw
+(`eco/thr_off/layout_eco.tcl`) and used-spares list stay in the tree,
+outside the build and CI, and run at commit ea4d51d, as does `make
+revb-spare-sites`. Release 1.7 (commit ea4d51d) added the testbench's
+second revision. Release 1.6 (commit 3906355) added derivative W
+([layouts/wide](layouts/wide/README.rst)), release 1.5 (commit e8d52eb)
+derivative C-LP ([layouts/lp](layouts/lp/README.rst)). Each release's run,
+targets and open items are described in
+[doc/release_history.rst](doc/release_history.rst).
 
-The released configurations are listed below. "Released" is the verdict of
-the whole sign-off run of the release run that released it, with setup
-slack at SS and hold slack at FF. "Release 1.7" is the verdict in release
-1.7's run with the revised bench: release 1.0 and W were signed off whole
-under `--release`, and the other six were judged again on their function
-checks alone (lock, design, bench, gatesim, coverage, mutants), which the
-sign-off command reports as SIGNOFF PARTIAL, because it refuses `--release`
-with `--only`. Their layouts were rebuilt to their released DEFs, so their
-other checks stand as released.
+The configurations are listed below. "Release 1.8" is the verdict of its
+whole `signoff run` under `--release` on the repaired layout, with setup
+slack at SS and hold slack at FF from that run. Mutation scores are by the
+configuration's own bench alone. Where no whole run ended in release 1.8,
+the configuration carries the repair in its layout but is not signed off
+in release 1.8, and the figures of its last sign-off (release 1.7's
+layouts, without the repair) are not repeated here.
 
-| Release | Commit | Configuration | Released | Release 1.7 | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
+| Release | Configuration | Carries the repair | Layout, DEF | Release 1.8 | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
 |---|---|---|---|---|---|---|---|---|
-| 1.0 (r33) | 4965534 | `samoa_hpf` | SIGNOFF PASS, `--record` | SIGNOFF PASS, `--release`, 27/30 and 19/20 | +155.0 ps | +14.7 / +9.5 ps | 36,877 um2 | 86.25 mW (34.25 mW) |
-| 1.1 | 4cee38a | `samoa_hpf_succ_off` | SIGNOFF PASS, `--record` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +155.0 ps | +14.7 / +9.5 ps | 36,877 um2 | 86.25 mW (34.25 mW) |
-| 1.2, speed grade M1100 (m03) | 44c24f9 | `samoa_hpf_m1100` | SIGNOFF PASS, `--record` | SIGNOFF PARTIAL, function checks passed, 25/30 (27/30 with its extra bench) and 19/20 | +48.9 ps | +9.1 / +9.1 ps | 36,877 um2 | 90.58 mW (38.58 mW) |
-| 1.3, revision B (b01) | 624a199 | `samoa_hpf_revb` | SIGNOFF PASS, `--release` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +120.5 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
-| 1.3, hot-offers-off change | 624a199 | `samoa_hpf_thr_off` | SIGNOFF PASS, `--release` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +80.7 ps | +8.8 / +7.8 ps | 36,877 um2 | 86.22 mW (34.22 mW) |
-| 1.4, derivative C (c03) | 6cd6f6e | `samoa_hpf_compact` | SIGNOFF PASS, `--release` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +148.1 ps | +9.3 / +9.3 ps | 29,981 um2 | 86.28 mW (34.28 mW) |
-| 1.5, derivative C-LP (t03) | e8d52eb | `samoa_hpf_lp` | SIGNOFF PASS, `--release` | SIGNOFF PARTIAL, function checks passed, 27/30 and 19/20 | +111.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 80.90 mW (28.90 mW) |
-| 1.6, derivative W (w04) | 3906355 | `samoa_hpf_wide` | SIGNOFF PASS, `--record` (run w04); FAIL under `--release` on mutants alone (24/30) | SIGNOFF PASS, `--release`, 26/30 and 20/20 | +136.0 ps | +9.9 / +9.9 ps | 29,981 um2 | 84.46 mW (28.46 mW) |
-
-The mutation scores in the "Release 1.7" column are by each configuration's
-own bench alone. M1100 stays signed off with `--record`, because its own
-bench reaches 25 of 30 (see Open items).
+| 1.0 | `samoa_hpf` | yes | r35, 642089ee | SIGNOFF FAIL, `--release`: electrical (`port_buffers`: hrst_n, presetn); 28 passed, 28/30 and 19/20 | +40.5 ps | +14.0 / +14.0 ps | 36,877 um2 | 86.13 mW (34.13 mW) |
+| 1.1 | `samoa_hpf_succ_off` | yes | ECO on r35, d2d89ecb | not signed off: the whole run was stopped for want of memory and not run again | -- | -- | 36,877 um2 | -- |
+| 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m04, d6a88733 | not signed off: the whole run was stopped for want of memory; own clock tree check misses mclk and scan_clk skew (100.2 and 89.0 ps) | -- | -- | 36,877 um2 | -- |
+| 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | not signed off: the whole run failed frozen on r34's pins and was not run again on r35 | -- | -- | 36,877 um2 | -- |
+| 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
+| 1.4, derivative C | `samoa_hpf_compact` | yes | c04, e60cc438 | not signed off: the whole run was stopped for want of memory and not run again | -- | -- | 29,981 um2 | -- |
+| 1.5, derivative C-LP | `samoa_hpf_lp` | yes | t04, 518a78c4 | SIGNOFF PASS, `--release`, 30 passed, 28/30 and 18/20; own clock tree check misses scan_clk skew (85.8 ps) | +116.4 ps | +11.1 / +11.1 ps | 29,981 um2 | 80.74 mW (28.74 mW) |
+| 1.6, derivative W | `samoa_hpf_wide` | yes | w05, 790b5564 | SIGNOFF PASS, `--release`, 30 passed, 27/30 and 19/20; own checks passed | +153.8 ps | +9.7 / +9.7 ps | 29,981 um2 | 84.25 mW (28.25 mW) |
 
 Workload power is sign-off's `power_mw`, the block's power on the
 testbench's workload run at TT, averaged over the whole run. It is not the
@@ -73,10 +74,11 @@ run), so its figures are not parts of `power_mw`.
 
 ## Targets and results
 
-The targets of derivative W, the newest layout, were measured in the
-release run of release 1.6 (commit 3906355) and are listed below. Release
-1.7's run rebuilt the same layout and passed its whole sign-off under
-`--release` with the same figures.
+The targets of derivative W were measured on its layout of release 1.6
+(w04, commit 3906355) and are listed below. W's layout of release 1.8
+(w05), with the RTL repair, passed its whole sign-off under `--release`
+and its own target checks; its sign-off figures are in the table above and
+in the run record "Release 1.8: the RTL repair".
 "Sign-off" figures are from its whole `signoff run`, "own check" figures
 from `make wide-targets` on the same build, and "bench" figures from the
 workload run of the testbench. Every target that the table does not list is
@@ -118,11 +120,13 @@ gigabytes there. The commands are listed below.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: the bench with coverage and mutants, the bound checks, the proof of mutant 2, the mutants' port signatures and the bench checks that must fail, beside synthesis through global placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL and `signoff run --early`; then the bench and fail cases of each released configuration, the fail cases of the bands, the staging-band crossing and the congestion map, and derivatives C, C-LP and W through global placement, each with its floorplan check and early sign-off (`make compact-layout-ci`, `lp-layout-ci`, `wide-layout-ci`), beside the benches of C-LP and W; after the mutants, the port traces of release 1.0 and W against the released bench (`make bench-trace-samoa_hpf bench-trace-samoa_hpf_wide bench-trace-fails`); derivative C's bench (`make compact-bench`) and the revised bench's fault cases (`make bench-revision-fails`) |
+| `bash .ci/run` | CI: the bench with coverage and mutants, the bound checks, the proof of mutant 2, the mutants' port signatures and the bench checks that must fail, beside synthesis through global placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL and `signoff run --early`; then the bench and fail cases of each released configuration, the fail cases of the bands, the staging-band crossing and the congestion map, and derivatives C, C-LP and W through global placement, each with its floorplan check and early sign-off (`make compact-layout-ci`, `lp-layout-ci`, `wide-layout-ci`), beside the benches of C-LP and W; after the mutants, the port traces of release 1.0 and W against the released bench (`make bench-trace-samoa_hpf bench-trace-samoa_hpf_wide bench-trace-fails`); derivative C's bench (`make compact-bench`) the revised bench's fault cases (`make bench-revision-fails`), and the release 1.8 repair's bench fail cases and directed crossing tests with their fail cases (`make repair-bench-fails crossing-tests crossing-tests-fails`) |
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number and staging checks bound in (`make bound-checks`), the proof of mutant 2 (`make mutant-2-proof`), the port signatures of mutants 2 and 11 (`make mutant-ports`) and the bench checks that must fail (`make bench-fails`) |
 | `make bench-trace-all` | every run of the revised bench against the released bench of commit 3906355, on the RTL of each of the eight configurations with its own patches on both, equal at every output up to the released run's last cycle; `make bench-trace-CONFIGURATION` for one, `make bench-trace-fails` for the fail cases and `make bench-trace-patch` to regenerate the released bench's reverse patch ([tests/bench_trace](tests/bench_trace/README.rst)) |
 | `make bench-revision-fails` | W with the survivor patches of mutants 0, 105 and 26 and release 1.0 with two planted faults, each failing the design's own bench with the message of the scrub refresh or epoch-hold check |
-| `scripts/release_run --release` | the release 1.7 run from a clean `build/`: the eight layouts and their DEF checksums, release 1.0 and W signed off whole, the function checks of the other six, the port traces and the own checks that read bench runs |
+| `scripts/release_run --release` | the release run from a clean `build/`: the eight layouts and their DEF checksums, a record run of each configuration's main figures, each configuration signed off whole with its own checks and hand-off views (at most three sign-off runs at a time), the port traces, the repair's fail cases and the own checks that read bench runs |
+| `make repair-bench-fails` | the bench runs of the release 1.8 repair (far credits after `frst_n`, stale far response) on release 1.7's RTL, made by the generated reverse patch `tests/repair/released_rtl.patch` (`make repair-rtl-patch`); each must fail with its message |
+| `make crossing-tests` | the directed tests of late synchronizer resolutions (statistics read in an mclk reset, HOST_DROPPED after `hrst_n`); `make crossing-tests-fails` sees them fail on release 1.7's RTL ([tests/crossings](tests/crossings/README.rst)) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
 | `make gds` | clock trees, routing, the shift-mode hold ECO on the routed database (`make eco`), fill and the GDS |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own target checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`); it exits with an error if the sign-off run or any own target check fails |
@@ -136,7 +140,7 @@ gigabytes there. The commands are listed below.
 | `make m1100-bench` | lock, design and bench of the grade on its copy, mclk at 0.909 ns; in CI with `make m1100-bounds m1100-bounds-fails m1100-second-pops` |
 | `make succ-off-bench` | lock, design and bench of release 1.1 on the patched copy; in CI with `make succ-off-bench-fails` |
 | `make revb-release` | after `make gds`: layout revision B into `build/revb`, by `make revb-source`, `revb-layout`, `revb-signoff`, `revb-pins`, `revb-spares`, `revb-spares-fails`, `revb-chains`, `revb-chains-fails`, `revb-handoff`, `revb-check-handoff` and `revb-check-handoff-fails` |
-| `make thr-off-release` | after `make revb-release`: the hot-offers-off change into `build/thr_off`, by `make thr-off-source`, `thr-off-synth`, `thr-off-layout` (the metal-only draw), `thr-off-signoff`, `thr-off-used`, `thr-off-bench-fails`, `thr-off-spares`, `thr-off-spares-fails`, `thr-off-handoff`, `thr-off-check-handoff` and `thr-off-check-handoff-fails` |
+| `make thr-off-release` | after `make revb-release`: the hot-offers-off change into `build/thr_off`, by `make thr-off-source`, `thr-off-synth`, `thr-off-layout` (a new layout in revision B's floorplan and flow), `thr-off-signoff`, `thr-off-bench-fails`, `thr-off-spares`, `thr-off-spares-fails`, `thr-off-handoff`, `thr-off-check-handoff` and `thr-off-check-handoff-fails` |
 | `make compact-release` | after `make gds`: derivative C into `build/compact`, by `make compact-source`, `compact-layout`, `compact-signoff`, `compact-pins`, `compact-pins-fails`, `compact-spares`, `compact-spares-fails`, `compact-chains`, `compact-chains-fails`, `band-fails-ci`, `compact-handoff`, `compact-check-handoff` and `compact-check-handoff-fails` |
 | `make compact-global-route` | derivative C to global routing, to judge a floorplan; then `make compact-band-crossing` (the staging band's M6 crossing against release 1.0's 397 nets), `make compact-congestion-map` (the congestion map from the router's guides) and `make compact-area-table` |
 | `make lp-release` | after `make compact-layout`: derivative C-LP into `build/lp`, by `make lp-source`, `lp-layout`, `lp-signoff`, `lp-spares`, `lp-spares-fails`, `lp-chains`, `lp-chains-fails`, `lp-handoff`, `lp-check-handoff` and `lp-check-handoff-fails` |
@@ -173,8 +177,34 @@ gigabytes there. The commands are listed below.
 
 ## Open items
 
-The following stay open after release 1.7, and are described with their
+The following stay open after release 1.8, and are described with their
 releases in the release history.
+
+- Release 1.8's sign-off is incomplete. Release 1.0 (r35) fails sign-off's
+  `electrical` check: "2 ports meet logic with no buffer or pad between:
+  hrst_n, presetn"; its cause was not found. Releases 1.1, M1100, revision
+  B and C carry the repair in their layouts but were not signed off whole
+  in release 1.8: their whole runs were stopped for want of memory (1.1,
+  M1100, C) or failed frozen on a layout with moved pins (revision B, since
+  fixed) and were not run again for lack of time.
+- The own clock tree check misses skew on two repaired layouts: C-LP's
+  scan_clk at SS, 85.8 ps, and M1100's mclk and scan_clk at SS, 100.2 and
+  89.0 ps, against the 80 ps limit. On M1100 four single-fanout buffers
+  stacked on the slot table's mux output add about 90 ps to its latest
+  sink.
+- Release 1.0's setup slack at SS fell from +155.0 ps (r33) to +40.5 ps on
+  r35, which keeps r33's pins with the repaired netlist.
+- The control draws of C-LP and W gain a survivor (107 and 108): the
+  near-tier writer's root gate enable stuck at 1, which changes only the
+  clock activity. No test of clock activity catches it.
+- The repair's tests have limits (Samoa-HPF verification, section 10.3):
+  the stale-response check accepts an abort of the page; the new sequence
+  is the only check of a lost credit; the crossing tests hold one
+  first-stage flop for one edge, on RTL alone.
+- `scripts/release_run` now starts at most three sign-off runs at a time;
+  that form has not been run whole.
+- Pictures of the repaired layouts were not made; the committed pictures
+  are of r33 and w04.
 
 - W's mutant 23 survives the design's own bench. It moves only the read-slot
   phase after an idle stretch, which the specification leaves open, so the
