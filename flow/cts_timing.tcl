@@ -91,7 +91,52 @@ estimate_parasitics -placement
 
 lassign [cell_area "*"] cells_before area_before
 
+# Each switching input keeps a buffer between its pin and the logic. Timing
+# repair may remove the buffer of an input whose loads have slack to spare:
+# on release 1.0's repaired netlist it removed those of hrst_n and presetn,
+# which then met their synchronizers' reset pins bare. The buffers are listed
+# before repair; a port that lost its buffer gets a new one after it, which
+# the later repairs leave alone. Where repair removed none, this changes
+# nothing.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![[$inst getMaster] isBlock] && [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+        return [[$inst getMaster] getName]
+    }
+    return ""
+}
+
+variable buffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set master [port_buffer $bterm]
+    if {$master ne ""} {
+        lappend buffered [list [$bterm getName] $master]
+    }
+}
+
 repair_timing_helper
+
+variable restored 0
+foreach entry $buffered {
+    lassign $entry name master
+    set bterm [$block findBTerm $name]
+    if {[port_buffer $bterm] ne ""} continue
+    set buffer [insert_buffer -net [get_name [get_nets -of_objects [get_ports $name]]] \
+                    -buffer_cell $master -buffer_name port_buffer -net_name port_buffer]
+    set_dont_touch $buffer
+    puts "CTS: input $name lost its buffer in timing repair; a $master put back and kept"
+    incr restored
+}
+puts "CTS: $restored port buffers put back after timing repair"
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
