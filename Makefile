@@ -189,7 +189,14 @@ $(STAMPS)/eco.sha256: private STAMP_SETTING = $(if $(ECO_CORNER), ECO_CORNER=$(E
 # has the shift-mode pass alone.
 ECO_SDCS ?= $(SHIFT_SDC)
 
-$(STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_route.odb flow/eco_hold.tcl $(ECO_SDCS) FORCE
+# ECO_CLOCK_BALANCE=1 runs a clock pass ahead of the hold passes: the
+# registers that a clock mux clocks directly are moved in time within their
+# domain by whole buffer stages (eco_clock.tcl), for a layout whose tree
+# builder missed that balance.
+ECO_CLOCK_BALANCE ?=
+
+$(STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_route.odb flow/eco_hold.tcl $(if $(ECO_CLOCK_BALANCE),flow/eco_clock.tcl) \
+        $(ECO_SDCS) FORCE
 	$(content_stamp)
 
 eco: $(ECO_RESULTS)/5_route.odb
@@ -198,7 +205,18 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha256 $(FLOW_RESULTS)/5_route.odb
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	@input=$(FLOW_RESULTS)/5_2_route.odb; pass=0; last=$(words $(ECO_SDCS)); \
+	@input=$(FLOW_RESULTS)/5_2_route.odb; \
+	if [ -n "$(ECO_CLOCK_BALANCE)" ]; then \
+	    echo "ECO clock pass: $(FLOW_BUILD)/samoa_hpf_flow.sdc"; \
+	    ECO_INPUT=$$input ECO_OUTPUT=$(ECO_RESULTS)/5_2_route_clock.odb \
+	        ECO_SDC=$(FLOW_BUILD)/samoa_hpf_flow.sdc ECO_SPEF=$(ECO_REPORTS)/eco_clock.spef \
+	        ECO_REPORT=$(ECO_REPORTS)/eco_clock.rpt PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTING_LAYERS) \
+	        $(LAYOUT_SESSION) flow/eco_clock.tcl > $(ECO_REPORTS)/eco_clock.log 2>&1 \
+	        || { tail -20 $(ECO_REPORTS)/eco_clock.log; exit 1; }; \
+	    grep -E 'stages|^(before|after) |groups moved|nets routed' $(ECO_REPORTS)/eco_clock.rpt; \
+	    input=$(ECO_RESULTS)/5_2_route_clock.odb; \
+	fi; \
+	pass=0; last=$(words $(ECO_SDCS)); \
 	for sdc in $(ECO_SDCS); do \
 	    pass=$$((pass + 1)); name=eco_hold; output=$(ECO_RESULTS)/5_2_route.odb; \
 	    test $$pass -eq 1 || name=eco_hold_$$pass; \
@@ -1079,7 +1097,7 @@ M1100_PATCHES = $(sort $(wildcard $(M1100_GRADE)/*.patch))
 M1100_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(M1100_DESIGN) FLOW_BUILD=$(M1100_FLOW) \
                 CHECKS_DIR=$(M1100_DIR)/checks HANDOFF_DIR=$(M1100_DIR)/handoff \
                 FLOW_CONFIG=$(M1100_GRADE)/config.mk FLOW_INPUTS=$(M1100_GRADE)/pins.tcl \
-                SDC_DIR=$(M1100_SDC_DIR) HOLD_FAST=1 ECO_CORNER=fast \
+                SDC_DIR=$(M1100_SDC_DIR) HOLD_FAST=1 ECO_CORNER=fast ECO_CLOCK_BALANCE=1 \
                 ECO_SDCS="$(M1100_FLOW)/samoa_hpf_flow.sdc $(M1100_SDC_DIR)/samoa_hpf_shift.sdc"
 
 # The frozen sources, named from the frozen design.json, so that the stamp
@@ -1831,7 +1849,7 @@ LP_MAKE    = $(MAKE) --no-print-directory DESIGN_JSON=$(LP_DESIGN) FLOW_BUILD=$(
              CHECKS_DIR=$(LP_DIR)/checks HANDOFF_DIR=$(LP_DIR)/handoff \
              FLOW_CONFIG=$(LP_LAYOUT)/config.mk \
              FLOW_INPUTS="$(addprefix $(COMPACT_LAYOUT)/,floorplan.tcl pins.tcl spare_sites.tcl) flow/spares.tcl" \
-             CTS_INPUTS=flow/spares_fix.tcl HOLD_FAST=1 ECO_CORNER=fast \
+             CTS_INPUTS=flow/spares_fix.tcl HOLD_FAST=1 ECO_CORNER=fast ECO_CLOCK_BALANCE=1 \
              ECO_SDCS="$(LP_FLOW)/samoa_hpf_flow.sdc constraints/samoa_hpf_shift.sdc"
 
 LP_NEEDS_COMPACT = @test -s $(COMPACT_FINAL)/samoa_hpf.def || { echo "missing $(COMPACT_FINAL)/samoa_hpf.def: run make compact-layout first"; exit 1; }
