@@ -91,10 +91,11 @@ estimate_parasitics -placement
 
 lassign [cell_area "*"] cells_before area_before
 
-# Each switching input keeps a buffer between its pin and the logic. Timing
-# repair may remove the buffer of an input whose loads have slack to spare:
-# on release 1.0's repaired netlist it removed those of hrst_n and presetn,
-# which then met their synchronizers' reset pins bare. The buffers are listed
+# Each switching input keeps a buffer (or an inverter) between its pin and
+# the logic. Timing repair may remove it where the loads have slack to
+# spare: on release 1.0's repaired netlist it removed the buffers of hrst_n
+# and presetn, which then met their synchronizers' reset pins bare, and on
+# grade M1100's the inverter of nt_wr_ready. The buffers are listed
 # before repair; a port that lost its buffer gets a new one after it, which
 # the later repairs leave alone. Where repair removed none, this changes
 # nothing.
@@ -108,8 +109,17 @@ proc port_buffer {bterm} {
         return ""
     }
     set inst [[lindex $loads 0] getInst]
-    if {![[$inst getMaster] isBlock] && [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+    if {[[$inst getMaster] isBlock]} {
+        return ""
+    }
+    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    if {[get_property $cell is_buffer]} {
         return [[$inst getMaster] getName]
+    }
+    # An inverter serves as well; a buffer of the same drive takes its place
+    # when repair has removed it.
+    if {[get_property $cell is_inverter]} {
+        return BUFx3_ASAP7_75t_R
     }
     return ""
 }
