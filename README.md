@@ -124,7 +124,7 @@ gigabytes there. The commands are listed below.
 | `make bench` | `signoff run signoff/samoa_hpf.toml --only lock,design,bench`, then the same runs with the slot number and staging checks bound in (`make bound-checks`), the proof of mutant 2 (`make mutant-2-proof`), the port signatures of mutants 2 and 11 (`make mutant-ports`) and the bench checks that must fail (`make bench-fails`) |
 | `make bench-trace-all` | every run of the revised bench against the released bench of commit 3906355, on the RTL of each of the eight configurations with its own patches on both, equal at every output up to the released run's last cycle; `make bench-trace-CONFIGURATION` for one, `make bench-trace-fails` for the fail cases and `make bench-trace-patch` to regenerate the released bench's reverse patch ([tests/bench_trace](tests/bench_trace/README.rst)) |
 | `make bench-revision-fails` | W with the survivor patches of mutants 0, 105 and 26 and release 1.0 with two planted faults, each failing the design's own bench with the message of the scrub refresh or epoch-hold check |
-| `scripts/release_run --release` | the release run from a clean `build/`: the eight layouts and their DEF checksums, a record run of each configuration's main figures, each configuration signed off whole with its own checks and hand-off views (at most three sign-off runs at a time), the port traces, the repair's fail cases and the own checks that read bench runs |
+| `scripts/release_run --release` | the release run from a clean `build/`: the eight layouts and their DEF checksums, a record run of each configuration's main figures, each configuration signed off whole with its own checks and hand-off views (at most two sign-off runs at a time), the port traces, the repair's fail cases and the own checks that read bench runs |
 | `make repair-bench-fails` | the bench runs of the release 1.8 repair (far credits after `frst_n`, stale far response) on release 1.7's RTL, made by the generated reverse patch `tests/repair/released_rtl.patch` (`make repair-rtl-patch`); each must fail with its message |
 | `make crossing-tests` | the directed tests of late synchronizer resolutions (statistics read in an mclk reset, HOST_DROPPED after `hrst_n`); `make crossing-tests-fails` sees them fail on release 1.7's RTL ([tests/crossings](tests/crossings/README.rst)) |
 | `make place` | synthesis, floorplan, scan insertion and global placement |
