@@ -221,21 +221,21 @@ w05      14    GDS       +126.7         +175.2       +528.6 0     +31.7  1 edge 
 Release 1.9
 ===========
 
-Release 1.9 laid out four configurations again, with the flow changes of
+Release 1.9 laid out three configurations again, with the flow changes of
 its record "Release 1.9: sign-off of the RTL repair": r36 (release 1.0; the
-1.1 ECO runs on it), b03 (revision B), m05 (M1100) and t05 (C-LP). The
-figures are taken as for release 1.8. t05 is t04 up to global routing and
-differs from it in the clock pass of the ECO after routing, so its figures
-at global routing are t04's; m05 differs from m04 from the clock tree stage
-on (nt_wr_ready's port buffer), and takes the same clock pass. r36's hold is the worst of slow and fast, b03's is
-at the slow corner alone.
+1.1 ECO runs on it), m05 (M1100) and t05 (C-LP). Revision B's layout stays
+b02. The figures are taken as for release 1.8. t05 is t04 up to global
+routing and differs from it in the clock pass of the ECO after routing, so
+its figures at global routing are t04's; m05 differs from m04 from the
+clock tree stage on (nt_wr_ready's port buffer), and takes the same clock
+pass. r36's hold is the worst of slow and fast, m05's and t05's at the slow
+corner alone.
 
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 Run      SLOTS Stage     WNS mclk (ps)  WNS hclk     WNS    TNS   Hold   Overflow        DRC     Area (um2)
                                         (ps)         fclk
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
 r36      14    GDS       +27.2          +190.6       +504.3 0     +15.0  2 edges         0       7,961
-b03      14    GDS       +106.0         +227.1       +546.9 0     +40.6  1 edge          0       7,792
 m05      14    GDS       +19.3          +223.5       +459.7 0     +37.7  none            0       7,897
 t05      14    GDS       +101.7         +235.2       +490.9 0     +36.5  none            0       7,907
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
