@@ -38,6 +38,9 @@ Release  Commit   Contents                                  Run record
                   second revision                           revision"
 1.8      9cecf75  releases 1.0 to 1.7 with the RTL repair,  "Release 1.8: the RTL repair"
                   each laid out anew; sign-off incomplete
+1.9      226c438  release 1.8 with the port buffers kept,   "Release 1.9: sign-off of the RTL
+                  a clock pass for M1100 and C-LP, and      repair"
+                  sign-off of the repair; incomplete
 =======  =======  ========================================  ========================================
 
 1. Release 1.0
@@ -755,3 +758,59 @@ ps) and M1100 misses mclk's and scan_clk's (100.2 and 89.0 ps), against the
   r33.
 - The limits of the repair's tests (Samoa-HPF verification, section 10.3).
 - Every open item of release 1.7 stays open.
+
+10. Release 1.9: sign-off of the RTL repair
+===========================================
+
+10.1 Release run
+----------------
+
+Release 1.9 signs off the RTL repair of release 1.8 and mends the layout
+faults that release 1.8 left open. The clock tree stage puts back an
+input's buffer or inverter that timing repair removed: release 1.0's
+``electrical`` miss (``port_buffers``: ``hrst_n`` and ``presetn``) had
+that cause, and so had M1100's (``nt_wr_ready``). A clock pass on the
+routed database moves each clock mux's sink groups by whole buffer stages
+until every mode, clock and edge spreads within 70 ps (M1100 and C-LP,
+whose own skew checks missed). Release 1.0 (r36), M1100 (m05) and C-LP
+(t05) are new layouts; revision B (b02), C (c04), the hot-offers-off change
+(h01) and W (w05) came out as in release 1.8, and the 1.1 ECO runs on r36.
+
+The runs are recorded in "Release 1.9: sign-off of the RTL repair". The
+sign-off runs of this release:
+
+* Derivative C (c04): SIGNOFF PASS under ``--release``, 30 passed.
+* Release 1.0 (r36): the whole run under ``--release`` passed 27 checks and
+  ended drc and lvs in error, since the GDS was read while a second make
+  wrote it again; drc and lvs passed on the same GDS in a run of their own.
+* 1.1, revision B, M1100 and C-LP were not signed off whole in this release:
+  the kernel stopped the runs of 1.1 (twice) and revision B for want of
+  memory, and the later runs did not end in the session. M1100's first
+  whole run failed ``port_buffers`` (``nt_wr_ready``), which the rebuilt m05
+  mends.
+* W and the hot-offers-off change keep release 1.8's passing runs, on the
+  same DEFs.
+
+10.2 Targets and results
+------------------------
+
+The own clock tree check passes on every new layout: at SS, m05's mclk and
+scan_clk skew are 72.6 and 66.6 ps (100.2 and 89.0 on m04), t05's 68.0 and
+74.2 ps (scan_clk 85.8 on t04), r36's 69.8 and 73.7 ps, against 80 ps.
+Derivative C's own target checks, spare, chain and hand-off checks passed;
+its pin check fails on the header of its pin file (10.3).
+
+10.3 Open items
+---------------
+
+- The incomplete sign-off in 10.1.
+- ``make compact-pins`` fails: the committed pin file of C, C-LP and W names
+  r33's DEF, from which its pins were scaled, and release 1.0's DEF is now
+  r36's; the ``place_pin`` lines are the same.
+- Layouts depend on the thread count of timing repair (revision B at three
+  threads lost a port buffer that it keeps at six); the release run pins
+  each count, and has not been run whole in this form.
+- Release 1.0's setup slack at SS is +41.7 ps on r36, against +155.0 ps on
+  r33.
+- The limits of the repair's tests (Samoa-HPF verification, section 10.3).
+- Every other open item of release 1.8 stays open.

@@ -10,53 +10,56 @@ flat block, `samoa_hpf`, in ASAP7 with 16 SRAM macros (11 in derivative W),
 14 migration slots and APB4 configuration (pclk 100 MHz), in a functional and
 a scan-shift mode.
 
-![samoa_hpf, routed (run r33, release 1.0)](runs/layout.png)
+![samoa_hpf, routed (run r36, release 1.9)](runs/layout.png)
 
-The picture shows run r33, the layout of release 1.0 up to release 1.7;
-release 1.8's layout r35 keeps its floorplan and pins. The staging ring lies along
-the south edge, the lookup column of hotness and successor banks in the
-north-west, and the slot table and ordering logic in the middle.
+The picture shows run r36, release 1.0's layout of release 1.9, which keeps
+the floorplan and pins of r33, its layout up to release 1.7. The staging
+ring lies along the south edge, the lookup column of hotness and successor
+banks in the north-west, and the slot table and ordering logic in the
+middle.
 
 ## Releases
 
-Release 1.8 (commit 9cecf75 for its layouts) is the newest. It repairs four
-faults of the RTL that every configuration shares (far credits after
-`frst_n`, a stale far response after a tag error, a statistics read in an
-mclk reset, HOST_DROPPED after `hrst_n`), and every configuration carries
-the repair in a new layout. Release 1.0 keeps its released pins (those of
-run r33). Its sign-off is not complete: of the eight configurations, W,
-C-LP and the hot-offers-off change pass their whole sign-off under
-`--release`; release 1.0's fails one check, and four were not signed off
-whole (see the table and Open items). The run is recorded in "Release
-1.8: the RTL repair" under `runs/`. The hot-offers-off change is now laid
-out anew in revision B's floorplan; its metal-only draw
-(`eco/thr_off/layout_eco.tcl`) and used-spares list stay in the tree,
-outside the build and CI, and run at commit ea4d51d, as does `make
-revb-spare-sites`. Release 1.7 (commit ea4d51d) added the testbench's
+Release 1.9 (commit 226c438 for its layouts) is the newest. It signs off the RTL repair of
+release 1.8 (far credits after `frst_n`, a stale far response after a tag
+error, a statistics read in an mclk reset, HOST_DROPPED after `hrst_n`),
+which every configuration carries. It mends the layout faults that release
+1.8 left open: the clock tree stage puts back an input's buffer or inverter
+that timing repair removed (release 1.0's `hrst_n` and `presetn`, M1100's
+`nt_wr_ready`), and a clock pass on the routed database moves clock
+groups by whole buffer stages where the tree builder missed the skew
+target (M1100 and C-LP). Release 1.0 (r36), M1100 (m05) and C-LP (t05) are
+laid out again; the other layouts are those of release 1.8. Its sign-off is
+not complete (see the table and Open items). The runs are recorded in
+"Release 1.9: sign-off of the RTL repair" under `runs/`. Release 1.8
+(commit 9cecf75) repaired the RTL and laid out every configuration anew;
+the hot-offers-off change is laid out in revision B's floorplan, and its
+metal-only draw (`eco/thr_off/layout_eco.tcl`) and used-spares list stay
+in the tree, outside the build and CI, and run at commit ea4d51d, as does
+`make revb-spare-sites`. Release 1.7 (commit ea4d51d) added the testbench's
 second revision. Release 1.6 (commit 3906355) added derivative W
 ([layouts/wide](layouts/wide/README.rst)), release 1.5 (commit e8d52eb)
 derivative C-LP ([layouts/lp](layouts/lp/README.rst)). Each release's run,
 targets and open items are described in
 [doc/release_history.rst](doc/release_history.rst).
 
-The configurations are listed below. "Release 1.8" is the verdict of its
-whole `signoff run` under `--release` on the repaired layout, with setup
-slack at SS and hold slack at FF from that run. Mutation scores are by the
-configuration's own bench alone. Where no whole run ended in release 1.8,
-the configuration carries the repair in its layout but is not signed off
-in release 1.8, and the figures of its last sign-off (release 1.7's
-layouts, without the repair) are not repeated here.
+The configurations are listed below, each with the repair. "Sign-off" is
+the verdict of the configuration's last whole `signoff run` under
+`--release` on the layout named (M1100's without it, see Open items), with
+setup slack at SS, hold slack at FF and power from that run, and the
+release whose run it was. Mutation scores are by the configuration's own
+bench alone.
 
-| Release | Configuration | Carries the repair | Layout, DEF | Release 1.8 | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
+| Release | Configuration | Carries the repair | Layout, DEF | Sign-off | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
 |---|---|---|---|---|---|---|---|---|
-| 1.0 | `samoa_hpf` | yes | r35, 642089ee | SIGNOFF FAIL, `--release`: electrical (`port_buffers`: hrst_n, presetn); 28 passed, 28/30 and 19/20 | +40.5 ps | +14.0 / +14.0 ps | 36,877 um2 | 86.13 mW (34.13 mW) |
-| 1.1 | `samoa_hpf_succ_off` | yes | ECO on r35, d2d89ecb | not signed off: the whole run was stopped for want of memory and not run again | -- | -- | 36,877 um2 | -- |
-| 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m04, d6a88733 | not signed off: the whole run was stopped for want of memory; own clock tree check misses mclk and scan_clk skew (100.2 and 89.0 ps) | -- | -- | 36,877 um2 | -- |
-| 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | not signed off: the whole run failed frozen on r34's pins and was not run again on r35 | -- | -- | 36,877 um2 | -- |
-| 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
-| 1.4, derivative C | `samoa_hpf_compact` | yes | c04, e60cc438 | not signed off: the whole run was stopped for want of memory and not run again | -- | -- | 29,981 um2 | -- |
-| 1.5, derivative C-LP | `samoa_hpf_lp` | yes | t04, 518a78c4 | SIGNOFF PASS, `--release`, 30 passed, 28/30 and 18/20; own clock tree check misses scan_clk skew (85.8 ps) | +116.4 ps | +11.1 / +11.1 ps | 29,981 um2 | 80.74 mW (28.74 mW) |
-| 1.6, derivative W | `samoa_hpf_wide` | yes | w05, 790b5564 | SIGNOFF PASS, `--release`, 30 passed, 27/30 and 19/20; own checks passed | +153.8 ps | +9.7 / +9.7 ps | 29,981 um2 | 84.25 mW (28.25 mW) |
+| 1.0 | `samoa_hpf` | yes | r36, 458f5bc4 | release 1.9: not one whole pass. The whole run, `--release`, passed 27 checks and ended drc and lvs in error, since the GDS was read while a second make wrote it again; drc and lvs then passed on the same GDS in a run of their own (`--only drc,lvs`). 28/30 and 19/20 | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
+| 1.1 | `samoa_hpf_succ_off` | yes | ECO on r36, 977b1f17 | not signed off: its whole runs were stopped by the kernel for want of memory (twice) | -- | -- | 36,877 um2 | -- |
+| 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m05, b6a1bd1b | not signed off in release 1.9: its whole run (`--record` level, no `--release`) did not end in the session. Its first whole run on the earlier m05 failed `electrical` (`port_buffers`: nt_wr_ready), which the rebuilt m05 mends | -- | -- | 36,877 um2 | -- |
+| 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | not signed off: its whole run was stopped by the kernel for want of memory after 6,242 s with every ended check passed, and the run after it did not end in the session | -- | -- | 36,877 um2 | -- |
+| 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | release 1.8: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
+| 1.4, derivative C | `samoa_hpf_compact` | yes | c04, e60cc438 | release 1.9: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +125.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 86.12 mW (34.12 mW) |
+| 1.5, derivative C-LP | `samoa_hpf_lp` | yes | t05, a4134c03 | not signed off in release 1.9: its whole run did not end in the session (release 1.8's t04 passed) | -- | -- | 29,981 um2 | -- |
+| 1.6, derivative W | `samoa_hpf_wide` | yes | w05, 790b5564 | release 1.8: SIGNOFF PASS, 30 passed, 27/30 and 19/20; own checks passed | +153.8 ps | +9.7 / +9.7 ps | 29,981 um2 | 84.25 mW (28.25 mW) |
 
 Workload power is sign-off's `power_mw`, the block's power on the
 testbench's workload run at TT, averaged over the whole run. It is not the
@@ -177,23 +180,29 @@ gigabytes there. The commands are listed below.
 
 ## Open items
 
-The following stay open after release 1.8, and are described with their
+The following stay open after release 1.9, and are described with their
 releases in the release history.
 
-- Release 1.8's sign-off is incomplete. Release 1.0 (r35) fails sign-off's
-  `electrical` check: "2 ports meet logic with no buffer or pad between:
-  hrst_n, presetn"; its cause was not found. Releases 1.1, M1100, revision
-  B and C carry the repair in their layouts but were not signed off whole
-  in release 1.8: their whole runs were stopped for want of memory (1.1,
-  M1100, C) or failed frozen on a layout with moved pins (revision B, since
-  fixed) and were not run again for lack of time.
-- The own clock tree check misses skew on two repaired layouts: C-LP's
-  scan_clk at SS, 85.8 ps, and M1100's mclk and scan_clk at SS, 100.2 and
-  89.0 ps, against the 80 ps limit. On M1100 four single-fanout buffers
-  stacked on the slot table's mux output add about 90 ps to its latest
-  sink.
-- Release 1.0's setup slack at SS fell from +155.0 ps (r33) to +40.5 ps on
-  r35, which keeps r33's pins with the repaired netlist.
+- Release 1.9's sign-off is incomplete. Derivative C passes its whole run under `--release`, and W and the hot-offers-off change keep release 1.8's passing runs on the same DEFs. Release 1.0 (r36) passed every check, but in two runs (drc and lvs apart), not in one whole run. The runs of 1.1, M1100, revision B and C-LP did not end. Each sign-off process
+  held about 14 GB, and three side by side with the machine's other work
+  ran out of its 47 GB, so runs were stopped and fewer fitted in the
+  session.
+- `make compact-pins` fails: the committed pin file of derivatives C, C-LP
+  and W names in its header release 1.0's DEF of r33, from which its pins
+  were scaled, and release 1.0's DEF is now r36's. The `place_pin` lines are
+  the same; the header was not regenerated, since that changes a floorplan
+  input of three signed-off layouts.
+- Layouts can come out differently at another thread count: revision B
+  at three threads lost a port buffer that it keeps at six. The release run
+  pins each configuration's count; a layout made at another count is not
+  the released one.
+- Release 1.0's setup slack at SS is +41.7 ps on r36 (r33: +155.0 ps), with
+  r33's pins and the repaired netlist.
+- C-LP's clock pass puts a BUFx12 stage in front of 28 clock groups; their
+  cost in clock power is in its sign-off's power figure, not split out.
+- `scripts/release_run` (two sign-off runs at a time, thread counts
+  pinned) has not been run whole. W's picture is of w04; the others are of
+  the layouts in the table.
 - The control draws of C-LP and W gain a survivor (107 and 108): the
   near-tier writer's root gate enable stuck at 1, which changes only the
   clock activity. No test of clock activity catches it.
@@ -201,10 +210,6 @@ releases in the release history.
   the stale-response check accepts an abort of the page; the new sequence
   is the only check of a lost credit; the crossing tests hold one
   first-stage flop for one edge, on RTL alone.
-- `scripts/release_run` now starts at most three sign-off runs at a time;
-  that form has not been run whole.
-- Pictures of the repaired layouts were not made; the committed pictures
-  are of r33 and w04.
 
 - W's mutant 23 survives the design's own bench. It moves only the read-slot
   phase after an idle stretch, which the specification leaves open, so the
