@@ -153,6 +153,12 @@ the same. Release 1.0's hand-off views and their checks passed on r36.
 W and the hot-offers-off change keep release 1.8's passing runs: their DEFs
 are the same.
 
+The own target checks (``make m1100-targets``, ``make lp-targets``) passed
+on m05 and t05: clock tree, hold, idle power, threshold mix, outline, X
+check and scan flush. C-LP's idle share rose from 12.8% (release 1.5) to
+14.4% of full load, within the 15% limit: its clock pass's 28 stages sit on
+the ungated clocks. M1100's idle share is 8.4%.
+
 4. Not done
 ===========
 

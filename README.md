@@ -198,7 +198,7 @@ releases in the release history.
   the released one.
 - Release 1.0's setup slack at SS is +41.7 ps on r36 (r33: +155.0 ps), with
   r33's pins and the repaired netlist.
-- C-LP's clock pass puts a BUFx12 stage in front of 28 clock groups; their
+- C-LP's clock pass puts a BUFx12 stage in front of 28 clock groups, and its idle share rose to 14.4% (limit 15%); their
   cost in clock power is in its sign-off's power figure, not split out.
 - `scripts/release_run` (two sign-off runs at a time, thread counts
   pinned) has not been run whole. W's picture is of w04; the others are of
