@@ -780,10 +780,11 @@ The runs are recorded in "Release 1.9: sign-off of the RTL repair". The
 sign-off runs of this release:
 
 * Derivative C (c04): SIGNOFF PASS under ``--release``, 30 passed.
+* Derivative C-LP (t05): SIGNOFF PASS under ``--release``, 30 passed.
 * Release 1.0 (r36): the whole run under ``--release`` passed 27 checks and
   ended drc and lvs in error, since the GDS was read while a second make
   wrote it again; drc and lvs passed on the same GDS in a run of their own.
-* 1.1, revision B, M1100 and C-LP were not signed off whole in this release:
+* 1.1, revision B and M1100 were not signed off whole in this release:
   the kernel stopped the runs of 1.1 (twice) and revision B for want of
   memory, and the later runs did not end in the session. M1100's first
   whole run failed ``port_buffers`` (``nt_wr_ready``), which the rebuilt m05

@@ -109,6 +109,8 @@ Configuration         Verdict                               Setup, SS    FF hold
 ====================  ====================================  ===========  =============  ==========  ====================
 C (c04)               SIGNOFF PASS, ``--release``, 30       +125.2       +9.0 / +9.0    86.12       28/30, 19/20; 2, 11;
                       passed                                                                        control 98
+C-LP (t05)            SIGNOFF PASS, ``--release``, 30       +116.4       +9.9 / +9.9    80.97       28/30, 18/20; 3, 10;
+                      passed                                                                        control 97, 107
 1.0 (r36)             whole run, ``--release``: 27          +41.7        +14.5 / +14.5  86.12       28/30, 19/20; 2, 11;
                       passed, drc and lvs in error;                                                 control 98
                       drc and lvs alone: passed
@@ -121,6 +123,9 @@ the checks named):
 
     C, whole run, --release
     SIGNOFF PASS samoa_hpf_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    C-LP (t05), whole run, --release
+    SIGNOFF PASS samoa_hpf_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
     1.0 (r36), whole run, --release
     ERROR drc          0 of 1 items passed, 149 s
@@ -162,7 +167,7 @@ the ungated clocks. M1100's idle share is 8.4%.
 4. Not done
 ===========
 
-* 1.1, revision B, M1100 and C-LP were not signed off whole. The kernel
+* 1.1, revision B and M1100 were not signed off whole. The kernel
   stopped 1.1's runs twice and revision B's once, and the runs started
   after them did not end in the session. Their layouts carry the repair and
   the mends above.
