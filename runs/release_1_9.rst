@@ -160,7 +160,10 @@ are the same.
 
 The own target checks (``make m1100-targets``, ``make lp-targets``) passed
 on m05 and t05: clock tree, hold, idle power, threshold mix, outline, X
-check and scan flush. C-LP's idle share rose from 12.8% (release 1.5) to
+check and scan flush. C-LP's spare inventory, scan chain and hand-off view
+checks passed on t05 too (``make lp-release`` after its sign-off, whose
+rebuild of the layout at two threads gave the same DEF); its hand-off fail
+cases were still running at the stop. C-LP's idle share rose from 12.8% (release 1.5) to
 14.4% of full load, within the 15% limit: its clock pass's 28 stages sit on
 the ungated clocks. M1100's idle share is 8.4%.
 

@@ -58,7 +58,7 @@ bench alone.
 | 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | not signed off: its whole run was stopped by the kernel for want of memory after 6,242 s with every ended check passed, and the run after it did not end in the session | -- | -- | 36,877 um2 | -- |
 | 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | release 1.8: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.4, derivative C | `samoa_hpf_compact` | yes | c04, e60cc438 | release 1.9: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +125.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 86.12 mW (34.12 mW) |
-| 1.5, derivative C-LP | `samoa_hpf_lp` | yes | t05, a4134c03 | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 18/20; own target checks passed | +116.4 ps | +9.9 / +9.9 ps | 29,981 um2 | 80.97 mW (28.97 mW) |
+| 1.5, derivative C-LP | `samoa_hpf_lp` | yes | t05, a4134c03 | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 18/20; own target, spare, chain and hand-off checks passed | +116.4 ps | +9.9 / +9.9 ps | 29,981 um2 | 80.97 mW (28.97 mW) |
 | 1.6, derivative W | `samoa_hpf_wide` | yes | w05, 790b5564 | release 1.8: SIGNOFF PASS, 30 passed, 27/30 and 19/20; own checks passed | +153.8 ps | +9.7 / +9.7 ps | 29,981 um2 | 84.25 mW (28.25 mW) |
 
 Workload power is sign-off's `power_mw`, the block's power on the
