@@ -31,7 +31,7 @@ the design with the fixes. The findings are listed in the following table.
        takes the page one cycle later and reads the line before the write
        has reached the far tier, and the page completes stale.
      - A slot is checked from the cycle of its allocation, and its first read
-       waits one guard time from allocation.
+       waits until the guard time from allocation has run out with no mark.
      - ``races``, message model
    * - DR-2
      - serious

@@ -1,5 +1,5 @@
 # ============================================================================
-# samoa_hpf_thr_off.toml -- sign-off of the hot-offers-off metal change
+# samoa_hpf_thr_off.toml -- sign-off of the hot-offers-off change
 # ============================================================================
 
 # A THRESHOLD of zero turns hot offers off (eco/thr_off/README.rst). From

@@ -12,8 +12,9 @@ Hot offers off (release 1.3)
 Software must be able to drain the candidate queue without new offers while
 the slots keep working. Clearing CTRL.ENABLE does not serve, because it stops
 new slots and leaves the queued pages where they are. The change adds no
-register, flop, scan cell or clock sink, and is made on layout revision B in
-metal only, from its spare cells.
+register, flop, scan cell or clock sink, and is laid out on its own in
+revision B's floorplan, with revision B's ports, pins, pin order and outline
+(section 3).
 
 A THRESHOLD of zero turns hot offers off, and with them successor offers,
 which follow a hot offer only. At THRESHOLD zero a miss is neither offered nor

@@ -172,7 +172,7 @@ gigabytes there. The commands are listed below.
 | [grades/m1100/README.rst](grades/m1100/README.rst) | speed grade M1100: the request, its sources and settings, sign-off and commands |
 | [eco/succ_off/README.rst](eco/succ_off/README.rst) | the release 1.1 change request, its patches, the layout ECO and its sign-off |
 | [layouts/revb/README.rst](layouts/revb/README.rst) | layout revision B: what differs from release 1.1's layout, the spare groups, their sites and ties, the checks and the sign-off |
-| [eco/thr_off/README.rst](eco/thr_off/README.rst) | the release 1.3 change (a THRESHOLD of zero turns hot offers off): its patches, bench sequence, the metal-only draw on revision B's spares and its sign-off |
+| [eco/thr_off/README.rst](eco/thr_off/README.rst) | the release 1.3 change (a THRESHOLD of zero turns hot offers off): its patches, bench sequence, layout in revision B's floorplan and sign-off, and the metal-only draw of releases 1.3 to 1.7, which stays outside the build and runs at commit ea4d51d |
 | [layouts/compact/README.rst](layouts/compact/README.rst) | derivative C: the request, the outline and its bands, the floorplan, the pin file, the spares, the flow's changes, the checks and the sign-off |
 | [layouts/lp/README.rst](layouts/lp/README.rst) | derivative C-LP: the request, the power figure and baseline, the levers with their estimates and measures, the tests, the checks and the sign-off |
 | [layouts/wide/README.rst](layouts/wide/README.rst) | derivative W: the request, the memories and the RTL patch, the tests, the tier and flow, the checks and the sign-off |
