@@ -35,8 +35,8 @@ Die                            core + 2 margins      169.668 x 217.350 um
 
 The first core was 160.002 x 206.010 um, sized from the planned cell area.
 The clock tree, hold buffers and timing repair then brought the routed layout
-to 56.6% (r12), so the core was grown by 6.9% at the same aspect. The closing
-layout (r33) has 51.3% after global placement and 53.2% routed.
+to 56.6% (r12), so the core was grown by 6.9% at the same aspect. The
+delivered layout of release 1.0, r36, has 53.5% routed.
 
 At RTL freeze the outline became a sign-off goal: a die area of 36,200 to
 37,550 um2, which is 53% utilization within one point with the frozen
@@ -168,7 +168,7 @@ M6       horizontal   0.288         8.64        2.16         straps, block pins
 
 The M5 pitch puts a VDD and a VSS strap over every staging macro, the narrowest
 at 8.36 um. No mesh is built above M6. Sign-off measured a static drop of
-0.573% (4.0 mV) on the release run of r33, with the supply held ideal at the
+0.571% (4.0 mV) on release 1.0's layout r36, with the supply held ideal at the
 block's M6 pins, against the 3% limit, so no mesh above M6 is needed inside
 the block.
 

@@ -53,8 +53,9 @@ A page goes through the block as follows:
    the count at or above THRESHOLD offers the page to the candidate queue.
 2. A free slot takes the head of the queue, asks the DRAM cache controller for
    a grant, and from then on is checked against host events.
-3. Once granted, and one guard time after allocation, the line scheduler reads
-   the page's 64 lines through the command FIFO and the far requester.
+3. Once granted, and once the guard time from allocation has run out with no
+   mark, the line scheduler reads the page's 64 lines through the command
+   FIFO and the far requester.
 4. Read data is written into the staging ring on fclk, read on mclk, and
    offered to the near tier with its address.
 5. Lines marked by host events are read again. The slot then sends its
@@ -814,7 +815,7 @@ At 53% utilization the core needs about 33,400 um2. The trial core is about
 160 x 206 um (32,960 um2, aspect 1.29), which gives 53.6%. The standard-cell
 area is an estimate until synthesis. The clock tree, hold buffers and repair
 added more than planned, so the core of the routed layout is 165.3 x 213.0 um
-(35,224 um2), at 53.2% on the closing layout (r33).
+(35,224 um2), at 53.5% on release 1.0's delivered layout (r36).
 
 The staging ring is a row of eight macros along the south edge, bit-sliced,
 each with a channel on its west side for its fclk write registers and mclk
@@ -1020,12 +1021,17 @@ storage and the configuration copy for idle power, the last change that the
 first routed layout called for. After the freeze an RTL change needs a reason
 from a report, a review or a failing test, and its commit names that reason.
 
-One change was made after the freeze. The top level gives each unit its own
+Two changes were made after the freeze. The top level gives each unit its own
 clock multiplexers (section 4.1), in place of one multiplexer a clock at the
 clock pins, because the scan_clk insertion delay missed its 350 ps limit
 with every placement of pins and multiplexers that was tried (run record
 "r17 to r33: clock insertion delay"). The functional logic is unchanged, and
 the placed netlist is proved equal to the RTL in the functional mode.
+Release 1.8 mends four faults that tests showed in the far requester, the
+statistics acknowledge and the HOST_DROPPED crossing: credits after
+``frst_n``, the restart after a tag error, a statistics read while mclk
+enters reset, and HOST_DROPPED after ``hrst_n`` alone (Samoa-HPF
+verification, section 10).
 
 Release 1.1 changes the design without changing the frozen RTL. A
 SUCC_THRESHOLD of zero turns successor offers off (section 2.4), which gates
@@ -1040,7 +1046,7 @@ hot offers off (section 2.2), which gates the hotness unit's promote
 decision, and so the next state of its offer and refusal registers and the
 refusal select of the count write-back. The change is kept as a patch applied
 after release 1.1's, with the bench and model patches that test it, and is
-made in metal only on layout revision B, from its spare cells. It is signed
+laid out on its own in revision B's floorplan and footprint. It is signed
 off as the configuration ``samoa_hpf_thr_off``. Its request, patches and bench
 sequence are described in the change's notes, "Hot offers off (release 1.3)".
 

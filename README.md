@@ -52,10 +52,10 @@ bench alone.
 
 | Release | Configuration | Carries the repair | Layout, DEF | Sign-off | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
 |---|---|---|---|---|---|---|---|---|
-| 1.0 | `samoa_hpf` | yes | r36, 458f5bc4 | release 1.9: not one whole pass. The whole run, `--release`, passed 27 checks and ended drc and lvs in error, since the GDS was read while a second make wrote it again; drc and lvs then passed on the same GDS in a run of their own (`--only drc,lvs`). 28/30 and 19/20 | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
+| 1.0 | `samoa_hpf` | yes | r36, 458f5bc4 | release 1.9: SIGNOFF PASS, `--release`, 29 passed, 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
 | 1.1 | `samoa_hpf_succ_off` | yes | ECO on r36, 977b1f17 | not signed off: its whole runs were stopped by the kernel for want of memory (twice) | -- | -- | 36,877 um2 | -- |
 | 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m05, b6a1bd1b | not signed off in release 1.9: its whole run (`--record` level, no `--release`) did not end in the session. Its first whole run on the earlier m05 failed `electrical` (`port_buffers`: nt_wr_ready), which the rebuilt m05 mends | -- | -- | 36,877 um2 | -- |
-| 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | not signed off: its whole run was stopped by the kernel for want of memory after 6,242 s with every ended check passed, and the run after it did not end in the session | -- | -- | 36,877 um2 | -- |
+| 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20; own target, pin, spare, chain and hand-off checks passed | +112.6 ps | +7.1 / +7.1 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | release 1.8: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.4, derivative C | `samoa_hpf_compact` | yes | c04, e60cc438 | release 1.9: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +125.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 86.12 mW (34.12 mW) |
 | 1.5, derivative C-LP | `samoa_hpf_lp` | yes | t05, a4134c03 | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 18/20; own target, spare, chain and hand-off checks passed | +116.4 ps | +9.9 / +9.9 ps | 29,981 um2 | 80.97 mW (28.97 mW) |
@@ -68,22 +68,20 @@ work's macro power for the IR-drop target as `[power] macro_mw`, 52 mW for
 the 16 macros (56 mW for derivative W's 11), and sign-off adds it to each
 macro's own Liberty power, in `power_mw` as in the IR-drop analysis. The
 figure in parentheses is the Liberty power, `power_mw` less 52 mW (less
-56 mW for W). In release 1.0's run sign-off's macro
-power is 71.9 mW, the 52 mW of `macro_mw` and about 19.9 mW of the macros'
+56 mW for W). On release 1.0's r36 sign-off's macro
+power is 71.7 mW, the 52 mW of `macro_mw` and about 19.7 mW of the macros'
 Liberty power (Samoa-HPF integration, section 7). The project's own power
-check measures the steady window of the run instead (19.72 mW of
-standard-cell power under load on release 1.1's layout in release 1.2's
-run), so its figures are not parts of `power_mw`.
+check measures the steady window of the run instead (19.89 mW of
+standard-cell power under load on release 1.1's layout), so its figures
+are not parts of `power_mw`.
 
 ## Targets and results
 
-The targets of derivative W were measured on its layout of release 1.6
-(w04, commit 3906355) and are listed below. W's layout of release 1.8
-(w05), with the RTL repair, passed its whole sign-off under `--release`
-and its own target checks; its sign-off figures are in the table above and
-in the run record "Release 1.8: the RTL repair".
-"Sign-off" figures are from its whole `signoff run`, "own check" figures
-from `make wide-targets` on the same build, and "bench" figures from the
+The targets of derivative W are listed below for its delivered layout,
+w05, with the RTL repair. "Sign-off" figures are from its whole `signoff
+run` under `--release` in release 1.8 (SIGNOFF PASS, run record "Release
+1.8: the RTL repair"), "own check" figures from `make wide-targets` and the
+spare check on w05 in release 1.9's runs, and "bench" figures from the
 workload run of the testbench. Every target that the table does not list is
 met as in release 1.0, and the cost against C-LP is in the run record
 "Release 1.6: derivative W", section 4.
@@ -91,24 +89,23 @@ met as in release 1.0, and the cost against C-LP is in the run record
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
 | SRAM instances | 11 | 11: three `fakeram7_256x256`, eight `fakeregfile_128x64` | sign-off (design, macros) | yes |
-| Workload power | `power_mw` ≤ 86.8 mW (56 mW of `macro_mw` plus C-LP's Liberty budget of 30.8 mW) | 84.46 mW, 28.46 mW of Liberty power (C-LP 28.90) | sign-off (goals) | yes |
+| Workload power | `power_mw` ≤ 86.8 mW (56 mW of `macro_mw` plus C-LP's Liberty budget of 30.8 mW) | 84.25 mW, 28.25 mW of Liberty power (C-LP 28.97) | sign-off (goals) | yes |
 | Ports, pins, pin order, outline | C-LP's | 0 changes against C-LP's final DEF | sign-off (frozen) | yes |
 | Die area | ≤ 30,000 um2 | 29,980.9 um2, C-LP's outline | sign-off (goals) | yes |
-| Setup, SS, 5% OCV, 3% uncertainty | ≥ 0 | +136.0 ps (mclk, func) | sign-off | yes |
-| Hold, SS / TT / FF, functional mode | ≥ 0 | +37.6 / +24.3 / +9.9 ps | sign-off | yes |
-| Hold, SS / TT / FF, shift mode | ≥ 0 | +37.6 / +24.3 / +9.9 ps | sign-off | yes |
-| Skew per domain | ≤ 80 ps | 77.1 ps worst (scan_clk, SS); mclk 72.1 ps | own check | yes |
-| Insertion delay | ≤ 350 ps | mclk 301.4, fclk 272.8, hclk 268.2, pclk 190.4, scan_clk 301.1 ps, at SS | own check | yes |
-| Hold buffers | < 10% of cell area | 6.06% (6,039 cells) | own check | yes |
-| Idle standard-cell power | ≤ 15% of full load | 14.1% (2.10 of 14.89 mW) | own check | yes |
-| SLVT share | ≤ 35% of cells | 3.7% (LVT 3.3%) | own check | yes |
-| Spare cells | revision B's mix, every row within 15 um of a group | 1,143 (2.02% of cells, 1.82% of area), 13.5 um at worst | own check | yes |
-| Scan | 16 chains, every flop but the spares | 10,096 flops in 16 chains | own check | yes |
-| Static IR drop | ≤ 3% per rail | 0.458% (3.20 mV) | sign-off | yes |
+| Setup, SS, 5% OCV, 3% uncertainty | ≥ 0 | +153.8 ps | sign-off | yes |
+| Hold, every mode and corner | ≥ 0 | +9.7 ps at FF in both modes, the worst corner; the SS and TT figures of that run were not kept | sign-off | yes |
+| Skew per domain | ≤ 80 ps | 70.5 ps worst (mclk, SS); scan_clk 67.2 ps | own check | yes |
+| Insertion delay | ≤ 350 ps | mclk 293.7, fclk 267.9, hclk 259.0, pclk 190.9, scan_clk 288.0 ps, at SS | own check | yes |
+| Hold buffers | < 10% of cell area | 6.05% (6,071 cells) | own check | yes |
+| Idle standard-cell power | ≤ 15% of full load | 13.4% (2.00 of 14.99 mW) | own check | yes |
+| SLVT share | ≤ 35% of cells | 4.2% (LVT 6.0%) | own check | yes |
+| Spare cells | revision B's mix, every row within 15 um of a group | 1,143 (2.03% of cells, 1.82% of area), 14.0 um at worst | own check | yes |
+| Scan | 16 chains, every flop but the spares | 10,129 flops in 16 chains | own check | yes |
+| Static IR drop | ≤ 3% per rail | passed in that run; its figure was not kept | sign-off | yes |
 | Line throughput, verdict latency | ≤ 65.0 fclk cycles per page, ≤ 10 mclk cycles | 64, 8 | bench, workload | yes |
 | Bench, coverage | pass, 90% | 12 of 12 runs; 100% lines, 98.1% branches | sign-off | yes |
-| Mutants, the design's own bench alone (as a release counts) | 26/30 and 14/20 | 26/30 and 20/20 with the revised bench (release 1.7's run); 24/30 and 19/20 with release 1.6's | sign-off, `--release` | yes |
-| Mutants, with the scrub-stream bench | 26/30 and 14/20 | 27/30 and 20/20 | sign-off, `--record` | yes |
+| Mutants, the design's own bench alone (as a release counts) | 26/30 and 14/20 | 27/30 and 19/20 (release 1.8's run, with the RTL repair) | sign-off, `--release` | yes |
+| Mutants, with the scrub-stream bench | 26/30 and 14/20 | 27/30 and 20/20 (release 1.6's run, before the RTL repair) | sign-off, `--record` | yes |
 
 ## Building and checking
 
@@ -222,16 +219,14 @@ releases in the release history.
 - The revised bench is traced against the released one with seed 1 alone.
   Its twelve runs take 29.8 s of sign-off's 40 s on the slowest
   configuration (the hot-offers-off change, release 1.7's run).
-- W's scan_clk skew at SS is 77.1 ps, 2.9 ps inside the limit, mclk's is
-  72.1 ps against derivative C's 70.3 ps, its idle share is 14.1% against
-  the 15% limit, and its FF hold slack is +9.9 ps.
+- W's (w05) mclk skew at SS is 70.5 ps, its idle share 13.4% against the
+  15% limit, and its FF hold slack +9.7 ps.
 - W's hclk and pclk trees reach the host and APB logic past the macro tier,
-  and moved by 53.9 and 34.2 ps at SS, so the chip must re-balance them.
+  and are 47.8 and 30.9 ps later at SS than C-LP's, so the chip must
+  re-balance them (Samoa-HPF integration, section 16).
 
-- C-LP's mclk and scan_clk skew at SS are 76.5 and 77.3 ps, within 3.5 ps
-  of the 80 ps limit, and its FF hold slack is +9.0 ps (release 1.5's run).
-- C-LP's idle share rose from derivative C's 7.8% to 12.8%, inside the 15%
-  limit, because its register gates sit on the ungated clocks.
+- C-LP's (t05) scan_clk skew at SS is 74.2 ps, 5.8 ps inside the 80 ps
+  limit, and its FF hold slack is +9.9 ps.
 - The scrub patch skips every scrub pass of the workload run, which lasts
   about four epochs. Over a long run it saves about three quarters of the
   scrub power, and a bank that lookups starve refreshes on every pass.
