@@ -618,7 +618,7 @@ against C-LP is in the run record "Release 1.6: derivative W", section 4.
 
 .. figure:: ../runs/wide_layout.png
 
-   ``samoa_hpf`` derivative W, routed (run w04, release 1.6).
+   ``samoa_hpf`` derivative W, routed (run w05, release 1.8, drawn in release 1.9).
 
 7.3 Open items
 --------------
@@ -779,18 +779,25 @@ whose own skew checks missed). Release 1.0 (r36), M1100 (m05) and C-LP
 The runs are recorded in "Release 1.9: sign-off of the RTL repair". The
 sign-off runs of this release:
 
+* Release 1.0 (r36): SIGNOFF PASS under ``--release``, 29 passed, with its
+  own target checks, hand-off views and their checks. An earlier whole run
+  ended drc and lvs in error, since the GDS was read while a second make
+  wrote it again.
+* Revision B (b02): SIGNOFF PASS under ``--release``, 30 passed, with its
+  own target, pin, spare, chain and hand-off checks.
 * Derivative C (c04): SIGNOFF PASS under ``--release``, 30 passed.
 * Derivative C-LP (t05): SIGNOFF PASS under ``--release``, 30 passed.
-* Release 1.0 (r36): the whole run under ``--release`` passed 27 checks and
-  ended drc and lvs in error, since the GDS was read while a second make
-  wrote it again; drc and lvs passed on the same GDS in a run of their own.
-* 1.1, revision B and M1100 were not signed off whole in this release:
-  the kernel stopped the runs of 1.1 (twice) and revision B for want of
-  memory, and the later runs did not end in the session. M1100's first
-  whole run failed ``port_buffers`` (``nt_wr_ready``), which the rebuilt m05
-  mends.
-* W and the hot-offers-off change keep release 1.8's passing runs, on the
-  same DEFs.
+* Release 1.1 (the ECO on r36): not signed off. Its whole run under
+  ``--release`` failed ``goals`` (11 nets drawn again, at most ten: the
+  incremental route drew a net that no new gate touches) and ``record``
+  (its recorded figures are of the ECO on r33), and passed the other 28; its
+  own target and hand-off checks passed.
+* Speed grade M1100 (m05): SIGNOFF PASS at the ``--record`` level (no
+  ``--release``, as before), 30 passed, with its own target checks. Its
+  first whole run, on the m05 built before the inverter mend, failed
+  ``port_buffers`` (``nt_wr_ready``).
+* W and the hot-offers-off change keep release 1.8's passing runs: their
+  layouts, made again from the committed flow, came out byte for byte.
 
 10.2 Targets and results
 ------------------------
@@ -798,16 +805,20 @@ sign-off runs of this release:
 The own clock tree check passes on every new layout: at SS, m05's mclk and
 scan_clk skew are 72.6 and 66.6 ps (100.2 and 89.0 on m04), t05's 68.0 and
 74.2 ps (scan_clk 85.8 on t04), r36's 69.8 and 73.7 ps, against 80 ps.
-Derivative C's own target checks, spare, chain and hand-off checks passed;
-its pin check fails on the header of its pin file (10.3).
+Derivative C's own target checks, spare, chain and hand-off checks passed.
+The header of its pin file, which C-LP and W read too, now names r36's DEF,
+and its pin check passes; the three layouts made again from it came out
+byte for byte.
 
 10.3 Open items
 ---------------
 
-- The incomplete sign-off in 10.1.
-- ``make compact-pins`` fails: the committed pin file of C, C-LP and W names
-  r33's DEF, from which its pins were scaled, and release 1.0's DEF is now
-  r36's; the ``place_pin`` lines are the same.
+- Release 1.1 is not signed off (10.1): the ECO's route must keep to the
+  touched nets, and its figures must be recorded on r36 before a whole run
+  under ``--release``.
+- W's and the hot-offers-off change's sign-off figures by corner are those
+  that release 1.8's record kept (setup at SS, hold at FF, power); the
+  folders of those runs are gone, and the integration notes give only these.
 - Layouts depend on the thread count of timing repair (revision B at three
   threads lost a port buffer that it keeps at six); the release run pins
   each count, and has not been run whole in this form.

@@ -356,7 +356,8 @@ The worst mclk setup path now runs through the statistics counters' adder
 (+136.0 ps, against C-LP's slot-table path at +111.2 ps), and the worst
 hold path ends on the staging line register behind its gate.
 
-The layout is ``runs/wide_layout.png``.
+The picture ``runs/wide_layout.png`` now shows w05, the layout of release
+1.8 that replaced w04.
 
 6. Not run or open
 ==================

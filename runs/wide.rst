@@ -166,8 +166,9 @@ of the two moved the skew was not separated.
 w04's staging band is crossed by 370 nets at its worst cut (slice 0, 78.1%
 of 474 free tracks), 71 of its M6 gcells are over 90% (2 in w02, 377 in
 derivative C's c03), and its global route had no overflow. Its congestion
-map is ``runs/wide_congestion_w04.png``, and the layout
-``runs/wide_layout.png``.
+map is ``runs/wide_congestion_w04.png``. The picture
+``runs/wide_layout.png`` now shows w05, the layout of release 1.8 that
+replaced w04.
 
 5. Clock tree of w04
 ====================

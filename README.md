@@ -53,8 +53,8 @@ bench alone.
 | Release | Configuration | Carries the repair | Layout, DEF | Sign-off | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `samoa_hpf` | yes | r36, 458f5bc4 | release 1.9: SIGNOFF PASS, `--release`, 29 passed, 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
-| 1.1 | `samoa_hpf_succ_off` | yes | ECO on r36, 977b1f17 | not signed off: its whole runs were stopped by the kernel for want of memory (twice) | -- | -- | 36,877 um2 | -- |
-| 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m05, b6a1bd1b | not signed off in release 1.9: its whole run (`--record` level, no `--release`) did not end in the session. Its first whole run on the earlier m05 failed `electrical` (`port_buffers`: nt_wr_ready), which the rebuilt m05 mends | -- | -- | 36,877 um2 | -- |
+| 1.1 | `samoa_hpf_succ_off` | yes | ECO on r36, 977b1f17 | release 1.9: not signed off. Whole run, `--release`: SIGNOFF FAIL, 28 passed; failed `goals` (nets_rerouted 11, at most 10: the ECO's router drew net `_000220_` again beside the ten touched nets) and `record` (the recorded setup slack, 0.155 ns, is from the ECO on r33); 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
+| 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m05, b6a1bd1b | release 1.9: SIGNOFF PASS (`--record` level, no `--release`), 30 passed, 28/30 and 19/20; own target checks passed | +23.2 ps | +11.3 / +8.2 ps | 36,877 um2 | 90.20 mW (38.20 mW) |
 | 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20; own target, pin, spare, chain and hand-off checks passed | +112.6 ps | +7.1 / +7.1 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | release 1.8: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.4, derivative C | `samoa_hpf_compact` | yes | c04, e60cc438 | release 1.9: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +125.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 86.12 mW (34.12 mW) |
@@ -180,26 +180,28 @@ gigabytes there. The commands are listed below.
 The following stay open after release 1.9, and are described with their
 releases in the release history.
 
-- Release 1.9's sign-off is incomplete. Derivatives C and C-LP pass their whole runs under `--release`, and W and the hot-offers-off change keep release 1.8's passing runs on the same DEFs. Release 1.0 (r36) passed every check, but in two runs (drc and lvs apart), not in one whole run. The runs of 1.1, M1100 and revision B did not end. Each sign-off process
-  held about 14 GB, and three side by side with the machine's other work
-  ran out of its 47 GB, so runs were stopped and fewer fitted in the
-  session.
-- `make compact-pins` fails: the committed pin file of derivatives C, C-LP
-  and W names in its header release 1.0's DEF of r33, from which its pins
-  were scaled, and release 1.0's DEF is now r36's. The `place_pin` lines are
-  the same; the header was not regenerated, since that changes a floorplan
-  input of three signed-off layouts.
+- Release 1.9's sign-off is incomplete: release 1.1 (the ECO on r36) is
+  not signed off. Its whole run failed two checks. `goals`: the ECO's
+  incremental route drew net `_000220_`, which no new gate touches, again
+  beside the ten touched nets (at most ten). `record`: the recorded setup
+  slack of the configuration is from the ECO on r33 (0.155 ns against
+  0.042 ns now), and no record run of it was made on r36. Every other check,
+  its own target checks and its hand-off checks passed.
+- The sign-off figures by corner of W and the hot-offers-off change are
+  those that release 1.8's record kept (setup at SS, hold at FF, power); the
+  folders of those runs are gone.
 - Layouts can come out differently at another thread count: revision B
   at three threads lost a port buffer that it keeps at six. The release run
   pins each configuration's count; a layout made at another count is not
   the released one.
 - Release 1.0's setup slack at SS is +41.7 ps on r36 (r33: +155.0 ps), with
-  r33's pins and the repaired netlist.
+  r33's pins and the repaired netlist, and M1100's is +23.2 ps on m05
+  (+48.9 ps on its layout of release 1.2).
 - C-LP's clock pass puts a BUFx12 stage in front of 28 clock groups, and its idle share rose to 14.4% (limit 15%); their
   cost in clock power is in its sign-off's power figure, not split out.
 - `scripts/release_run` (two sign-off runs at a time, thread counts
-  pinned) has not been run whole. W's picture is of w04; the others are of
-  the layouts in the table.
+  pinned) has not been run whole; each of its layouts was made again at its
+  pinned count and matched its checksum.
 - The control draws of C-LP and W gain a survivor (107 and 108): the
   near-tier writer's root gate enable stuck at 1, which changes only the
   clock activity. No test of clock activity catches it.
