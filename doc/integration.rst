@@ -14,9 +14,9 @@ Samoa-HPF is delivered as one flat hard macro, ``samoa_hpf``, in ASAP7, with
 ``SLOTS`` = 14. Its core is a portrait rectangle of 165.348 x 213.030 um on a
 2.16 um margin, so the outline is 169.668 x 217.350 um (36,877 um2). The ports
 and protocols are specified in Samoa-HPF interface, and the design in
-Samoa-HPF specification. Every figure below is from the release run of
-release 1.0 (commit 4965534, layout r33), recorded in the run record "r33:
-release 1.0", unless another run is named.
+Samoa-HPF specification. Every figure below is of release 1.0's delivered
+layout, r36, from the runs recorded in "Release 1.9: sign-off of the RTL
+repair", unless another run is named.
 
 The pins are placed in the regions given below, on M4 on the west and east
 edges and on M5 on the north and south edges. Their exact shapes are given by
@@ -95,11 +95,11 @@ clock mux of its own, placed where the unit's tree begins.
 ========  =====  =================  =================  =================
 Clock     Mode   SS (ps)            TT (ps)            FF (ps)
 ========  =====  =================  =================  =================
-mclk      func   306.0, skew 67.3   229.2, skew 45.6   191.9, skew 40.5
-hclk      func   232.8, skew 49.8   169.2, skew 34.6   139.3, skew 27.9
-fclk      func   270.2, skew 42.7   204.9, skew 30.5   171.9, skew 27.9
-pclk      func   154.9, skew 29.6   114.0, skew 20.9   96.3, skew 16.3
-scan_clk  shift  336.7, skew 73.5   259.3, skew 58.5   221.3, skew 56.7
+mclk      func   311.6, skew 69.8   237.8, skew 53.9   199.8, skew 47.6
+hclk      func   220.2, skew 39.0   165.0, skew 30.0   138.6, skew 25.6
+fclk      func   275.8, skew 45.5   206.7, skew 33.5   175.3, skew 31.0
+pclk      func   159.5, skew 28.6   118.3, skew 20.1   99.2, skew 15.4
+scan_clk  shift  298.3, skew 73.7   229.0, skew 60.0   192.4, skew 53.4
 ========  =====  =================  =================  =================
 
 The specification limits the insertion delay to 350 ps, which every clock
@@ -107,7 +107,7 @@ meets. In the shift mode all four trees hang below scan_clk and are balanced
 against each other.
 
 The timing models give each clock pin's latency from an ideal edge, without
-the BUFx4, and therefore read less: mclk 230.5 to 296.3 ps at SS.
+the BUFx4, and therefore read less: mclk 233.7 to 302.0 ps at SS.
 
 4. Resets
 =========
@@ -206,10 +206,10 @@ for mclk.
 =======
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-with 9,817 flops: chains 0 to 8 hold 614 flops and chains 9 to 15 hold 613.
+with 9,850 flops: chains 0 to 9 hold 616 flops and chains 10 to 15 hold 615.
 They shift on ``scan_clk`` at up to 100 MHz with ``test_mode`` and
-``scan_en`` high. Chains 0 to 8 pass each bit through unchanged, and chains
-9 to 15 invert it, because the scan flops have an inverting output. The
+``scan_en`` high. Chains 0 to 9 pass each bit through unchanged, and chains
+10 to 15 invert it, because the scan flops have an inverting output. The
 flops are ordered by tree (hclk, mclk, fclk, pclk) and the order is cut into
 the 16 chains, so a chain changes tree at most three times. Three DLLx1
 lockup latches stand at those points. The macros and the reset synchronizers
@@ -228,38 +228,38 @@ is not the block's Liberty power alone. Every sign-off limits file carries
 the statement of work's macro power for the IR-drop target as
 ``[power] macro_mw`` (5 mW per fakeram_256x128, 3 mW per fakeram_256x64 and
 2.5 mW per fakeregfile_128x64, 52 mW for the 16 macros), and sign-off adds it
-to each macro's own Liberty power. The figures of the release run of release
-1.0 are split below.
+to each macro's own Liberty power. The figures of release 1.0's sign-off
+are split below.
 
 ==============================  ==========  ==========================================
 Figure                          Power       Made up of
 ==============================  ==========  ==========================================
-``power_mw``                    86.25 mW    Liberty power and ``macro_mw``
+``power_mw``                    86.12 mW    Liberty power and ``macro_mw``
 ``macro_mw``                    52 mW       the statement of work's budget, no
                                             measurement
-Liberty power of the block      34.25 mW    ``power_mw`` less 52 mW
-Sign-off's macro power          71.9 mW     52 mW of ``macro_mw`` and about 19.9 mW
+Liberty power of the block      34.12 mW    ``power_mw`` less 52 mW
+Sign-off's macro power          71.7 mW     52 mW of ``macro_mw`` and about 19.7 mW
                                             of the macros' Liberty power
 Macros' fixed leakage           2.06 mW     128.9 uW per macro, part of their
                                             Liberty power
 ==============================  ==========  ==========================================
 
-For the chip's power budget the block's Liberty power (34.25 mW) is the
+For the chip's power budget the block's Liberty power (34.12 mW) is the
 figure to take, with the macros' part an estimate (section 10).
 
 The project's own power check measures over the steady window of the same
 workload, not over the whole run, so its figures are not parts of
-``power_mw``. In the check's idle window the standard cells draw 7.7% of
-their power under load (release run of release 1.0). On release 1.1's
-layout, which is release 1.0's with four gates added, the check gave
-19.72 mW for the standard cells and 25.17 mW for the macros under load, and
-1.52 mW for the standard cells idle, in the release run of release 1.2.
+``power_mw``. In the check's idle window the standard cells draw 7.8% of
+their power under load. On release 1.1's layout, which is release 1.0's
+with four gates added, the check gives 19.89 mW for the standard cells and
+25.19 mW for the macros under load, and 1.55 mW for the standard cells
+idle.
 
 The IR-drop limit of 3% of the supply on each rail is the block's own share,
-measured from its power pins. The static drop is 0.573% (4.0 mV), with the
+measured from its power pins. The static drop is 0.571% (4.0 mV), with the
 supply held ideal at the 25 pin shapes of each rail on M6. The analysis
 takes each instance's power from the same sum as ``power_mw``, so each macro
-carries its ``macro_mw`` on top of its Liberty power (71.9 mW for the 16
+carries its ``macro_mw`` on top of its Liberty power (71.7 mW for the 16
 macros on the workload). The drop in the chip grid above the block adds to
 it and must be budgeted at chip level. The power pins and their layers are
 given by the LEF abstract.
@@ -293,7 +293,7 @@ chip's timing must derate them as it derates its own cells. The two SDC files
 source the sign-off helper that sets each port delay from the mean clock
 arrival at the port registers, and need it to be read.
 
-The views of the release run are listed below.
+The delivered views are listed below.
 
 ==========================  ==================================================
 View                        Contents
@@ -312,10 +312,9 @@ View                        Contents
 ``samoa_hpf_shift.sdc``     shift-mode constraints
 ==========================  ==================================================
 
-Each view passed its check in the release run (run record "r33: release
-1.0", section 5). The timing models agree with the routed
-block timed at each corner alone within 0.73 ps on all 5,396 port arcs, and
-their clock latencies equal the trees within 0.01 ps. The hand-off SPEF
+Each view of r36 passed its check. The timing models agree with the
+routed block timed at each corner alone within 0.86 ps on all 5,396 port
+arcs, and their clock latencies equal the trees within 0.01 ps. The hand-off SPEF
 comes from the router's extraction, which carries about 6% more wire
 capacitance than sign-off's, so the models are a little slower on wires than
 the timing that signed the block off.
@@ -323,16 +322,16 @@ the timing that signed the block off.
 9. Hold margins
 ===============
 
-Hold buffers take 7.14% of the standard-cell area (6,721 cells, and the 43
-buffers of the shift-mode hold ECO). The worst hold slack of each mode and
+Hold buffers take 7.71% of the standard-cell area (7,352 cells). The worst
+hold slack of each mode and
 corner at sign-off is given below, with extracted parasitics, 5% OCV and a
 10 ps hold uncertainty.
 
 ======  ==========  ==========  ==========
 Mode    SS          TT          FF
 ======  ==========  ==========  ==========
-func    +44.6 ps    +29.1 ps    +14.7 ps
-shift   +44.6 ps    +25.5 ps    +9.5 ps
+func    +36.4 ps    +24.6 ps    +14.5 ps
+shift   +36.4 ps    +24.6 ps    +14.5 ps
 ======  ==========  ==========  ==========
 
 Hold inside a block can read a few picoseconds worse in flat chip timing
@@ -343,24 +342,26 @@ than alone, so the chip should keep that margin on the block's ports.
 
 The macros' Liberty views are typical only. Their arcs carry a 10% derate,
 and every figure that rests on them is an estimate: the macros' Liberty
-power (about 19.9 mW of the block's 34.25 mW of Liberty power in the release
-run of release 1.0), the IR drop, and the timing of paths into and out of
-the macros, also in the delivered models. Sign-off's ``power_mw`` of that
-run (86.25 mW) and its macro power (71.9 mW) both hold the 52 mW of
+power (about 19.7 mW of the block's 34.12 mW of Liberty power in release
+1.0), the IR drop, and the timing of paths into and out of
+the macros, also in the delivered models. Sign-off's ``power_mw``
+(86.12 mW) and its macro power (71.7 mW) both hold the 52 mW of
 ``macro_mw`` (section 7), which is the statement of work's budget for the
 IR-drop target and not a measurement. The GDS holds the macros as empty
 cells, and their LEF abstracts stand for them in DRC and LVS.
 
 Every target of the specification is met. The surviving mutants and the
-sampled DRC are listed in the run record "r33: release 1.0".
+sampled DRC are listed in the run record "Release 1.9: sign-off of the RTL
+repair".
 
 11. Release 1.1
 ===============
 
 Release 1.1 makes a SUCC_THRESHOLD of zero turn successor offers off
 (Samoa-HPF interface, section 5.1). It is a functional ECO of four gates on
-the routed layout of release 1.0, recorded in the run record "Release 1.1:
-successor offers off". What it changes for chip integration is listed below.
+release 1.0's routed layout r36, described in the run record "Release 1.1:
+successor offers off" and run on r36 in "Release 1.9: sign-off of the RTL
+repair". What it changes for chip integration is listed below.
 
 ==========================  ==================================================
 Item                        Release 1.1 against release 1.0
@@ -374,18 +375,22 @@ Clocks and scan             unchanged: no flop, scan cell or clock sink is
                             1.0
 Netlist                     four new gates in front of the successor's two
                             offer registers
-GDS, SPEF, Liberty          new views of the patched layout; in the timing
-                            models about 1,500 table lines of 109 pins move
-                            by 0.43 ps at most (SS), and the area is
-                            18,345.982 um2 against 18,345.646
+GDS, SPEF, Liberty          new views of the patched layout; the timing
+                            models' clock latencies move by 0.05 ps at most
+                            (SS), and the area is 18,419.261 um2 against
+                            18,418.925
 SDC                         unchanged
 ==========================  ==================================================
 
-Every sign-off figure that section 9 and the earlier sections give for
-release 1.0 holds for release 1.1 as well: the worst slack of each mode and
-corner, the insertion delays and skews, the hold buffers and the idle power
-are unchanged (run record "Release 1.1: successor offers off", sections 4
-and 5). The hand-off views of release 1.1 are written by ``make
+The insertion delays and skews, the hold buffers and the idle power of
+release 1.1 are release 1.0's within 0.1 ps and 0.01 mW. Its worst setup
+slack is +41.7 ps (functional mode, SS), and its hold slack is +36.4, +24.6
+and +14.5 ps at SS, TT and FF in both modes. Its ``power_mw`` is 86.12 mW.
+These figures are from its whole sign-off run, which did not pass: the
+ECO's router drew one net again beside the ten that it touched, against
+the goal of ten, and the recorded setup slack that the run compares with is
+r33's. Its own target checks and hand-off checks passed. The hand-off views
+of release 1.1 are written by ``make
 succ-off-handoff`` into ``build/succ_off/handoff`` and checked by ``make
 succ-off-check-handoff``, as those of release 1.0.
 
@@ -396,8 +401,8 @@ succ-off-check-handoff``, as those of release 1.0.
 Speed grade M1100 is the block for a DDR5-8800 near tier, with mclk at
 1.1 GHz (0.909 ns). It is a new layout of release 1.1's function that drops
 into the place of release 1.0 and 1.1, and it is part of release 1.2. Every
-figure of this section is from the release run of release 1.2, recorded in
-"Release 1.2: releases 1.0 and 1.1 and speed grade M1100" under ``runs/``,
+figure of this section is of the grade's delivered layout, m05, from the
+runs recorded in "Release 1.9: sign-off of the RTL repair" under ``runs/``,
 and is given beside release 1.0's (sections 3 and 9). The grade's sources and
 settings are described in ``grades/m1100/README.rst``.
 
@@ -417,7 +422,7 @@ Function                    release 1.1's: SUCC_THRESHOLD 0 turns successor
                             at every port, verdict latency 8 mclk cycles and
                             64 fclk cycles a page in the workload run
 hclk, fclk, pclk, scan_clk  the same periods and port budgets in picoseconds
-Scan                        16 chains on the same ports, 9,817 scan flops
+Scan                        16 chains on the same ports, 9,850 scan flops
 ==========================  ==================================================
 
 What changes:
@@ -436,11 +441,11 @@ Netlist, GDS, SPEF          a new layout; the hand-off views are written by
                             ``make m1100-handoff`` into ``build/m1100/handoff``
 Timing models               new models at SS, TT and FF, which carry the
                             grade's clock latencies (below)
-Power                       ``power_mw`` 90.58 mW on the workload run at
-                            TT, 38.58 mW of Liberty power and the 52 mW of
+Power                       ``power_mw`` 90.20 mW on the workload run at
+                            TT, 38.20 mW of Liberty power and the 52 mW of
                             ``macro_mw`` (section 7), against release 1.0's
-                            86.25 mW (34.25 mW); sign-off's macro power is
-                            73.3 mW, the 52 mW and about 21.3 mW of the
+                            86.12 mW (34.12 mW); sign-off's macro power is
+                            73.1 mW, the 52 mW and about 21.1 mW of the
                             macros' Liberty power
 Insertion delay             below; the chip's tree balances to it (SG-4)
 ==========================  ==================================================
@@ -452,44 +457,42 @@ section 3:
 ========  =====  ======  ==========================  ==========================
 Clock     Mode   Corner  Release 1.0 (ps)            Speed grade M1100 (ps)
 ========  =====  ======  ==========================  ==========================
-mclk      func   SS      306.0, skew 67.3            304.9, skew 74.7
-mclk      func   TT      229.2, skew 45.6            233.0, skew 52.2
-mclk      func   FF      191.9, skew 40.5            200.1, skew 48.8
-hclk      func   SS      232.8, skew 49.8            232.9, skew 49.2
-hclk      func   TT      169.2, skew 34.6            169.8, skew 34.1
-hclk      func   FF      139.3, skew 27.9            142.2, skew 27.9
-fclk      func   SS      270.2, skew 42.7            270.1, skew 38.9
-fclk      func   TT      204.9, skew 30.5            204.1, skew 27.8
-fclk      func   FF      171.9, skew 27.9            171.0, skew 24.6
-pclk      func   SS      154.9, skew 29.6            155.2, skew 26.7
-pclk      func   TT      114.0, skew 20.9            115.2, skew 20.1
-pclk      func   FF      96.3, skew 16.3             96.2, skew 16.0
-scan_clk  shift  SS      336.7, skew 73.5            296.4, skew 73.3
-scan_clk  shift  TT      259.3, skew 58.5            228.1, skew 54.7
-scan_clk  shift  FF      221.3, skew 56.7            191.4, skew 50.7
+mclk      func   SS      311.6, skew 69.8            319.2, skew 72.6
+mclk      func   TT      237.8, skew 53.9            246.2, skew 56.5
+mclk      func   FF      199.8, skew 47.6            208.7, skew 50.0
+hclk      func   SS      220.2, skew 39.0            215.9, skew 47.1
+hclk      func   TT      165.0, skew 30.0            157.6, skew 33.4
+hclk      func   FF      138.6, skew 25.6            132.3, skew 27.8
+fclk      func   SS      275.8, skew 45.5            278.5, skew 50.5
+fclk      func   TT      206.7, skew 33.5            206.1, skew 34.4
+fclk      func   FF      175.3, skew 31.0            170.1, skew 28.8
+pclk      func   SS      159.5, skew 28.6            158.4, skew 27.3
+pclk      func   TT      118.3, skew 20.1            116.0, skew 19.0
+pclk      func   FF      99.2, skew 15.4             97.0, skew 13.9
+scan_clk  shift  SS      298.3, skew 73.7            311.9, skew 66.6
+scan_clk  shift  TT      229.0, skew 60.0            239.8, skew 53.0
+scan_clk  shift  FF      192.4, skew 53.4            201.4, skew 45.9
 ========  =====  ======  ==========================  ==========================
 
 Sign-off measures the mean clock arrival at the port registers, from which
-the port budgets count. For mclk at SS it is 265.5 ps in the grade and
-269.6 ps in release 1.0. The
-timing models give each clock pin's latency from an ideal edge, without the
-BUFx4 of the constraints: mclk 221.7 to 295.0 ps at SS, against 230.5 to
-296.3 ps in release 1.0 (run record "Release 1.2: releases 1.0 and 1.1 and
-speed grade M1100", section 7, by corner and edge). The chip's tree is
-balanced to the grade's own models, since a difference in latency comes out
-of the west-edge budgets of 400 and 450 ps.
+the port budgets count. For mclk at SS it is 279.2 ps in the grade and
+272.8 ps in release 1.0. The timing models give each clock pin's latency
+from an ideal edge, without the BUFx4 of the constraints: mclk 237.0 to
+308.2 ps at SS, against 233.7 to 302.0 ps in release 1.0. The chip's tree
+is balanced to the grade's own models, since a difference in latency comes
+out of the west-edge budgets of 400 and 450 ps.
 
 Hold slack at sign-off, with the same margins as section 9:
 
 ======  ==========  ==========  ==========
 Mode    SS          TT          FF
 ======  ==========  ==========  ==========
-func    +39.3 ps    +23.9 ps    +9.1 ps
-shift   +39.3 ps    +23.9 ps    +9.1 ps
+func    +37.9 ps    +22.2 ps    +11.3 ps
+shift   +37.9 ps    +22.2 ps    +8.2 ps
 ======  ==========  ==========  ==========
 
-The grade's worst setup slack is +48.9 ps (functional mode, SS). Its hold
-buffers are 5.95% of the standard-cell area. The estimates of section 10
+The grade's worst setup slack is +23.2 ps (functional mode, SS). Its hold
+buffers are 6.77% of the standard-cell area. The estimates of section 10
 (the macros' Liberty power, IR drop, macro paths) hold for the grade as well.
 
 13. Release 1.3: layout revision B and the hot-offers-off change
@@ -501,9 +504,10 @@ buffers are 5.95% of the standard-cell area. The estimates of section 10
 Layout revision B is release 1.1's function laid out anew at 900 MHz with
 spare cells designed in, so that a later functional change costs metal masks
 and not a new base. It drops into the place of releases 1.0 and 1.1. Every
-figure of this section is from the release run of release 1.3, recorded in
-"Release 1.3: layout revision B and the hot-offers-off change" under
-``runs/``. Its sources and settings are described in
+figure of this section is of revision B's delivered layout, b02, and of
+release 1.1's ECO on r36, from the runs recorded in "Release 1.9: sign-off
+of the RTL repair" under ``runs/``; release 1.1's sign-off figures are from
+its whole run, which did not pass (section 11). Its sources and settings are described in
 ``layouts/revb/README.rst``.
 
 ==========================  ==================================================
@@ -515,19 +519,19 @@ Outline and power pins      the same outline, 169.668 x 217.350 um; the same
                             25 straps each of VDD and VSS on M6
 Function, clocks, budgets   the same: release 1.1's function, constraints and
                             port budgets
-Scan                        16 chains on the same ports, 9,817 scan flops;
+Scan                        16 chains on the same ports, 9,850 scan flops;
                             the 129 spare flops are in no chain
 Netlist, GDS, SPEF          a new layout; the hand-off views are written by
                             ``make revb-handoff`` into ``build/revb/handoff``
-Power                       ``power_mw`` 86.22 mW on the workload run at
-                            TT, 34.22 mW of Liberty power and the 52 mW of
+Power                       ``power_mw`` 86.01 mW on the workload run at
+                            TT, 34.01 mW of Liberty power and the 52 mW of
                             ``macro_mw`` (section 7), against release 1.1's
-                            86.25 mW (34.25 mW); spare leakage is part of
-                            the 2.106 mW of leakage
+                            86.12 mW (34.12 mW); spare leakage is part of
+                            the 2.109 mW of leakage
 ==========================  ==================================================
 
-The spare inventory is 77 groups of 1,107 cells, 2.02% of the standard cells
-and 1.81% of their area (``make revb-spares``):
+The spare inventory is 77 groups of 1,107 cells, 1.99% of the standard cells
+and 1.80% of their area (``make revb-spares``):
 
 =============  ======  ==========================================================
 Group          Count   Cells, each RVT and fixed
@@ -547,7 +551,8 @@ The spare flops' clock, scan enable and data are tied low, so they are no
 clock tree sinks.
 
 A metal-only change is made on revision B's final database by a script that
-reconnects spares (an example is ``eco/thr_off/layout_eco.tcl``):
+reconnects spares (an example is ``eco/thr_off/layout_eco.tcl``, which stays
+outside the build and runs at commit ea4d51d):
 
 1. Take the nearest spare of each needed role and release it from its tie
    nets, then connect its inputs and output. The design's own gates stay,
@@ -569,57 +574,98 @@ section 3:
 ========  ======  ====================  ====================
 Clock     Corner  Release 1.1 (ps)      Revision B (ps)
 ========  ======  ====================  ====================
-mclk      SS      306.0, skew 67.3      291.6, skew 60.8
-mclk      TT      229.2, skew 45.6      223.6, skew 46.4
-mclk      FF      191.9, skew 40.5      189.8, skew 41.5
-hclk      SS      232.8, skew 49.8      235.5, skew 54.7
-hclk      TT      169.2, skew 34.6      171.4, skew 36.6
-hclk      FF      139.3, skew 27.9      143.1, skew 30.2
-fclk      SS      270.2, skew 42.7      267.9, skew 44.0
-fclk      TT      204.9, skew 30.5      206.4, skew 36.1
-fclk      FF      171.9, skew 27.9      176.0, skew 33.1
-pclk      SS      154.9, skew 29.6      162.7, skew 29.7
-pclk      TT      114.0, skew 20.9      120.0, skew 20.0
-pclk      FF      96.3, skew 16.3       101.0, skew 15.6
-scan_clk  SS      336.7, skew 73.5      302.6, skew 71.5
-scan_clk  TT      259.3, skew 58.5      233.6, skew 54.7
-scan_clk  FF      221.3, skew 56.7      198.6, skew 50.9
+mclk      SS      311.7, skew 69.8      310.7, skew 76.5
+mclk      TT      237.8, skew 53.9      237.0, skew 53.5
+mclk      FF      199.8, skew 47.6      202.0, skew 47.0
+hclk      SS      220.2, skew 39.0      208.8, skew 49.6
+hclk      TT      165.0, skew 30.0      155.9, skew 36.2
+hclk      FF      138.6, skew 25.6      130.2, skew 29.1
+fclk      SS      275.8, skew 45.5      276.7, skew 53.1
+fclk      TT      206.7, skew 33.5      209.8, skew 41.0
+fclk      FF      175.3, skew 31.0      176.1, skew 35.2
+pclk      SS      159.5, skew 28.6      167.4, skew 30.7
+pclk      TT      118.3, skew 20.1      123.6, skew 20.7
+pclk      FF      99.2, skew 15.4       104.1, skew 15.7
+scan_clk  SS      298.3, skew 73.7      286.9, skew 68.0
+scan_clk  TT      229.0, skew 60.0      217.9, skew 51.9
+scan_clk  FF      192.4, skew 53.4      182.8, skew 48.0
 ========  ======  ====================  ====================
 
 The mean mclk arrival at the port registers, from which the port budgets
-count, is 257.8 ps at SS in revision B and 269.6 ps in release 1.1. The
-timing models give mclk pin latencies of 227.6 to 276.7 ps (rise) and 222.6
-to 282.0 ps (fall) at SS, against 235.3 to 282.5 and 230.5 to 296.3 ps in
+count, is 270.8 ps at SS in revision B and 272.8 ps in release 1.1. The
+timing models give mclk pin latencies of 236.2 to 296.1 ps (rise) and 226.0
+to 301.0 ps (fall) at SS, against 234.6 to 294.6 and 233.7 to 302.0 ps in
 release 1.1. The chip's tree is balanced to revision B's own models.
 
-Hold slack at sign-off is +38.7, +24.4 and +8.8 ps at SS, TT and FF in
-functional mode, and +38.7, +21.5 and +7.8 ps in shift mode. Worst setup
-slack is +120.5 ps (functional mode, SS).
+Hold slack at sign-off is +42.1, +25.1 and +7.1 ps at SS, TT and FF in
+functional mode, and +42.1, +25.1 and +7.1 ps in shift mode. Worst setup
+slack is +112.6 ps (functional mode, SS).
 
 13.2 The hot-offers-off change
 ------------------------------
 
-The change on revision B makes a THRESHOLD of zero turn hot offers off, and
-with them successor offers (Samoa-HPF interface, sections 4 and 5.1). It is
-drawn from 11 of revision B's spares in metal and vias alone
-(``eco/thr_off/README.rst``).
+The change makes a THRESHOLD of zero turn hot offers off, and with them
+successor offers (Samoa-HPF interface, sections 4 and 5.1). It is delivered
+as a layout of its own, h01, in revision B's floorplan and footprint, with
+spares of its own (``eco/thr_off/README.rst``, section 3). Its sign-off
+figures are from its whole sign-off in release 1.8 (SIGNOFF PASS), recorded
+in "Release 1.8: the RTL repair"; the others are from the runs recorded in
+"Release 1.9: sign-off of the RTL repair".
 
 ==========================  ==================================================
 Item                        The change against revision B
 ==========================  ==================================================
-Pins, outline, abstract     the same: the abstract's pins and outline equal
-                            revision B's (``make thr-off-check-handoff``)
-Cells, fill, clock tree     the same cells in the same places, fill too, and
-                            the same clock tree (sign-off's ``frozen``)
-Masks                       new M2, M3, M4, M5, V1, V2, V3 and V4; M1, V5,
-                            M6, V6 and M7 and every base layer are revision
-                            B's
-Timing                      worst setup slack +80.7 ps at SS, on the
-                            comparator path through a new OR2 of the
-                            write-back select; hold as revision B's
-Spares                      11 used (``eco/thr_off/spares_used.txt``), no
-                            flop among them, 1,096 left
+Pins, outline, abstract     the same: sign-off's ``frozen`` keeps ports,
+                            pins, pin order and outline against revision B's
+                            final DEF, and the abstract's pins and outline
+                            equal revision B's (``make thr-off-check-handoff``)
+Cells, clock tree, wires    a new placement, clock tree and routing
+Masks                       a full mask set: every base, metal and via layer
+                            is new
+Scan                        16 chains on the same ports, 9,850 scan flops;
+                            the 129 spare flops are in no chain
+Spares                      77 groups of 1,107 cells, as in revision B, none
+                            used; 1.80% of the standard-cell area
+Timing                      worst setup slack +119.3 ps at SS; hold slack
+                            +9.9 ps at FF in both modes; hold buffers 5.35%
+                            of the standard-cell area
+Power                       ``power_mw`` 86.01 mW on the workload run at TT,
+                            34.01 mW of Liberty power and the 52 mW of
+                            ``macro_mw`` (section 7)
+Views                       written by ``make thr-off-handoff`` into
+                            ``build/thr_off/handoff`` and checked by ``make
+                            thr-off-check-handoff``; new timing models
 ==========================  ==================================================
+
+The insertion delay (latest clock pin) and skew of each tree, from the
+project's clock tree check on its own extraction, without derates, as in
+section 3:
+
+========  ======  ====================  ====================  ===========
+Clock     Corner  Revision B (ps)       The change (ps)       Moved (ps)
+========  ======  ====================  ====================  ===========
+mclk      SS      310.7, skew 76.5      290.4, skew 68.5      -20.3
+mclk      TT      237.0, skew 53.5      221.5, skew 49.9      -15.5
+mclk      FF      202.0, skew 47.0      187.6, skew 45.8      -14.4
+hclk      SS      208.8, skew 49.6      221.0, skew 54.4      +12.2
+hclk      TT      155.9, skew 36.2      166.1, skew 40.3      +10.2
+hclk      FF      130.2, skew 29.1      139.3, skew 33.3      +9.1
+fclk      SS      276.7, skew 53.1      259.9, skew 47.4      -16.8
+fclk      TT      209.8, skew 41.0      198.7, skew 38.9      -11.1
+fclk      FF      176.1, skew 35.2      166.4, skew 36.2      -9.7
+pclk      SS      167.4, skew 30.7      167.8, skew 28.0      +0.4
+pclk      TT      123.6, skew 20.7      124.9, skew 19.8      +1.3
+pclk      FF      104.1, skew 15.7      105.0, skew 16.7      +0.9
+scan_clk  SS      286.9, skew 68.0      286.7, skew 66.7      -0.2
+scan_clk  TT      217.9, skew 51.9      221.2, skew 54.1      +3.3
+scan_clk  FF      182.8, skew 48.0      187.2, skew 50.8      +4.4
+========  ======  ====================  ====================  ===========
+
+The timing models give mclk pin latencies of 220.4 to 276.0 ps (rise) and
+213.7 to 280.8 ps (fall) at SS. Three clocks move by more than the 10 ps of
+hold uncertainty at SS: mclk (20.2 ps earlier), hclk (12.6 ps later) and
+fclk (17.1 ps earlier), so the chip balances its tree to the change's own
+models. Every tree stays inside the limits of 350 ps and 80 ps.
 
 14. Release 1.4: derivative C
 =============================
@@ -628,9 +674,9 @@ Derivative C is release 1.3's function (release 1.1's and the hot-offers-off
 change's patches) laid out anew at 900 MHz on a smaller die, with revision
 B's spare cells. The chip re-plans the block's slot to the new outline and
 keeps its bus routing. Its sources and settings are described in
-``layouts/compact/README.rst``. Every figure of this section is from the
-release run of release 1.4, recorded in "Release 1.4: derivative C" under
-``runs/``.
+``layouts/compact/README.rst``. Every figure of this section is of
+derivative C's delivered layout, c04, and of revision B's, b02, from the
+runs recorded in "Release 1.9: sign-off of the RTL repair" under ``runs/``.
 
 ==========================  ==================================================
 Item                        Derivative C against revision B
@@ -645,15 +691,17 @@ Power pins                  VDD and VSS straps on M6 across the core, 24
                             shapes each in the abstract (26 on revision B)
 Function, clocks, budgets   release 1.3's function; release 1.0's constraints
                             and port budgets
-Scan                        16 chains on the same ports; the spare flops are
-                            in no chain
-Spares                      75 groups of 1,105 cells, 1.81% of the cell area,
+Scan                        16 chains on the same ports, 9,850 scan flops;
+                            the 131 spare flops are in no chain
+Spares                      75 groups of 1,105 cells, 1.79% of the cell area,
                             every row point within 15 um of a group
-Power                       ``power_mw`` 86.28 mW on the workload run at
-                            TT, 34.28 mW of Liberty power and the 52 mW of
+Timing                      worst setup slack +125.2 ps at SS; hold slack
+                            +9.0 ps at FF in both modes; hold buffers 6.54%
+                            of the standard-cell area
+Power                       ``power_mw`` 86.12 mW on the workload run at
+                            TT, 34.12 mW of Liberty power and the 52 mW of
                             ``macro_mw`` (section 7), against revision B's
-                            86.22 mW (34.22 mW) in the release run of
-                            release 1.3
+                            86.01 mW (34.01 mW)
 Abstract                    ``samoa_hpf.lef``, CLASS BLOCK, 151.902 by
                             197.37 um, 1,405 signal pins and the two supply
                             pins; M1 to M7 obstructed over the block, as in
@@ -678,25 +726,25 @@ section 3. The chip balances its tree to derivative C's own timing models:
 ========  ======  ====================  ====================
 Clock     Corner  Revision B (ps)       Derivative C (ps)
 ========  ======  ====================  ====================
-mclk      SS      291.6, skew 60.8      316.4, skew 70.3
-mclk      TT      223.6, skew 46.4      244.9, skew 55.3
-mclk      FF      189.8, skew 41.5      207.1, skew 48.6
-hclk      SS      235.5, skew 54.7      214.2, skew 38.4
-hclk      TT      171.4, skew 36.6      157.1, skew 27.5
-hclk      FF      143.1, skew 30.2      132.7, skew 23.1
-fclk      SS      267.9, skew 44.0      260.8, skew 54.8
-fclk      TT      206.4, skew 36.1      195.0, skew 39.8
-fclk      FF      176.0, skew 33.1      161.8, skew 35.2
-pclk      SS      162.7, skew 29.7      157.7, skew 30.9
-pclk      TT      120.0, skew 20.0      115.4, skew 21.3
-pclk      FF      101.0, skew 15.6      97.0, skew 15.7
-scan_clk  SS      302.6, skew 71.5      284.4, skew 75.3
-scan_clk  TT      233.6, skew 54.7      217.4, skew 58.6
-scan_clk  FF      198.6, skew 50.9      183.7, skew 54.1
+mclk      SS      310.7, skew 76.5      311.2, skew 66.1
+mclk      TT      237.0, skew 53.5      239.5, skew 49.4
+mclk      FF      202.0, skew 47.0      201.9, skew 44.4
+hclk      SS      208.8, skew 49.6      214.5, skew 35.4
+hclk      TT      155.9, skew 36.2      159.1, skew 26.3
+hclk      FF      130.2, skew 29.1      133.8, skew 23.1
+fclk      SS      276.7, skew 53.1      283.1, skew 48.6
+fclk      TT      209.8, skew 41.0      210.7, skew 33.5
+fclk      FF      176.1, skew 35.2      176.8, skew 29.8
+pclk      SS      167.4, skew 30.7      154.7, skew 30.0
+pclk      TT      123.6, skew 20.7      113.8, skew 21.3
+pclk      FF      104.1, skew 15.7      95.7, skew 16.5
+scan_clk  SS      286.9, skew 68.0      316.1, skew 65.1
+scan_clk  TT      217.9, skew 51.9      241.2, skew 51.3
+scan_clk  FF      182.8, skew 48.0      203.6, skew 48.2
 ========  ======  ====================  ====================
 
-The mclk tree is 24.8 ps later at SS than revision B's and its skew 9.5 ps
-wider. Both stay inside the limits of 350 ps and 80 ps.
+scan_clk is 29.2 ps later at SS than revision B's, and hclk 6.1 ps and fclk
+6.1 ps later. Every tree stays inside the limits of 350 ps and 80 ps.
 
 15. Release 1.5: derivative C-LP
 ================================
@@ -706,9 +754,9 @@ slot: the same function, clocks, outline, ports, pins, pin order, power pins
 and floorplan, with two RTL changes that only the power sees (register clock
 gates and scrub passes that skip the bank when no stamp needs them). Its
 sources and settings are described in ``layouts/lp/README.rst``. Every
-figure of this section is from the release run of release 1.5, recorded in
-"Release 1.5: derivative C-LP" under ``runs/``, and derivative C's from its
-layout rebuilt in that run to its released DEF.
+figure of this section is of C-LP's delivered layout, t05, and of derivative
+C's, c04, from the runs recorded in "Release 1.9: sign-off of the RTL
+repair" under ``runs/``.
 
 ==========================  ==================================================
 Item                        Derivative C-LP against derivative C
@@ -719,13 +767,16 @@ Outline, pins, power pins   derivative C's: sign-off's ``frozen`` keeps ports,
 Function, clocks, budgets   derivative C's function at the ports, cycle for
                             cycle in the testbench; release 1.0's constraints
                             and port budgets
-Scan                        16 chains on the same ports, 9,849 scan flops
+Scan                        16 chains on the same ports, 9,882 scan flops
                             (32 more, in the hotness unit's scrubbers)
-Power                       ``power_mw`` 80.90 mW on the workload run at TT,
-                            28.90 mW of Liberty power and the 52 mW of
+Timing                      worst setup slack +116.4 ps at SS; hold slack
+                            +9.9 ps at FF in both modes; hold buffers 6.66%
+                            of the standard-cell area
+Power                       ``power_mw`` 80.97 mW on the workload run at TT,
+                            28.97 mW of Liberty power and the 52 mW of
                             ``macro_mw`` (section 7), against derivative C's
-                            86.28 mW (34.28 mW); idle standard-cell power
-                            12.8% of full load in the own check
+                            86.12 mW (34.12 mW); idle standard-cell power
+                            14.4% of full load in the own check
 Views                       written by ``make lp-handoff`` into
                             ``build/lp/handoff`` and checked by ``make
                             lp-check-handoff``; new timing models
@@ -738,29 +789,28 @@ section 3. C-LP is a new layout, and its trees differ from derivative C's.
 ========  ======  ====================  ====================  ===========
 Clock     Corner  Derivative C (ps)     C-LP (ps)             Moved (ps)
 ========  ======  ====================  ====================  ===========
-mclk      SS      316.4, skew 70.3      302.6, skew 76.5      -13.8
-mclk      TT      244.9, skew 55.3      236.1, skew 65.0      -8.8
-mclk      FF      207.1, skew 48.6      201.8, skew 63.0      -5.3
-hclk      SS      214.2, skew 38.4      214.3, skew 40.7      +0.1
-hclk      TT      157.1, skew 27.5      156.6, skew 29.2      -0.5
-hclk      FF      132.7, skew 23.1      130.6, skew 23.5      -2.1
-fclk      SS      260.8, skew 54.8      272.9, skew 46.3      +12.1
-fclk      TT      195.0, skew 39.8      203.4, skew 31.1      +8.4
-fclk      FF      161.8, skew 35.2      169.4, skew 27.0      +7.6
-pclk      SS      157.7, skew 30.9      156.2, skew 28.4      -1.5
-pclk      TT      115.4, skew 21.3      115.4, skew 20.9      0.0
-pclk      FF      97.0, skew 15.7       97.6, skew 17.0       +0.6
-scan_clk  SS      284.4, skew 75.3      301.3, skew 77.3      +16.9
-scan_clk  TT      217.4, skew 58.6      231.9, skew 60.6      +14.5
-scan_clk  FF      183.7, skew 54.1      195.9, skew 57.0      +12.2
+mclk      SS      311.2, skew 66.1      314.5, skew 68.0      +3.3
+mclk      TT      239.5, skew 49.4      239.4, skew 50.3      -0.1
+mclk      FF      201.9, skew 44.4      202.9, skew 44.3      +1.0
+hclk      SS      214.5, skew 35.4      211.2, skew 31.1      -3.3
+hclk      TT      159.1, skew 26.3      156.6, skew 23.1      -2.5
+hclk      FF      133.8, skew 23.1      131.8, skew 19.7      -2.0
+fclk      SS      283.1, skew 48.6      274.2, skew 44.8      -8.9
+fclk      TT      210.7, skew 33.5      202.3, skew 32.2      -8.4
+fclk      FF      176.8, skew 29.8      168.1, skew 27.7      -8.7
+pclk      SS      154.7, skew 30.0      160.0, skew 30.1      +5.3
+pclk      TT      113.8, skew 21.3      118.0, skew 22.3      +4.2
+pclk      FF      95.7, skew 16.5       99.1, skew 18.4       +3.4
+scan_clk  SS      316.1, skew 65.1      301.1, skew 74.2      -15.0
+scan_clk  TT      241.2, skew 51.3      230.2, skew 58.2      -11.0
+scan_clk  FF      203.6, skew 48.2      193.0, skew 53.8      -10.6
 ========  ======  ====================  ====================  ===========
 
-Three clocks move by more than the 10 ps of hold uncertainty at some
-corner, so the chip must re-balance its tree to C-LP's timing models for
-them: mclk (13.8 ps earlier at SS), fclk (12.1 ps later at SS) and scan_clk
-(up to 16.9 ps later). hclk and pclk move by 2.1 ps at most. Every tree
-stays inside the limits of 350 ps and 80 ps, with 3.5 ps of skew margin on
-mclk and 2.7 ps on scan_clk at SS.
+One clock moves by more than the 10 ps of hold uncertainty, so the chip
+must re-balance its tree to C-LP's timing models for it: scan_clk (15.0 ps
+earlier at SS, 10.6 ps at FF). The other clocks move by 8.9 ps at most.
+Every tree stays inside the limits of 350 ps and 80 ps, with 5.8 ps of skew
+margin on scan_clk and 12.0 ps on mclk at SS.
 
 16. Release 1.6: derivative W
 =============================
@@ -769,9 +819,11 @@ Derivative W is derivative C-LP with the hotness and successor tables in
 three 256x256 macros, in C-LP's slot: the same function, clocks, outline,
 ports, pins, pin order and power pins, with 11 SRAM instances in place of 16.
 Its sources and settings are described in ``layouts/wide/README.rst``.
-Every figure of this section is from the release run of release 1.6,
-recorded in "Release 1.6: derivative W" under ``runs/``, and C-LP's from its
-layout rebuilt in that run to its released DEF.
+Every figure of this section is of W's delivered layout, w05, and of C-LP's,
+t05, from the runs recorded in "Release 1.9: sign-off of the RTL repair"
+under ``runs/``, except W's sign-off figures, which are from its whole
+sign-off in release 1.8 (SIGNOFF PASS), recorded in "Release 1.8: the RTL
+repair".
 
 ==========================  ==================================================
 Item                        Derivative W against C-LP
@@ -784,11 +836,14 @@ Function, clocks, budgets   C-LP's function at the ports, cycle for cycle in
                             release 1.0's constraints and port budgets
 Macros                      11 (three ``fakeram7_256x256`` and eight
                             ``fakeregfile_128x64``), listed below
-Scan                        16 chains on the same ports, 10,104 scan flops
-Power                       ``power_mw`` 84.46 mW on the workload run at TT,
-                            28.46 mW of Liberty power and the 56 mW of
-                            ``macro_mw``, against C-LP's 80.90 mW (28.90 mW
-                            and 52 mW); idle standard-cell power 14.1% of
+Scan                        16 chains on the same ports, 10,129 scan flops
+Timing                      worst setup slack +153.8 ps at SS; hold slack
+                            +9.7 ps at FF in both modes; hold buffers 6.05%
+                            of the standard-cell area
+Power                       ``power_mw`` 84.25 mW on the workload run at TT,
+                            28.25 mW of Liberty power and the 56 mW of
+                            ``macro_mw``, against C-LP's 80.97 mW (28.97 mW
+                            and 52 mW); idle standard-cell power 13.4% of
                             full load in the own check
 Views                       written by ``make wide-handoff`` into
                             ``build/wide/handoff`` and checked by ``make
@@ -825,29 +880,30 @@ C-LP's.
 ========  ======  ====================  ====================  ===========
 Clock     Corner  C-LP (ps)             W (ps)                Moved (ps)
 ========  ======  ====================  ====================  ===========
-mclk      SS      302.6, skew 76.5      301.4, skew 72.1      -1.2
-mclk      TT      236.1, skew 65.0      232.4, skew 58.2      -3.7
-mclk      FF      201.8, skew 63.0      197.6, skew 51.8      -4.2
-hclk      SS      214.3, skew 40.7      268.2, skew 58.4      +53.9
-hclk      TT      156.6, skew 29.2      198.7, skew 39.4      +42.1
-hclk      FF      130.6, skew 23.5      164.4, skew 32.5      +33.8
-fclk      SS      272.9, skew 46.3      272.8, skew 55.1      -0.1
-fclk      TT      203.4, skew 31.1      202.5, skew 37.5      -0.9
-fclk      FF      169.4, skew 27.0      169.5, skew 30.9      +0.1
-pclk      SS      156.2, skew 28.4      190.4, skew 28.6      +34.2
-pclk      TT      115.4, skew 20.9      142.1, skew 20.3      +26.7
-pclk      FF      97.6, skew 17.0       119.7, skew 17.9      +22.1
-scan_clk  SS      301.3, skew 77.3      301.1, skew 77.1      -0.2
-scan_clk  TT      231.9, skew 60.6      228.5, skew 60.4      -3.4
-scan_clk  FF      195.9, skew 57.0      191.0, skew 52.5      -4.9
+mclk      SS      314.5, skew 68.0      293.7, skew 70.5      -20.8
+mclk      TT      239.4, skew 50.3      221.9, skew 54.3      -17.5
+mclk      FF      202.9, skew 44.3      187.3, skew 50.9      -15.6
+hclk      SS      211.2, skew 31.1      259.0, skew 50.5      +47.8
+hclk      TT      156.6, skew 23.1      189.3, skew 35.2      +32.7
+hclk      FF      131.8, skew 19.7      156.0, skew 29.1      +24.2
+fclk      SS      274.2, skew 44.8      267.9, skew 46.0      -6.3
+fclk      TT      202.3, skew 32.2      198.7, skew 30.7      -3.6
+fclk      FF      168.1, skew 27.7      164.3, skew 25.1      -3.8
+pclk      SS      160.0, skew 30.1      190.9, skew 30.7      +30.9
+pclk      TT      118.0, skew 22.3      142.5, skew 21.2      +24.5
+pclk      FF      99.1, skew 18.4       120.2, skew 18.4      +21.1
+scan_clk  SS      301.1, skew 74.2      288.0, skew 67.2      -13.1
+scan_clk  TT      230.2, skew 58.2      220.3, skew 53.8      -9.9
+scan_clk  FF      193.0, skew 53.8      185.2, skew 52.7      -7.8
 ========  ======  ====================  ====================  ===========
 
-Two clocks move by more than the 10 ps of hold uncertainty, so the chip must
-re-balance its tree to W's timing models for them: hclk (53.9 ps later at
-SS, 33.8 ps at FF) and pclk (34.2 ps later at SS, 22.1 ps at FF). Their pins
-are on the north edge above S0. hclk's root buffer stands below the tier, at
-(93.5, 118.1) um, 33.7 ps of wire from the pin, and four buffers of fanout
-one follow it before the branches divide (``make wide-trace-clock-tree``). mclk, fclk and
-scan_clk move by 4.9 ps at most. Every tree stays inside the limits of
-350 ps and 80 ps, with 2.9 ps of skew margin on scan_clk and 7.9 ps on mclk
-at SS.
+Four clocks move by more than the 10 ps of hold uncertainty, so the chip
+must re-balance its tree to W's timing models for them: hclk (47.8 ps later
+at SS, 24.2 ps at FF), pclk (30.9 ps later at SS, 21.1 ps at FF), mclk
+(20.8 ps earlier at SS, 15.6 ps at FF) and scan_clk (13.1 ps earlier at SS).
+The hclk and pclk pins are on the north edge above S0. hclk's root buffer
+stands below the tier, at (111.8, 101.1) um, 29.8 ps of wire from the pin,
+and five buffers of fanout one or two follow it before the branches divide
+(``make wide-trace-clock-tree``). fclk moves by 6.3 ps at most. Every tree
+stays inside the limits of 350 ps and 80 ps, with 9.5 ps of skew margin on
+mclk and 12.8 ps on scan_clk at SS.
