@@ -848,8 +848,8 @@ the same run. In the release run of release 1.0 the macros came to 71.9 mW
 
 Sign-off's workload power figure, ``power_mw``, is the sum of the same
 per-instance power, averaged over the whole workload run. It therefore holds
-the 52 mW of ``macro_mw`` on top of the block's Liberty power. In the release
-run of release 1.0 it is 86.25 mW, of which 34.25 mW is Liberty power.
+the 52 mW of ``macro_mw`` on top of the block's Liberty power. On release
+1.0's layout r36 it is 86.12 mW, of which 34.12 mW is Liberty power.
 
 7. Clock trees and physical budgets
 ===================================
