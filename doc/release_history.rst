@@ -814,8 +814,8 @@ byte for byte.
 ---------------
 
 - Release 1.1 is not signed off (10.1): the ECO's route must keep to the
-  touched nets, and its figures must be recorded on r36 before a whole run
-  under ``--release``.
+  touched nets. Its figures on r36 are now recorded; no whole run under
+  ``--release`` followed.
 - W's and the hot-offers-off change's sign-off figures by corner are those
   that release 1.8's record kept (setup at SS, hold at FF, power); the
   folders of those runs are gone, and the integration notes give only these.

@@ -218,8 +218,12 @@ gates, as in the ECO's notes; the eleventh, ``_000220_``, is a net of 13
 sinks that no new gate touches, which the incremental route drew again. The
 ECO's layout script was not changed in this session. ``record``: the
 figures recorded for ``samoa_hpf_succ_off`` in ``runs/signoff.csv`` are of
-the ECO on r33 (setup slack 0.155 ns), and no record run of the ECO on r36
-was made, as the release run script makes one before the whole runs. Its
+the ECO on r33 (setup slack 0.155 ns); the release run script makes a
+record run before the whole runs, and none had been made on r36. After the
+whole run, ``signoff run signoff/samoa_hpf_succ_off.toml --record --only
+bench,size,placement,routing,power,slack`` recorded the ECO's figures on r36
+(its six checks passed; setup slack 0.042 ns, hold 0.014 ns, 86.12 mW). No
+whole run followed it in the session. Its
 own target checks and hand-off checks passed (``make
 succ-off-release``).
 

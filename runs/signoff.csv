@@ -76,19 +76,19 @@ samoa_hpf_revb,timed_endpoints,43770
 samoa_hpf_revb,wire_length_um,523979
 samoa_hpf_succ_off,bench_fclk_cycles_per_page,64
 samoa_hpf_succ_off,bench_verdict_latency_mclk,8
-samoa_hpf_succ_off,cell_area_um2,7888.83
+samoa_hpf_succ_off,cell_area_um2,7962.11
 samoa_hpf_succ_off,core_area_um2,35224.1
 samoa_hpf_succ_off,die_area_um2,36877.3
 samoa_hpf_succ_off,excepted_endpoints,654
 samoa_hpf_succ_off,exceptions,32
-samoa_hpf_succ_off,hold_slack_ns,0.00949
+samoa_hpf_succ_off,hold_slack_ns,0.014498
 samoa_hpf_succ_off,max_delays_ns,14.611
 samoa_hpf_succ_off,period_ns,1.111
-samoa_hpf_succ_off,power_mw,86.2504
-samoa_hpf_succ_off,setup_slack_ns,0.155004
-samoa_hpf_succ_off,synth_cells,43049
+samoa_hpf_succ_off,power_mw,86.1219
+samoa_hpf_succ_off,setup_slack_ns,0.041741
+samoa_hpf_succ_off,synth_cells,43628
 samoa_hpf_succ_off,timed_endpoints,43770
-samoa_hpf_succ_off,wire_length_um,521384
+samoa_hpf_succ_off,wire_length_um,527511
 samoa_hpf_thr_off,bench_fclk_cycles_per_page,64
 samoa_hpf_thr_off,bench_verdict_latency_mclk,8
 samoa_hpf_thr_off,cell_area_um2,7944.2

@@ -184,9 +184,11 @@ releases in the release history.
   not signed off. Its whole run failed two checks. `goals`: the ECO's
   incremental route drew net `_000220_`, which no new gate touches, again
   beside the ten touched nets (at most ten). `record`: the recorded setup
-  slack of the configuration is from the ECO on r33 (0.155 ns against
-  0.042 ns now), and no record run of it was made on r36. Every other check,
-  its own target checks and its hand-off checks passed.
+  slack of the configuration was from the ECO on r33 (0.155 ns against
+  0.042 ns now); a record run on r36 (`--record --only
+  bench,size,placement,routing,power,slack`) then recorded its figures in
+  `runs/signoff.csv`, and no whole run followed it. Every other check, its
+  own target checks and its hand-off checks passed.
 - The sign-off figures by corner of W and the hot-offers-off change are
   those that release 1.8's record kept (setup at SS, hold at FF, power); the
   folders of those runs are gone.
