@@ -52,6 +52,41 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Wiring before
+# ----------------------------------------------------------------------------
+
+# Every shape of a net's wire, patches included, so that a net that the
+# router moves to make way for the change is found after routing.
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    set shapes {}
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set name [$via getName]
+        } else {
+            set name [[$shape getTechLayer] getName]
+        }
+        lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return [lsort $shapes]
+}
+
+set wiring_before [dict create]
+foreach net [$block getNets] {
+    dict set wiring_before [$net getName] [wire_shapes $net]
+}
+
+# ----------------------------------------------------------------------------
 # Registers and pins of the change
 # ----------------------------------------------------------------------------
 
@@ -291,8 +326,37 @@ foreach name [lsort [dict keys $nets]] {
 
 global_route -end_incremental
 
+# The first pass draws the touched nets; the violations that it leaves are
+# mended in small windows at the end of the route. The rip-up passes between
+# them are left out: they rework whole regions, and on release 1.0's layout
+# the one after the first pass took a patch off the untouched net _000220_
+# beside a threshold output (run record "Release 1.10: the ECO route of
+# release 1.1").
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1
+    -droute_end_iter 0 -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Untouched nets
+# ----------------------------------------------------------------------------
+
+# No net beside the ten may have moved.
+set moved {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $nets $name]} continue
+    set before [expr {[dict exists $wiring_before $name] ? [dict get $wiring_before $name] : {}}]
+    if {[wire_shapes $net] ne $before} {
+        lappend moved $name
+    }
+}
+note "untouched nets moved by the router: [llength $moved]"
+foreach name $moved {
+    note "  $name"
+}
+if {[llength $moved] > 0} {
+    close $report
+    error "the router moved [llength $moved] nets that the change does not touch"
+}
 
 # ----------------------------------------------------------------------------
 # Timing after
