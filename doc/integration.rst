@@ -360,8 +360,8 @@ repair".
 Release 1.1 makes a SUCC_THRESHOLD of zero turn successor offers off
 (Samoa-HPF interface, section 5.1). It is a functional ECO of four gates on
 release 1.0's routed layout r36, described in the run record "Release 1.1:
-successor offers off" and run on r36 in "Release 1.9: sign-off of the RTL
-repair". What it changes for chip integration is listed below.
+successor offers off" and run on r36 in "Release 1.10: the ECO route of
+release 1.1". What it changes for chip integration is listed below.
 
 ==========================  ==================================================
 Item                        Release 1.1 against release 1.0
@@ -386,10 +386,10 @@ The insertion delays and skews, the hold buffers and the idle power of
 release 1.1 are release 1.0's within 0.1 ps and 0.01 mW. Its worst setup
 slack is +41.7 ps (functional mode, SS), and its hold slack is +36.4, +24.6
 and +14.5 ps at SS, TT and FF in both modes. Its ``power_mw`` is 86.12 mW.
-These figures are from its whole sign-off run, which did not pass: the
-ECO's router drew one net again beside the ten that it touched, against
-the goal of ten, and the recorded setup slack that the run compares with is
-r33's. Its own target checks and hand-off checks passed. The hand-off views
+These figures are from its whole sign-off run under ``--release``, which
+passed (SIGNOFF PASS, 30 checks, the ECO's goals of four cells added and ten
+nets drawn again included). Its own target checks and hand-off checks
+passed. The hand-off views
 of release 1.1 are written by ``make
 succ-off-handoff`` into ``build/succ_off/handoff`` and checked by ``make
 succ-off-check-handoff``, as those of release 1.0.
@@ -506,8 +506,9 @@ spare cells designed in, so that a later functional change costs metal masks
 and not a new base. It drops into the place of releases 1.0 and 1.1. Every
 figure of this section is of revision B's delivered layout, b02, and of
 release 1.1's ECO on r36, from the runs recorded in "Release 1.9: sign-off
-of the RTL repair" under ``runs/``; release 1.1's sign-off figures are from
-its whole run, which did not pass (section 11). Its sources and settings are described in
+of the RTL repair" and, for release 1.1's sign-off figures, "Release 1.10:
+the ECO route of release 1.1" under ``runs/``. Its sources and settings are
+described in
 ``layouts/revb/README.rst``.
 
 ==========================  ==================================================

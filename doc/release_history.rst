@@ -41,6 +41,9 @@ Release  Commit   Contents                                  Run record
 1.9      226c438  release 1.8 with the port buffers kept,   "Release 1.9: sign-off of the RTL
                   a clock pass for M1100 and C-LP, and      repair"
                   sign-off of the repair; incomplete
+1.10     b00914c  release 1.9 with release 1.1's ECO        "Release 1.10: the ECO route of release
+                  route kept to its touched nets, signed    1.1"
+                  off
 =======  =======  ========================================  ========================================
 
 1. Release 1.0
@@ -826,3 +829,36 @@ byte for byte.
   r33.
 - The limits of the repair's tests (Samoa-HPF verification, section 10.3).
 - Every other open item of release 1.8 stays open.
+
+11. Release 1.10: the ECO route of release 1.1
+==============================================
+
+11.1 Release run
+----------------
+
+Release 1.10 mends the fault that left release 1.1 unsigned in release 1.9:
+its ECO's detailed route, in a rip-up pass after the first, took a metal
+patch off ``_000220_``, a net that no new gate touches, so that 11 nets
+were drawn again against the goal of ten. The route now runs the first pass
+and the end-of-route mending alone, and the ECO script compares every other
+net's wiring before and after and stops if one moved; that check was seen to
+stop on the old route. The ECO on r36 (DEF 81182832) changes exactly the ten
+touched nets. The runs are recorded in "Release 1.10: the ECO route of
+release 1.1".
+
+* Release 1.1 (the ECO on r36): SIGNOFF PASS under ``--release``, 30
+  passed, ``goals`` and ``record`` included, with its own target checks,
+  hand-off views and their checks. Setup slack +41.7 ps at SS, hold
+  +14.5 ps at FF in both modes, 86.12 mW, as in release 1.9's run.
+* Every other configuration and layout is as in release 1.9.
+
+11.2 Open items
+---------------
+
+- W's and the hot-offers-off change's sign-off figures by corner are those
+  that release 1.8's record kept (setup at SS, hold at FF, power).
+- The release run script has not been run whole in this form.
+- Release 1.0's setup slack at SS is +41.7 ps on r36, against +155.0 ps on
+  r33.
+- The limits of the repair's tests (Samoa-HPF verification, section 10.3).
+- Every other open item of release 1.9 stays open.

@@ -239,3 +239,13 @@ r36      14    GDS       +27.2          +190.6       +504.3 0     +15.0  2 edges
 m05      14    GDS       +19.3          +223.5       +459.7 0     +37.7  none            0       7,897
 t05      14    GDS       +101.7         +235.2       +490.9 0     +36.5  none            0       7,907
 ======== ===== ========= ============== ============ ====== ===== ====== =============== ======= ===========
+
+Release 1.10
+============
+
+Release 1.10 laid out no configuration anew. Release 1.1's ECO ran again on
+r36 with its detailed route held to the first pass and the end-of-route
+mending (record "Release 1.10: the ECO route of release 1.1"): four cells
+added, ten nets drawn again, no other net moved, and the offer registers'
+slacks and the block's worst slacks as in release 1.9 (setup 32.7 ps and
+hold 36.8 ps at SS by the ECO's own timing).

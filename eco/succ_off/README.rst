@@ -73,8 +73,15 @@ Gate                         Cell       Function
 
 Fill cells around each new gate are removed, every other cell is locked
 while the legalizer places the gates, and the ten touched nets are routed
-incrementally. The flow's fill step, final report and GDS merge then run in
-a flow variant of their own.
+incrementally. The detailed route runs its first pass and the mending of
+the violations that it leaves in small windows at the end of the route,
+without the rip-up passes between them, which rework whole regions. The
+script compares every other net's wiring, patches included, with what it
+was before the change, and stops with an error if one moved. On release
+1.0's r36 a rip-up pass took a patch off the untouched net ``_000220_``
+beside a threshold output; the check stops on that route (run record
+"Release 1.10: the ECO route of release 1.1"). The flow's fill step, final
+report and GDS merge then run in a flow variant of their own.
 
 4. Build and sign-off
 ---------------------
@@ -112,21 +119,21 @@ redrew no other net.
 5. Sign-off
 -----------
 
-The release run of release 1.1 (run record "Release 1.1: successor offers
-off") ended as listed below.
+The ECO runs on release 1.0's r36 (final DEF 81182832). Its last release
+run (run record "Release 1.10: the ECO route of release 1.1", ``make
+succ-off-release SIGNOFF_ARGS=--release THREADS=3``) ended as listed below.
 
 ===============================  ==============================================
 Check                            Result
 ===============================  ==============================================
-Whole ``signoff run``            SIGNOFF PASS, 29 checks, ``frozen`` and the
-                                 goals included
+Whole ``signoff run``            SIGNOFF PASS under ``--release``, 30 checks,
+                                 ``frozen``, the goals and the record included
 Goals                            4 cells added; none removed, resized or
                                  moved; 10 nets routed again
-Slack, every mode and corner     equal to release 1.0's within 0.1 ps
-Own target checks                all seven passed, with release 1.0's figures
-Hand-off views                   all four checks passed, and each failed on
-                                 its edited view
-Release 1.0 rebuilt              same DEF checksum as released
+Slack                            setup +41.7 ps (functional, SS), hold +14.5 ps
+                                 (FF, both modes), as release 1.0's r36
+Own target checks                all passed
+Hand-off views                   all checks passed, and each fail case failed
 ===============================  ==============================================
 
 The bench on the patched copy also runs in CI (``make succ-off-bench``),

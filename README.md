@@ -20,7 +20,15 @@ middle.
 
 ## Releases
 
-Release 1.9 (commit 226c438 for its layouts) is the newest. It signs off the RTL repair of
+Release 1.10 (commit b00914c for its layout) is the newest. It lays out
+release 1.1's ECO on r36 again with a route that keeps to the ten nets that
+the change touches (the ECO script stops if the router moves any other
+net), and signs it off. With it every configuration's delivered layout has
+a passing whole sign-off run (M1100's at the `--record` level, see Open
+items). The runs are recorded in "Release 1.10: the ECO route of release
+1.1" under `runs/`.
+
+Release 1.9 (commit 226c438 for its layouts) signs off the RTL repair of
 release 1.8 (far credits after `frst_n`, a stale far response after a tag
 error, a statistics read in an mclk reset, HOST_DROPPED after `hrst_n`),
 which every configuration carries. It mends the layout faults that release
@@ -29,8 +37,9 @@ that timing repair removed (release 1.0's `hrst_n` and `presetn`, M1100's
 `nt_wr_ready`), and a clock pass on the routed database moves clock
 groups by whole buffer stages where the tree builder missed the skew
 target (M1100 and C-LP). Release 1.0 (r36), M1100 (m05) and C-LP (t05) are
-laid out again; the other layouts are those of release 1.8. Its sign-off is
-not complete (see the table and Open items). The runs are recorded in
+laid out again; the other layouts are those of release 1.8. Its sign-off
+left release 1.1 open, whose ECO route had redrawn an untouched net. The
+runs are recorded in
 "Release 1.9: sign-off of the RTL repair" under `runs/`. Release 1.8
 (commit 9cecf75) repaired the RTL and laid out every configuration anew;
 the hot-offers-off change is laid out in revision B's floorplan, and its
@@ -53,7 +62,7 @@ bench alone.
 | Release | Configuration | Carries the repair | Layout, DEF | Sign-off | Setup slack | FF hold, functional / shift | Die area | Workload power (Liberty) |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `samoa_hpf` | yes | r36, 458f5bc4 | release 1.9: SIGNOFF PASS, `--release`, 29 passed, 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
-| 1.1 | `samoa_hpf_succ_off` | yes | ECO on r36, 977b1f17 | release 1.9: not signed off. Whole run, `--release`: SIGNOFF FAIL, 28 passed; failed `goals` (nets_rerouted 11, at most 10: the ECO's router drew net `_000220_` again beside the ten touched nets) and `record` (the recorded setup slack, 0.155 ns, is from the ECO on r33); 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
+| 1.1 | `samoa_hpf_succ_off` | yes | ECO on r36, 81182832 | release 1.10: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
 | 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m05, b6a1bd1b | release 1.9: SIGNOFF PASS (`--record` level, no `--release`), 30 passed, 28/30 and 19/20; own target checks passed | +23.2 ps | +11.3 / +8.2 ps | 36,877 um2 | 90.20 mW (38.20 mW) |
 | 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20; own target, pin, spare, chain and hand-off checks passed | +112.6 ps | +7.1 / +7.1 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | release 1.8: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
@@ -177,18 +186,9 @@ gigabytes there. The commands are listed below.
 
 ## Open items
 
-The following stay open after release 1.9, and are described with their
+The following stay open after release 1.10, and are described with their
 releases in the release history.
 
-- Release 1.9's sign-off is incomplete: release 1.1 (the ECO on r36) is
-  not signed off. Its whole run failed two checks. `goals`: the ECO's
-  incremental route drew net `_000220_`, which no new gate touches, again
-  beside the ten touched nets (at most ten). `record`: the recorded setup
-  slack of the configuration was from the ECO on r33 (0.155 ns against
-  0.042 ns now); a record run on r36 (`--record --only
-  bench,size,placement,routing,power,slack`) then recorded its figures in
-  `runs/signoff.csv`, and no whole run followed it. Every other check, its
-  own target checks and its hand-off checks passed.
 - The sign-off figures by corner of W and the hot-offers-off change are
   those that release 1.8's record kept (setup at SS, hold at FF, power); the
   folders of those runs are gone.
