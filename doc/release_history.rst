@@ -42,8 +42,8 @@ Release  Commit   Contents                                  Run record
                   a clock pass for M1100 and C-LP, and      repair"
                   sign-off of the repair; incomplete
 1.10     b00914c  release 1.9 with release 1.1's ECO        "Release 1.10: the ECO route of release
-                  route kept to its touched nets, signed    1.1"
-                  off
+                  route kept to its touched nets; 1.1 and   1.1"
+                  M1100 signed off under ``--release``
 =======  =======  ========================================  ========================================
 
 1. Release 1.0
@@ -850,7 +850,16 @@ release 1.1".
   passed, ``goals`` and ``record`` included, with its own target checks,
   hand-off views and their checks. Setup slack +41.7 ps at SS, hold
   +14.5 ps at FF in both modes, 86.12 mW, as in release 1.9's run.
-* Every other configuration and layout is as in release 1.9.
+* Speed grade M1100 (m05, as in release 1.9): SIGNOFF PASS under
+  ``--release``, 30 passed, with its own target, bound, pin, second-pop,
+  footprint and hand-off checks. Its own bench catches 26 of 30 mutants
+  there (the bar is 85%; it caught 25 before the RTL repair), so the
+  release run script now signs it off under ``--release`` like the others.
+  Setup slack +23.2 ps at SS, hold +11.3 and +8.2 ps at FF, 90.20 mW.
+* Every other configuration and layout is as in release 1.9. Every
+  configuration's delivered layout now has a passing whole run under
+  ``--release``: 1.0, revision B, C and C-LP from release 1.9, W and the
+  hot-offers-off change from release 1.8.
 
 11.2 Open items
 ---------------

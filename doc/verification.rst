@@ -1005,14 +1005,18 @@ configuration adds the locked bench's workload run with mclk at 1.111 ns as
 an ``[[extra_bench]]``, which sign-off counts for coverage and mutants. Its
 files are the locked bench and the grade's copy of release 1.1's patches;
 the design and the draw are unchanged. Sign-off counts an extra bench only
-outside a ``--release`` run, which this project does not use; with the
-locked bench alone the grade's draw is 25 of 30, under the bar of 26.
+outside a ``--release`` run. With the locked bench alone the grade's draw on
+m05 is 26 of 30 (survivors 2, 5, 11 and 25), over the release bar of 85%,
+and 28 of 30 with the extra bench (run records "Release 1.10: the ECO route
+of release 1.1" and "Release 1.9: sign-off of the RTL repair").
 
 8.7 Revision B and the hot-offers-off change
 --------------------------------------------
 
 Revision B's bench, coverage and mutants are release 1.1's, since the spare
-cells are not in the RTL: 27 of 30 and 19 of 20, survivors 2, 10, 11 and 98.
+cells are not in the RTL: 28 of 30 and 19 of 20 on b02, survivors 2 and 11
+and control 98 (run record "Release 1.9: sign-off of the RTL repair"; before
+the RTL repair 27 of 30, with mutant 10, which is proved equivalent since).
 The change's bench adds a directed sequence to the promotion run
 (``eco/thr_off/README.rst``, section 2.1). Its draw holds the same 50
 mutants with the same verdicts, and the new ``threshold != 0`` term is not

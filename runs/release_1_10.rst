@@ -132,7 +132,52 @@ checks passed (LEF, Liberty at SS, TT and FF within 2.0 ps, both SDC files,
 equivalence), and each of the five fail cases failed (LEF pin, Liberty arc,
 SDC port name, unconstrained endpoints, equivalence of an edited netlist).
 
-4. Not done
+4. Speed grade M1100 under ``--release``
+=========================================
+
+M1100 had been signed off at the ``--record`` level only, because under
+``--release`` sign-off counts its own bench alone, which caught 25 of 30
+mutants before the RTL repair. Its m05 run of release 1.9 at the
+``--record`` level gave 28 of 30 with the extra bench at 1.111 ns. A whole
+run under ``--release`` was made after release 1.1's, alone but for a CI
+run: ``make m1100-release SIGNOFF_ARGS=--release THREADS=4``, from 07:46.
+The sign-off took 3,316 s to its last check, and the release make ended at
+08:49 with no error in its log. It made no layout: m05 is as in release
+1.9.
+
+====================  ====================================  ===========  =============  ==========  ====================
+Configuration         Verdict                               Setup, SS    FF hold, func  Power (mW)  Mutants by its own
+                                                            (ps)         / shift (ps)               bench, survivors
+====================  ====================================  ===========  =============  ==========  ====================
+M1100 (m05)           SIGNOFF PASS, ``--release``, 30       +23.2        +11.3 / +8.2   90.20       26/30, 19/20; 2, 5,
+                      passed                                                                        11, 25; control 98
+====================  ====================================  ===========  =============  ==========  ====================
+
+::
+
+    M1100 (m05), whole run, --release
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3101 s
+    PASS  mutants      2 of 2 items passed, 3316 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS samoa_hpf_m1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The mutation score under ``--release`` is 26 of 30 (86.7%, against the
+bar of 85%). Mutants 5 and 25 survive, as the grade's notes say, beside 2
+and 11, which survive release 1.0's bench too. The own target checks
+(clock tree, hold, idle power, threshold mix, outline, X check and scan
+flush), the crossing-bound check, the pin placement, the second-pop count,
+the hand-off checks and the footprint passed, and each fail case failed.
+``scripts/release_run`` now passes its arguments to M1100's whole run too.
+
+5. CI
+=====
+
+CI (``.ci/run``) passed 9 of 9 on commit 5634a4b in a fresh clone with
+``build/`` and HOME empty, in 1,164 s, beside M1100's sign-off run.
+
+6. Not done
 ===========
 
 * The release run script, two sign-off runs at a time with the thread

@@ -23,10 +23,11 @@ middle.
 Release 1.10 (commit b00914c for its layout) is the newest. It lays out
 release 1.1's ECO on r36 again with a route that keeps to the ten nets that
 the change touches (the ECO script stops if the router moves any other
-net), and signs it off. With it every configuration's delivered layout has
-a passing whole sign-off run (M1100's at the `--record` level, see Open
-items). The runs are recorded in "Release 1.10: the ECO route of release
-1.1" under `runs/`.
+net), and signs it off, and signs off speed grade M1100's m05 under
+`--release`, whose own bench now catches 26 of 30 mutants. With it every
+configuration's delivered layout has a passing whole sign-off run under
+`--release`. The runs are recorded in "Release 1.10: the ECO route of
+release 1.1" under `runs/`.
 
 Release 1.9 (commit 226c438 for its layouts) signs off the RTL repair of
 release 1.8 (far credits after `frst_n`, a stale far response after a tag
@@ -54,7 +55,7 @@ targets and open items are described in
 
 The configurations are listed below, each with the repair. "Sign-off" is
 the verdict of the configuration's last whole `signoff run` under
-`--release` on the layout named (M1100's without it, see Open items), with
+`--release` on the layout named, with
 setup slack at SS, hold slack at FF and power from that run, and the
 release whose run it was. Mutation scores are by the configuration's own
 bench alone.
@@ -63,7 +64,7 @@ bench alone.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `samoa_hpf` | yes | r36, 458f5bc4 | release 1.9: SIGNOFF PASS, `--release`, 29 passed, 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
 | 1.1 | `samoa_hpf_succ_off` | yes | ECO on r36, 81182832 | release 1.10: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
-| 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m05, b6a1bd1b | release 1.9: SIGNOFF PASS (`--record` level, no `--release`), 30 passed, 28/30 and 19/20; own target checks passed | +23.2 ps | +11.3 / +8.2 ps | 36,877 um2 | 90.20 mW (38.20 mW) |
+| 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m05, b6a1bd1b | release 1.10: SIGNOFF PASS, `--release`, 30 passed, 26/30 and 19/20; own target, bound, pin, second-pop, footprint and hand-off checks passed | +23.2 ps | +11.3 / +8.2 ps | 36,877 um2 | 90.20 mW (38.20 mW) |
 | 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20; own target, pin, spare, chain and hand-off checks passed | +112.6 ps | +7.1 / +7.1 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | release 1.8: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.4, derivative C | `samoa_hpf_compact` | yes | c04, e60cc438 | release 1.9: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +125.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 86.12 mW (34.12 mW) |
@@ -238,11 +239,12 @@ releases in the release history.
 - Mutants 2, 10, 11 and 98 survive, and none of them can change a port from
   reset. Mutant 11's formal proof (`make ring-read-proof`, outside CI) ends
   undecided.
-- Speed grade M1100 is signed off with `--record`, because its mutation score
-  with its own bench alone is 25 of 30, under the bar of 26 (release 1.2's
-  run, and again with the revised bench in release 1.7's). Its mutants 5 and
+- Speed grade M1100's own bench catches 26 of 30 mutants under `--release`
+  (86.7% against the bar of 85%, which 25 would miss). Its mutants 5 and
   25 need two host events popped in one mclk cycle, which the
-  specification's clocks never give in zero-delay simulation.
+  specification's clocks never give in zero-delay simulation; the
+  configuration's extra bench at 1.111 ns catches both, and sign-off counts
+  it only outside `--release`.
 - Release 1.0's layout still times two corners in one session in the flow's
   own stages, where the fast corner loses the unconditional XOR and XNOR arcs
   of its SIMPLE RVT file. It is left so, so that release 1.0 builds as
