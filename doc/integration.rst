@@ -609,9 +609,9 @@ The change makes a THRESHOLD of zero turn hot offers off, and with them
 successor offers (Samoa-HPF interface, sections 4 and 5.1). It is delivered
 as a layout of its own, h01, in revision B's floorplan and footprint, with
 spares of its own (``eco/thr_off/README.rst``, section 3). Its sign-off
-figures are from its whole sign-off in release 1.8 (SIGNOFF PASS), recorded
-in "Release 1.8: the RTL repair"; the others are from the runs recorded in
-"Release 1.9: sign-off of the RTL repair".
+figures are from its whole sign-off under ``--release`` (SIGNOFF PASS),
+recorded in "Release 1.10: the ECO route of release 1.1"; the others are
+from the runs recorded in "Release 1.9: sign-off of the RTL repair".
 
 ==========================  ==================================================
 Item                        The change against revision B
@@ -628,7 +628,8 @@ Scan                        16 chains on the same ports, 9,850 scan flops;
 Spares                      77 groups of 1,107 cells, as in revision B, none
                             used; 1.80% of the standard-cell area
 Timing                      worst setup slack +119.3 ps at SS; hold slack
-                            +9.9 ps at FF in both modes; hold buffers 5.35%
+                            +37.9, +24.6 and +9.9 ps at SS, TT and FF in
+                            both modes; hold buffers 5.35%
                             of the standard-cell area
 Power                       ``power_mw`` 86.01 mW on the workload run at TT,
                             34.01 mW of Liberty power and the 52 mW of
@@ -823,8 +824,8 @@ Its sources and settings are described in ``layouts/wide/README.rst``.
 Every figure of this section is of W's delivered layout, w05, and of C-LP's,
 t05, from the runs recorded in "Release 1.9: sign-off of the RTL repair"
 under ``runs/``, except W's sign-off figures, which are from its whole
-sign-off in release 1.8 (SIGNOFF PASS), recorded in "Release 1.8: the RTL
-repair".
+sign-off under ``--release`` (SIGNOFF PASS), recorded in "Release 1.10: the
+ECO route of release 1.1".
 
 ==========================  ==================================================
 Item                        Derivative W against C-LP
@@ -839,7 +840,8 @@ Macros                      11 (three ``fakeram7_256x256`` and eight
                             ``fakeregfile_128x64``), listed below
 Scan                        16 chains on the same ports, 10,129 scan flops
 Timing                      worst setup slack +153.8 ps at SS; hold slack
-                            +9.7 ps at FF in both modes; hold buffers 6.05%
+                            +37.0, +22.8 and +9.7 ps at SS, TT and FF in
+                            both modes; hold buffers 6.05%
                             of the standard-cell area
 Power                       ``power_mw`` 84.25 mW on the workload run at TT,
                             28.25 mW of Liberty power and the 56 mW of

@@ -856,16 +856,19 @@ release 1.1".
   there (the bar is 85%; it caught 25 before the RTL repair), so the
   release run script now signs it off under ``--release`` like the others.
   Setup slack +23.2 ps at SS, hold +11.3 and +8.2 ps at FF, 90.20 mW.
+* W (w05) and the hot-offers-off change (h01), layouts of release 1.8:
+  SIGNOFF PASS under ``--release``, 30 passed each, run again for their
+  figures by corner, which release 1.8's record had not kept. W: setup
+  +153.8 ps at SS, hold +37.0, +22.8 and +9.7 ps at SS, TT and FF, 84.25 mW.
+  The change: setup +119.3 ps, hold +37.9, +24.6 and +9.9 ps, 86.01 mW.
 * Every other configuration and layout is as in release 1.9. Every
   configuration's delivered layout now has a passing whole run under
-  ``--release``: 1.0, revision B, C and C-LP from release 1.9, W and the
-  hot-offers-off change from release 1.8.
+  ``--release``: 1.0, revision B, C and C-LP from release 1.9, the others
+  from this release.
 
 11.2 Open items
 ---------------
 
-- W's and the hot-offers-off change's sign-off figures by corner are those
-  that release 1.8's record kept (setup at SS, hold at FF, power).
 - The release run script has not been run whole in this form.
 - Release 1.0's setup slack at SS is +41.7 ps on r36, against +155.0 ps on
   r33.

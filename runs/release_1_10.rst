@@ -171,13 +171,53 @@ flush), the crossing-bound check, the pin placement, the second-pop count,
 the hand-off checks and the footprint passed, and each fail case failed.
 ``scripts/release_run`` now passes its arguments to M1100's whole run too.
 
-5. CI
+5. W and the hot-offers-off change
+==================================
+
+W (w05) and the hot-offers-off change (h01) had passed whole under
+``--release`` in release 1.8, and their layouts came out again byte for
+byte in release 1.9, but the folders of those runs were gone, and the
+integration notes had only the figures that release 1.8's record kept. Both
+were run again, side by side at five threads each, by ``signoff run
+signoff/samoa_hpf_wide.toml --release`` and ``signoff run
+signoff/samoa_hpf_thr_off.toml --release``, from 09:11 to 10:04. The
+sign-off command alone was run; their own target and hand-off checks are
+release 1.9's, on the same DEFs.
+
+=====================  ====================================  ===========  ======================  ==========  ====================
+Configuration          Verdict                               Setup, SS    Hold, SS / TT / FF,     Power (mW)  Mutants by its own
+                                                             (ps)         both modes (ps)                     bench, survivors
+=====================  ====================================  ===========  ======================  ==========  ====================
+hot offers off (h01)   SIGNOFF PASS, ``--release``, 30       +119.3       +37.9 / +24.6 / +9.9    86.01       28/30, 19/20; 2, 11;
+                       passed                                                                                 control 98
+W (w05)                SIGNOFF PASS, ``--release``, 30       +153.8       +37.0 / +22.8 / +9.7    84.25       27/30, 19/20; 3, 10,
+                       passed                                                                                 23; control 108
+=====================  ====================================  ===========  ======================  ==========  ====================
+
+::
+
+    hot offers off (h01), whole run, --release
+    PASS  drc          3 of 3 items passed, 3021 s
+    PASS  mutants      2 of 2 items passed, 3159 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS samoa_hpf_thr_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    W (w05), whole run, --release
+    PASS  drc          3 of 3 items passed, 2776 s
+    PASS  mutants      2 of 2 items passed, 3036 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS samoa_hpf_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their IR drop is 0.57% (h01) and 0.46% (W). Setup at SS, hold at FF and
+power equal release 1.8's figures.
+
+6. CI
 =====
 
 CI (``.ci/run``) passed 9 of 9 on commit 5634a4b in a fresh clone with
 ``build/`` and HOME empty, in 1,164 s, beside M1100's sign-off run.
 
-6. Not done
+7. Not done
 ===========
 
 * The release run script, two sign-off runs at a time with the thread

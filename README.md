@@ -24,7 +24,9 @@ Release 1.10 (commit b00914c for its layout) is the newest. It lays out
 release 1.1's ECO on r36 again with a route that keeps to the ten nets that
 the change touches (the ECO script stops if the router moves any other
 net), and signs it off, and signs off speed grade M1100's m05 under
-`--release`, whose own bench now catches 26 of 30 mutants. With it every
+`--release`, whose own bench now catches 26 of 30 mutants, and runs W's and
+the hot-offers-off change's whole sign-off again for their figures by
+corner. With it every
 configuration's delivered layout has a passing whole sign-off run under
 `--release`. The runs are recorded in "Release 1.10: the ECO route of
 release 1.1" under `runs/`.
@@ -66,10 +68,10 @@ bench alone.
 | 1.1 | `samoa_hpf_succ_off` | yes | ECO on r36, 81182832 | release 1.10: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20; own target and hand-off checks passed | +41.7 ps | +14.5 / +14.5 ps | 36,877 um2 | 86.12 mW (34.12 mW) |
 | 1.2, speed grade M1100 | `samoa_hpf_m1100` | yes | m05, b6a1bd1b | release 1.10: SIGNOFF PASS, `--release`, 30 passed, 26/30 and 19/20; own target, bound, pin, second-pop, footprint and hand-off checks passed | +23.2 ps | +11.3 / +8.2 ps | 36,877 um2 | 90.20 mW (38.20 mW) |
 | 1.3, revision B | `samoa_hpf_revb` | yes | b02, 0b52336f | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20; own target, pin, spare, chain and hand-off checks passed | +112.6 ps | +7.1 / +7.1 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
-| 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | release 1.8: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
+| 1.3, hot-offers-off change | `samoa_hpf_thr_off` | yes | h01, 96195ee3 | release 1.10: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 19/20 (its own checks: release 1.9) | +119.3 ps | +9.9 / +9.9 ps | 36,877 um2 | 86.01 mW (34.01 mW) |
 | 1.4, derivative C | `samoa_hpf_compact` | yes | c04, e60cc438 | release 1.9: SIGNOFF PASS, 30 passed, 28/30 and 19/20 | +125.2 ps | +9.0 / +9.0 ps | 29,981 um2 | 86.12 mW (34.12 mW) |
 | 1.5, derivative C-LP | `samoa_hpf_lp` | yes | t05, a4134c03 | release 1.9: SIGNOFF PASS, `--release`, 30 passed, 28/30 and 18/20; own target, spare, chain and hand-off checks passed | +116.4 ps | +9.9 / +9.9 ps | 29,981 um2 | 80.97 mW (28.97 mW) |
-| 1.6, derivative W | `samoa_hpf_wide` | yes | w05, 790b5564 | release 1.8: SIGNOFF PASS, 30 passed, 27/30 and 19/20; own checks passed | +153.8 ps | +9.7 / +9.7 ps | 29,981 um2 | 84.25 mW (28.25 mW) |
+| 1.6, derivative W | `samoa_hpf_wide` | yes | w05, 790b5564 | release 1.10: SIGNOFF PASS, `--release`, 30 passed, 27/30 and 19/20 (its own checks: release 1.9) | +153.8 ps | +9.7 / +9.7 ps | 29,981 um2 | 84.25 mW (28.25 mW) |
 
 Workload power is sign-off's `power_mw`, the block's power on the
 testbench's workload run at TT, averaged over the whole run. It is not the
@@ -190,9 +192,6 @@ gigabytes there. The commands are listed below.
 The following stay open after release 1.10, and are described with their
 releases in the release history.
 
-- The sign-off figures by corner of W and the hot-offers-off change are
-  those that release 1.8's record kept (setup at SS, hold at FF, power); the
-  folders of those runs are gone.
 - Layouts can come out differently at another thread count: revision B
   at three threads lost a port buffer that it keeps at six. The release run
   pins each configuration's count; a layout made at another count is not
