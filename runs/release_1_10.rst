@@ -215,7 +215,9 @@ power equal release 1.8's figures.
 =====
 
 CI (``.ci/run``) passed 9 of 9 on commit 5634a4b in a fresh clone with
-``build/`` and HOME empty, in 1,164 s, beside M1100's sign-off run.
+``build/`` and HOME empty, in 1,164 s, beside M1100's sign-off run, and
+again on commit e783dcb, alone, in 1,054 s. The commits after it change
+this record only.
 
 7. Not done
 ===========
